@@ -578,6 +578,10 @@ matches. Every configuration register resets to zero. The mask memories are
 not reset, so you must write every mask word that a pattern uses after a core
 reset.
 
+Reads of MASK words need the mask memories' port, so they are refused like
+protected writes while the engine is not stopped. Reads of the other
+protected registers are allowed at any time.
+
 Setting ``RUN`` to 0 stops the scan at the next byte. A unit in progress
 continues from its current state once ``RUN`` is 1 again.
 

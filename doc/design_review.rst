@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who read only the requirements and the plan. They worked concrete cases
+through it and kept only faults that they could show with a failing case.
+This table keeps each finding, the fix now in the specification, and the test
+or run that covers it. A finding stays open until that test or run exists and
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 17 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - Stream 9 on engine 2 sends unit A (open, no close) and then unit B.
+       B's snapshot was fetched before A's last byte, so B started from the
+       state before A and lost a match split across the boundary. With a
+       one-beat unit X of another stream between them, A's save and B's read
+       met on the single-port snapshot memory in one cycle.
+     - high
+     - A restore compares its stream with every pending save and takes the
+       live or saving state on a hit. A save has priority on the memory, and
+       a unit shorter than the restore lead may stall the scan.
+     - bench run ``streams`` (A|B and A|X|B with a split match and a split
+       counted repetition)
+     - open
+   * - R2
+     - Engines 0 and 5 finish units at the same time, and the merge put
+       records of both units into one output packet.
+     - high
+     - ``m_axis_tdest`` carries the engine number. A packet is one unit's
+       records, ended by its status record, and packets interleave only
+       between different ``m_axis_tdest`` values.
+     - the bench's checker, which rebuilds packets per ``m_axis_tdest`` in
+       every run
+     - open
+   * - R3
+     - Engines 0 to 6 take incompressible units and engine 7 takes a unit
+       compressed 100:1, beats in turn. Each turn waited for engine 7, and
+       the block fell to about 13% of its rate, with no way for the host to
+       see which engine was full.
+     - high
+     - The registered ``s_axis_room`` output and the room rule, with station
+       and queue depths derived from the credit round trip.
+     - bench runs ``workload`` (``scan_gbps`` with the rule kept) and
+       ``noroom`` (the rule ignored, correctness only)
+     - open
+   * - R4
+     - Rules that accept every four bytes in every engine offer two records a
+       cycle against one on ``m_axis``, and three positions accepting on one
+       byte give three records in one cycle.
+     - medium
+     - The rate is stated for at most one record per eight scanned bytes. The
+       reporter queues 8 records and stalls the automaton when full, and no
+       record is dropped.
+     - bench runs ``workload`` and ``dense``
+     - open
+   * - R5
+     - A ring read's answer crosses back three or four ring cycles after its
+       address byte, when the frame has moved on. A running engine's refusal
+       of a broadcast write was overwritten by the next node's success.
+     - medium
+     - Split accesses: a post, then a fetch of the node's result register
+       with a done flag. Broadcast status is one set-only bit per engine. A
+       node whose core domain is in reset answers at once.
+     - bench run ``ring``
+     - open
+   * - R6
+     - After a core reset the host resent a unit whose state had already been
+       saved, and every count advanced twice. A unit without the open flag
+       for a stream never saved restored an unwritten word, and X reached
+       ``m_axis_tvalid`` in four-state simulation.
+     - high
+     - A valid flag per stream, cleared by a core reset or a reconfiguration,
+       set by a save and cleared by a close. A unit without the open flag for
+       a stream whose flag is clear ends with status 4.
+     - bench runs ``core_reset`` and ``streams``; the four-state reset
+       simulation
+     - open
+   * - R7
+     - For engine 2 the host sent a0 a1 a2 b0 b1 (``tlast``) a3 a4. The byte
+       count agreed at b1, the engine decoded b0 and b1 as part of A, took a3
+       as a header for stream 23 and saved garbage there.
+     - medium
+     - The header has a marker and a check code. The station passes the
+       last word and the top's verdict to the engine, and no snapshot is
+       saved for a unit that ends with an error.
+     - bench run ``errors``
+     - open
+   * - R8
+     - ``core_rst_n`` fell in mid-cycle while ``s_axis_tready`` was 1. The
+       flop held 1 to the next edge, and the host counted a beat that the
+       reset dropped.
+     - medium
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``s_axis_room`` and the
+       partition's valid and credit outputs are gated by the asynchronously
+       asserted reset.
+     - bench run ``core_reset`` (a beat at the reset edge)
+     - open
+   * - R9
+     - A far row of four mask and two snapshot memories on a 160 um edge left
+       three channels of 8.9 um, under the 14 um that rows need for taps. The
+       snapshot pair put 1,042 pins into one channel. About 50 ps of hold on
+       each of the 1,120 memory inputs would cost about 5,600 buffers.
+     - medium
+     - Every memory's pin edge faces the open core or a channel of at least
+       14 um, and the snapshot memories face the automaton. The memories'
+       clock is planned about 60 ps after the flops that drive them in place
+       of hold buffers.
+     - the floorplan check in CI; hold-buffer counts and fast-corner hold in
+       the first routed runs
+     - open
+   * - R10
+     - At ``POSITIONS`` = 320 the eight memories take 10,988 um2, 45.8% of a
+       24,000 um2 partition, leaving about 1,000 um2 for cells at 50%
+       utilization.
+     - medium
+     - The outline is derived from ``POSITIONS`` and the synthesized area at
+       50% utilization, and the memory count follows (72, 80 or 96).
+     - the cell counts and outline recorded at the first synthesis
+     - open
+   * - R11
+     - At about 1 W/mm2, a single feed point per bump gives 1.55 to 1.76% of
+       drop at the top, and about 2% under the memory rows, against a share
+       of 1.5%.
+     - medium
+     - Each bump feeds its 16 um pad as the points where the M9 straps cross
+       under it, and M8 and M9 are widened over memory rows. The split stays
+       1.5% at the top and 0.5% in a partition.
+     - the ``ir`` check at both levels with the bump sources, and the sum of
+       both levels' drops
+     - open
