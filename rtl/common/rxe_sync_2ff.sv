@@ -1,0 +1,23 @@
+// Two-flop synchronizer
+
+module rxe_sync_2ff #(
+  parameter int unsigned WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  // Leave both stages without reset so that a reset of the receiving domain
+  // never shows a stale value that the sender has already left.
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    second_stage <= first_stage;
+  end
+
+  assign data_out = second_stage;
+
+endmodule
