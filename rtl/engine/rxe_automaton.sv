@@ -1,0 +1,96 @@
+// Automaton state and update
+
+module rxe_automaton
+  import rxe_pkg::*;
+#(
+  parameter int unsigned POSITIONS = 256
+) (
+  input  logic                         clk,
+  input  logic                         scan_en,
+
+  // configuration, changed only while stopped
+  input  logic                         config_update,
+  input  logic [POSITIONS-1:0]         position_shift,
+  input  logic [POSITIONS-1:0]         position_self,
+  input  logic [POSITIONS-1:0]         position_start,
+  input  logic [COUNTERS*POSITIONS-1:0] position_window,
+  input  logic [LINKS*9-1:0]           link_source,
+  input  logic [LINKS*9-1:0]           link_destination,
+  input  logic [LINKS-1:0]             link_enable,
+
+  // per byte
+  input  logic [POSITIONS-1:0]         mask,
+  input  logic [COUNTERS-1:0]          window_open,
+  input  logic                         scan,
+  input  logic                         load,
+  input  logic [POSITIONS-1:0]         load_value,
+  output logic [POSITIONS-1:0]         state,
+  output logic [POSITIONS-1:0]         next_state
+);
+
+  localparam int unsigned SELECT_BITS = $clog2(POSITIONS);
+  localparam int unsigned SELECT_WIDTH = 2 ** SELECT_BITS;
+
+  logic config_clk;
+  logic [POSITIONS-1:0] destination [LINKS];
+  logic [SELECT_WIDTH-1:0] state_padded;
+  logic [LINKS-1:0] link_active;
+  logic [POSITIONS-1:0] enable;
+  logic [POSITIONS-1:0] hold_or_load;
+
+  // decode link destinations into one-hot rows
+  rxe_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_update),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  // A link whose source names no position is dropped here, so the selectors
+  // in the loop need no range check.
+  always_ff @(posedge config_clk) begin
+    for (int k = 0; k < LINKS; k++) begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        destination[k][p] <= link_enable[k]
+                          && link_destination[9*k +: 9] == 9'(p)
+                          && link_source[9*k +: 9] < 9'(POSITIONS);
+      end
+    end
+  end
+
+  // select link sources
+  assign state_padded = SELECT_WIDTH'(state);
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      link_active[k] = state_padded[link_source[9*k +: SELECT_BITS]];
+    end
+  end
+
+  // enabling sources of each position
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      enable[p] = position_start[p] | (position_self[p] & state[p]);
+      if (p > 0) begin
+        enable[p] = enable[p] | (position_shift[p] & state[p-1]);
+      end
+      for (int k = 0; k < LINKS; k++) begin
+        enable[p] = enable[p] | (destination[k][p] & link_active[k]);
+      end
+      for (int c = 0; c < COUNTERS; c++) begin
+        enable[p] = enable[p] | (position_window[c*POSITIONS + p] & window_open[c]);
+      end
+    end
+  end
+
+  assign next_state = enable & mask;
+
+  // Hold, restore and clear are settled from registers before the mask
+  // arrives, so the loop meets only the last 2:1 in front of the flops.
+  assign hold_or_load = load ? load_value : state;
+
+  always_ff @(posedge clk) begin
+    state <= (scan && !load) ? next_state : hold_or_load;
+  end
+
+endmodule

@@ -1,0 +1,164 @@
+// Stream snapshots
+
+module rxe_snapshot
+  import rxe_pkg::*;
+#(
+  parameter int unsigned POSITIONS = 256,
+  localparam int unsigned WIDTH = POSITIONS + COUNTERS * COUNT_BITS
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             clear_valid,
+
+  // end of a unit that scanned its last byte
+  input  logic             capture,
+  input  logic [5:0]       capture_stream,
+  input  logic             capture_save,
+  input  logic [WIDTH-1:0] capture_value,
+
+  // unit about to start
+  input  logic [5:0]       start_stream,
+  input  logic             start_open,
+  output logic             start_valid,
+  output logic             restore_ready,
+  output logic             restore_live,
+  output logic [WIDTH-1:0] restore_value,
+
+  // unit whose restore is fetched ahead
+  input  logic             prefetch_valid,
+  input  logic [5:0]       prefetch_stream,
+  input  logic             prefetch_open
+);
+
+  localparam int unsigned MEMORIES = (WIDTH + 255) / 256;
+
+  logic [STREAMS-1:0] valid;
+
+  logic [WIDTH-1:0] saved_value;
+  logic [5:0] saved_stream;
+  logic saved_valid;
+  logic save_pending;
+
+  logic [WIDTH-1:0] held_value;
+  logic [5:0] held_stream;
+  logic held_valid;
+  logic in_flight;
+
+  logic [256*MEMORIES-1:0] read_data;
+  logic [256*MEMORIES-1:0] write_data;
+  logic memory_enable;
+  logic [5:0] memory_address;
+
+  logic want;
+  logic copy;
+  logic read;
+  logic save_hit;
+  logic from_saved;
+  logic from_held;
+  logic from_memory;
+
+  // valid flags
+  always_ff @(posedge clk) begin
+    if (rst || clear_valid) begin
+      valid <= '0;
+    end else if (capture) begin
+      valid[capture_stream] <= capture_save;
+    end
+  end
+
+  assign start_valid = (capture && capture_stream == start_stream) ? capture_save : valid[start_stream];
+
+  // final state of the last unit, saved in the next cycle
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      saved_value <= capture_value;
+      saved_stream <= capture_stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saved_valid <= 1'b0;
+      save_pending <= 1'b0;
+    end else begin
+      if (capture) begin
+        saved_valid <= capture_save;
+      end
+      save_pending <= capture && capture_save;
+    end
+  end
+
+  // fetch ahead into the held register
+  assign want = prefetch_valid && !prefetch_open
+             && !(held_stream == prefetch_stream && (held_valid || in_flight));
+  assign copy = want && saved_valid && saved_stream == prefetch_stream;
+  assign read = want && !copy && !save_pending;
+  assign save_hit = save_pending && saved_stream == held_stream;
+
+  // A save to the stream in the held register replaces what was read before
+  // it, because the memory gave the word as it stood before the save.
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      held_value <= saved_value;
+    end else if (save_hit) begin
+      held_value <= saved_value;
+    end else if (in_flight && !read) begin
+      held_value <= read_data[WIDTH-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_stream <= '0;
+      held_valid <= 1'b0;
+      in_flight <= 1'b0;
+    end else if (copy) begin
+      held_stream <= prefetch_stream;
+      held_valid <= 1'b1;
+      in_flight <= 1'b0;
+    end else if (read) begin
+      held_stream <= prefetch_stream;
+      held_valid <= 1'b0;
+      in_flight <= 1'b1;
+    end else if (save_hit || in_flight) begin
+      held_valid <= 1'b1;
+      in_flight <= 1'b0;
+    end
+  end
+
+  // single port, save first
+  assign memory_enable = save_pending || read;
+  assign memory_address = save_pending ? saved_stream : prefetch_stream;
+  assign write_data = (256*MEMORIES)'(saved_value);
+
+  for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
+    rxe_sram_64x256 u_snapshot (
+      .clk        (clk),
+      .enable     (memory_enable),
+      .write      (save_pending),
+      .address    (memory_address),
+      .write_data (write_data[256*m +: 256]),
+      .read_data  (read_data[256*m +: 256])
+    );
+  end
+
+  // restore source, newest first
+  assign restore_live = capture && capture_save && capture_stream == start_stream;
+  assign from_saved = saved_valid && saved_stream == start_stream;
+  assign from_held = held_valid && held_stream == start_stream;
+  assign from_memory = in_flight && held_stream == start_stream;
+  assign restore_ready = restore_live || from_saved || from_held || from_memory;
+
+  always_comb begin
+    if (start_open) begin
+      restore_value = '0;
+    end else if (from_saved) begin
+      restore_value = saved_value;
+    end else if (from_held) begin
+      restore_value = held_value;
+    end else begin
+      restore_value = read_data[WIDTH-1:0];
+    end
+  end
+
+endmodule
