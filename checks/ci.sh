@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Integration checks
+# Each step runs even when an earlier one failed, and the last line counts them.
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/${name}.log"
+  local start=$SECONDS
+  echo "ci: ${name}: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="${failures} ${name}"
+    echo "ci: ${name}: FAILED in $((SECONDS - start)) s, last lines of ${log}:"
+    tail -n 30 "$log" | sed 's/^/  | /'
+  fi
+}
+
+mkdir -p build/ci
+
+# function of both levels
+step engine-function signoff run signoff/rxe_engine.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_engine
+step top-function signoff run signoff/rxe_top.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_top
+
+# partition through global placement
+step engine-placement make place-engine
+step engine-floorplan make check-floorplan-engine
+step engine-equivalence make eqcheck-engine
+step engine-early signoff run signoff/rxe_engine.toml --early build/rxe_engine/placed.def --out build/signoff/ci_engine_early
+
+# top level
+step top-synthesis make synth-top
+step top-early signoff run signoff/rxe_top.toml --early build/rxe_top/synth.v --out build/signoff/ci_top_early
+
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps:${failures}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
