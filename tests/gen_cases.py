@@ -1,0 +1,1650 @@
+#!/usr/bin/env python3
+# Durance-RXE bench case generator
+
+import argparse
+import os
+import random
+import re
+import shutil
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import rxe_model as model  # noqa: E402
+
+SNAPPY = model.FORMAT_SNAPPY
+LZ4 = model.FORMAT_LZ4
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+
+# Match finder shared by both compressors
+
+def find_elements(data, max_offset=65535, lz4_end=False, max_length=None, window=None):
+    """Greedy LZ77 parse into ('lit', bytes) and ('copy', offset, length) elements."""
+    size = len(data)
+    table = {}
+    elements = []
+    literal_start = 0
+    index = 0
+    match_end_limit = size - 5 if lz4_end else size
+    match_start_limit = size - 12 if lz4_end else size - 4
+    while index <= match_start_limit:
+        key = data[index:index + 4]
+        best_length = 0
+        best_offset = 0
+        for candidate in reversed(table.get(key, [])[-16:]):
+            offset = index - candidate
+            if offset > max_offset or (window and offset > window):
+                continue
+            length = 4
+            limit = match_end_limit - index
+            if max_length:
+                limit = min(limit, max_length)
+            while length < limit and data[candidate + length] == data[index + length]:
+                length += 1
+            if length > best_length:
+                best_length, best_offset = length, offset
+        table.setdefault(key, []).append(index)
+        if best_length >= 4 and index + best_length <= match_end_limit:
+            if literal_start < index:
+                elements.append(("lit", data[literal_start:index]))
+            elements.append(("copy", best_offset, best_length))
+            for skipped in range(index + 1, min(index + best_length, size - 3)):
+                table.setdefault(data[skipped:skipped + 4], []).append(skipped)
+            index += best_length
+            literal_start = index
+        else:
+            index += 1
+    if literal_start < size:
+        elements.append(("lit", data[literal_start:]))
+    return elements
+
+
+def expand(elements):
+    out = bytearray()
+    for element in elements:
+        if element[0] == "lit":
+            out += element[1]
+        elif element[0] == "copy":
+            offset, length = element[1], element[2]
+            for _ in range(length):
+                out.append(out[-offset])
+    return bytes(out)
+
+
+# Snappy raw block
+
+def snappy_varint(value):
+    out = bytearray()
+    while True:
+        byte = value & 0x7F
+        value >>= 7
+        if value:
+            out.append(byte | 0x80)
+        else:
+            out.append(byte)
+            return bytes(out)
+
+
+def snappy_literal(data, extra=None):
+    length = len(data) - 1
+    if extra is None:
+        extra = 0 if length < 60 else (length.bit_length() + 7) // 8
+    if extra == 0:
+        assert length < 60
+        return bytes([length << 2]) + bytes(data)
+    return bytes([(59 + extra) << 2]) + length.to_bytes(extra, "little") + bytes(data)
+
+
+def snappy_copy(offset, length, kind=None):
+    out = bytearray()
+    while length:
+        if kind is None:
+            chunk = min(length, 64)
+            if 4 <= chunk <= 11 and offset < 2048:
+                form = 1
+            elif offset < 65536:
+                form = 2
+            else:
+                form = 4
+            # keep a short tail long enough for the one-byte form
+            if length - chunk in (1, 2, 3) and chunk == 64 and form != 1:
+                chunk = 60
+        else:
+            form = kind
+            chunk = min(length, 11 if form == 1 else 64)
+        if form == 1:
+            assert 4 <= chunk <= 11 and offset < 2048
+            out += bytes([((offset >> 8) << 5) | ((chunk - 4) << 2) | 1, offset & 0xFF])
+        elif form == 2:
+            out += bytes([((chunk - 1) << 2) | 2]) + offset.to_bytes(2, "little")
+        else:
+            out += bytes([((chunk - 1) << 2) | 3]) + offset.to_bytes(4, "little")
+        length -= chunk
+    return bytes(out)
+
+
+def snappy_encode(elements, length=None, varint=None):
+    """Serialize elements; ('raw', bytes) passes bytes through unchanged."""
+    if length is None:
+        length = len(expand(elements))
+    out = bytearray(varint if varint is not None else snappy_varint(length))
+    for element in elements:
+        if element[0] == "lit":
+            extra = element[2] if len(element) > 2 else None
+            data = element[1]
+            if extra is None:
+                for start in range(0, len(data), 65536):
+                    out += snappy_literal(data[start:start + 65536])
+            else:
+                out += snappy_literal(data, extra)
+        elif element[0] == "copy":
+            out += snappy_copy(element[1], element[2], element[3] if len(element) > 3 else None)
+        else:
+            out += element[1]
+    return bytes(out)
+
+
+def snappy_compress(data):
+    return snappy_encode(find_elements(data), len(data))
+
+
+# LZ4 block
+
+def lz4_length_extension(value):
+    out = bytearray()
+    while value >= 255:
+        out.append(255)
+        value -= 255
+    out.append(value)
+    return bytes(out)
+
+
+def lz4_sequence(literals, offset=None, length=None):
+    literal_count = len(literals)
+    match_code = 0 if offset is None else length - 4
+    token = (min(literal_count, 15) << 4) | min(match_code, 15)
+    out = bytearray([token])
+    if literal_count >= 15:
+        out += lz4_length_extension(literal_count - 15)
+    out += literals
+    if offset is not None:
+        out += offset.to_bytes(2, "little")
+        if match_code >= 15:
+            out += lz4_length_extension(match_code - 15)
+    return bytes(out)
+
+
+def lz4_encode(elements, final=True):
+    """Serialize elements as sequences; a trailing literal-only sequence ends the block."""
+    out = bytearray()
+    pending = bytearray()
+    for element in elements:
+        if element[0] == "lit":
+            pending += element[1]
+        elif element[0] == "copy":
+            assert element[2] >= 4 and element[1] < 65536
+            out += lz4_sequence(pending, element[1], element[2])
+            pending = bytearray()
+        else:
+            assert not pending
+            out += element[1]
+    if final:
+        out += lz4_sequence(pending)
+    else:
+        assert not pending
+    return bytes(out)
+
+
+def lz4_compress(data):
+    return lz4_encode(find_elements(data, lz4_end=True))
+
+
+def compress(fmt, data):
+    return lz4_compress(data) if fmt == LZ4 else snappy_compress(data)
+
+
+# Pattern compiler
+
+class PatternError(Exception):
+    pass
+
+
+ALL_BYTES = frozenset(range(256))
+
+
+class _Parser:
+    def __init__(self, text):
+        self.text = text
+        self.pos = 0
+
+    def peek(self):
+        return self.text[self.pos] if self.pos < len(self.text) else None
+
+    def take(self):
+        if self.pos >= len(self.text):
+            raise PatternError("pattern %r ends early" % self.text)
+        char = self.text[self.pos]
+        self.pos += 1
+        return char
+
+    def parse(self):
+        node = self.alternation()
+        if self.pos != len(self.text):
+            raise PatternError("unexpected %r in %r" % (self.peek(), self.text))
+        return node
+
+    def alternation(self):
+        branches = [self.sequence()]
+        while self.peek() == "|":
+            self.take()
+            branches.append(self.sequence())
+        return branches[0] if len(branches) == 1 else ("alt", branches)
+
+    def sequence(self):
+        items = []
+        while self.peek() not in (None, "|", ")"):
+            items.append(self.quantified())
+        if not items:
+            raise PatternError("empty branch in %r" % self.text)
+        return items[0] if len(items) == 1 else ("cat", items)
+
+    def quantified(self):
+        node = self.atom()
+        while True:
+            char = self.peek()
+            if char == "*":
+                self.take()
+                node = ("star", node)
+            elif char == "+":
+                self.take()
+                node = ("plus", node)
+            elif char == "?":
+                self.take()
+                node = ("opt", node)
+            elif char == "{":
+                self.take()
+                body = ""
+                while self.peek() != "}":
+                    body += self.take()
+                self.take()
+                low, _, high = body.partition(",")
+                low = int(low)
+                high = int(high) if high else low
+                if node[0] != "cls":
+                    raise PatternError("repetition of more than one class in %r" % self.text)
+                node = ("count", node[1], low, high)
+            else:
+                return node
+
+    def escape(self):
+        char = self.take()
+        if char == "d":
+            return frozenset(range(0x30, 0x3A))
+        if char == "w":
+            return frozenset(b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789_")
+        if char == "s":
+            return frozenset(b" \t\n\r\f\v")
+        if char == "x":
+            return frozenset([int(self.take() + self.take(), 16)])
+        return frozenset([ord(char)])
+
+    def single(self):
+        char = self.take()
+        if char == "\\":
+            found = self.escape()
+            if len(found) != 1:
+                raise PatternError("class escape inside a range in %r" % self.text)
+            return next(iter(found)), True
+        return ord(char), False
+
+    def bracket(self):
+        negate = self.peek() == "^"
+        if negate:
+            self.take()
+        members = set()
+        first = True
+        while first or self.peek() != "]":
+            first = False
+            if self.peek() == "\\" and self.text[self.pos + 1] in "dws":
+                self.take()
+                members |= self.escape()
+                continue
+            low, _ = self.single()
+            if self.peek() == "-" and self.text[self.pos + 1] != "]":
+                self.take()
+                high, _ = self.single()
+                members |= set(range(low, high + 1))
+            else:
+                members.add(low)
+        self.take()
+        return frozenset(ALL_BYTES - members if negate else members)
+
+    def atom(self):
+        char = self.take()
+        if char == "(":
+            node = self.alternation()
+            if self.take() != ")":
+                raise PatternError("unbalanced group in %r" % self.text)
+            return node
+        if char == "[":
+            return ("cls", self.bracket())
+        if char == ".":
+            return ("cls", ALL_BYTES)
+        if char == "\\":
+            return ("cls", self.escape())
+        if char in "*+?{}|)":
+            raise PatternError("unexpected %r in %r" % (char, self.text))
+        return ("cls", frozenset([ord(char)]))
+
+
+def _rewrite_tail(node):
+    # A repetition that ends the pattern needs an accepting position after it.
+    kind = node[0]
+    if kind == "count":
+        if node[2] < 2:
+            raise PatternError("a final repetition needs a minimum of at least 2")
+        return ("cat", [("count", node[1], node[2] - 1, node[3] - 1), ("cls", node[1])])
+    if kind == "cat":
+        return ("cat", node[1][:-1] + [_rewrite_tail(node[1][-1])])
+    if kind == "alt":
+        return ("alt", [_rewrite_tail(branch) for branch in node[1]])
+    return node
+
+
+def _glushkov(node):
+    leaves = []
+    follow = {}
+
+    def walk(item):
+        kind = item[0]
+        if kind in ("cls", "count"):
+            index = len(leaves)
+            leaves.append(item)
+            follow[index] = set()
+            return False, {index}, {index}
+        if kind == "cat":
+            nullable, first, last = True, set(), set()
+            for child in item[1]:
+                child_nullable, child_first, child_last = walk(child)
+                for leaf in last:
+                    follow[leaf] |= child_first
+                if nullable:
+                    first |= child_first
+                last = (last | child_last) if child_nullable else set(child_last)
+                nullable = nullable and child_nullable
+            return nullable, first, last
+        if kind == "alt":
+            nullable, first, last = False, set(), set()
+            for child in item[1]:
+                child_nullable, child_first, child_last = walk(child)
+                nullable |= child_nullable
+                first |= child_first
+                last |= child_last
+            return nullable, first, last
+        child_nullable, child_first, child_last = walk(item[1])
+        if kind in ("star", "plus"):
+            for leaf in child_last:
+                follow[leaf] |= child_first
+        return (child_nullable if kind == "plus" else True), child_first, child_last
+
+    nullable, first, last = walk(node)
+    return nullable, first, last, leaves, follow
+
+
+class Compiled:
+    def __init__(self, text, base):
+        self.text = text
+        self.base = base
+        self.positions = {}
+        self.links = []
+        self.counters = []
+        self.columns = {}
+        self.accepts = []
+        self.width = 0
+
+
+def compile_pattern(text, base, counter_slots):
+    """Lay a pattern out at base; counter_slots lists the free counting units."""
+    nullable, first, last, leaves, follow = _glushkov(_rewrite_tail(_Parser(text).parse()))
+    if nullable:
+        raise PatternError("pattern %r matches the empty string" % text)
+    result = Compiled(text, base)
+    result.width = len(leaves)
+    counters = {}
+    for index, leaf in enumerate(leaves):
+        result.columns[base + index] = leaf[1]
+        if leaf[0] == "count":
+            low, high = leaf[2], leaf[3]
+            if not 1 <= low <= high <= model.COUNT_BITS:
+                raise PatternError("repetition {%d,%d} out of range in %r" % (low, high, text))
+            if not counter_slots:
+                raise PatternError("no counting unit left for %r" % text)
+            counters[index] = {"slot": counter_slots.pop(0), "sources": set(),
+                               "from_start": index in first, "low": low, "high": high}
+
+    def set_bit(index, bit):
+        position = base + index
+        result.positions[position] = result.positions.get(position, 0) | bit
+
+    for source, targets in sorted(follow.items()):
+        for target in sorted(targets):
+            if leaves[target][0] == "count":
+                if leaves[source][0] == "count":
+                    raise PatternError("repetition directly after a repetition in %r" % text)
+                counters[target]["sources"].add(source)
+            elif leaves[source][0] == "count":
+                set_bit(target, 1 << (4 + counters[source]["slot"]))
+            elif source == target:
+                set_bit(target, 2)
+            elif source == target - 1:
+                set_bit(target, 1)
+            else:
+                result.links.append((base + source, base + target))
+    for index in sorted(first):
+        if leaves[index][0] == "cls":
+            set_bit(index, 4)
+    for index in sorted(last):
+        if leaves[index][0] == "count":
+            raise PatternError("pattern %r may end inside a repetition" % text)
+        set_bit(index, 8)
+        result.accepts.append(base + index)
+
+    for index, counter in sorted(counters.items()):
+        if counter["from_start"]:
+            source = 0
+        elif len(counter["sources"]) == 1:
+            source = base + next(iter(counter["sources"]))
+        else:
+            raise PatternError("repetition with %d entries in %r" % (len(counter["sources"]), text))
+        value_a = source | counter["from_start"] << 9 | (base + index) << 16 | 1 << 31
+        value_b = (counter["low"] - 1) | (counter["high"] - 1) << 8
+        result.counters.append((counter["slot"], value_a, value_b))
+    return result
+
+
+class PatternTable:
+    """Mask columns of one case, shared by every engine through broadcast writes."""
+
+    def __init__(self):
+        self.bases = {}
+        self.columns = {}
+        self.next = 0
+
+    def place(self, text, base=None):
+        key = (text, base)
+        if key in self.bases:
+            return self.bases[key]
+        if base is None:
+            base = self.next
+        probe = compile_pattern(text, base, [0, 1, 2, 3])
+        for position, members in probe.columns.items():
+            if position in self.columns:
+                raise PatternError("position %d taken twice" % position)
+            if position >= 192:
+                raise PatternError("position %d beyond the smallest POSITIONS" % position)
+            self.columns[position] = members
+        self.bases[key] = base
+        if base == self.next:
+            self.next = base + probe.width
+        return base
+
+    def column(self, position, members):
+        if position in self.columns and self.columns[position] != members:
+            raise PatternError("position %d taken twice" % position)
+        self.columns[position] = frozenset(members)
+
+    def memories(self):
+        return sorted({position // 64 for position in self.columns})
+
+    def words(self, memory):
+        words = []
+        for byte in range(256):
+            word = 0
+            for position, members in self.columns.items():
+                if position // 64 == memory and byte in members:
+                    word |= 1 << (position % 64)
+            words.append(word)
+        return words
+
+
+class EnginePlan:
+    def __init__(self, table):
+        self.table = table
+        self.patterns = []
+        self.registers = {}
+        self.slots = [0, 1, 2, 3]
+        self.link_count = 0
+
+    def add(self, text, base=None):
+        base = self.table.place(text, base)
+        compiled = compile_pattern(text, base, self.slots)
+        for position, value in compiled.positions.items():
+            self.position(position, value)
+        for source, destination in compiled.links:
+            self.link(source, destination)
+        for slot, value_a, value_b in compiled.counters:
+            self.registers[0x0300 + 2 * slot] = value_a
+            self.registers[0x0301 + 2 * slot] = value_b
+        self.patterns.append(compiled)
+        return compiled
+
+    def position(self, position, value):
+        address = 0x0100 + position
+        self.registers[address] = self.registers.get(address, 0) | value
+
+    def link(self, source, destination):
+        if self.link_count >= model.LINKS:
+            raise PatternError("more than %d links on one engine" % model.LINKS)
+        self.registers[0x0200 + self.link_count] = source | destination << 16 | 1 << 31
+        self.link_count += 1
+
+    def accepts(self, text):
+        for compiled in self.patterns:
+            if compiled.text == text:
+                return compiled.accepts
+        raise KeyError(text)
+
+
+def mask_lines(table, node=model.NODE_BROADCAST, memories=None):
+    """Mask writes, ordered so that words sharing a low half reuse the held half."""
+    lines = []
+    for memory in (memories if memories is not None else table.memories()):
+        words = table.words(memory)
+        held = None
+        for byte in sorted(range(256), key=lambda b: (words[b] & 0xFFFFFFFF, b)):
+            address = 0x1000 + 0x200 * memory + 2 * byte
+            low = words[byte] & 0xFFFFFFFF
+            if low != held:
+                lines.append((node, address, low))
+                held = low
+            lines.append((node, address + 1, words[byte] >> 32))
+    return lines
+
+
+def register_lines(plans, share=False):
+    """Register writes per engine; with share, writes common to all eight go by broadcast."""
+    lines = []
+    common = set()
+    if share and len(plans) == 8:
+        common = set(plans[0].registers.items())
+        for plan in plans.values():
+            common &= set(plan.registers.items())
+        for address, data in sorted(common):
+            lines.append((model.NODE_BROADCAST, address, data))
+    for engine, plan in sorted(plans.items()):
+        for address, data in sorted(plan.registers.items()):
+            if (address, data) not in common:
+                lines.append((1 + engine, address, data))
+    return lines
+
+
+def run_lines(engines):
+    return [(1 + engine, 0x0000, 1) for engine in sorted(engines)]
+
+
+# Units and beats
+
+def unit_beats(fmt, stream, tag, payload, uncompressed_length, open_flag=False, close_flag=False,
+               compressed_length=None, edit=None, pad=0):
+    if compressed_length is None:
+        compressed_length = len(payload)
+    header = model.make_header(fmt, stream, compressed_length, uncompressed_length, tag, open_flag, close_flag)
+    if edit:
+        edit(header)
+    beats = [[0, 0xFFFF, bytes(header)]]
+    for start in range(0, len(payload), 16):
+        chunk = bytes(payload[start:start + 16])
+        beats.append([0, (1 << len(chunk)) - 1, chunk + bytes([pad]) * (16 - len(chunk))])
+    beats[-1][0] = 1
+    return beats
+
+
+def recheck(header):
+    header[14:16] = model.check_code(header).to_bytes(2, "little")
+
+
+def interleave(queues):
+    """Take one beat of each engine in turn, in engine order."""
+    beats = []
+    queues = {engine: list(items) for engine, items in queues.items() if items}
+    while queues:
+        for engine in sorted(queues):
+            last, keep, data = queues[engine].pop(0)
+            beats.append((engine, last, keep, data))
+            if not queues[engine]:
+                del queues[engine]
+    return beats
+
+
+# Data sources
+
+LETTERS = b"abcdefghijklmnopqrstuvwxyz     "
+
+
+def random_bytes(rng, size):
+    return bytes(rng.getrandbits(8) for _ in range(size))
+
+
+def random_text(rng, size, alphabet=LETTERS):
+    return bytes(rng.choice(alphabet) for _ in range(size))
+
+
+def sprinkle(rng, data, words, count):
+    data = bytearray(data)
+    for _ in range(count):
+        word = rng.choice(words)
+        at = rng.randrange(0, len(data) - len(word))
+        data[at:at + len(word)] = word
+    return bytes(data)
+
+
+def shaped_text(rng, size, repeat, copy_length, alphabet=LETTERS, words=(), word_rate=0.0):
+    """Text of random runs and copies of earlier text; repeat sets the share of copies."""
+    out = bytearray()
+    while len(out) < size:
+        if len(out) > 64 and rng.random() < repeat:
+            length = rng.randint(copy_length // 2, copy_length * 3 // 2)
+            offset = rng.randint(1, min(len(out), 4096))
+            for _ in range(length):
+                out.append(out[-offset])
+        else:
+            length = rng.randint(6, 24)
+            if words and rng.random() < word_rate:
+                out += rng.choice(words)
+            else:
+                out += bytes(rng.choice(alphabet) for _ in range(length))
+    return bytes(out[:size])
+
+
+def text_for_ratio(rng, fmt, size, ratio, words=(), word_rate=0.0):
+    """Search the copy share until the compressor gives about the wanted ratio."""
+    copy_length = 48 if ratio < 8 else 400
+    low, high = 0.0, 0.999
+    best = None
+    for _ in range(14):
+        repeat = (low + high) / 2
+        data = shaped_text(random.Random(rng.random()), size, repeat, copy_length, words=words, word_rate=word_rate)
+        payload = compress(fmt, data)
+        achieved = len(data) / len(payload)
+        if best is None or abs(achieved - ratio) < abs(best[2] - ratio):
+            best = (data, payload, achieved)
+        if abs(achieved - ratio) / ratio < 0.05:
+            break
+        if achieved < ratio:
+            low = repeat
+        else:
+            high = repeat
+    return best
+
+
+# Cases
+
+class Phase:
+    def __init__(self, case):
+        self.case = case
+        self.plans = {}
+        self.config = []
+        self.queues = {engine: [] for engine in range(8)}
+        self.beats = None
+        self.units = []
+        self.expected = None
+        self.tags = {engine: 0 for engine in range(8)}
+
+    def plan(self, engine):
+        if engine not in self.plans:
+            self.plans[engine] = EnginePlan(self.case.table)
+        return self.plans[engine]
+
+    def tag(self, engine):
+        self.tags[engine] += 1
+        return (engine << 12) | (len(self.case.phases) - 1) << 10 | self.tags[engine]
+
+    def unit(self, engine, fmt, stream, data=None, open_flag=False, close_flag=False, payload=None,
+             uncompressed_length=None, tag=None, note="", **options):
+        if tag is None:
+            tag = self.tag(engine)
+        if payload is None:
+            payload = compress(fmt, data)
+        if uncompressed_length is None:
+            uncompressed_length = len(data)
+        beats = unit_beats(fmt, stream, tag, payload, uncompressed_length, open_flag, close_flag, **options)
+        self.queues[engine].extend(beats)
+        self.units.append((engine, tag, note, len(beats)))
+        return tag
+
+    def raw(self, engine, beats, tag, note=""):
+        self.queues[engine].extend(beats)
+        self.units.append((engine, tag, note, len(beats)))
+
+    def configure(self, share=False, mask_node=model.NODE_BROADCAST):
+        self.config = mask_lines(self.case.table, mask_node) + register_lines(self.plans, share) + run_lines(self.plans)
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.table = PatternTable()
+        self.phases = []
+        self.checks = []
+
+    def phase(self):
+        phase = Phase(self)
+        self.phases.append(phase)
+        return phase
+
+    def check(self, function):
+        self.checks.append(function)
+
+    def evaluate(self, positions=model.POSITIONS_DEFAULT):
+        block = model.Block(positions)
+        results = []
+        for number, phase in enumerate(self.phases):
+            if phase.beats is None:
+                phase.beats = interleave(phase.queues)
+            if number:
+                block.core_reset()
+            for engine in block.engines:
+                engine.records = []
+            model.run_phase(block, phase.config, phase.beats)
+            notes = block.notes()
+            if notes:
+                raise model.ModelError("%s phase %d has outcomes that the specification leaves open:\n  %s"
+                                       % (self.name, number, "\n  ".join(notes)))
+            results.append(model.records_by_engine(block))
+        return results
+
+    def build(self):
+        results = self.evaluate()
+        for positions in (192, 320):
+            if self.evaluate(positions) != results:
+                raise model.ModelError("%s depends on POSITIONS" % self.name)
+        for number, phase in enumerate(self.phases):
+            phase.expected = results[number]
+        view = CaseView(self)
+        for function in self.checks:
+            function(view)
+        return results
+
+    def write(self, folder):
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        os.makedirs(folder)
+        counts = []
+        for number, phase in enumerate(self.phases):
+            config_name, beats_name, expect_name = model.phase_files(number)
+            records = [(engine, last, record) for engine, items in enumerate(phase.expected)
+                       for last, record in items]
+            write_lines(os.path.join(folder, config_name), [model.format_config(*line) for line in phase.config])
+            write_lines(os.path.join(folder, beats_name), [model.format_beat(*beat) for beat in phase.beats])
+            write_lines(os.path.join(folder, expect_name), [model.format_record(*item) for item in records])
+            counts += [len(phase.config), len(phase.beats), len(records)]
+        write_lines(os.path.join(folder, "counts.hex"), ["%08x" % value for value in counts])
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+class CaseView:
+    """Look-ups on expected records, for the checks that each case states by hand."""
+
+    def __init__(self, case):
+        self.case = case
+
+    def records(self, engine, tag, phase=0):
+        return [(last, record) for last, record in self.case.phases[phase].expected[engine]
+                if (record >> 40) & 0xFFFF == tag]
+
+    def status(self, engine, tag, phase=0):
+        found = [record for last, record in self.records(engine, tag, phase) if last]
+        if len(found) != 1:
+            raise AssertionError("%s: engine %d tag %04x has %d status records" % (self.case.name, engine, tag, len(found)))
+        record = found[0]
+        return (record >> 22) & 0xF, (record >> 26) & 0x3FFF
+
+    def matches(self, engine, tag, phase=0):
+        return [((record >> 27) & 0x1FFF, (record >> 18) & 0x1FF)
+                for last, record in self.records(engine, tag, phase) if not last]
+
+    def expect_status(self, engine, tag, status, scanned=None, phase=0):
+        got = self.status(engine, tag, phase)
+        if got[0] != status or (scanned is not None and got[1] != scanned):
+            raise AssertionError("%s: engine %d tag %04x gives status %d after %d bytes, expected %d after %s"
+                                 % (self.case.name, engine, tag, got[0], got[1], status, scanned))
+
+    def expect_match(self, engine, tag, offset, position, present=True, phase=0):
+        found = (offset, position) in self.matches(engine, tag, phase)
+        if found != present:
+            raise AssertionError("%s: engine %d tag %04x %s a match at offset %d position %d"
+                                 % (self.case.name, engine, tag, "lacks" if present else "has", offset, position))
+
+
+def by_hand(elements):
+    return expand(elements), elements
+
+
+# basic
+
+def case_basic():
+    case = Case("basic", 101, "both formats, literals, copies, classes, self loops, links, counted repetitions")
+    phase = case.phase()
+    rng = case.rng
+
+    # engine 0, Snappy with hand-made elements
+    plan = phase.plan(0)
+    secret = plan.add("secret").accepts[0]
+    abc = plan.add("ab*c").accepts[0]
+    pets = plan.add("(cat|dog)s").accepts[0]
+    plan.add("[0-9][0-9]x")
+
+    elements = [
+        ("lit", b"xxsecret_"),                      # literal match
+        ("lit", b"ab"), ("copy", 1, 6), ("lit", b"c "),   # offset 1 run of b
+        ("lit", b"cats", 2),                        # literal with a two-byte length
+        ("lit", b"do"), ("copy", 2, 4, 1),          # "dodododo"
+        ("lit", b"gs"),
+        ("lit", b"12"), ("copy", 2, 5), ("lit", b"x"),    # offset 2 digits
+        ("lit", b"se"), ("lit", b"cret"),
+        ("lit", b"abc"), ("copy", 3, 9),            # offset 3 repeats "abc"
+        ("lit", b"sec"), ("copy", 4, 4),            # offset 4 "secs"
+        ("lit", b"dogs!"), ("copy", 5, 12),         # offset 5 over "dogs!"
+        ("lit", b"secret"), ("copy", 6, 13),        # offset 6 over "secret"
+        ("lit", b"1234567"), ("copy", 7, 7, 2), ("lit", b"x"),  # offset 7, two-byte form
+    ]
+    data_a, _ = by_hand(elements)
+    tag_a = phase.unit(0, SNAPPY, 1, data_a, open_flag=True, payload=snappy_encode(elements))
+
+    filler = random_text(rng, 5000)
+    elements = [("lit", b"the secret cat"), ("lit", filler, 4), ("copy", len(filler) + 14, 14, 4),
+                ("copy", len(filler) + 14, 10), ("lit", b"s ab"), ("copy", 5000, 40), ("lit", b"bbbc.")]
+    data_b, _ = by_hand(elements)
+    tag_b = phase.unit(0, SNAPPY, 1, data_b, payload=snappy_encode(elements))
+
+    text = sprinkle(rng, random_text(rng, 3000), [b"secret", b"abbbc", b"cats", b"dogs", b"42x"], 40)
+    phase.unit(0, SNAPPY, 2, text, open_flag=True, close_flag=True)
+
+    # engine 1, LZ4 with hand-made sequences
+    plan = phase.plan(1)
+    for text_pattern in ("secret", "ab*c", "(cat|dog)s", "[0-9][0-9]x"):
+        plan.add(text_pattern)
+    elements = [
+        ("lit", b"a"), ("copy", 1, 4), ("lit", b"bbbbbbbbc"),
+        ("lit", b"dog"), ("copy", 3, 19),            # match length 19 needs one zero extension byte
+        ("lit", b"s" + b"-" * 14 + b"secret"),       # literal length 21 with an extension byte
+        ("copy", 6, 6),
+        ("lit", b"1x"), ("copy", 2, 4),
+        ("lit", b"sec"), ("copy", 3, 5),
+        ("lit", b"abcd"), ("copy", 4, 8),
+        ("lit", b"12x45"), ("copy", 5, 10),
+        ("lit", b"cats.."), ("copy", 6, 300),        # match length 300 with extensions
+        ("lit", b"se" + b"c" + b"ret__"), ("copy", 7, 15),
+        ("lit", bytes(rng.choice(LETTERS) for _ in range(270))),   # literal length 270, extension 255 then 0
+        ("copy", 270, 16),
+        ("lit", b"abbc"),
+    ]
+    data_c, _ = by_hand(elements)
+    tag_c = phase.unit(1, LZ4, 5, data_c, open_flag=True, payload=lz4_encode(elements))
+    elements = [("lit", b"ret and dogs"), ("copy", 12, 4)]
+    data_d, _ = by_hand(elements)
+    # the block ends with a literal-only sequence of zero literals
+    tag_d = phase.unit(1, LZ4, 5, data_d, payload=lz4_encode(elements))
+    text = shaped_text(rng, 6000, 0.5, 40, words=(b"secret", b"abbbbc", b"dogs", b"77x"), word_rate=0.2)
+    phase.unit(1, LZ4, 6, text, open_flag=True)
+    filler = random_bytes(rng, 7000)
+    elements = [("lit", b"cats and dogs, secret"), ("lit", filler), ("copy", 7021, 21), ("copy", 4000, 300),
+                ("lit", b"12x.....")]
+    data_g, _ = by_hand(elements)
+    tag_g = phase.unit(1, LZ4, 6, data_g, payload=lz4_encode(elements))
+
+    # engine 2, counted repetitions in both formats
+    plan = phase.plan(2)
+    ranged = plan.add("a[0-9]{2,3}b").accepts[0]
+    started = plan.add("[xy]{3,5}z").accepts[0]
+    tail = plan.add("q[a-z]{4,6}").accepts[0]
+    wide = plan.add("k.{20,40}m").accepts[0]
+    data_e = (b"a1b a12b a123b a1234b xxz xxxz yxyxyz xyxyxyz qab qabcd qabcdefgh "
+            b"k" + b"-" * 19 + b"m k" + b"-" * 20 + b"m k" + b"-" * 40 + b"m k" + b"-" * 41 + b"m")
+    tag_e = phase.unit(2, SNAPPY, 7, data_e, open_flag=True)
+    text = sprinkle(rng, random_text(rng, 4000, b"abqxyz0123456789 "), [b"a12b", b"xyxz", b"qwerty"], 30)
+    phase.unit(2, LZ4, 8, text, open_flag=True)
+    phase.unit(2, SNAPPY, 7, b"a9" + b"8b" + b"a77b", close_flag=True)
+
+    # engine 3, links, a second mask memory and a link from beyond every POSITIONS size
+    plan = phase.plan(3)
+    route = plan.add("(ab|cd)(ef|gh)*ij")
+    high = plan.add("h[aeiou]+t", base=64).accepts[0]
+    star = plan.add("z(xy)*w")
+    table_column = 70
+    case.table.column(table_column, ALL_BYTES)
+    plan.position(table_column, 8)
+    plan.link(0x1C0 | route.base, table_column)
+    data_f = b"abij cdefij abghefghij cdij abefgj haaat heiot hat hxt zw zxyw zxyxyw zxw abzij"
+    tag_f = phase.unit(3, SNAPPY, 9, data_f, open_flag=True)
+    text = sprinkle(rng, random_text(rng, 2500), [b"hot", b"abij", b"cdghij", b"zxyxyw"], 20)
+    phase.unit(3, LZ4, 10, text, open_flag=True, close_flag=True)
+
+    phase.configure()
+
+    def checks(view):
+        view.expect_status(0, tag_a, 0, len(data_a))
+        view.expect_match(0, tag_a, data_a.index(b"secret") + 5, secret)
+        view.expect_match(0, tag_a, data_a.index(b"bc ") + 1, abc)
+        view.expect_match(0, tag_b, data_b.index(b"cats") + 3, pets)
+        view.expect_status(1, tag_c, 0, len(data_c))
+        view.expect_status(1, tag_d, 0, len(data_d))
+        view.expect_match(1, tag_g, 7021 + 20, phase.plan(1).accepts("secret")[0])
+        view.expect_match(2, tag_e, data_e.index(b"a12b") + 3, ranged)
+        view.expect_match(2, tag_e, data_e.index(b"a1b") + 2, ranged, present=False)
+        view.expect_match(2, tag_e, data_e.index(b"a1234b") + 5, ranged, present=False)
+        view.expect_match(2, tag_e, data_e.index(b" xxxz") + 4, started)
+        view.expect_match(2, tag_e, data_e.index(b" xxz") + 3, started, present=False)
+        view.expect_match(2, tag_e, data_e.index(b"qab ") + 2, tail, present=False)
+        view.expect_match(2, tag_e, data_e.index(b"qabcd ") + 4, tail)
+        view.expect_match(2, tag_e, data_e.index(b"qabcdefgh") + 6, tail)
+        view.expect_match(2, tag_e, data_e.index(b"qabcdefgh") + 7, tail, present=False)
+        short, fits, longest, over = [data_e.index(b"k" + b"-" * n + b"m") + n + 1 for n in (19, 20, 40, 41)]
+        view.expect_match(2, tag_e, short, wide, present=False)
+        view.expect_match(2, tag_e, fits, wide)
+        view.expect_match(2, tag_e, longest, wide)
+        view.expect_match(2, tag_e, over, wide, present=False)
+        if any(position == table_column for _, position in view.matches(3, tag_f)):
+            raise AssertionError("link from an absent position matched")
+        view.expect_match(3, tag_f, data_f.index(b"haaat") + 4, high)
+    case.check(checks)
+    return case
+
+
+# streams
+
+def case_streams():
+    case = Case("streams", 202, "units of one stream back to back and around short units, open and close")
+    phase = case.phase()
+    patterns = ("secret", "x[0-9]{4,6}y", "[0-9]{3,4}q")
+    positions = {}
+    for engine in (2, 5):
+        plan = phase.plan(engine)
+        for text in patterns:
+            positions[text] = plan.add(text).accepts[0]
+    checks = []
+
+    def send(engine, fmt, stream, data, **flags):
+        return phase.unit(engine, fmt, stream, data, **flags)
+
+    for engine, fmt, other in ((2, SNAPPY, LZ4), (5, LZ4, SNAPPY)):
+        # A then B of stream 9, a match and a count split at the boundary
+        a = send(engine, fmt, 9, b"......sec", open_flag=True)
+        b = send(engine, fmt, 9, b"ret x12")
+        c = send(engine, fmt, 9, b"345y 12")
+        d = send(engine, other, 9, b"34q...")
+        checks += [(engine, b, 2, "secret"), (engine, c, 3, "x[0-9]{4,6}y"), (engine, d, 2, "[0-9]{3,4}q")]
+
+        # A, X of one beat on stream 11, then B
+        a = send(engine, fmt, 10, b"more se", open_flag=True)
+        x = send(engine, other, 11, b"s", open_flag=True)
+        b = send(engine, fmt, 10, b"cret x1")
+        x2 = send(engine, fmt, 11, b"ecret")
+        c = send(engine, other, 10, b"2345678y")
+        checks += [(engine, b, 3, "secret"), (engine, x2, 4, "secret")]
+        checks += [(engine, c, 7, None)]
+
+        # one-byte units of one stream, then alternating with another stream
+        tags = [send(engine, fmt, 12, b"s", open_flag=True)]
+        tags += [send(engine, fmt if i % 2 else other, 12, bytes([ch])) for i, ch in enumerate(b"ecret")]
+        checks.append((engine, tags[-1], 0, "secret"))
+        send(engine, fmt, 13, b"x", open_flag=True)
+        for ch in b"123456":
+            send(engine, fmt, 13, bytes([ch]))
+            send(engine, other, 14, bytes([ch]), open_flag=True, close_flag=True)
+        last = send(engine, fmt, 13, b"y")
+        checks.append((engine, last, 0, "x[0-9]{4,6}y"))
+
+        # close, then a unit without the open flag
+        send(engine, fmt, 15, b"sec", open_flag=True)
+        closing = send(engine, fmt, 15, b"ret", close_flag=True)
+        after_close = send(engine, fmt, 15, b"secret")
+        never_saved = send(engine, other, 16, b"secret")
+        garbage = phase.unit(engine, fmt, 19, payload=b"\x00\x01\x02\x03" * 5, uncompressed_length=30)
+        case.check(lambda view, e=engine, t=garbage: view.expect_status(e, t, 4, 0))
+        reopened = send(engine, fmt, 15, b"ret secret", open_flag=True)
+        checks += [(engine, closing, 2, "secret")]
+        case.check(lambda view, e=engine, t=after_close: view.expect_status(e, t, 4, 0))
+        case.check(lambda view, e=engine, t=never_saved: view.expect_status(e, t, 4, 0))
+        case.check(lambda view, e=engine, t=reopened: view.expect_match(e, t, 2, positions["secret"], present=False))
+        case.check(lambda view, e=engine, t=reopened: view.expect_match(e, t, 9, positions["secret"]))
+
+        # a decode error saves nothing, so the next unit restores the older state
+        send(engine, fmt, 17, b"x12 sec", open_flag=True)
+        if fmt == SNAPPY:
+            broken = snappy_encode([("lit", b"re"), ("copy", 9, 4)], 6)
+        else:
+            broken = lz4_encode([("lit", b"re"), ("copy", 9, 4)])
+        failed = phase.unit(engine, fmt, 17, payload=broken, uncompressed_length=6)
+        resumed = send(engine, fmt, 17, b"ret")
+        case.check(lambda view, e=engine, t=failed: view.expect_status(e, t, 3, 2))
+        checks.append((engine, resumed, 2, "secret"))
+
+        # an open unit on a saved stream starts from the initial state
+        send(engine, fmt, 18, b"se", open_flag=True)
+        fresh = send(engine, fmt, 18, b"cret", open_flag=True)
+        case.check(lambda view, e=engine, t=fresh: view.expect_match(e, t, 3, positions["secret"], present=False))
+
+    # longer units of one stream with copies across the boundary
+    rng = case.rng
+    for engine, fmt in ((2, LZ4), (5, SNAPPY)):
+        body = sprinkle(rng, random_text(rng, 3000, LETTERS + b"0123456789xyq"), [b"secret", b"x1234y", b"987q"], 25)
+        first = send(engine, fmt, 20, body[:1499] + b"x123", open_flag=True)
+        second = send(engine, fmt, 20, b"45y" + body[1500:] + b"se")
+        third = send(engine, fmt, 20, b"cret" + body[:200], close_flag=True)
+        checks += [(engine, second, 2, "x[0-9]{4,6}y"), (engine, third, 3, "secret")]
+
+    phase.configure()
+
+    def verify(view):
+        for engine, tag, offset, text in checks:
+            if text is None:
+                view.expect_status(engine, tag, 0)
+                continue
+            view.expect_match(engine, tag, offset, positions[text])
+    case.check(verify)
+    return case
+
+
+# dense
+
+def case_dense():
+    case = Case("dense", 303, "matches on every byte and three accepting positions on one byte")
+    phase = case.phase()
+    rng = case.rng
+    for engine in (0, 1, 3):
+        plan = phase.plan(engine)
+        plan.add(".")
+        plan.add("a")
+        plan.add("[a-c]")
+    plan = phase.plan(6)
+    plan.add("[ab]{2,3}")
+    plan.add("(ab|ba)+")
+    tags = []
+    for engine, fmt in ((0, SNAPPY), (1, LZ4), (3, SNAPPY)):
+        for count in range(2):
+            data = random_text(rng, 600, b"aaabcdxyz ")
+            tags.append((engine, phase.unit(engine, fmt, count, data, open_flag=True), data))
+            fmt = LZ4 if fmt == SNAPPY else SNAPPY
+    data = random_text(rng, 900, b"ab")
+    phase.unit(6, LZ4, 3, data, open_flag=True)
+    phase.configure()
+
+    def verify(view):
+        for engine, tag, data in tags:
+            expected = len(data) + 2 * data.count(b"a") + data.count(b"b") + data.count(b"c")
+            got = len(view.matches(engine, tag))
+            if got != expected:
+                raise AssertionError("dense: engine %d tag %04x has %d matches, counted %d" % (engine, tag, got, expected))
+    case.check(verify)
+    return case
+
+
+# errors
+
+def lz4_stall_tail(count):
+    """A token whose literal length keeps extending: bytes that decode to nothing."""
+    return bytes([0xF0]) + b"\xff" * count
+
+
+def aligned_lz4_prefix(rng, words, size):
+    """LZ4 sequences, each with a match, whose encoding fills whole beats."""
+    filler = 0
+    while True:
+        text = b"z" * filler + sprinkle(rng, random_text(rng, size), words, 3)
+        elements = find_elements(text)
+        if elements[-1][0] == "lit":
+            tail = elements.pop()[1]
+            elements.append(("lit", tail))
+            elements.append(("copy", len(tail), 4))
+        payload = lz4_encode(elements, final=False)
+        if len(payload) % 16 == 0:
+            return expand(elements), payload
+        filler += 1
+
+
+def case_errors():
+    case = Case("errors", 404, "decode, header and framing errors, and a unit broken up by another")
+    phase = case.phase()
+    rng = case.rng
+    for engine in range(8):
+        plan = phase.plan(engine)
+        plan.add("secret")
+        plan.add("x[0-9]{2,4}y")
+    secret_position = phase.plan(0).accepts("secret")[0]
+    words = [b"secret", b"x123y"]
+    statuses = []
+
+    def good(engine, stream, fmt=SNAPPY, open_flag=True, close_flag=False, data=None):
+        if data is None:
+            data = sprinkle(rng, random_text(rng, 200), words, 3)
+        return phase.unit(engine, fmt, stream, data, open_flag=open_flag, close_flag=close_flag)
+
+    def bad(engine, status, scanned, **options):
+        tag = phase.unit(engine, **options)
+        statuses.append((engine, tag, status, scanned))
+        return tag
+
+    prefix = b"a secret then x12y "
+
+    # decode errors, Snappy on engine 0
+    good(0, 1, close_flag=False, data=b"saved sec")
+    bad(0, 3, len(prefix), fmt=SNAPPY, stream=1, uncompressed_length=100,
+        payload=snappy_encode([("lit", prefix), ("copy", len(prefix) + 1, 8)], 100), note="offset before the unit start")
+    good(0, 1, open_flag=False, data=b"ret")
+    bad(0, 3, 4, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=20,
+        payload=snappy_encode([("lit", b"abcd"), ("raw", b"\x0a\x00\x00")], 20), note="copy offset zero")
+    bad(0, 3, 10, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=10,
+        payload=snappy_encode([("lit", b"sec"), ("copy", 3, 4), ("lit", b"ret"), ("lit", b"!")], 10),
+        note="output longer than the uncompressed length")
+    bad(0, 3, 6, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=12,
+        payload=snappy_encode([("lit", b"secret"), ("raw", b"\x0e\x06")], 12), note="ends inside a copy offset")
+    bad(0, 3, 6, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=12,
+        payload=snappy_encode([("lit", b"secret")], 12), note="ends before the output is complete")
+    bad(0, 3, 0, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=6,
+        payload=snappy_encode([("lit", b"secret")], 6, varint=snappy_varint(7)), note="varint too large")
+    bad(0, 3, 0, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=300,
+        payload=snappy_encode([("lit", b"s" * 300)], 300, varint=snappy_varint(44)), note="varint too small")
+    bad(0, 3, 0, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=6,
+        payload=snappy_encode([("lit", b"secret")], 6, varint=b"\x86\x80\x80\x00"), note="varint of four bytes")
+    bad(0, 0, 6, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=6,
+        payload=snappy_encode([("lit", b"secret")], 6, varint=b"\x86\x80\x00"), note="varint of three bytes is allowed")
+    bad(0, 3, 2, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=9,
+        payload=snappy_encode([("lit", b"se"), ("raw", b"\xf0")], 9), note="ends inside a literal length")
+    good(0, 3)
+
+    # decode errors, LZ4 on engine 1
+    good(1, 1, LZ4, data=b"saved sec")
+    bad(1, 3, len(prefix), fmt=LZ4, stream=1, uncompressed_length=100,
+        payload=lz4_encode([("lit", prefix), ("copy", len(prefix) + 1, 8)]), note="offset before the unit start")
+    good(1, 1, LZ4, open_flag=False, data=b"ret")
+    bad(1, 3, 5, fmt=LZ4, stream=2, open_flag=True, uncompressed_length=40,
+        payload=lz4_sequence(b"x12y ", 0, 4) + lz4_sequence(b""), note="offset zero")
+    bad(1, 3, 12, fmt=LZ4, stream=2, open_flag=True, uncompressed_length=12,
+        payload=lz4_encode([("lit", b"secret"), ("copy", 6, 6), ("lit", b"more")]), note="output longer")
+    bad(1, 3, 6, fmt=LZ4, stream=2, open_flag=True, uncompressed_length=12,
+        payload=lz4_sequence(b"secret", 6, 6)[:-1], note="ends inside an offset")
+    bad(1, 3, 6, fmt=LZ4, stream=2, open_flag=True, uncompressed_length=12,
+        payload=lz4_sequence(b"secret"), note="ends before the output is complete")
+    bad(1, 3, 0, fmt=LZ4, stream=2, open_flag=True, uncompressed_length=300,
+        payload=lz4_sequence(b"s" * 300)[:2], note="ends inside a literal length extension")
+    bad(1, 3, 12, fmt=LZ4, stream=2, open_flag=True, uncompressed_length=40,
+        payload=lz4_sequence(b"secret", 6, 6) + b"\x0f\x01\x00\xff", note="ends inside a match length extension")
+    good(1, 3, LZ4)
+
+    # header errors on engine 3
+    def edited(change, check=True):
+        def apply(header):
+            change(header)
+            if check:
+                recheck(header)
+        return apply
+
+    good(3, 1, data=b"saved sec")
+    header_cases = [
+        ("bad marker", edited(lambda h: h.__setitem__(0, 0x53)), {}),
+        ("bad check code", edited(lambda h: h.__setitem__(14, h[14] ^ 0x10), check=False), {}),
+        ("flags reserved bit", edited(lambda h: h.__setitem__(2, h[2] | 0x08)), {}),
+        ("stream reserved bit", edited(lambda h: h.__setitem__(3, h[3] | 0x40)), {}),
+        ("reserved byte", edited(lambda h: h.__setitem__(12, 1)), {}),
+        ("compressed length 12289", edited(lambda h: h.__setitem__(slice(4, 6), (12289).to_bytes(2, "little"))), {}),
+        ("uncompressed length 8193", edited(lambda h: h.__setitem__(slice(6, 8), (8193).to_bytes(2, "little"))), {}),
+        ("compressed length 0", edited(lambda h: h.__setitem__(slice(4, 6), b"\0\0")), {}),
+        ("uncompressed length 0", edited(lambda h: h.__setitem__(slice(6, 8), b"\0\0")), {}),
+    ]
+    for note, change, _ in header_cases:
+        bad(3, 1, 0, fmt=SNAPPY, stream=1, data=b"ret secret", note=note, edit=change)
+    bad(3, 1, 0, fmt=SNAPPY, stream=40, data=b"ret secret", note="bad marker on a stream never opened",
+        edit=edited(lambda h: h.__setitem__(1, 0x59)))
+    tag = phase.tag(3)
+    beats = unit_beats(SNAPPY, 1, tag, snappy_compress(b"ret secret"), 10)
+    beats[0][1] = 0x7FFF
+    phase.raw(3, beats, tag, "header beat without every tkeep bit")
+    statuses.append((3, tag, 1, 0))
+    resumed = good(3, 1, open_flag=False, data=b"ret")
+    case.check(lambda view, tag=resumed: view.expect_match(3, tag, 2, secret_position))
+
+    # framing errors on engine 4
+    good(4, 1, LZ4, data=b"saved sec")
+    tag = phase.tag(4)
+    beats = unit_beats(LZ4, 2, tag, lz4_compress(b"secret"), 6, open_flag=True)
+    phase.raw(4, [[1, 0xFFFF, beats[0][2]]], tag, "tlast on the header")
+    statuses.append((4, tag, 2, 0))
+
+    data, body = aligned_lz4_prefix(rng, words, 150)
+    tail = lz4_stall_tail(20)
+    bad(4, 2, len(data), fmt=LZ4, stream=2, open_flag=True, payload=body + tail, uncompressed_length=8192,
+        compressed_length=len(body) + len(tail) + 40, pad=0xFF, note="tlast early")
+
+    payload = lz4_compress(b"ret a secret x1")
+    late = bad(4, 2, 15, fmt=LZ4, stream=1, payload=payload + b"!" * 20, uncompressed_length=15,
+               compressed_length=len(payload), note="tlast late, restored and not saved")
+    case.check(lambda view: view.expect_match(4, late, 2, secret_position))
+
+    data, body = aligned_lz4_prefix(rng, words, 120)
+    tag = phase.tag(4)
+    beats = unit_beats(LZ4, 2, tag, body + lz4_stall_tail(16), 8192, open_flag=True,
+                       compressed_length=len(body) + 17 + 40, pad=0xFF)
+    beats[-2][1] = 0x7FFF
+    phase.raw(4, beats, tag, "tkeep hole in a middle beat")
+    statuses.append((4, tag, 2, len(data)))
+
+    data, body = aligned_lz4_prefix(rng, words, 100)
+    tag = phase.tag(4)
+    beats = unit_beats(LZ4, 2, tag, body + lz4_sequence(b"q"), len(data) + 1, open_flag=True)
+    beats[-1][1] = 0x8001
+    phase.raw(4, beats, tag, "last beat tkeep not contiguous")
+    statuses.append((4, tag, 2, len(data) + 1))
+
+    text = b"x1234y secret zz"
+    while len(snappy_compress(text)) % 16:
+        text += b"z"
+    tag = phase.tag(4)
+    beats = unit_beats(SNAPPY, 2, tag, snappy_compress(text), len(text), open_flag=True)
+    beats[-1][0] = 0
+    beats.append([1, 0x0000, bytes(16)])
+    phase.raw(4, beats, tag, "last beat without tkeep bits")
+    statuses.append((4, tag, 2, len(text)))
+    resumed = good(4, 1, LZ4, open_flag=False, data=b"ret")
+    case.check(lambda view, tag=resumed: view.expect_match(4, tag, 2, secret_position))
+
+    # engine 2: a0 a1 a2 b0 b1 a3 a4, with other streams kept
+    good(2, 23, data=b"stream 23 sec")
+    good(2, 9, LZ4, data=b"stream 9 x12")
+    good(2, 30, data=b"stream 30 se")
+    for attempt in range(200):
+        text_a = bytearray(sprinkle(rng, random_text(rng, rng.randint(50, 60)), words, 1))
+        # let the beat taken as a header name stream 23
+        text_a[33] = 0x57
+        payload_a = snappy_compress(bytes(text_a))
+        if len(payload_a) < 49 or len(payload_a) > 64 or payload_a[35] & 0x3F != 23:
+            continue
+        tail = len(payload_a) - 48
+        text_b = random_text(rng, 200)
+        payload_b = lz4_compress(text_b)[:tail]
+        if len(payload_b) < tail:
+            continue
+        tag_a = phase.tags[2] + 1
+        tag_b = tag_a + 1
+        beats_a = unit_beats(SNAPPY, 30, (2 << 12) | tag_a, payload_a, len(text_a))
+        beats_b = unit_beats(LZ4, 31, (2 << 12) | tag_b, payload_b, 500, open_flag=True)
+        order = beats_a[:3] + [list(b) for b in beats_b]
+        order[-1][0] = 1
+        order += [list(b) for b in beats_a[3:]]
+        if len(order) != 7:
+            continue
+        probe = model.Block()
+        for node, address, value in mask_lines(case.table) + register_lines({2: phase.plan(2)}) + run_lines([2]):
+            probe.configure(node, address, value)
+        for last, keep, data in order:
+            probe.beat(2, last, keep, data)
+        if probe.notes() or len(probe.engines[2].records) < 2:
+            continue
+        if model.Header(order[5][2]).problems():
+            break
+    else:
+        raise model.ModelError("no unambiguous interleaved pair found")
+    phase.tags[2] += 2
+    phase.raw(2, order, (2 << 12) | tag_a, "a0 a1 a2 b0 b1(tlast) a3 a4(tlast)")
+    statuses.append((2, ((order[5][2][9] << 8) | order[5][2][8]), 1, 0))
+    after = [good(2, 23, open_flag=False, data=b"ret"), good(2, 9, LZ4, open_flag=False, data=b"345y"),
+             good(2, 30, open_flag=False, data=b"cret"), good(2, 31, open_flag=False, data=b"secret")]
+    case.check(lambda view: view.expect_match(2, after[0], 2, secret_position))
+    case.check(lambda view: view.expect_status(2, after[2], 0, 4))
+    case.check(lambda view: view.expect_status(2, after[3], 4, 0))
+
+    # the other engines carry ordinary traffic alongside
+    for engine in (5, 6, 7):
+        good(engine, 4, LZ4 if engine % 2 else SNAPPY, data=sprinkle(rng, random_text(rng, 700), words, 6))
+
+    phase.configure()
+
+    def verify(view):
+        for engine, tag, status, scanned in statuses:
+            view.expect_status(engine, tag, status, scanned)
+    case.check(verify)
+    return case
+
+
+# noroom
+
+def case_noroom():
+    case = Case("noroom", 505, "incompressible units on engines 0 to 6, units compressed about 100:1 on engine 7")
+    phase = case.phase()
+    rng = case.rng
+    for engine in range(8):
+        plan = phase.plan(engine)
+        plan.add("secret")
+        plan.add("[0-9]{3}z")
+    for engine in range(7):
+        data = sprinkle(rng, random_bytes(rng, 4096), [b"secret", b"123z"], 8)
+        phase.unit(engine, SNAPPY if engine % 2 else LZ4, engine, data, open_flag=True)
+    ratios = []
+    for count in range(4):
+        period = bytes(rng.choice(LETTERS) for _ in range(30)) + b"secret"
+        data = (period * (8192 // len(period) + 1))[:8192]
+        payload = lz4_compress(data)
+        ratios.append(len(data) / len(payload))
+        phase.unit(7, LZ4, 40 + count, data, open_flag=True, payload=payload)
+    phase.configure()
+    case.ratios = ratios
+    return case
+
+
+# ring
+
+def case_ring():
+    case = Case("ring", 606, "every engine configured by node address and by broadcast")
+    phase = case.phase()
+    rng = case.rng
+    own = ["abc", "b[0-9]{2}d", "(ca|fe)t", "d+e", "ef[gh]", "f.{3,5}g", "g(hi)*j", "h[a-c]{2,4}i"]
+    for engine in range(8):
+        plan = phase.plan(engine)
+        plan.add("secret")
+        plan.add(own[engine])
+    case.table.place("m[0-9]+n", base=128)
+    phase.plan(5).add("m[0-9]+n", base=128)
+    samples = {}
+    for engine in range(8):
+        text = b" ".join([b"secret", b"abc", b"b12d", b"cat", b"fet", b"ddde", b"efh", b"fxyzg",
+                          b"ghihij", b"hbcai", b"m123n"])
+        data = sprinkle(rng, random_text(rng, 300), [text], 1) + text
+        samples[engine] = (phase.unit(engine, SNAPPY if engine % 2 else LZ4, engine, data, open_flag=True), data)
+
+    # memory 0 goes to every engine, memory 2 only to engine 5
+    lines = mask_lines(case.table, memories=[0])
+    lines += mask_lines(case.table, node=6, memories=[2])
+    phase.config = lines + register_lines(phase.plans, share=True)
+    phase.config += [(model.NODE_BROADCAST, 0x0000, 1)]
+
+    def verify(view):
+        for engine, (tag, data) in samples.items():
+            found = {position for _, position in view.matches(engine, tag)}
+            for other in range(8):
+                accepts = set(phase.plans[other].accepts(own[other]))
+                if other == engine and not accepts <= found:
+                    raise AssertionError("ring: engine %d misses its own pattern" % engine)
+                if other != engine and accepts & found:
+                    raise AssertionError("ring: engine %d matches the pattern of engine %d" % (engine, other))
+            if (engine == 5) != bool(set(phase.plans[5].accepts("m[0-9]+n")) & found):
+                raise AssertionError("ring: memory 2 pattern on engine %d" % engine)
+    case.check(verify)
+    return case
+
+
+# reset
+
+def case_reset():
+    case = Case("reset", 707, "traffic cut by a core reset, then the same units resent after reconfiguration")
+    rng = case.rng
+    units = {}
+    phases = [case.phase(), case.phase()]
+    for phase in phases:
+        for engine in range(8):
+            plan = phase.plan(engine)
+            plan.add("secret")
+            plan.add("x[0-9]{3,5}y")
+    for engine in range(8):
+        fmt = LZ4 if engine % 2 else SNAPPY
+        first = sprinkle(rng, random_text(rng, 1500, LETTERS + b"0123456789xy"), [b"secret", b"x1234y"], 6) + b"sec"
+        second = b"ret x12" + sprinkle(rng, random_text(rng, 1200), [b"secret"], 3)
+        third = sprinkle(rng, random_text(rng, 800), [b"secret", b"x999y"], 4)
+        units[engine] = [(fmt, 2 * engine, first, True, False), (fmt, 2 * engine, second, False, False),
+                         (fmt, 2 * engine + 1, third, True, True)]
+    resent = {}
+    for engine in range(8):
+        for fmt, stream, data, open_flag, close_flag in units[engine]:
+            phases[0].unit(engine, fmt, stream, data, open_flag=open_flag, close_flag=close_flag)
+        order = [1, 0, 1, 2]
+        for index in order:
+            fmt, stream, data, open_flag, close_flag = units[engine][index]
+            tag = phases[1].unit(engine, fmt, stream, data, open_flag=open_flag, close_flag=close_flag)
+            resent.setdefault(engine, []).append(tag)
+    for phase in phases:
+        phase.configure()
+
+    def verify(view):
+        for engine in range(8):
+            view.expect_status(engine, resent[engine][0], 4, 0, phase=1)
+            view.expect_status(engine, resent[engine][2], 0, phase=1)
+            position = phases[1].plans[engine].accepts("secret")[0]
+            view.expect_match(engine, resent[engine][2], 2, position, phase=1)
+    case.check(verify)
+    return case
+
+
+# workload
+
+def case_workload():
+    case = Case("workload", 808, "eight engines, mixed compression ratios, sparse matches")
+    phase = case.phase()
+    rng = case.rng
+    words = [b"secret", b"token=", b"x2718y", b"cat ", b"dogs", b"abbbc", b"id:4242;"]
+    sets = [("secret", "x[0-9]{3,6}y"), ("(cat|dog)s", "ab+c"), ("token=", "id:[0-9]{2,5};"),
+            ("secret", "(cat|dog)s"), ("x[0-9]{3,6}y", "ab+c"), ("token=", "secret"),
+            ("id:[0-9]{2,5};", "(cat|dog)s"), ("ab+c", "x[0-9]{3,6}y")]
+    for engine in range(8):
+        plan = phase.plan(engine)
+        for text in sets[engine]:
+            plan.add(text)
+    mixes = [(1.0, 8192), (2.0, 8192), (4.0, 8192), (20.0, 4096)]
+    case.ratios = []
+    for engine in range(8):
+        order = mixes[engine % 4:] + mixes[:engine % 4]
+        for index, (ratio, size) in enumerate(order):
+            fmt = LZ4 if ratio >= 20 or (engine + index) % 2 else SNAPPY
+            stream = 8 * index + engine
+            if ratio == 1.0:
+                data = sprinkle(rng, random_bytes(rng, size), words, 40)
+                payload = compress(fmt, data)
+            else:
+                data, payload, _ = text_for_ratio(rng, fmt, size, ratio, words=words, word_rate=0.08)
+            case.ratios.append((engine, ratio, fmt, len(data) / len(payload)))
+            phase.unit(engine, fmt, stream, data, open_flag=True, close_flag=index == len(order) - 1, payload=payload)
+    phase.configure()
+
+    def verify(view):
+        scanned = sum(view.status(e, t)[1] for e, t, _, _ in phase.units)
+        matches = sum(len(view.matches(e, t)) for e, t, _, _ in phase.units)
+        case.density = (matches, scanned)
+        if matches * 32 > scanned:
+            raise AssertionError("workload: %d matches in %d bytes is too dense" % (matches, scanned))
+    case.check(verify)
+    return case
+
+
+CASES = [case_basic, case_streams, case_dense, case_errors, case_noroom, case_ring, case_reset, case_workload]
+
+
+# Self-test
+
+def selftest():
+    failures = []
+
+    def expect(condition, text):
+        if not condition:
+            failures.append(text)
+
+    rng = random.Random(1)
+    print("self-test: compressor round trips")
+    sources = [b"a", b"ab" * 3, random_bytes(rng, 8192), random_text(rng, 8192), b"\0" * 8192,
+               shaped_text(rng, 8192, 0.6, 40), shaped_text(rng, 8192, 0.95, 400), b"abcabcabcabcabcabcx"]
+    sources += [random_text(rng, rng.randint(1, 300), b"ab") for _ in range(40)]
+    for data in sources:
+        for fmt, name in ((SNAPPY, "snappy"), (LZ4, "lz4")):
+            payload = compress(fmt, data)
+            result = model.decode(fmt, payload, len(payload), len(data))
+            expect(result.status == 0 and bytes(result.output) == data and not result.ambiguous,
+                   "%s round trip of %d bytes: %r" % (name, len(data), result))
+
+    print("self-test: element forms")
+    forms = [
+        ([("lit", b"x"), ("copy", 1, 70)], None),
+        ([("lit", b"abcdefg")] + [("copy", k, 9) for k in range(1, 8)], None),
+        ([("lit", b"abcd"), ("copy", 4, 4, 1), ("copy", 8, 5, 2), ("copy", 3, 7, 4)], None),
+        ([("lit", b"x" * 61, 1), ("lit", b"y" * 10, 2), ("lit", b"z", 3), ("lit", b"w" * 300, 4)], None),
+        ([("lit", bytes(range(256)) * 9), ("copy", 2000, 11, 1), ("copy", 2047, 4, 1)], None),
+    ]
+    for elements, _ in forms:
+        data = expand(elements)
+        payload = snappy_encode(elements, len(data))
+        result = model.decode_snappy(payload, len(payload), len(data))
+        expect(result.status == 0 and bytes(result.output) == data, "snappy form %r: %r" % (elements[:2], result))
+        lz4_elements = [e[:3] for e in elements if e[0] == "lit" or e[2] >= 4]
+        data = expand(lz4_elements)
+        payload = lz4_encode(lz4_elements)
+        result = model.decode_lz4(payload, len(payload), len(data))
+        expect(result.status == 0 and bytes(result.output) == data, "lz4 form %r: %r" % (elements[:2], result))
+    for length in (14, 15, 16, 269, 270, 271, 524, 525):
+        for match in (4, 18, 19, 20, 273, 274, 275):
+            elements = [("lit", random_text(rng, length)), ("copy", 3, match)]
+            data = expand(elements)
+            payload = lz4_encode(elements)
+            result = model.decode_lz4(payload, len(payload), len(data))
+            expect(result.status == 0 and bytes(result.output) == data, "lz4 lengths %d %d" % (length, match))
+
+    print("self-test: decode errors")
+    errors = [
+        (SNAPPY, snappy_encode([("lit", b"abc"), ("copy", 4, 4)], 7), 7, 3, 3),
+        (SNAPPY, snappy_encode([("lit", b"abc"), ("raw", b"\x0a\x00\x00")], 7), 7, 3, 3),
+        (SNAPPY, snappy_encode([("lit", b"abcdef"), ("lit", b"g")], 6), 6, 3, 6),
+        (SNAPPY, snappy_encode([("lit", b"abcdef")], 7), 7, 3, 6),
+        (SNAPPY, snappy_encode([("lit", b"abc")], 3, varint=b"\x04"), 3, 3, 0),
+        (SNAPPY, snappy_encode([("lit", b"abc")], 3, varint=b"\x83\x80\x80\x00"), 3, 3, 0),
+        (SNAPPY, snappy_encode([("lit", b"abc")], 3, varint=b"\x83\x80\x00"), 3, 0, 3),
+        (SNAPPY, snappy_encode([("lit", b"abc"), ("raw", b"\x0e\x02")], 6), 6, 3, 3),
+        (LZ4, lz4_sequence(b"abc", 4, 4) + lz4_sequence(b""), 7, 3, 3),
+        (LZ4, lz4_sequence(b"abc", 0, 4) + lz4_sequence(b""), 7, 3, 3),
+        (LZ4, lz4_sequence(b"abc", 3, 4) + lz4_sequence(b"x"), 7, 3, 7),
+        (LZ4, lz4_sequence(b"abc", 3, 4)[:-1], 7, 3, 3),
+        (LZ4, lz4_sequence(b"abc"), 7, 3, 3),
+        (LZ4, lz4_sequence(b"abc", 3, 4) + lz4_sequence(b""), 7, 0, 7),
+        (LZ4, lz4_sequence(b"abc", 3, 4) + b"\x0f", 7, 0, 7),
+    ]
+    for fmt, payload, length, status, scanned in errors:
+        result = model.decode(fmt, payload, len(payload), length)
+        expect(result.status == status and len(result.output) == scanned and not result.ambiguous,
+               "decode error case %s: %r, expected status %d after %d" % (payload.hex(), result, status, scanned))
+    result = model.decode_snappy(snappy_encode([("lit", b"abcdef")], 4), 9, 4)
+    expect(result.ambiguous, "an element that crosses the uncompressed length is flagged")
+    payload = lz4_sequence(b"abcdef")[:-2]
+    result = model.decode_lz4(payload, len(payload), 6)
+    expect(result.ambiguous, "a literal cut short is flagged")
+
+    print("self-test: automaton by hand")
+
+    def scan(patterns, chunks, flags=None):
+        table = PatternTable()
+        plan = EnginePlan(table)
+        compiled = [plan.add(text) for text in patterns]
+        block = model.Block()
+        for line in mask_lines(table) + register_lines({0: plan}) + run_lines([0]):
+            block.configure(*line)
+        found = []
+        for index, chunk in enumerate(chunks):
+            open_flag = True if flags is None else flags[index]
+            for last, keep, data in unit_beats(SNAPPY, 3, index, snappy_compress(chunk), len(chunk), open_flag):
+                block.beat(0, last, keep, data)
+        for last, record in block.engines[0].records:
+            if not last:
+                found.append(((record >> 40) & 0xFFFF, (record >> 27) & 0x1FFF, (record >> 18) & 0x1FF))
+        return compiled, found, block.engines[0].records
+
+    compiled, found, _ = scan(["abc"], [b"xxabcabc"])
+    expect(found == [(0, 4, 2), (0, 7, 2)], "abc: %r" % found)
+    compiled, found, _ = scan(["a[0-9]{2,3}b"], [b"a1b a12b a123b a1234b"])
+    expect(found == [(0, 7, 2), (0, 13, 2)], "a[0-9]{2,3}b: %r" % found)
+    compiled, found, _ = scan(["[xy]{3,4}"], [b"xxyxxz"])
+    expect(found == [(0, 2, 1), (0, 3, 1), (0, 4, 1)], "[xy]{3,4}: %r" % found)
+    compiled, found, _ = scan(["ab*c", "(cat|dog)s"], [b"ac abbbc dogs cats"])
+    expect(found == [(0, 1, 2), (0, 7, 2), (0, 12, 9), (0, 17, 9)], "ab*c and (cat|dog)s: %r" % found)
+    compiled, found, _ = scan(["a", "[a-c]", "."], [b"ab"])
+    expect(found == [(0, 0, 0), (0, 0, 1), (0, 0, 2), (0, 1, 1), (0, 1, 2)], "three on one byte: %r" % found)
+    compiled, found, records = scan(["secret"], [b"sec", b"ret", b"ret"], [True, False, True])
+    expect(found == [(1, 2, 5)], "secret across units: %r" % found)
+    compiled, found, records = scan(["secret"], [b"sec", b"ret"], [False, True])
+    expect(records[0] == (1, model.status_record(3, 0, 0, 4)), "status 4: %r" % records[:1])
+
+    print("self-test: automaton against Python regular expressions")
+    patterns = ["secret", "ab*c", "(cat|dog)s", "a[0-9]{2,3}b", "[xy]{3,5}z", "q[a-d]{2,4}",
+                "(ab|cd)(ef|gh)*ij", "h[aeiou]+t", "z(xy)*w", "k.{3,6}m", "[^a-m]{2,3}x", "b(a|e)?d",
+                "(a|b)+c", "[0-9]{4}", "x(yz)+"]
+    alphabet = b"abcdeghijkmqstwxyz0123 "
+    for text_pattern in patterns:
+        table = PatternTable()
+        plan = EnginePlan(table)
+        compiled = plan.add(text_pattern)
+        block = model.Block()
+        for line in mask_lines(table) + register_lines({0: plan}) + run_lines([0]):
+            block.configure(*line)
+        automaton = block.engines[0].config.compiled()
+        regex = re.compile(text_pattern.encode(), re.DOTALL)
+        for trial in range(25):
+            data = bytes(rng.choice(alphabet) for _ in range(60))
+            got = set()
+            automaton.scan(automaton.initial(), data, lambda offset, position: got.add(offset))
+            want = {end - 1 for end in range(1, len(data) + 1)
+                    if any(regex.fullmatch(data, start, end) for start in range(end))}
+            expect(got == want, "%s on %r: model %s, re %s" % (text_pattern, data, sorted(got), sorted(want)))
+
+    print("self-test: header and framing")
+    header = model.make_header(LZ4, 5, 100, 200, 0x1234, True, False)
+    expect(model.Header(header).problems() == [], "good header")
+    header[3] |= 0x80
+    expect("stream reserved bits" in model.Header(header).problems(), "stream reserved bit")
+    stage = model.InputStage()
+    beats = unit_beats(SNAPPY, 1, 1, b"x" * 20, 30)
+    for last, keep, data in beats:
+        unit = stage.beat(last, keep, data)
+    expect(unit.verdict == 0 and len(unit.words) == 3, "two payload beats: %d words" % len(unit.words))
+    beats[-1][1] = 0x000D
+    for last, keep, data in beats:
+        unit = stage.beat(last, keep, data)
+    expect(unit.verdict == 2, "hole in the last tkeep")
+
+    print("self-test: %d failures" % len(failures))
+    for failure in failures[:30]:
+        print("  " + failure)
+    return len(failures)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the bench cases under tests/cases")
+    parser.add_argument("names", nargs="*", help="cases to generate, all when empty")
+    parser.add_argument("--out", default=CASES_DIR)
+    args = parser.parse_args()
+
+    total = 0
+    for factory in CASES:
+        name = factory.__name__[len("case_"):]
+        if args.names and name not in args.names:
+            continue
+        case = factory()
+        case.build()
+        folder = os.path.join(args.out, name)
+        case.write(folder)
+        size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+        total += size
+        for number, phase in enumerate(case.phases):
+            records = sum(len(r) for r in phase.expected)
+            print("%-9s phase %d: %5d config lines, %5d beats, %5d units, %5d records" % (
+                name, number, len(phase.config), len(phase.beats), len(phase.units), records))
+        if getattr(case, "ratios", None):
+            print("%-9s ratios: %s" % (name, " ".join("%.1f" % (r[-1] if isinstance(r, tuple) else r) for r in case.ratios)))
+        if getattr(case, "density", None):
+            print("%-9s %d matches in %d bytes" % (name, case.density[0], case.density[1]))
+        print("%-9s %d bytes written to %s" % (name, size, os.path.relpath(folder, ROOT)))
+    print("total %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()
