@@ -548,8 +548,8 @@ valid flag.
      - ERRORS
      - ro
      - status records with a status other than 0, wraps
-   * - 0x0100 + *p*
-     - POSITION[p]
+   * - 0x0400 + *p*
+     - POSITION[p], *p* < 512
      - rw, protected
      - bit 0 shift, bit 1 self, bit 2 start, bit 3 accept, bits 7:4 window
        for counting units 3 to 0

@@ -363,7 +363,7 @@ class EngineConfig:
             return ACCESS_OK
         if 0x0001 <= address <= 0x0004:
             return ACCESS_NO_REGISTER
-        protected = (0x0100 <= address <= 0x03FF) or (0x1000 <= address < 0x1000 + 0x200 * len(self.mask))
+        protected = (0x0200 <= address <= 0x05FF) or (0x1000 <= address < 0x1000 + 0x200 * len(self.mask))
         if not protected:
             return ACCESS_NO_REGISTER
         if 0x0300 <= address <= 0x03FF and address - 0x0300 >= 2 * COUNTERS:
@@ -372,8 +372,8 @@ class EngineConfig:
             return ACCESS_REFUSED
         self.protected_writes += 1
         self._compiled = None
-        if address < 0x0200:
-            index = address - 0x0100
+        if address >= 0x0400 and address < 0x0600:
+            index = address - 0x0400
             if index < self.positions:
                 self.position[index] = data & 0xFF
         elif address < 0x0300:

@@ -531,7 +531,7 @@ class EnginePlan:
         return compiled
 
     def position(self, position, value):
-        address = 0x0100 + position
+        address = 0x0400 + position
         self.registers[address] = self.registers.get(address, 0) | value
 
     def link(self, source, destination):

@@ -47,7 +47,7 @@ package rxe_pkg;
   localparam logic [15:0] REG_UNITS = 16'h0002;
   localparam logic [15:0] REG_MATCHES = 16'h0003;
   localparam logic [15:0] REG_ERRORS = 16'h0004;
-  localparam logic [15:0] REG_POSITION_BASE = 16'h0100;
+  localparam logic [15:0] REG_POSITION_BASE = 16'h0400;
   localparam logic [15:0] REG_LINK_BASE = 16'h0200;
   localparam logic [15:0] REG_COUNT_BASE = 16'h0300;
   localparam logic [15:0] REG_MASK_BASE = 16'h1000;
