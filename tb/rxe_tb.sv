@@ -1,0 +1,1436 @@
+// Durance-RXE top-level testbench
+
+module rxe_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int ENGINES = 8;
+  localparam int RING_NODES = 9;
+  localparam logic [3:0] NODE_ALL = 4'd15;
+
+  localparam logic [3:0] CMD_NONE = 4'd0;
+  localparam logic [3:0] CMD_POST_WRITE = 4'd1;
+  localparam logic [3:0] CMD_POST_READ = 4'd2;
+  localparam logic [3:0] CMD_FETCH = 4'd3;
+
+  localparam logic [15:0] ADDR_CONTROL = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0001;
+  localparam logic [15:0] ADDR_UNITS = 16'h0002;
+  localparam logic [15:0] ADDR_MATCHES = 16'h0003;
+  localparam logic [15:0] ADDR_ERRORS = 16'h0004;
+  localparam logic [15:0] ADDR_POSITION = 16'h0100;
+  localparam logic [15:0] ADDR_LINK = 16'h0200;
+  localparam logic [15:0] ADDR_COUNT = 16'h0300;
+  localparam logic [15:0] ADDR_MASK = 16'h1000;
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_HEADER_ERRORS = 16'h0001;
+  localparam logic [15:0] ADDR_FRAMING_ERRORS = 16'h0002;
+  localparam logic [15:0] ADDR_UNITS_IN = 16'h0003;
+  localparam logic [31:0] BLOCK_ID = 32'h5258_4531;
+
+  localparam logic [2:0] ACCESS_OK = 3'd0;
+  localparam logic [2:0] ACCESS_REFUSED = 3'd1;
+  localparam logic [2:0] ACCESS_IN_RESET = 3'd2;
+  localparam logic [2:0] ACCESS_NO_REGISTER = 3'd3;
+
+  localparam real RING_HALF_PERIOD = 4.993;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  logic [127:0] s_axis_tdata = '0;
+  logic [15:0] s_axis_tkeep = '0;
+  logic [2:0] s_axis_tdest = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  wire [7:0] s_axis_room;
+
+  wire [63:0] m_axis_tdata;
+  wire [2:0] m_axis_tdest;
+  wire m_axis_tlast;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+
+  logic [7:0] ring_in = '0;
+  logic ring_in_frame = 1'b0;
+  wire [7:0] ring_out;
+  wire ring_out_frame;
+
+  wire [8:0] scan_out;
+
+  rxe_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tdest(s_axis_tdest),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_room(s_axis_room),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tdest(m_axis_tdest),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_in_frame(ring_in_frame),
+    .ring_out(ring_out),
+    .ring_out_frame(ring_out_frame),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(9'd0),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  string case_name = "";
+  real core_period = 1.25;
+  int room_delay = 3;
+  int backpressure = 0;
+  int host_gap = 0;
+  int seed = 1;
+  int watchdog_us = 2000;
+  int max_errors = 10;
+  bit host_keeps_rule = 1'b1;
+
+  // Common state
+  int error_count = 0;
+  bit run_finished = 1'b0;
+  realtime last_progress = 0.0;
+  logic [31:0] random_state = 32'h1;
+
+  // Report and finish
+  function automatic void finish_run();
+    if (run_finished)
+      return;
+    run_finished = 1'b1;
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors, first shown above)", error_count);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= max_errors)
+      $display("[%t] ERROR %s", $realtime, message);
+    if (error_count >= max_errors)
+      finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%t] %s", $realtime, message);
+  endfunction
+
+  // Draw a number below limit from a xorshift generator, so that reseeding $urandom changes nothing
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % limit;
+  endfunction
+
+  // Clocks
+  bit core_hold = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < 0.1)
+      core_period = 1.25;
+    forever begin
+      #(core_period / 2.0);
+      if (!(core_hold && !core_clk))
+        core_clk = ~core_clk;
+    end
+  end
+
+  // Drift the ring clock slowly against the core clock, so that the crossings see every phase
+  initial begin
+    #3.1;
+    forever #(RING_HALF_PERIOD) ring_clk = ~ring_clk;
+  end
+
+  // Case files
+  logic [51:0] config_lines [2][$];
+  logic [151:0] beat_lines [2][$];
+  logic [71:0] expect_lines [2][$];
+  int phase_count = 0;
+  logic [151:0] file_values [$];
+
+  task automatic read_hex(string path, int digits, bit required, output bit found);
+    int fd;
+    string line;
+    logic [151:0] value;
+    int line_number;
+    file_values.delete();
+    found = 1'b0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      if (required)
+        fail($sformatf("cannot open %s", path));
+      return;
+    end
+    found = 1'b1;
+    line_number = 0;
+    while ($fgets(line, fd) != 0) begin
+      int length;
+      line_number++;
+      length = line.len();
+      while (length > 0 && (line[length - 1] == "\n" || line[length - 1] == "\r" || line[length - 1] == " "))
+        length--;
+      if (length == 0)
+        continue;
+      if (length != digits || $sscanf(line, "%h", value) != 1) begin
+        fail($sformatf("%s line %0d is not %0d hex digits", path, line_number, digits));
+        break;
+      end
+      file_values.push_back(value);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case();
+    string base;
+    bit found;
+    int counts [$];
+    base = {"tests/cases/", case_name, "/"};
+    read_hex({base, "counts.hex"}, 8, 1'b1, found);
+    if (!found)
+      return;
+    foreach (file_values[i])
+      counts.push_back(int'(file_values[i][31:0]));
+    if (counts.size() != 3 && counts.size() != 6) begin
+      fail($sformatf("%scounts.hex has %0d lines, not 3 or 6", base, counts.size()));
+      return;
+    end
+    phase_count = counts.size() / 3;
+    for (int phase = 0; phase < phase_count; phase++) begin
+      string suffix;
+      suffix = (phase == 0) ? "" : "_1";
+      read_hex({base, "config", suffix, ".hex"}, 13, 1'b1, found);
+      foreach (file_values[i])
+        config_lines[phase].push_back(file_values[i][51:0]);
+      read_hex({base, "beats", suffix, ".hex"}, 38, 1'b1, found);
+      foreach (file_values[i])
+        beat_lines[phase].push_back(file_values[i]);
+      read_hex({base, "expect", suffix, ".hex"}, 18, 1'b1, found);
+      foreach (file_values[i])
+        expect_lines[phase].push_back(file_values[i][71:0]);
+      if (config_lines[phase].size() != counts[3 * phase] || beat_lines[phase].size() != counts[3 * phase + 1]
+          || expect_lines[phase].size() != counts[3 * phase + 2])
+        fail($sformatf("case %s phase %0d: read %0d config lines, %0d beats, %0d records, counts.hex says %0d, %0d, %0d",
+                       case_name, phase, config_lines[phase].size(), beat_lines[phase].size(),
+                       expect_lines[phase].size(), counts[3 * phase], counts[3 * phase + 1], counts[3 * phase + 2]));
+      note($sformatf("case %s phase %0d: %0d config lines, %0d beats, %0d records", case_name, phase,
+                     config_lines[phase].size(), beat_lines[phase].size(), expect_lines[phase].size()));
+    end
+  endtask
+
+  // Core-domain state
+  longint core_cycle = 0;
+  int core_edges_high = 0;
+  bit core_checks_on = 1'b0;
+  logic [7:0] engines_fed_since_reset = '0;
+
+  // Host state
+  logic [151:0] host_beats [$];
+  int host_engine_queue [ENGINES][$];
+  int host_file_next = 0;
+  int host_beats_total = 0;
+  int host_beats_sent = 0;
+  bit host_enable = 1'b0;
+  bit host_force_next = 1'b0;
+  bit host_abort = 1'b0;
+  int host_current = -1;
+  bit host_current_forced = 1'b0;
+  int host_round_robin = 0;
+  logic [7:0] room_seen_1 = '0;
+  logic [7:0] room_seen_2 = '0;
+  bit tready_low_reported = 1'b0;
+
+  // Checker state
+  logic [64:0] expect_queue [ENGINES][$];
+  int records_expected = 0;
+  int records_received = 0;
+  int records_checked = 0;
+  bit packet_open [ENGINES];
+  logic [21:0] packet_key [ENGINES];
+  logic [21:0] packet_last_place [ENGINES];
+  bit packet_has_match [ENGINES];
+  int unit_count [ENGINES];
+  int match_count [ENGINES];
+  int error_unit_count [ENGINES];
+  int status_count [16];
+  bit status0_seen [ENGINES];
+  longint figure_bytes [ENGINES];
+  longint figure_cycles [ENGINES];
+  logic m_stalled = 1'b0;
+  logic [67:0] m_stalled_record = '0;
+
+  function automatic void clear_checker();
+    for (int e = 0; e < ENGINES; e++) begin
+      expect_queue[e].delete();
+      packet_open[e] = 1'b0;
+      packet_has_match[e] = 1'b0;
+      unit_count[e] = 0;
+      match_count[e] = 0;
+      error_unit_count[e] = 0;
+      status0_seen[e] = 1'b0;
+      figure_bytes[e] = 0;
+      figure_cycles[e] = 0;
+    end
+    for (int s = 0; s < 16; s++)
+      status_count[s] = 0;
+    records_expected = 0;
+    records_received = 0;
+  endfunction
+
+  function automatic void load_expectations(int phase);
+    foreach (expect_lines[phase][i]) begin
+      logic [71:0] line;
+      line = expect_lines[phase][i];
+      if (int'(line[71:68]) >= ENGINES || line[67:65] != 3'd0) begin
+        fail($sformatf("expect line %0d of phase %0d is malformed: %h", i, phase, line));
+        continue;
+      end
+      expect_queue[line[70:68]].push_back({line[64], line[63:0]});
+      records_expected++;
+    end
+  endfunction
+
+  function automatic string describe_record(logic last, logic [63:0] record);
+    if (last)
+      return $sformatf("status{stream %0d tag %04h bytes %0d status %0d cycles %0d}", record[61:56], record[55:40],
+                       record[39:26], record[25:22], record[21:0]);
+    return $sformatf("match{stream %0d tag %04h offset %0d position %0d}", record[61:56], record[55:40],
+                     record[39:27], record[26:18]);
+  endfunction
+
+  // Check one record taken from m_axis
+  function automatic void take_record(logic [2:0] engine, logic last, logic [63:0] record);
+    logic [64:0] expected;
+    logic [63:0] compare_mask;
+    records_received++;
+    records_checked++;
+    last_progress = $realtime;
+
+    // check the record's form
+    if (last && record[63:62] != 2'b10)
+      fail($sformatf("engine %0d: status record with kind %b: %h", engine, record[63:62], record));
+    if (!last && record[63:62] != 2'b01)
+      fail($sformatf("engine %0d: match record with kind %b: %h", engine, record[63:62], record));
+    if (!last && record[17:0] != '0)
+      fail($sformatf("engine %0d: match record with nonzero bits 17:0: %h", engine, record));
+
+    // rebuild the packet of this engine
+    if (packet_open[engine]) begin
+      if (record[61:40] != packet_key[engine])
+        fail($sformatf("engine %0d: %s inside a packet of stream %0d tag %04h", engine, describe_record(last, record),
+                       packet_key[engine][21:16], packet_key[engine][15:0]));
+    end else begin
+      packet_open[engine] = 1'b1;
+      packet_key[engine] = record[61:40];
+      packet_has_match[engine] = 1'b0;
+    end
+    if (!last) begin
+      if (packet_has_match[engine] && record[39:18] <= packet_last_place[engine])
+        fail($sformatf("engine %0d: %s out of byte and position order", engine, describe_record(last, record)));
+      packet_last_place[engine] = record[39:18];
+      packet_has_match[engine] = 1'b1;
+      match_count[engine]++;
+    end else begin
+      logic [3:0] status;
+      logic [13:0] bytes;
+      logic [21:0] cycles;
+      status = record[25:22];
+      bytes = record[39:26];
+      cycles = record[21:0];
+      packet_open[engine] = 1'b0;
+      status_count[status]++;
+      if (status != 4'd0) begin
+        error_unit_count[engine]++;
+        if (cycles != '0)
+          fail($sformatf("engine %0d: %s has nonzero cycles", engine, describe_record(last, record)));
+      end else begin
+        if (status0_seen[engine] && cycles < 22'(bytes))
+          fail($sformatf("engine %0d: %s reports fewer cycles than bytes", engine, describe_record(last, record)));
+        if (!status0_seen[engine] && 23'(cycles) + 23'd1 < 23'(bytes))
+          fail($sformatf("engine %0d: %s reports fewer cycles than bytes", engine, describe_record(last, record)));
+        if (unit_count[engine] > 0) begin
+          figure_bytes[engine] += longint'(bytes);
+          figure_cycles[engine] += longint'(cycles);
+        end
+        status0_seen[engine] = 1'b1;
+      end
+      unit_count[engine]++;
+    end
+
+    // compare with the next expected record of this engine
+    if (expect_queue[engine].size() == 0) begin
+      fail($sformatf("engine %0d: unexpected %s", engine, describe_record(last, record)));
+      return;
+    end
+    expected = expect_queue[engine].pop_front();
+    compare_mask = expected[64] ? 64'hFFFF_FFFF_FFC0_0000 : '1;
+    if (expected[64] != last || (record & compare_mask) != (expected[63:0] & compare_mask))
+      fail($sformatf("engine %0d record %0d: got %s (%h), expected %s (%h)", engine,
+                     unit_count[engine] + match_count[engine] - 1, describe_record(last, record), record,
+                     describe_record(expected[64], expected[63:0]), expected[63:0]));
+  endfunction
+
+  function automatic bit expectations_met();
+    for (int e = 0; e < ENGINES; e++)
+      if (expect_queue[e].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Load the host with one phase's beats
+  function automatic void load_host(int phase);
+    host_beats.delete();
+    for (int e = 0; e < ENGINES; e++)
+      host_engine_queue[e].delete();
+    foreach (beat_lines[phase][i]) begin
+      logic [151:0] beat;
+      beat = beat_lines[phase][i];
+      if (int'(beat[151:148]) >= ENGINES || beat[147:145] != 3'd0)
+        fail($sformatf("beat line %0d of phase %0d is malformed", i, phase));
+      host_beats.push_back(beat);
+      host_engine_queue[beat[150:148]].push_back(i);
+    end
+    host_file_next = 0;
+    host_beats_total = host_beats.size();
+    host_beats_sent = 0;
+    host_current = -1;
+  endfunction
+
+  function automatic void host_drop_all();
+    host_beats.delete();
+    for (int e = 0; e < ENGINES; e++)
+      host_engine_queue[e].delete();
+    host_file_next = 0;
+    host_beats_total = 0;
+    host_beats_sent = 0;
+    host_current = -1;
+    host_current_forced = 1'b0;
+  endfunction
+
+  // Take the next beat for the host, or -1
+  function automatic int host_pick(logic [7:0] allowed, bit forced);
+    if (!host_keeps_rule) begin
+      if (host_file_next < host_beats_total) begin
+        host_file_next++;
+        return host_file_next - 1;
+      end
+      return -1;
+    end
+    if (forced) begin
+      int best;
+      int best_engine;
+      best = -1;
+      best_engine = 0;
+      for (int e = 0; e < ENGINES; e++)
+        if (host_engine_queue[e].size() != 0 && (best < 0 || host_engine_queue[e][0] < best)) begin
+          best = host_engine_queue[e][0];
+          best_engine = e;
+        end
+      if (best >= 0)
+        void'(host_engine_queue[best_engine].pop_front());
+      return best;
+    end
+    for (int i = 0; i < ENGINES; i++) begin
+      int e;
+      e = (host_round_robin + i) % ENGINES;
+      if (allowed[e] && host_engine_queue[e].size() != 0) begin
+        host_round_robin = (e + 1) % ENGINES;
+        return host_engine_queue[e].pop_front();
+      end
+    end
+    return -1;
+  endfunction
+
+  // Core domain: reset window checks, record sink and host, in this order at every edge
+  always @(posedge core_clk) begin
+    logic [7:0] allowed;
+    core_cycle++;
+    if (!core_rst_n)
+      core_edges_high = 0;
+    else if (core_edges_high < 1_000_000)
+      core_edges_high++;
+
+    // check the outputs that a core reset gates
+    if (core_checks_on && (!core_rst_n || core_edges_high <= 2)) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready is not 0 during core reset or in the two edges after it");
+      if (s_axis_room !== 8'h00)
+        fail($sformatf("s_axis_room is %b during core reset or in the two edges after it", s_axis_room));
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is not 0 during core reset or in the two edges after it");
+    end
+    if (core_checks_on && core_edges_high == 23)
+      for (int e = 0; e < ENGINES; e++)
+        if (!engines_fed_since_reset[e] && s_axis_room[e] !== 1'b1)
+          fail($sformatf("s_axis_room[%0d] has not risen 20 cycles after the core reset", e));
+
+    // take records
+    if (core_checks_on && core_rst_n && core_edges_high > 2) begin
+      if (m_stalled && (m_axis_tvalid !== 1'b1 || {m_axis_tdest, m_axis_tlast, m_axis_tdata} !== m_stalled_record))
+        fail("m_axis changed or withdrew a record before its transfer");
+      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+        take_record(m_axis_tdest, m_axis_tlast, m_axis_tdata);
+      m_stalled = (m_axis_tvalid === 1'b1) && !m_axis_tready;
+      m_stalled_record = {m_axis_tdest, m_axis_tlast, m_axis_tdata};
+    end else begin
+      m_stalled = 1'b0;
+    end
+    m_axis_tready <= (backpressure == 0) || (random_below(100) >= backpressure);
+
+    // account for the beat on s_axis
+    if (s_axis_tvalid && core_rst_n && core_edges_high > 2) begin
+      if (s_axis_tready === 1'b1) begin
+        host_beats_sent++;
+        engines_fed_since_reset[s_axis_tdest] = 1'b1;
+        last_progress = $realtime;
+        host_current = -1;
+        host_current_forced = 1'b0;
+      end else if (host_keeps_rule && !host_current_forced && !tready_low_reported) begin
+        tready_low_reported = 1'b1;
+        fail($sformatf("s_axis_tready is 0 for a beat to engine %0d sent by the room rule", s_axis_tdest));
+      end
+    end
+
+    // read the room at the chosen reaction delay
+    case (room_delay)
+      1: allowed = s_axis_room;
+      2: allowed = room_seen_1;
+      default: allowed = room_seen_2;
+    endcase
+    room_seen_2 = room_seen_1;
+    room_seen_1 = s_axis_room;
+
+    // choose the next beat
+    if (host_abort) begin
+      host_drop_all();
+      host_abort = 1'b0;
+    end
+    if (host_current < 0 && host_enable && core_rst_n) begin
+      if (host_force_next) begin
+        host_current = host_pick(allowed, 1'b1);
+        host_current_forced = host_current >= 0;
+        host_force_next = 1'b0;
+      end else if (host_gap == 0 || random_below(100) >= host_gap) begin
+        host_current = host_pick(allowed, 1'b0);
+        host_current_forced = 1'b0;
+      end
+    end
+    if (host_current >= 0) begin
+      logic [151:0] beat;
+      beat = host_beats[host_current];
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= beat[127:0];
+      s_axis_tkeep <= beat[143:128];
+      s_axis_tlast <= beat[144];
+      s_axis_tdest <= beat[150:148];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+    end
+  end
+
+  // Ring driver and monitor
+  logic [63:0] ring_send_queue [$];
+  int ring_send_ticket [$];
+  int ring_next_ticket = 0;
+  logic [63:0] ring_sending = '0;
+  int ring_send_index = 0;
+  bit ring_driver_paused = 1'b0;
+  logic [63:0] ring_flight_frame [$];
+  int ring_flight_ticket [$];
+  logic [63:0] ring_replies [int];
+  bit ring_lost [int];
+  logic [63:0] ring_receiving = '0;
+  int ring_receive_index = 0;
+  int ring_edges_low = 0;
+  bit ring_checks_on = 1'b0;
+  longint ring_frames_back = 0;
+
+  function automatic logic [63:0] make_frame(logic [3:0] command, logic [3:0] node, logic [15:0] address,
+                                             logic [31:0] data);
+    return {8'h00, data, address, command, node};
+  endfunction
+
+  function automatic int ring_send(logic [63:0] frame);
+    ring_send_queue.push_back(frame);
+    ring_send_ticket.push_back(ring_next_ticket);
+    ring_next_ticket++;
+    return ring_next_ticket - 1;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (!ring_driver_paused) begin
+      if (ring_send_index == 0 && ring_send_queue.size() != 0) begin
+        ring_sending = ring_send_queue.pop_front();
+        ring_flight_frame.push_back(ring_sending);
+        ring_flight_ticket.push_back(ring_send_ticket.pop_front());
+        ring_in <= ring_sending[7:0];
+        ring_in_frame <= 1'b1;
+        ring_send_index = 1;
+      end else if (ring_send_index != 0) begin
+        ring_in <= ring_sending[8 * ring_send_index +: 8];
+        ring_in_frame <= 1'b0;
+        ring_send_index = (ring_send_index + 1) % 8;
+      end else begin
+        ring_in <= '0;
+        ring_in_frame <= 1'b0;
+      end
+    end
+  end
+
+  // Match a frame from ring_out with the oldest frame in flight
+  function automatic void ring_frame_back(logic [63:0] frame);
+    logic [63:0] sent;
+    int ticket;
+    logic [3:0] command;
+    logic [3:0] node;
+    ring_frames_back++;
+    last_progress = $realtime;
+    if (ring_flight_frame.size() == 0) begin
+      fail($sformatf("frame %h on ring_out that was never sent or was sent while ignored", frame));
+      return;
+    end
+    sent = ring_flight_frame.pop_front();
+    ticket = ring_flight_ticket.pop_front();
+    command = sent[7:4];
+    node = sent[3:0];
+    if (frame[23:0] != sent[23:0])
+      fail($sformatf("ring frame %h came back with its command or address changed: %h", sent, frame));
+    else if (command == CMD_POST_WRITE || command == CMD_POST_READ) begin
+      if (int'(node) < RING_NODES || node == NODE_ALL) begin
+        if (frame[55:0] != sent[55:0] || frame[63:58] != 6'd0)
+          fail($sformatf("post frame %h came back as %h", sent, frame));
+      end else if (frame != sent)
+        fail($sformatf("post frame %h to no node came back changed: %h", sent, frame));
+    end else if (command == CMD_FETCH) begin
+      if (int'(node) < RING_NODES) begin
+        if (frame[62:59] != 4'd0)
+          fail($sformatf("fetch frame %h came back with reply byte %h", sent, frame[63:56]));
+      end else if (node == NODE_ALL) begin
+        if (frame[55:48] != sent[55:48])
+          fail($sformatf("broadcast fetch %h came back with byte 6 changed: %h", sent, frame));
+      end else if (frame != sent)
+        fail($sformatf("fetch frame %h to no node came back changed: %h", sent, frame));
+    end else if (frame != sent)
+      fail($sformatf("frame %h with command %0d came back changed: %h", sent, command, frame));
+    ring_replies[ticket] = frame;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      ring_edges_low++;
+    else
+      ring_edges_low = 0;
+    if (ring_checks_on && !ring_rst_n && ring_edges_low >= 2 && (ring_out !== 8'h00 || ring_out_frame !== 1'b0))
+      fail($sformatf("ring_out is %h, frame %b, during ring reset", ring_out, ring_out_frame));
+    if (ring_checks_on && ring_rst_n) begin
+      if (ring_out_frame === 1'b1) begin
+        if (ring_receive_index != 0)
+          fail($sformatf("frame on ring_out cut short after %0d bytes", ring_receive_index));
+        ring_receiving = '0;
+        ring_receiving[7:0] = ring_out;
+        ring_receive_index = 1;
+      end else if (ring_receive_index != 0) begin
+        ring_receiving[8 * ring_receive_index +: 8] = ring_out;
+        ring_receive_index = (ring_receive_index + 1) % 8;
+        if (ring_receive_index == 0)
+          ring_frame_back(ring_receiving);
+      end
+    end else begin
+      ring_receive_index = 0;
+    end
+  end
+
+  // Forget every frame on the ring, as a ring reset loses them
+  function automatic void ring_flush();
+    foreach (ring_flight_ticket[i])
+      ring_lost[ring_flight_ticket[i]] = 1'b1;
+    ring_flight_frame.delete();
+    ring_flight_ticket.delete();
+    ring_receive_index = 0;
+  endfunction
+
+  task automatic ring_wait(int ticket, output logic [63:0] frame, output bit lost);
+    while (!ring_replies.exists(ticket) && !ring_lost.exists(ticket))
+      @(posedge ring_clk);
+    lost = ring_lost.exists(ticket);
+    frame = lost ? '0 : ring_replies[ticket];
+    if (lost)
+      ring_lost.delete(ticket);
+    else
+      ring_replies.delete(ticket);
+  endtask
+
+  task automatic ring_transfer(logic [63:0] frame_out, output logic [63:0] frame_back);
+    bit lost;
+    ring_wait(ring_send(frame_out), frame_back, lost);
+    if (lost)
+      fail($sformatf("ring frame %h lost", frame_out));
+  endtask
+
+  function automatic bit reply_taken(logic [63:0] frame);
+    return frame[56] && !frame[57];
+  endfunction
+
+  // Fetch one node's result
+  task automatic fetch(logic [3:0] node, output bit done, output logic [2:0] status, output logic [31:0] data);
+    logic [63:0] frame;
+    ring_transfer(make_frame(CMD_FETCH, node, 16'h0000, 32'h0), frame);
+    done = frame[63];
+    status = frame[58:56];
+    data = frame[55:24];
+  endtask
+
+  // Fetch the engines' set-only bits of a broadcast
+  task automatic fetch_all(output logic [7:0] done, output logic [7:0] failed, output logic [7:0] in_reset);
+    logic [63:0] frame;
+    ring_transfer(make_frame(CMD_FETCH, NODE_ALL, 16'h0000, 32'h0), frame);
+    done = frame[31:24];
+    failed = frame[39:32];
+    in_reset = frame[47:40];
+  endtask
+
+  // Post an access to one node and fetch until done
+  task automatic access(logic write, logic [3:0] node, logic [15:0] address, logic [31:0] data,
+                        output logic [2:0] status, output logic [31:0] read_data);
+    int post_ticket;
+    int fetch_ticket;
+    logic [63:0] post_back;
+    logic [63:0] fetch_back;
+    bit lost;
+    post_ticket = ring_send(make_frame(write ? CMD_POST_WRITE : CMD_POST_READ, node, address, data));
+    fetch_ticket = ring_send(make_frame(CMD_FETCH, node, 16'h0000, 32'h0));
+    ring_wait(post_ticket, post_back, lost);
+    if (!lost && !reply_taken(post_back))
+      fail($sformatf("node %0d did not take post %h: reply %h", node, post_back[55:0], post_back[63:56]));
+    for (int tries = 0; tries < 1000; tries++) begin
+      ring_wait(fetch_ticket, fetch_back, lost);
+      if (lost) begin
+        fail($sformatf("fetch of node %0d lost", node));
+        break;
+      end
+      if (fetch_back[63])
+        break;
+      fetch_ticket = ring_send(make_frame(CMD_FETCH, node, 16'h0000, 32'h0));
+    end
+    if (!fetch_back[63])
+      fail($sformatf("node %0d never finished access %h", node, post_back[55:0]));
+    status = fetch_back[58:56];
+    read_data = fetch_back[55:24];
+  endtask
+
+  task automatic expect_read(logic [3:0] node, logic [15:0] address, logic [31:0] expected, logic [31:0] mask,
+                             logic [2:0] expected_status);
+    logic [2:0] status;
+    logic [31:0] data;
+    access(1'b0, node, address, 32'h0, status, data);
+    if (status != expected_status)
+      fail($sformatf("read of node %0d address %04h: status %0d, expected %0d", node, address, status,
+                     expected_status));
+    else if (status == ACCESS_OK && ((data ^ expected) & mask) != 32'h0)
+      fail($sformatf("read of node %0d address %04h: %08h, expected %08h under mask %08h", node, address, data,
+                     expected, mask));
+  endtask
+
+  task automatic expect_write(logic [3:0] node, logic [15:0] address, logic [31:0] data,
+                              logic [2:0] expected_status);
+    logic [2:0] status;
+    logic [31:0] read_data;
+    access(1'b1, node, address, data, status, read_data);
+    if (status != expected_status)
+      fail($sformatf("write of %08h to node %0d address %04h: status %0d, expected %0d", data, node, address,
+                     status, expected_status));
+  endtask
+
+  task automatic read_register(logic [3:0] node, logic [15:0] address, output logic [31:0] data);
+    logic [2:0] status;
+    access(1'b0, node, address, 32'h0, status, data);
+    if (status != ACCESS_OK)
+      fail($sformatf("read of node %0d address %04h: status %0d", node, address, status));
+  endtask
+
+  // Broadcast a write and check each engine's bits
+  task automatic broadcast_write(logic [15:0] address, logic [31:0] data, logic [7:0] expected_failed,
+                                 logic [7:0] expected_in_reset);
+    logic [63:0] post_back;
+    logic [7:0] done;
+    logic [7:0] failed;
+    logic [7:0] in_reset;
+    ring_transfer(make_frame(CMD_POST_WRITE, NODE_ALL, address, data), post_back);
+    if (!post_back[56] || post_back[57])
+      fail($sformatf("broadcast post %h: reply %h, expected every engine to take it", post_back[55:0],
+                     post_back[63:56]));
+    for (int tries = 0; tries < 1000; tries++) begin
+      fetch_all(done, failed, in_reset);
+      if (done == 8'hFF)
+        break;
+    end
+    if (done != 8'hFF || failed != expected_failed || in_reset != expected_in_reset)
+      fail($sformatf("broadcast write to %04h: done %b error %b in reset %b, expected 11111111 %b %b", address, done,
+                     failed, in_reset, expected_failed, expected_in_reset));
+  endtask
+
+  // Configuration, with posts to different nodes overlapped on the ring
+  logic [31:0] shadow [int];
+
+  function automatic int shadow_key(int node, logic [15:0] address);
+    return node * 65536 + int'(address);
+  endfunction
+
+  function automatic void shadow_write(logic [3:0] node, logic [15:0] address, logic [31:0] data);
+    if (node == NODE_ALL) begin
+      for (int e = 1; e <= ENGINES; e++)
+        shadow[shadow_key(e, address)] = data;
+    end else
+      shadow[shadow_key(int'(node), address)] = data;
+  endfunction
+
+  task automatic apply_config(int phase);
+    int total;
+    int head;
+    int finished;
+    int line_of [16];
+    int post_ticket [16];
+    int fetch_ticket [16];
+    bit post_checked [16];
+    total = config_lines[phase].size();
+    head = 0;
+    finished = 0;
+    for (int n = 0; n < 16; n++)
+      line_of[n] = -1;
+    note($sformatf("phase %0d: applying %0d configuration lines", phase, total));
+    while (finished < total && !run_finished) begin
+      int batch [$];
+
+      // post every following line whose node is free, stopping at the first that is not
+      while (head < total) begin
+        logic [51:0] line;
+        logic [3:0] node;
+        bit free;
+        line = config_lines[phase][head];
+        node = line[51:48];
+        if (int'(node) >= RING_NODES && node != NODE_ALL) begin
+          fail($sformatf("configuration line %0d names node %0d", head, node));
+          head++;
+          finished++;
+          continue;
+        end
+        free = line_of[node] < 0 && line_of[NODE_ALL] < 0;
+        if (node == NODE_ALL)
+          for (int e = 1; e <= ENGINES; e++)
+            free &= line_of[e] < 0;
+        else if (node == 4'd0)
+          free = line_of[0] < 0;
+        if (!free)
+          break;
+        line_of[node] = head;
+        post_checked[node] = 1'b0;
+        post_ticket[node] = ring_send(make_frame(CMD_POST_WRITE, node, line[47:32], line[31:0]));
+        shadow_write(node, line[47:32], line[31:0]);
+        batch.push_back(int'(node));
+        head++;
+      end
+      foreach (batch[i])
+        fetch_ticket[batch[i]] = ring_send(make_frame(CMD_FETCH, 4'(batch[i]), 16'h0000, 32'h0));
+      @(posedge ring_clk);
+
+      // collect results
+      for (int n = 0; n < 16; n++) begin
+        logic [63:0] frame;
+        if (line_of[n] < 0)
+          continue;
+        if (!post_checked[n] && ring_replies.exists(post_ticket[n])) begin
+          frame = ring_replies[post_ticket[n]];
+          ring_replies.delete(post_ticket[n]);
+          post_checked[n] = 1'b1;
+          if (!frame[56] || frame[57])
+            fail($sformatf("configuration line %0d: node %0d did not take the post, reply %h", line_of[n], n,
+                           frame[63:56]));
+        end
+        if (!ring_replies.exists(fetch_ticket[n]))
+          continue;
+        frame = ring_replies[fetch_ticket[n]];
+        ring_replies.delete(fetch_ticket[n]);
+        if (n == int'(NODE_ALL) ? frame[31:24] != 8'hFF : !frame[63]) begin
+          fetch_ticket[n] = ring_send(make_frame(CMD_FETCH, n[3:0], 16'h0000, 32'h0));
+          continue;
+        end
+        if (n == int'(NODE_ALL) ? frame[47:32] != 16'h0 : frame[58:56] != ACCESS_OK)
+          fail($sformatf("configuration line %0d (%013h): %s", line_of[n], config_lines[phase][line_of[n]],
+                         n == int'(NODE_ALL) ? $sformatf("error bits %b, in-reset bits %b", frame[39:32], frame[47:40])
+                                       : $sformatf("status %0d", frame[58:56])));
+        line_of[n] = -1;
+        finished++;
+        if (finished % 512 == 0)
+          note($sformatf("phase %0d: %0d of %0d configuration lines done", phase, finished, total));
+      end
+    end
+    note($sformatf("phase %0d: configuration done", phase));
+  endtask
+
+  // Traffic
+  task automatic start_traffic(int phase, bit force_first);
+    load_expectations(phase);
+    load_host(phase);
+    host_force_next = force_first;
+    host_enable = 1'b1;
+    note($sformatf("phase %0d: sending %0d beats, expecting %0d records", phase, host_beats_total,
+                   expect_lines[phase].size()));
+  endtask
+
+  task automatic wait_traffic(int phase);
+    longint start_cycle;
+    longint last_note;
+    start_cycle = core_cycle;
+    last_note = core_cycle;
+    while (!run_finished && !(host_beats_sent == host_beats_total && host_current < 0 && expectations_met())) begin
+      @(posedge core_clk);
+      if (core_cycle - last_note >= 20000) begin
+        last_note = core_cycle;
+        note($sformatf("phase %0d: %0d of %0d beats sent, %0d of %0d records received", phase, host_beats_sent,
+                       host_beats_total, records_received, records_expected));
+      end
+    end
+    host_enable = 1'b0;
+
+    // catch late or duplicated records
+    repeat (200) @(posedge core_clk);
+    note($sformatf("phase %0d: traffic done in %0d core cycles, %0d records", phase, core_cycle - start_cycle,
+                   records_received));
+  endtask
+
+  // Reset both domains at the start
+  task automatic reset_all();
+    #2.0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_checks_on = 1'b1;
+    ring_checks_on = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    engines_fed_since_reset = '0;
+    core_rst_n = 1'b1;
+    repeat (30) @(posedge core_clk);
+    repeat (3) @(posedge ring_clk);
+    note("resets released");
+  endtask
+
+  // Assert the core reset in the middle of a cycle
+  task automatic core_reset_start();
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    engines_fed_since_reset = '0;
+    core_rst_n = 1'b1;
+  endtask
+
+  // Check the block ID and that every engine is stopped, and idle unless units may already wait
+  task automatic check_idle_after_reset(bit units_waiting);
+    expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
+    for (int e = 0; e < ENGINES; e++) begin
+      expect_read(4'(e + 1), ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, ACCESS_OK);
+      expect_read(4'(e + 1), ADDR_STATUS, 32'h6, units_waiting ? 32'h2 : 32'h6, ACCESS_OK);
+    end
+  endtask
+
+  // Compare the counters with the records taken since the last core reset
+  task automatic check_counters();
+    logic [31:0] value;
+    int units_total;
+    for (int e = 0; e < ENGINES; e++) begin
+      logic [31:0] run;
+      expect_read(4'(e + 1), ADDR_UNITS, unit_count[e], 32'hFFFF_FFFF, ACCESS_OK);
+      expect_read(4'(e + 1), ADDR_MATCHES, match_count[e], 32'hFFFF_FFFF, ACCESS_OK);
+      expect_read(4'(e + 1), ADDR_ERRORS, error_unit_count[e], 32'hFFFF_FFFF, ACCESS_OK);
+      read_register(4'(e + 1), ADDR_CONTROL, run);
+      expect_read(4'(e + 1), ADDR_STATUS, {29'd0, 1'b1, !run[0], 1'b0}, 32'h6, ACCESS_OK);
+    end
+    units_total = 0;
+    for (int s = 0; s < 16; s++)
+      units_total += status_count[s];
+    expect_read(4'd0, ADDR_HEADER_ERRORS, status_count[1], 32'hFFFF_FFFF, ACCESS_OK);
+    read_register(4'd0, ADDR_FRAMING_ERRORS, value);
+    if (value < status_count[2] || value > status_count[2] + status_count[1])
+      fail($sformatf("FRAMING_ERRORS is %0d with %0d framing and %0d header error records", value, status_count[2],
+                     status_count[1]));
+    read_register(4'd0, ADDR_UNITS_IN, value);
+    if (value != units_total && value != units_total - status_count[1])
+      fail($sformatf("UNITS_IN is %0d with %0d status records, %0d of them header errors", value, units_total,
+                     status_count[1]));
+    note("counters match the records");
+  endtask
+
+  // Print the scan rate of the status-0 units after each engine's first
+  task automatic report_scan_rate();
+    real rate;
+    longint scaled;
+    rate = 0.0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (figure_cycles[e] == 0)
+        continue;
+      note($sformatf("engine %0d: %0d bytes in %0d cycles", e, figure_bytes[e], figure_cycles[e]));
+      rate += real'(figure_bytes[e]) / real'(figure_cycles[e]) * 0.8;
+    end
+    if (rate == 0.0) begin
+      fail("no status-0 unit after an engine's first unit, so no scan rate");
+      return;
+    end
+    scaled = longint'($floor(rate * 10000.0));
+    $display("FIGURE scan_gbps %0d.%04d", scaled / 10000, scaled % 10000);
+  endtask
+
+  // Run a phase from configuration to the last record
+  task automatic run_phase(int phase);
+    longint start_cycle;
+    apply_config(phase);
+    start_cycle = core_cycle;
+    start_traffic(phase, 1'b0);
+    wait_traffic(phase);
+    if (phase == 0 && test_name == "workload")
+      $display("FIGURE cycles %0d", core_cycle - start_cycle - 200);
+  endtask
+
+  // Field masks of the readable configuration registers
+  function automatic logic [31:0] register_mask(logic [15:0] address);
+    if (address[15:8] == 8'h01)
+      return 32'h0000_00FF;
+    if (address[15:8] == 8'h02)
+      return 32'h81FF_01FF;
+    if (address[15:8] == 8'h03)
+      return address[0] ? 32'h0000_3F3F : 32'h81FF_03FF;
+    return 32'h0;
+  endfunction
+
+  // Ring run: every node, refusals, no register, busy, broadcast bits and the core reset
+  task automatic ring_checks_running();
+    logic [7:0] running;
+    logic [31:0] control;
+    running = '0;
+    note("ring: node 0 registers");
+    expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
+    expect_write(4'd0, ADDR_ID, 32'h0, ACCESS_NO_REGISTER);
+    expect_read(4'd0, 16'h0004, 32'h0, 32'h0, ACCESS_NO_REGISTER);
+    expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
+
+    // reach every engine while its units run
+    for (int e = 0; e < ENGINES; e++) begin
+      logic [3:0] node;
+      int checked;
+      node = 4'(e + 1);
+      note($sformatf("ring: node %0d registers", node));
+      read_register(node, ADDR_CONTROL, control);
+      running[e] = control[0];
+      expect_write(node, ADDR_CONTROL, control, ACCESS_OK);
+      expect_read(node, ADDR_CONTROL, control, 32'h1, ACCESS_OK);
+      expect_read(node, 16'h0005, 32'h0, 32'h0, ACCESS_NO_REGISTER);
+      expect_read(node, 16'h00FF, 32'h0, 32'h0, ACCESS_NO_REGISTER);
+      expect_write(node, ADDR_UNITS, 32'h0, ACCESS_NO_REGISTER);
+      expect_write(node, ADDR_STATUS, 32'h0, ACCESS_NO_REGISTER);
+
+      // read back configuration values, then try to change one
+      checked = 0;
+      foreach (shadow[key]) begin
+        logic [15:0] address;
+        if (key / 65536 != int'(node) || checked >= 6)
+          continue;
+        address = 16'(key % 65536);
+        if (register_mask(address) == 32'h0)
+          continue;
+        expect_read(node, address, shadow[key], register_mask(address), ACCESS_OK);
+        if (running[e] && checked == 0) begin
+          expect_write(node, address, ~shadow[key], ACCESS_REFUSED);
+          expect_read(node, address, shadow[key], register_mask(address), ACCESS_OK);
+        end
+        checked++;
+      end
+      if (running[e]) begin
+        expect_read(node, ADDR_STATUS, 32'h0, 32'h2, ACCESS_OK);
+        expect_read(node, ADDR_MASK, 32'h0, 32'h0, ACCESS_REFUSED);
+        expect_write(node, ADDR_MASK + 16'd1, 32'h0, ACCESS_REFUSED);
+      end
+    end
+
+    // a broadcast mask write that the running engines refuse
+    note($sformatf("ring: broadcast mask write with engines %b running", running));
+    broadcast_write(ADDR_MASK, 32'h0, running, 8'h00);
+    for (int e = 0; e < ENGINES; e++) begin
+      bit done;
+      logic [2:0] status;
+      logic [31:0] data;
+      fetch(4'(e + 1), done, status, data);
+      if (!done || status != (running[e] ? ACCESS_REFUSED : ACCESS_OK))
+        fail($sformatf("node %0d after the broadcast: done %b status %0d", e + 1, done, status));
+    end
+
+    // posts to a busy node: hold the core clock so that the first access cannot finish
+    note("ring: posts to busy nodes with the core clock held");
+    begin
+      int tickets [4];
+      logic [63:0] frame [4];
+      bit lost;
+      bit done;
+      logic [2:0] status;
+      logic [31:0] data;
+      core_hold = 1'b1;
+      repeat (2) @(posedge ring_clk);
+      tickets[0] = ring_send(make_frame(CMD_POST_READ, 4'd0, ADDR_ID, 32'h0));
+      tickets[1] = ring_send(make_frame(CMD_POST_READ, 4'd0, 16'h0004, 32'h0));
+      tickets[2] = ring_send(make_frame(CMD_POST_READ, 4'd3, ADDR_CONTROL, 32'h0));
+      tickets[3] = ring_send(make_frame(CMD_POST_READ, 4'd3, 16'h0005, 32'h0));
+      for (int i = 0; i < 4; i++) begin
+        ring_wait(tickets[i], frame[i], lost);
+        if (lost || frame[i][57:56] != ((i % 2 == 0) ? 2'b01 : 2'b10))
+          fail($sformatf("post %0d to a busy node: reply %h, expected %s", i, frame[i][63:56],
+                         (i % 2 == 0) ? "taken" : "dropped"));
+      end
+      fetch(4'd0, done, status, data);
+      if (done)
+        fail("node 0 finished a read with the core clock held");
+      repeat (20) @(posedge ring_clk);
+      core_hold = 1'b0;
+      for (int tries = 0; tries < 100 && !done; tries++)
+        fetch(4'd0, done, status, data);
+      if (!done || status != ACCESS_OK || data != BLOCK_ID)
+        fail($sformatf("node 0 after the busy post: done %b status %0d data %08h", done, status, data));
+      done = 1'b0;
+      for (int tries = 0; tries < 100 && !done; tries++)
+        fetch(4'd3, done, status, data);
+      if (!done || status != ACCESS_OK || data[0] != running[2])
+        fail($sformatf("node 3 after the busy post: done %b status %0d data %08h", done, status, data));
+    end
+
+    // posts to nodes that do not exist, and frames that no node acts on
+    begin
+      logic [63:0] frame;
+      ring_transfer(make_frame(CMD_POST_READ, 4'd12, ADDR_ID, 32'h1234_5678), frame);
+      ring_transfer(make_frame(CMD_NONE, 4'd1, ADDR_CONTROL, 32'h0000_0000), frame);
+      ring_transfer(make_frame(4'd7, 4'd1, ADDR_CONTROL, 32'h0000_0000), frame);
+      ring_transfer(make_frame(CMD_FETCH, 4'd9, ADDR_ID, 32'hA5A5_5A5A), frame);
+      expect_read(4'd2, ADDR_CONTROL, shadow.exists(shadow_key(2, ADDR_CONTROL)) ?
+                  shadow[shadow_key(2, ADDR_CONTROL)] : 32'h0, 32'h1, ACCESS_OK);
+    end
+  endtask
+
+  task automatic ring_checks_after_traffic();
+    logic [7:0] running;
+    logic [31:0] control;
+    logic [7:0] done;
+    logic [7:0] failed;
+    logic [7:0] in_reset;
+    bit one_done;
+    logic [2:0] status;
+    logic [31:0] data;
+    int position_key;
+    running = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      read_register(4'(e + 1), ADDR_CONTROL, control);
+      running[e] = control[0];
+    end
+
+    // stop engine 5 so that a broadcast shows mixed bits
+    note("ring: broadcast write with engine 5 stopped");
+    expect_write(4'd6, ADDR_CONTROL, 32'h0, ACCESS_OK);
+    expect_read(4'd6, ADDR_STATUS, 32'h6, 32'h6, ACCESS_OK);
+    running[5] = 1'b0;
+    broadcast_write(ADDR_MASK, 32'h0, running, 8'h00);
+
+    // posts during a core reset complete at once with status 2
+    note("ring: posts during a core reset");
+    core_reset_start();
+    repeat (4) @(posedge ring_clk);
+    expect_read(4'd0, ADDR_ID, 32'h0, 32'h0, ACCESS_IN_RESET);
+    expect_write(4'd3, ADDR_CONTROL, 32'h1, ACCESS_IN_RESET);
+    expect_read(4'd8, ADDR_UNITS, 32'h0, 32'h0, ACCESS_IN_RESET);
+    broadcast_write(ADDR_CONTROL, 32'h1, 8'hFF, 8'hFF);
+    core_reset_end();
+    clear_checker();
+    repeat (40) @(posedge core_clk);
+    repeat (4) @(posedge ring_clk);
+    fetch_all(done, failed, in_reset);
+    if (in_reset != 8'h00)
+      fail($sformatf("broadcast fetch after the core reset shows in-reset bits %b", in_reset));
+    fetch(4'd1, one_done, status, data);
+    if (!one_done || status != ACCESS_IN_RESET)
+      fail($sformatf("node 1 result after the core reset: done %b status %0d", one_done, status));
+
+    // every configuration register reads zero after the core reset
+    check_idle_after_reset(1'b0);
+    position_key = -1;
+    foreach (shadow[key])
+      if (position_key < 0 && register_mask(16'(key % 65536)) != 32'h0 && key / 65536 >= 1)
+        position_key = key;
+    if (position_key >= 0)
+      expect_read(4'(position_key / 65536), 16'(position_key % 65536), 32'h0, 32'hFFFF_FFFF, ACCESS_OK);
+    check_counters();
+  endtask
+
+  // Ring reset run
+  task automatic ring_reset_checks();
+    int ticket_write;
+    int ticket_read;
+    logic [63:0] frame;
+    bit lost;
+    bit done;
+    logic [2:0] status;
+    logic [31:0] data;
+    logic [63:0] ignored;
+    logic [63:0] handled;
+
+    // wait until the traffic is well under way
+    wait (host_beats_sent >= host_beats_total / 3 || run_finished);
+    note("ring reset: a write in flight, then the reset");
+    ticket_write = ring_send(make_frame(CMD_POST_WRITE, 4'd1, ADDR_CONTROL, 32'h0));
+    ticket_read = ring_send(make_frame(CMD_POST_READ, 4'd6, ADDR_STATUS, 32'h0));
+    ring_wait(ticket_write, frame, lost);
+    if (lost || !reply_taken(frame))
+      fail($sformatf("node 1 did not take the write before the ring reset: reply %h", frame[63:56]));
+    #(2.0);
+    ring_rst_n = 1'b0;
+    ring_flush();
+    ring_driver_paused = 1'b1;
+    ring_in <= '0;
+    ring_in_frame <= 1'b0;
+    repeat (4) @(posedge ring_clk);
+
+    // a frame whose first byte arrives at the first edge after the reset is ignored
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ignored = make_frame(CMD_POST_READ, 4'd3, ADDR_CONTROL, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      ring_in <= ignored[8 * i +: 8];
+      ring_in_frame <= (i == 0);
+      @(negedge ring_clk);
+    end
+    ring_in <= '0;
+    ring_in_frame <= 1'b0;
+    ring_driver_paused = 1'b0;
+    ring_send_index = 0;
+    repeat (30) @(posedge ring_clk);
+    ring_wait(ticket_read, frame, lost);
+    if (!lost)
+      fail("a frame on the ring at the ring reset came back");
+
+    // results are lost, the write took effect, and the ignored post left node 3 alone
+    fetch(4'd1, done, status, data);
+    if (done || status != 3'd0 || data != 32'h0)
+      fail($sformatf("node 1 result after the ring reset: done %b status %0d data %08h", done, status, data));
+    fetch(4'd6, done, status, data);
+    if (done || data != 32'h0)
+      fail($sformatf("node 6 result after the ring reset: done %b status %0d data %08h", done, status, data));
+    fetch(4'd3, done, status, data);
+    if (done || data != 32'h0)
+      fail($sformatf("node 3 took a post sent in the first ring cycle after the reset: done %b data %08h", done,
+                     data));
+    expect_read(4'd1, ADDR_CONTROL, 32'h0, 32'h1, ACCESS_OK);
+    expect_write(4'd1, ADDR_CONTROL, 32'h1, ACCESS_OK);
+    note("ring reset: engine 0 restarted, second reset");
+
+    // a frame whose first byte arrives at the third edge after the reset is handled
+    repeat (20) @(posedge ring_clk);
+    #(1.5);
+    ring_rst_n = 1'b0;
+    ring_flush();
+    ring_driver_paused = 1'b1;
+    ring_in <= '0;
+    ring_in_frame <= 1'b0;
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(negedge ring_clk);
+    handled = make_frame(CMD_POST_READ, 4'd0, ADDR_ID, 32'h0);
+    ring_flight_frame.push_back(handled);
+    ring_flight_ticket.push_back(ring_next_ticket);
+    ticket_read = ring_next_ticket;
+    ring_next_ticket++;
+    for (int i = 0; i < 8; i++) begin
+      ring_in <= handled[8 * i +: 8];
+      ring_in_frame <= (i == 0);
+      @(negedge ring_clk);
+    end
+    ring_in <= '0;
+    ring_in_frame <= 1'b0;
+    ring_driver_paused = 1'b0;
+    ring_send_index = 0;
+    ring_wait(ticket_read, frame, lost);
+    if (lost || !reply_taken(frame))
+      fail($sformatf("node 0 did not take a post whose first byte came at the third edge: reply %h", frame[63:56]));
+    for (int tries = 0; tries < 100; tries++) begin
+      fetch(4'd0, done, status, data);
+      if (done)
+        break;
+    end
+    if (!done || status != ACCESS_OK || data != BLOCK_ID)
+      fail($sformatf("node 0 result after the second ring reset: done %b status %0d data %08h", done, status,
+                     data));
+    note("ring reset: ring works again");
+  endtask
+
+  // Core reset run
+  task automatic core_reset_run();
+    bit done;
+    logic [2:0] status;
+    logic [31:0] data;
+    logic [7:0] done_bits;
+    logic [7:0] failed;
+    logic [7:0] in_reset;
+    if (phase_count < 2) begin
+      fail($sformatf("case %s has no phase 1", case_name));
+      return;
+    end
+    apply_config(0);
+    start_traffic(0, 1'b0);
+    wait (host_beats_sent >= host_beats_total / 2 || run_finished);
+    note($sformatf("core reset: cut the traffic after %0d beats and %0d records", host_beats_sent, records_received));
+
+    // present a beat at the edge where the reset starts
+    host_force_next = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    if (!s_axis_tvalid)
+      fail("bench: no beat presented at the core reset edge");
+    core_rst_n = 1'b0;
+    host_enable = 1'b0;
+    host_abort = 1'b1;
+    clear_checker();
+    repeat (4) @(posedge ring_clk);
+    expect_read(4'd0, ADDR_ID, 32'h0, 32'h0, ACCESS_IN_RESET);
+    expect_read(4'd5, ADDR_CONTROL, 32'h0, 32'h0, ACCESS_IN_RESET);
+    fetch_all(done_bits, failed, in_reset);
+    if (in_reset != 8'hFF)
+      fail($sformatf("broadcast fetch during the core reset: in-reset bits %b", in_reset));
+
+    // offer the first beat of phase 1 in the first cycle after the reset
+    @(posedge core_clk);
+    load_expectations(1);
+    load_host(1);
+    host_force_next = 1'b1;
+    host_enable = 1'b1;
+    #(core_period * 0.4);
+    engines_fed_since_reset = '0;
+    core_rst_n = 1'b1;
+    note($sformatf("core reset released; phase 1 sends %0d beats, expects %0d records", host_beats_total,
+                   records_expected));
+    repeat (4) @(posedge ring_clk);
+    check_idle_after_reset(1'b1);
+    apply_config(1);
+    wait_traffic(1);
+  endtask
+
+  // Progress watchdog and run limit
+  initial begin
+    realtime limit;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    limit = real'(watchdog_us) * 1000.0;
+    forever begin
+      #(1000.0);
+      if ($realtime - last_progress > 100_000.0) begin
+        fail($sformatf("watchdog: nothing moved for 100 us (%0d of %0d beats, %0d of %0d records)", host_beats_sent,
+                       host_beats_total, records_received, records_expected));
+        finish_run();
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("watchdog: run longer than %0d us", watchdog_us));
+        finish_run();
+      end
+    end
+  end
+
+  // Main sequence
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    if (test_name == "core_reset")
+      case_name = "reset";
+    else if (test_name == "ring_reset")
+      case_name = "streams";
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("room_delay=%d", room_delay));
+    void'($value$plusargs("backpressure=%d", backpressure));
+    void'($value$plusargs("gap=%d", host_gap));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    host_keeps_rule = test_name != "noroom";
+    note($sformatf("test %s, case %s, core period %0.3f ns, room delay %0d, backpressure %0d%%, gaps %0d%%, seed %0d",
+                   test_name, case_name, core_period, room_delay, backpressure, host_gap, seed));
+    if (!(test_name inside {"workload", "basic", "streams", "dense", "errors", "noroom", "ring", "core_reset",
+                            "ring_reset"})) begin
+      fail($sformatf("unknown test '%s'", test_name));
+      finish_run();
+    end
+    if (room_delay < 1 || room_delay > 3) begin
+      fail($sformatf("room delay %0d is outside 1 to 3 cycles", room_delay));
+      finish_run();
+    end
+    clear_checker();
+    load_case();
+    if (error_count != 0)
+      finish_run();
+
+    reset_all();
+    check_idle_after_reset(1'b0);
+
+    case (test_name)
+      "core_reset": core_reset_run();
+      "ring": begin
+        apply_config(0);
+        start_traffic(0, 1'b0);
+        fork
+          wait_traffic(0);
+          ring_checks_running();
+        join
+        check_counters();
+        ring_checks_after_traffic();
+      end
+      "ring_reset": begin
+        apply_config(0);
+        start_traffic(0, 1'b0);
+        fork
+          wait_traffic(0);
+          ring_reset_checks();
+        join
+        check_counters();
+      end
+      default: begin
+        run_phase(0);
+        if (test_name == "workload")
+          report_scan_rate();
+        if (phase_count > 1) begin
+          check_counters();
+          run_phase(1);
+        end
+        check_counters();
+      end
+    endcase
+    if (records_checked == 0)
+      fail("no record was checked");
+    finish_run();
+  end
+
+endmodule
