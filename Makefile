@@ -1,0 +1,53 @@
+# Durance-RXE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS ?= 4
+POSITIONS ?= 256
+LEVELS := rxe_engine rxe_top
+
+# Technology set-up, generated from the installed kit
+TECH_DIR := $(BUILD)/tech
+TECH_MK := $(TECH_DIR)/tech.mk
+CELL_LISTS := $(wildcard flow/cells/*.txt)
+
+# Sources and settings of each level
+RTL_FILES := $(wildcard rtl/*/*.sv rtl/*.f)
+rxe_engine_LIST := rtl/engine_files.f
+rxe_top_LIST := rtl/files.f
+rxe_engine_SOURCES ?= $(if $(wildcard $(rxe_engine_LIST)),-f $(rxe_engine_LIST),$(sort $(wildcard rtl/common/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/engine/*.sv)))
+rxe_top_SOURCES ?= $(if $(wildcard $(rxe_top_LIST)),-f $(rxe_top_LIST),$(sort $(wildcard rtl/common/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv)))
+rxe_engine_PARAMETERS := POSITIONS=$(POSITIONS)
+rxe_top_PARAMETERS :=
+rxe_engine_DIR ?= $(BUILD)/rxe_engine
+rxe_top_DIR ?= $(BUILD)/rxe_top
+
+# Constraints by level and mode: constraints/LEVEL.MODE.sdc, with MODE func,
+# shift or flow (functional clocks, scan_en and test_mode free)
+MODES := func shift flow
+
+.PHONY: all tech synth synth-engine synth-top eqcheck-engine help
+all: synth
+
+help:
+	@echo "make tech            technology set-up in $(TECH_DIR)"
+	@echo "make synth-engine    $(rxe_engine_DIR)/synth.v (POSITIONS=$(POSITIONS))"
+	@echo "make synth-top       $(rxe_top_DIR)/synth.v, partitions as boxes"
+	@echo "make eqcheck-engine  engine netlist against its RTL"
+
+tech: $(TECH_MK)
+
+$(TECH_MK): flow/tech/make_tech.tcl $(CELL_LISTS)
+	tclsh flow/tech/make_tech.tcl $(TECH_DIR) flow/cells
+
+-include $(TECH_MK)
+export TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS SLOW_LIBS FAST_LIBS TYPICAL_LIBS TECH_TCL TRACKS_TCL RC_TCL CELL_LIST_DIR THREADS
+
+synth: synth-engine synth-top
+synth-engine: $(rxe_engine_DIR)/synth.v
+synth-top: $(rxe_top_DIR)/synth.v
+
+include tools/tools.mk
