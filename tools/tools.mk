@@ -24,7 +24,7 @@ EQ_BUDGET_S ?= 3600
 eqcheck-engine: $(EQ_NETLIST) tools/eqcheck_engine.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top rxe_engine $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out -G $(rxe_engine_PARAMETERS) \
+	$(GATESYN) ref --top rxe_engine --threads $(THREADS) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out -G $(rxe_engine_PARAMETERS) \
 	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(rxe_engine_SOURCES) 2>&1 | tee $(EQ_DIR)/ref.log
 	sed -E -e '1,/\);/s/(^|[(,[:space:]])scan_out[[:space:]]*,/\1/' \
 	    -e 's/^([[:space:]]*)output([[:space:]]+\[[0-9]+:[0-9]+\])?[[:space:]]+scan_out[[:space:]]*;/\1wire\2 scan_out;/' \
