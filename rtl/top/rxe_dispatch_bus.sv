@@ -3,6 +3,7 @@
 module rxe_dispatch_bus (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [7:0]   beat_valid,
   input  logic [127:0] beat_data,
@@ -43,18 +44,61 @@ module rxe_dispatch_bus (
 
   // Forward stages
 
+  // Each side's data moves only with a beat for that side, so an idle side
+  // takes no clock.
   logic [WIDTH-1:0] west_stage [STAGES];
   logic [WIDTH-1:0] east_stage [STAGES];
   logic [3:0]       west_stage_valid [STAGES];
   logic [3:0]       east_stage_valid [STAGES];
+  logic [3:0]       west_stage_input [STAGES];
+  logic [3:0]       east_stage_input [STAGES];
 
-  always_ff @(posedge clk) begin
-    west_stage[0] <= {beat_error, beat_single, beat_last, beat_data};
-    east_stage[0] <= {beat_error, beat_single, beat_last, beat_data};
-    for (int s = 1; s < STAGES; s++) begin
-      west_stage[s] <= west_stage[s-1];
-      east_stage[s] <= east_stage[s-1];
+  assign west_stage_input[0] = west_beat_valid;
+  assign east_stage_input[0] = east_beat_valid;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic             west_clock;
+    logic             east_clock;
+    logic [WIDTH-1:0] west_word;
+    logic [WIDTH-1:0] east_word;
+
+    if (s == 0) begin : g_head
+      assign west_word = {beat_error, beat_single, beat_last, beat_data};
+      assign east_word = {beat_error, beat_single, beat_last, beat_data};
+    end else begin : g_next
+      assign west_word = west_stage[s-1];
+      assign east_word = east_stage[s-1];
+      assign west_stage_input[s] = west_stage_valid[s-1];
+      assign east_stage_input[s] = east_stage_valid[s-1];
     end
+
+    rxe_clock_gate u_west_gate (
+      .clk         (clk),
+      .enable      (|west_stage_input[s]),
+      .test_enable (scan_en),
+      .gated_clk   (west_clock)
+    );
+
+    rxe_clock_gate u_east_gate (
+      .clk         (clk),
+      .enable      (|east_stage_input[s]),
+      .test_enable (scan_en),
+      .gated_clk   (east_clock)
+    );
+
+    logic [WIDTH-1:0] west_held;
+    logic [WIDTH-1:0] east_held;
+
+    always_ff @(posedge west_clock) begin
+      west_held <= west_word;
+    end
+
+    always_ff @(posedge east_clock) begin
+      east_held <= east_word;
+    end
+
+    assign west_stage[s] = west_held;
+    assign east_stage[s] = east_held;
   end
 
   always_ff @(posedge clk) begin

@@ -105,6 +105,7 @@ module rxe_top
   rxe_dispatch_bus u_dispatch (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_last      (beat_last),
