@@ -43,8 +43,10 @@ module rxe_copy_engine
   // recent output bytes, every other copy from the history memories.
   localparam int unsigned NEAR_BYTES = 16;
   localparam int unsigned OPERATION_DEPTH = 4;
-  localparam int unsigned FETCH_DEPTH = 4;
+  localparam int unsigned FETCH_DEPTH = 2;
   localparam int unsigned SOURCE_WORDS = 4;
+  localparam int unsigned QUEUE_BITS = $clog2(OPERATION_DEPTH);
+  localparam int unsigned FETCH_BITS = $clog2(FETCH_DEPTH);
 
   localparam logic [1:0] KIND_LITERAL = 2'd0;
   localparam logic [1:0] KIND_NEAR = 2'd1;
@@ -57,9 +59,9 @@ module rxe_copy_engine
   logic queue_last [OPERATION_DEPTH];
   logic [63:0] queue_data [OPERATION_DEPTH];
   logic [3:0] queue_count [OPERATION_DEPTH];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
-  logic [2:0] queue_fill;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS:0] queue_fill;
   logic push_far;
   logic [1:0] push_kind;
   logic [63:0] push_data;
@@ -69,9 +71,9 @@ module rxe_copy_engine
   logic [13:0] fetch_source [FETCH_DEPTH];
   logic [13:0] fetch_length [FETCH_DEPTH];
   logic [3:0] fetch_epoch_queue [FETCH_DEPTH];
-  logic [1:0] fetch_write;
-  logic [1:0] fetch_read;
-  logic [2:0] fetch_fill;
+  logic [FETCH_BITS-1:0] fetch_write;
+  logic [FETCH_BITS-1:0] fetch_read;
+  logic [FETCH_BITS:0] fetch_fill;
   logic [3:0] input_epoch;
 
   // operation in hand
@@ -191,17 +193,18 @@ module rxe_copy_engine
       fetch_fill <= '0;
       input_epoch <= '0;
     end else begin
-      queue_write <= queue_write + 2'(operation_push);
-      queue_read <= queue_read + 2'(load);
-      queue_fill <= queue_fill + 3'(operation_push) - 3'(load);
-      fetch_write <= fetch_write + 2'(operation_push && push_far);
-      fetch_read <= fetch_read + 2'(fetch_load);
-      fetch_fill <= fetch_fill + 3'(operation_push && push_far) - 3'(fetch_load);
+      queue_write <= queue_write + QUEUE_BITS'(operation_push);
+      queue_read <= queue_read + QUEUE_BITS'(load);
+      queue_fill <= queue_fill + (QUEUE_BITS+1)'(operation_push) - (QUEUE_BITS+1)'(load);
+      fetch_write <= fetch_write + FETCH_BITS'(operation_push && push_far);
+      fetch_read <= fetch_read + FETCH_BITS'(fetch_load);
+      fetch_fill <= fetch_fill + (FETCH_BITS+1)'(operation_push && push_far) - (FETCH_BITS+1)'(fetch_load);
       input_epoch <= input_epoch + 4'(operation_push && operation_unit_start);
     end
   end
 
-  assign operation_room = queue_fill != 3'(OPERATION_DEPTH) && fetch_fill != 3'(FETCH_DEPTH);
+  assign operation_room = queue_fill != (QUEUE_BITS+1)'(OPERATION_DEPTH)
+                          && fetch_fill != (FETCH_BITS+1)'(FETCH_DEPTH);
 
   assign head_kind = queue_kind[queue_read];
   assign head_unit_start = queue_unit_start[queue_read];
@@ -246,7 +249,7 @@ module rxe_copy_engine
     end
   end
 
-  assign load = (!current_valid || ending) && queue_fill != 3'd0;
+  assign load = (!current_valid || ending) && queue_fill != '0;
   assign load_unit_start = load && head_unit_start;
 
   // byte sources
@@ -354,7 +357,10 @@ module rxe_copy_engine
     history_write_address <= position[12:3];
     write_slice <= position[2:0] == 3'd7 && bytes_out == 2'd2;
     write_counts <= !load_unit_start;
-    if (load_unit_start) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || load_unit_start) begin
       position <= '0;
     end else begin
       position <= position + {12'd0, bytes_out};
@@ -385,10 +391,18 @@ module rxe_copy_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid <= 1'b0;
+      current_literal <= 1'b0;
+      current_near <= 1'b0;
+      current_far <= 1'b0;
+      current_end <= 1'b0;
       output_epoch <= '0;
     end else begin
       if (load) begin
         current_valid <= 1'b1;
+        current_literal <= head_kind == KIND_LITERAL;
+        current_near <= head_kind == KIND_NEAR;
+        current_far <= head_kind == KIND_FAR;
+        current_end <= head_kind == KIND_END;
       end else if (ending) begin
         current_valid <= 1'b0;
       end
@@ -400,10 +414,6 @@ module rxe_copy_engine
 
   always_ff @(posedge clk) begin
     if (load) begin
-      current_literal <= head_kind == KIND_LITERAL;
-      current_near <= head_kind == KIND_NEAR;
-      current_far <= head_kind == KIND_FAR;
-      current_end <= head_kind == KIND_END;
       current_last <= queue_last[queue_read];
       current_data <= head_data;
       current_status <= head_count;
@@ -482,7 +492,7 @@ module rxe_copy_engine
   assign history_read = fetch_allowed;
   assign history_read_address = fetch_word;
   assign fetch_done = history_read_granted && fetch_word == fetch_end_word;
-  assign fetch_load = (!fetch_active || fetch_done) && fetch_fill != 3'd0;
+  assign fetch_load = (!fetch_active || fetch_done) && fetch_fill != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -504,6 +514,6 @@ module rxe_copy_engine
     end
   end
 
-  assign idle = !current_valid && queue_fill == 3'd0 && byte_push_valid == 2'b00;
+  assign idle = !current_valid && queue_fill == '0 && byte_push_valid == 2'b00;
 
 endmodule
