@@ -411,7 +411,10 @@ Errors
 A header, framing or decode error ends the unit at ``tlast`` with a status
 record, and no snapshot is saved for it. The top's input stage checks each
 header and the framing of each unit, per engine, and tells the engine with
-each word (see the engine's ports). Because beats of two units for one engine
+each word (see the engine's ports). The framing verdict arrives with the
+unit's last word. A unit with both a decode error and a framing error
+therefore ends with status 3 when the decode error shows at a byte of an
+earlier word, and with status 2 otherwise. Because beats of two units for one engine
 may not interleave, a host that breaks that rule can corrupt the unit that it
 interrupted. The marker and check code of the header stop the corruption from
 reaching another stream: a payload beat taken as a header fails its check,
