@@ -35,7 +35,6 @@ module rxe_counting_unit
   logic entry_selected;
   logic class_valid;
   logic [COUNT_BITS-1:0] window_mask;
-  logic [COUNT_BITS-1:0] count_mask;
   logic [SELECT_WIDTH-1:0] state_padded;
   logic [SELECT_WIDTH-1:0] mask_padded;
   logic entry;
@@ -57,7 +56,6 @@ module rxe_counting_unit
     class_valid <= count_enable && count_class < 9'(POSITIONS);
     for (int i = 0; i < COUNT_BITS; i++) begin
       window_mask[i] <= count_enable && 6'(i) >= count_minimum && 6'(i) <= count_maximum;
-      count_mask[i] <= 6'(i) <= count_maximum;
     end
   end
 
@@ -67,9 +65,9 @@ module rxe_counting_unit
   assign entry = entry_forced | (entry_selected & state_padded[count_source[SELECT_BITS-1:0]]);
   assign class_bit = class_valid & mask_padded[count_class[SELECT_BITS-1:0]];
 
-  // advance every possible count
-  assign next_vector = ({vector[COUNT_BITS-2:0], 1'b0} | COUNT_BITS'(entry))
-                     & {COUNT_BITS{class_bit}} & count_mask;
+  // Counts above the maximum are kept rather than cut off, because they only
+  // move further up and never reach the window.
+  assign next_vector = ({vector[COUNT_BITS-2:0], 1'b0} | COUNT_BITS'(entry)) & {COUNT_BITS{class_bit}};
 
   assign window_open = |(vector & window_mask);
 
