@@ -29,4 +29,131 @@ module rxe_register_crossing
   input  logic [31:0] acknowledge_read_data
 );
 
+  // ring side state: draining, idle or waiting (ring_request)
+  logic ring_request;
+  logic ring_idle;
+
+  // core side state, {core_busy, core_answered} steps through the Gray
+  // sequence 00, 10, 11, 10, 00 so the ring side never samples a mix
+  logic core_busy;
+  logic core_answered;
+  logic core_serving;
+
+  logic request_seen;
+  logic [1:0] core_state_seen;
+  logic core_reset_ring;
+
+  logic [2:0]  answer_status;
+  logic [31:0] answer_read_data;
+
+  // core reset into the ring domain
+  // The reset synchronizer catches a core reset of any length, and the
+  // two-flop stage behind it removes its asynchronous assertion.
+  rxe_reset_sync u_core_reset_sync (
+    .clk(ring_clk),
+    .reset_n(!core_rst),
+    .test_mode(test_mode),
+    .rst(core_reset_ring),
+    .port_enable()
+  );
+
+  rxe_sync_2ff u_core_reset_seen (
+    .clk(ring_clk),
+    .data_in(core_reset_ring),
+    .data_out(core_in_reset)
+  );
+
+  rxe_sync_2ff #(
+    .WIDTH(2)
+  ) u_core_state_seen (
+    .clk(ring_clk),
+    .data_in({core_busy, core_answered}),
+    .data_out(core_state_seen)
+  );
+
+  // ring side handshake
+  // After a reset or an answer the ring side waits until the core side is
+  // back at 00, so a request can never meet an answer to an older one. The
+  // wait also runs during a ring reset, so the first frame after it is taken.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_request <= 1'b0;
+      ring_idle <= core_state_seen == 2'b00;
+    end else if (ring_request) begin
+      if (core_in_reset || core_state_seen[0]) begin
+        ring_request <= 1'b0;
+      end
+    end else if (ring_idle) begin
+      if (ring_start) begin
+        ring_request <= 1'b1;
+        ring_idle <= 1'b0;
+      end
+    end else if (core_state_seen == 2'b00) begin
+      ring_idle <= 1'b1;
+    end
+  end
+
+  assign ring_ready = ring_idle;
+
+  // answer, held by the core side until the request falls
+  assign ring_done = ring_request && (core_in_reset || core_state_seen[0]);
+  assign ring_status = core_in_reset ? ACCESS_IN_RESET : answer_status;
+  assign ring_read_data = core_in_reset ? 32'd0 : answer_read_data;
+
+  // request into the core domain
+  rxe_sync_2ff u_request_seen (
+    .clk(core_clk),
+    .data_in(ring_request),
+    .data_out(request_seen)
+  );
+
+  // core side handshake
+  // Reset leaves the core side at 10 until it sees the request low, so a
+  // request posted before the reset is never served after it.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_busy <= 1'b1;
+      core_answered <= 1'b0;
+      core_serving <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      request <= 1'b0;
+      if (!core_busy) begin
+        if (request_seen) begin
+          core_busy <= 1'b1;
+          core_serving <= 1'b1;
+          request <= 1'b1;
+        end
+      end else if (core_serving) begin
+        if (acknowledge) begin
+          core_serving <= 1'b0;
+          core_answered <= 1'b1;
+        end
+      end else if (core_answered) begin
+        if (!request_seen) begin
+          core_answered <= 1'b0;
+        end
+      end else if (!request_seen) begin
+        core_busy <= 1'b0;
+      end
+    end
+  end
+
+  // request copies, held until the next request
+  always_ff @(posedge core_clk) begin
+    if (!core_busy && request_seen) begin
+      request_write <= ring_write;
+      request_address <= ring_address;
+      request_write_data <= ring_write_data;
+    end
+  end
+
+  // answer copies, held until the next answer
+  always_ff @(posedge core_clk) begin
+    if (core_serving && acknowledge) begin
+      answer_status <= acknowledge_status;
+      answer_read_data <= acknowledge_read_data;
+    end
+  end
+
 endmodule
