@@ -1,0 +1,190 @@
+# Layout stage helpers
+
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set settings_dir $::env(SETTINGS_DIR)
+file mkdir $level_dir/reports $level_dir/logs
+
+source $::env(TECH_TCL)
+source $settings_dir/common.tcl
+source $settings_dir/$level.tcl
+
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+
+proc env_list {name} {
+    if {![info exists ::env($name)]} {
+        return {}
+    }
+    return [string trim $::env($name)]
+}
+
+# Rows of a cell list of the technology set-up
+proc read_cell_list {name} {
+    set channel [open [file join $::cell_list_dir $name.txt]]
+    set rows {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {$line ne ""} {
+            lappend rows [regexp -all -inline {\S+} $line]
+        }
+    }
+    close $channel
+    return $rows
+}
+
+set tap_master [lindex [read_cell_list tap] 0 0]
+set scan_twins [dict create]
+foreach row [read_cell_list scan] {
+    dict set scan_twins {*}$row
+}
+lassign $signal_layers($level) min_signal_layer max_signal_layer
+set clock_layer_range [join $clock_layers($level) -]
+
+proc step {text} {
+    puts "\n== $::level: $text"
+}
+
+proc read_technology {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat [env_list CELL_LEFS] [env_list MACRO_LEFS] [env_list BLOCK_LEFS]] {
+        read_lef $lef
+    }
+    foreach lib [concat [env_list SLOW_LIBS] [env_list BLOCK_LIBS]] {
+        read_liberty $lib
+    }
+}
+
+proc read_timing_setup {} {
+    read_sdc $::env(SDC)
+    source $::env(RC_TCL)
+}
+
+# Open the database that the previous stage saved
+proc open_stage {previous} {
+    read_technology
+    read_db $::level_dir/$previous.odb
+    read_timing_setup
+}
+
+proc save_stage {stage {with_def 0}} {
+    step "saving $stage"
+    write_db $::level_dir/$stage.odb
+    if {$with_def} {
+        write_def $::level_dir/$stage.def
+    }
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc dbu {} {
+    return [[block] getDbUnitsPerMicron]
+}
+
+proc to_um {value} {
+    return [expr {double($value) / [dbu]}]
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * [dbu])}]
+}
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc insts_matching {pattern {kind BLOCK}} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getType] ne $kind} {
+            continue
+        }
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -dictionary -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+    return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc master_area {master} {
+    return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+
+# Straps of one layer as {net low high}, the way pdngen lays them: the offset
+# and the pitch place the centre of the first strap of each set
+proc strap_spans {strap core_low core_high} {
+    set width [dict get $strap width]
+    set spacing [dict get $strap spacing]
+    set pitch [dict get $strap pitch]
+    set offset [dict get $strap offset]
+    set spans {}
+    set half [expr {$width / 2.0}]
+    for {set centre [expr {$core_low + $offset}]} {$centre < $core_high} {set centre [expr {$centre + $pitch}]} {
+        lappend spans [list $::ground_net [expr {$centre - $half}] [expr {$centre + $half}]]
+        set second [expr {$centre + $width + $spacing}]
+        lappend spans [list $::power_net [expr {$second - $half}] [expr {$second + $half}]]
+    }
+    return $spans
+}
+
+proc overlaps_any {low high spans clearance} {
+    foreach span $spans {
+        lassign $span net span_low span_high
+        if {$high + $clearance > $span_low && $low - $clearance < $span_high} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc report_stage_timing {stage} {
+    set report $::level_dir/reports/$stage.timing.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set units [sta::unit_scale_abbreviation time]
+    puts [format "%s timing at the slow corner: WNS %.1f TNS %.1f (time unit of the libraries)" \
+        $stage [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+    set out [open $::level_dir/reports/$stage.timing.txt w]
+    puts $out [format "wns %.2f" [sta::time_sta_ui $wns]]
+    puts $out [format "tns %.2f" [sta::time_sta_ui $tns]]
+    close $out
+}
+
+# Reserved M7 bands of the chip as {band x_low x_high}
+proc m7_bands {width} {
+    set bands {}
+    set start [expr {$::m7_band_offset - ceil($::m7_band_offset / $::m7_band_pitch) * $::m7_band_pitch}]
+    for {set x $start} {$x < $width} {set x [expr {$x + $::m7_band_pitch}]} {
+        set low [expr {max(0.0, $x)}]
+        set high [expr {min($width, $x + $::m7_band_width)}]
+        if {$high > $low} {
+            lappend bands [list band $low $high]
+        }
+    }
+    return $bands
+}
+
+# Top M7 straps, one pair in the middle of every gap between bands
+proc top_m7_strap_offset {} {
+    set gap [expr {$::m7_band_pitch - $::m7_band_width}]
+    set centre [expr {$::m7_band_offset + $::m7_band_width + $gap / 2.0}]
+    set centre [expr {$centre - floor($centre / $::m7_band_pitch) * $::m7_band_pitch}]
+    return [expr {$centre - [dict get $::strap_M7 spacing] / 2.0 - [dict get $::strap_M7 width]}]
+}
+
+proc top_m7_straps {width} {
+    set strap [dict merge $::strap_M7 [dict create pitch $::m7_band_pitch offset [top_m7_strap_offset]]]
+    return [strap_spans $strap 0.0 $width]
+}

@@ -1,0 +1,371 @@
+# Floorplan, macros and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the netlist
+step "reading the netlist"
+read_technology
+read_verilog $::env(NETLIST)
+link_design $level
+read_timing_setup
+
+# Area of the standard cells as they will stand after the scan swap
+proc scan_area {master} {
+    set name [$master getName]
+    if {[dict exists $::scan_twins $name] && [dict get $::scan_twins $name] ne "-"} {
+        return [master_area [[ord::get_db] findMaster [dict get $::scan_twins $name]]]
+    }
+    return [master_area $master]
+}
+
+proc netlist_areas {} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK"} {
+            set macros [expr {$macros + [master_area $master]}]
+        } else {
+            set cells [expr {$cells + [scan_area $master]}]
+        }
+    }
+    return [list $cells $macros]
+}
+
+# Partition: memories along the edges from the data flow
+proc place_memories {width height} {
+    set halo $::macro_halo
+    set channel $::memory_channel
+    set memories {}
+
+    # Put the mask memories along the far edge in mirrored pairs
+    set masks [insts_matching $::mask_pattern]
+    if {[llength $masks] == 0} {
+        error "no mask memories match $::mask_pattern"
+    }
+    set mask_width [to_um [[[lindex $masks 0] getMaster] getWidth]]
+    set mask_height [to_um [[[lindex $masks 0] getMaster] getHeight]]
+    set pairs [expr {[llength $masks] / 2}]
+    set single [expr {[llength $masks] % 2}]
+    set row_width [expr {$pairs * (2 * $mask_width + $channel) + $single * ($channel + $mask_width)}]
+    set x [snap_down [expr {($width - $row_width) / 2.0}] $::site_width]
+    set row_left $x
+    set index 0
+    foreach mask $masks {
+        if {$index % 2 == 0 && $index + 1 < [llength $masks]} {
+            set orient MY
+            set next [expr {$x + $mask_width + $channel}]
+        } elseif {$index % 2 == 0} {
+            set x [expr {$x + $channel}]
+            set orient R0
+            set next [expr {$x + $mask_width}]
+        } else {
+            set orient R0
+            set next [expr {$x + $mask_width}]
+        }
+        place_macro -macro_name [$mask getName] -location [list $x 0.0] -orientation $orient -exact
+        lappend memories [list mask [$mask getName] $x 0.0 $mask_width $mask_height $orient]
+        set x $next
+        incr index
+    }
+    set row_right $x
+    set row_top $mask_height
+
+    # Stack the snapshot memories on the side edges, pins facing the automaton
+    set snapshots [insts_matching $::snapshot_pattern]
+    set side_top [dict create west $row_top east $row_top]
+    set index 0
+    foreach snapshot $snapshots {
+        set master [$snapshot getMaster]
+        set snap_width [to_um [$master getWidth]]
+        set snap_height [to_um [$master getHeight]]
+        set side [expr {$index % 2 == 0 ? "west" : "east"}]
+        set y [dict get $side_top $side]
+        if {$side eq "west"} {
+            set sx 0.0
+            set orient MY
+        } else {
+            set sx [expr {$width - $snap_width}]
+            set orient R0
+        }
+        place_macro -macro_name [$snapshot getName] -location [list $sx $y] -orientation $orient -exact
+        lappend memories [list snapshot [$snapshot getName] $sx $y $snap_width $snap_height $orient]
+        dict set side_top $side [snap_up [expr {$y + $snap_height}] $::row_height]
+        incr index
+    }
+
+    # Block the pockets that the snapshots close off above the mask corners
+    set ::pockets {}
+    if {[llength $snapshots] > 0} {
+        set snap_width [to_um [[[lindex $snapshots 0] getMaster] getWidth]]
+        if {$row_left < $snap_width + $::memory_channel_min} {
+            lappend ::pockets [list 0.0 0.0 $row_left $row_top]
+            lappend ::pockets [list $row_right 0.0 $width $row_top]
+        }
+    }
+    foreach pocket $::pockets {
+        create_blockage -region $pocket
+    }
+
+    # Line the history memories up along the side edges at the port edge
+    set history [insts_matching $::history_pattern]
+    set per_side [expr {([llength $history] + 1) / 2}]
+    set index 0
+    foreach memory $history {
+        set master [$memory getMaster]
+        set hist_width [to_um [$master getWidth]]
+        set hist_height [to_um [$master getHeight]]
+        set slot [expr {$index % $per_side}]
+        set y [expr {$height - $hist_height}]
+        if {$index < $per_side} {
+            set side west
+            set hx [expr {$slot * ($hist_width + $channel)}]
+            set orient MY
+        } else {
+            set side east
+            set hx [expr {$width - $hist_width - $slot * ($hist_width + $channel)}]
+            set orient R0
+        }
+        set below [dict get $side_top $side]
+        if {$y < $below + $::memory_channel_min && $y > $below} {
+            error [format "history memory %s leaves %.2f um above the %s snapshots, under %.1f" \
+                [$memory getName] [expr {$y - $below}] $side $::memory_channel_min]
+        }
+        if {$y < $below} {
+            error "history memory [$memory getName] overlaps the $side snapshots: the outline is too low"
+        }
+        place_macro -macro_name [$memory getName] -location [list $hx $y] -orientation $orient -exact
+        lappend memories [list history [$memory getName] $hx $y $hist_width $hist_height $orient]
+        incr index
+    }
+
+    # Keep a halo round every memory
+    foreach inst [insts_matching *] {
+        $inst setPlacementStatus FIRM
+        odb::dbBox_create $inst [to_dbu -$halo] [to_dbu -$halo] [to_dbu $halo] [to_dbu $halo]
+    }
+    return $memories
+}
+
+# Port edge window between the memories that touch it
+proc port_window {memories width height} {
+    set low $::pin_edge_margin
+    set high [expr {$width - $::pin_edge_margin}]
+    foreach memory $memories {
+        lassign $memory kind name x y w h orient
+        if {$y + $h < $height - 0.01} {
+            continue
+        }
+        if {$x + $w < $width / 2.0} {
+            set low [expr {max($low, $x + $w + $::pin_edge_margin)}]
+        } else {
+            set high [expr {min($high, $x - $::pin_edge_margin)}]
+        }
+    }
+    return [list $low $high]
+}
+
+# Pins in a fixed order, on free tracks of one layer along one edge
+proc place_pins_in_order {ports layer_name edge low high spans} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid [[block] findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set tracks [$grid getGridX]
+    } else {
+        set tracks [$grid getGridY]
+    }
+    set free {}
+    set half [expr {[to_um [$layer getWidth]] / 2.0}]
+    set spacing [to_um [$layer getSpacing]]
+    foreach track $tracks {
+        set position [to_um $track]
+        if {$position < $low || $position > $high} {
+            continue
+        }
+        if {[overlaps_any [expr {$position - $half}] [expr {$position + $half}] $spans [expr {2 * $spacing}]]} {
+            continue
+        }
+        lappend free $position
+    }
+    set count [llength $ports]
+    if {$count > [llength $free]} {
+        error "$count pins need more than the [llength $free] free $layer_name tracks on the $edge edge"
+    }
+    set stride [expr {max(1, [llength $free] / $count)}]
+    set first [expr {([llength $free] - $stride * ($count - 1)) / 2}]
+    set die [[block] getDieArea]
+    set index 0
+    foreach port $ports {
+        set position [lindex $free [expr {$first + $index * $stride}]]
+        switch $edge {
+            top    { set location [list $position [to_um [$die yMax]]] }
+            bottom { set location [list $position [to_um [$die yMin]]] }
+            left   { set location [list [to_um [$die xMin]] $position] }
+            right  { set location [list [to_um [$die xMax]] $position] }
+        }
+        place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+proc signal_ports {} {
+    set names {}
+    foreach bterm [[block] getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend names [$bterm getName]
+    }
+    return [lsort -dictionary $names]
+}
+
+proc ports_in_order {patterns} {
+    set ordered {}
+    foreach pattern $patterns {
+        foreach name [signal_ports] {
+            if {[string match $pattern $name] && $name ni $ordered} {
+                lappend ordered $name
+            }
+        }
+    }
+    return $ordered
+}
+
+proc check_all_ports_placed {} {
+    set missing {}
+    foreach name [signal_ports] {
+        set bterm [[block] findBTerm $name]
+        if {[llength [$bterm getBPins]] == 0} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        error "ports left without a pin: $missing"
+    }
+}
+
+# Write the placed memories for the top's power grid
+proc write_memories {memories width height} {
+    set out [open $::level_dir/memories.tcl w]
+    puts $out "# Memories of $::level as placed by the floorplan, generated"
+    puts $out [list set partition_outline [list $width $height]]
+    puts $out [list set partition_memories $memories]
+    close $out
+}
+
+if {$level_kind eq "partition"} {
+    step "sizing the outline"
+    lassign [netlist_areas] cell_area macro_area
+    set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+    lassign $plan_outline plan_width plan_height
+    set aspect [expr {$plan_width / $plan_height}]
+    set width [snap_up [expr {sqrt($core_area * $aspect)}] [expr {4 * $site_width}]]
+    set height [snap_up [expr {$core_area / $width}] [expr {2 * $row_height}]]
+    puts [format "cells %.1f um2, memories %.1f um2, outline %.3f x %.3f um, utilization %.1f%%" \
+        $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+    initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
+    source $::env(TRACKS_TCL)
+
+    step "placing the memories"
+    set memories [place_memories $width $height]
+    foreach memory $memories {
+        puts [format "  %-9s %-40s %8.3f %8.3f %s" {*}[lrange $memory 0 3] [lindex $memory 6]]
+    }
+    write_memories $memories $width $height
+
+    step "placing the pins on the port edge"
+    lassign [port_window $memories $width $height] low high
+    set spans [strap_spans $strap_M5 0.0 $width]
+    place_pins_in_order [ports_in_order $pin_order] $pin_layer $port_edge $low $high $spans
+} else {
+    step "placing the partitions"
+    set master [[ord::get_db] findMaster $partition_master]
+    if {$master eq "NULL"} {
+        error "no abstract of $partition_master is loaded"
+    }
+    set part_width [to_um [$master getWidth]]
+    set part_height [to_um [$master getHeight]]
+    set columns [llength [lindex $partition_rows 2]]
+    set channel [snap_up $partition_channel $site_width]
+    set spine [snap_up $spine_height [expr {2 * $row_height}]]
+    set width [expr {$columns * $part_width + ($columns - 1) * $channel}]
+    set height [expr {2 * $part_height + $spine}]
+    puts [format "partition %.3f x %.3f um, block %.3f x %.3f um" $part_width $part_height $width $height]
+
+    initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
+    source $::env(TRACKS_TCL)
+
+    set partitions {}
+    foreach {row orient names} $partition_rows {
+        set y [expr {$row eq "upper" ? $height - $part_height : 0.0}]
+        set column 0
+        foreach name $names {
+            set x [expr {$column * ($part_width + $channel)}]
+            place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+            set inst [[block] findInst $name]
+            $inst setPlacementStatus FIRM
+            odb::dbBox_create $inst [to_dbu -$partition_halo] [to_dbu -$partition_halo] \
+                [to_dbu $partition_halo] [to_dbu $partition_halo]
+            lappend partitions [list $name $x $y $orient]
+            incr column
+        }
+    }
+
+    # Keep the channels between partitions free of cells
+    foreach y [list 0.0 [expr {$height - $part_height}]] {
+        for {set column 1} {$column < $columns} {incr column} {
+            set x [expr {$column * ($part_width + $channel) - $channel}]
+            create_blockage -region [list $x $y [expr {$x + $channel}] [expr {$y + $part_height}]]
+        }
+    }
+
+    # Reserve the chip's M7 bands, vias included
+    set m7 [[[ord::get_db] getTech] findLayer $m7_band_layer]
+    foreach band [m7_bands $width] {
+        lassign $band kind low high
+        odb::dbObstruction_create [block] $m7 [to_dbu $low] 0 [to_dbu $high] [to_dbu $height]
+    }
+
+    step "placing the pins"
+    set bands [m7_bands $width]
+    set straps [top_m7_straps $width]
+    set middle [expr {$width / 2.0}]
+    set half [expr {$south_pin_window / 2.0}]
+    place_pins_in_order [ports_in_order $south_ports] $south_pin_layer bottom \
+        [expr {$middle - $half}] [expr {$middle + $half}] [concat $bands $straps]
+    place_pins_in_order [ports_in_order $west_ports] $west_pin_layer left \
+        [expr {$part_height + $pin_edge_margin}] [expr {$part_height + $spine - $pin_edge_margin}] {}
+}
+
+check_all_ports_placed
+
+step "cutting rows and inserting taps"
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Drop the rows of closed pockets with their taps, which no rail could reach
+proc inside_box {rect box} {
+    lassign $box x1 y1 x2 y2
+    return [expr {[$rect xMin] >= [to_dbu $x1] && [$rect yMin] >= [to_dbu $y1]
+        && [$rect xMax] <= [to_dbu $x2] && [$rect yMax] <= [to_dbu $y2]}]
+}
+
+if {[info exists pockets]} {
+    foreach pocket $pockets {
+        foreach row [[block] getRows] {
+            if {[inside_box [$row getBBox] $pocket]} {
+                odb::dbRow_destroy $row
+            }
+        }
+        foreach inst [[block] getInsts] {
+            set kind [[$inst getMaster] getType]
+            if {([string match ENDCAP* $kind] || $kind eq "CORE_WELLTAP") && [inside_box [$inst getBBox] $pocket]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+    }
+}
+
+report_design_area
+save_stage floorplan 1

@@ -1,0 +1,51 @@
+# Engine partition layout settings
+
+set level_kind partition
+
+# Outline
+# The core is sized so that cells (flops counted as their scan twins) and
+# memories fill it to the starting utilization, at the plan's aspect.
+set start_utilization 0.50
+set plan_outline {160.0 150.0}
+set utilization_tolerance 0.02
+
+# Memories
+set mask_pattern *mask*
+set snapshot_pattern *snapshot*
+set history_pattern *history*
+set memory_channel 14.04
+
+# Rows
+# Rows in the memory channels stay; their ends get taps as end caps.
+set row_min_width 10.0
+
+# Pins
+set port_edge top
+set pin_layer M5
+set pin_edge_margin 2.0
+set pin_min_pitch 0.192
+set pin_order {
+    ring_in_frame ring_in* ring_out_frame ring_out* ring_clk ring_rst_n
+    in_valid in_last in_error* in_data* in_credit
+    core_clk core_rst_n test_mode scan_en engine_id*
+    rec_credit rec_valid rec_last rec_data*
+    scan_in* scan_out*
+}
+
+# Power grid
+set grid_pin_layer M6
+set strap_M5 {width 0.120 spacing 0.360 pitch 5.400 offset 1.200}
+set strap_M6 {width 0.288 spacing 0.352 pitch 6.480 offset 1.000}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set memory_connects {{M4 M5} {M5 M6}}
+
+# Scan chains
+set scan_chains {
+    0 core_clk
+    1 core_clk
+    2 core_clk
+    3 core_clk
+    4 ring_clk
+}
+set scan_in_port scan_in
+set scan_out_port scan_out

@@ -1,0 +1,61 @@
+# Top level layout settings
+
+set level_kind top
+
+# Partitions
+# The upper row is mirrored about x, so every port edge faces the spine.
+set partition_master rxe_engine
+set partition_rows {
+    upper MX {u_engine0 u_engine1 u_engine2 u_engine3}
+    lower R0 {u_engine4 u_engine5 u_engine6 u_engine7}
+}
+set partition_channel 10.0
+set partition_channel_max 12.0
+set partition_halo 0.540
+set spine_height 40.0
+
+# Rows
+# Row pieces in the plain channels go, so no cell lands there.
+set row_min_width 14.0
+
+# Pins
+set south_ports {core_clk s_axis_* m_axis_*}
+set south_pin_layer M7
+set south_pin_window 96.0
+set west_ports {ring_* scan_* core_rst_n test_mode}
+set west_pin_layer M4
+set pin_min_pitch 0.128
+set pin_edge_margin 2.0
+
+# Power grid
+set grid_pin_layer M9
+set strap_M5 {width 0.120 spacing 0.360 pitch 5.400 offset 1.200}
+set strap_M6 {width 0.288 spacing 0.352 pitch 6.480 offset 1.000}
+set strap_M7 {width 0.544 spacing 4.000}
+set strap_M8 {width 1.600 wide 2.000 pitch 12.500 offset 6.250}
+set strap_M9 {width 1.600 wide 3.200 pair 8.000}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
+set partition_connects {{M6 M7}}
+set cut_pitch_M6_M7 {0.34 0.08}
+set cut_pitch_M8_M9 0.114
+
+# Bumps of the chip, for the IR analysis
+set bump_pitch 50.0
+set bump_origin {25.0 25.0}
+set bump_ground_offset {25.0 25.0}
+set bump_pad 16.0
+
+# Scan chains
+set scan_chains {
+    0 core_clk
+    1 core_clk
+    2 core_clk
+    3 core_clk
+    4 core_clk
+    5 core_clk
+    6 core_clk
+    7 core_clk
+    8 ring_clk
+}
+set scan_in_port scan_in
+set scan_out_port scan_out
