@@ -1,0 +1,104 @@
+# Layout of both levels
+
+# PNR runs one stage script and exits; tools/tools.mk names the program.
+OPENROAD ?= openroad
+LAYOUT_SCRIPTS := flow/scripts
+LAYOUT_SETTINGS := flow/settings
+LAYOUT_STAGES := floorplan power scan placed
+
+rxe_engine_NETLIST ?= $(rxe_engine_DIR)/synth.v
+rxe_top_NETLIST ?= $(rxe_top_DIR)/synth.v
+rxe_engine_SDC ?= constraints/rxe_engine.flow.sdc
+rxe_top_SDC ?= constraints/rxe_top.flow.sdc
+
+# The top places the engine as a block, through its placeholder abstract
+ENGINE_ABSTRACT := $(rxe_engine_DIR)/abstract/rxe_engine.lef $(rxe_engine_DIR)/abstract/rxe_engine.lib
+rxe_engine_BLOCK_INPUTS :=
+rxe_top_BLOCK_INPUTS := $(ENGINE_ABSTRACT) $(rxe_engine_DIR)/memories.tcl
+
+LAYOUT_COMMON = $(LAYOUT_SCRIPTS)/common.tcl $(LAYOUT_SETTINGS)/common.tcl $(TECH_MK) $(TECH_TCL) \
+    $(TRACKS_TCL) $(RC_TCL) $(addprefix $(CELL_LIST_DIR)/,scan.txt tap.txt)
+
+# Inputs of each stage, besides the common ones and the level's settings
+floorplan_INPUTS = $(LAYOUT_SCRIPTS)/floorplan.tcl $($(1)_NETLIST) $($(1)_SDC) $(wildcard constraints/$(1).sdc) $($(1)_BLOCK_INPUTS)
+power_INPUTS = $(LAYOUT_SCRIPTS)/power.tcl $(LAYOUT_SCRIPTS)/power_top.tcl $($(1)_DIR)/floorplan.odb
+scan_INPUTS = $(LAYOUT_SCRIPTS)/scan.tcl $($(1)_DIR)/power.odb
+placed_INPUTS = $(LAYOUT_SCRIPTS)/place.tcl $($(1)_DIR)/scan.odb
+placed_SCRIPT := place
+
+# Environment of a stage
+layout_env = LEVEL=$(1) LEVEL_DIR=$($(1)_DIR) SETTINGS_DIR=$(LAYOUT_SETTINGS) \
+    NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) THREADS=$(THREADS) \
+    BLOCK_LEFS="$(filter %.lef,$($(1)_BLOCK_INPUTS))" BLOCK_LIBS="$(filter %.lib,$($(1)_BLOCK_INPUTS))" \
+    BLOCK_DATA="$(filter %.tcl,$($(1)_BLOCK_INPUTS))"
+
+# A stage reruns when the content of its inputs changes. The stamp keeps
+# their checksums and is rewritten only when one differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(@F) changed"; fi
+endef
+
+define stage_rule
+$$($(1)_DIR)/$(2).inputs: FORCE $(call $(2)_INPUTS,$(1)) $(LAYOUT_COMMON) $(LAYOUT_SETTINGS)/$(1).tcl
+	$$(content_stamp)
+
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).inputs
+	@test -n "$$(PNR)" || { echo "layout: PNR is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $$(@D)/logs
+	@echo "layout: $(1) $(2)"
+	$(call layout_env,$(1)) $$(PNR) $(LAYOUT_SCRIPTS)/$(or $($(2)_SCRIPT),$(2)).tcl 2>&1 | tee $$(@D)/logs/$(2).log \
+	    | grep --line-buffered -E '^(== |layout|placed timing|  chain|  [A-Za-z_]+ +[0-9]+|Error|ERROR)'
+	@test -s $$@
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+# Placeholder abstract of the engine for the top, from its placed database
+$(rxe_engine_DIR)/abstract.inputs: FORCE $(LAYOUT_SCRIPTS)/abstract.tcl $(rxe_engine_DIR)/placed.odb $(LAYOUT_COMMON) \
+    $(LAYOUT_SETTINGS)/rxe_engine.tcl
+	$(content_stamp)
+
+$(ENGINE_ABSTRACT) &: $(rxe_engine_DIR)/abstract.inputs
+	@echo "layout: rxe_engine abstract"
+	$(call layout_env,rxe_engine) $(PNR) $(LAYOUT_SCRIPTS)/abstract.tcl 2>&1 | tee $(rxe_engine_DIR)/logs/abstract.log \
+	    | grep --line-buffered -E '^(== |wrote|Error|ERROR)'
+
+# The engine floorplan writes where its memories stand
+$(rxe_engine_DIR)/memories.tcl: $(rxe_engine_DIR)/floorplan.odb ;
+
+# Pictures
+define image_rule
+$$($(1)_DIR)/$(2).png: $$($(1)_DIR)/$(2).odb $(LAYOUT_SCRIPTS)/image.tcl
+	$(call layout_env,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -exit $(LAYOUT_SCRIPTS)/image.tcl \
+	    > $$($(1)_DIR)/logs/$(2).image.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call image_rule,$(level),$(stage)))))
+
+# Floorplan and scan check of each level, at the floorplan and once placed
+FLOORPLAN_CHECK := checks/floorplan_check.tcl
+floorplan_check_run = $(call layout_env,$(1)) DEF=$($(1)_DIR)/$(2).def CHECK_STAGE=$(3) LIMITS=signoff/$(1).limits.toml \
+    $(OPENROAD) -no_init -exit $(FLOORPLAN_CHECK) 2>&1 | grep -E '^(check|PASS|FAIL|Error)'
+
+.PHONY: FORCE layout layout-engine layout-top images check-floorplan check-floorplan-engine check-floorplan-top \
+    $(foreach stage,floorplan power scan place,$(stage)-engine $(stage)-top)
+FORCE:
+
+$(foreach stage,floorplan power scan,$(eval $(stage)-engine: $(rxe_engine_DIR)/$(stage).odb))
+$(foreach stage,floorplan power scan,$(eval $(stage)-top: $(rxe_top_DIR)/$(stage).odb))
+place-engine: $(rxe_engine_DIR)/placed.odb
+place-top: $(rxe_top_DIR)/placed.odb
+layout-engine: place-engine
+layout-top: place-top
+layout: layout-engine layout-top
+images: $(foreach level,$(LEVELS),$(foreach stage,floorplan power placed,$($(level)_DIR)/$(stage).png))
+
+check-floorplan-engine: $(rxe_engine_DIR)/placed.odb $(FLOORPLAN_CHECK)
+	$(call floorplan_check_run,rxe_engine,scan,floorplan)
+	$(call floorplan_check_run,rxe_engine,placed,placed)
+
+check-floorplan-top: $(rxe_top_DIR)/placed.odb $(FLOORPLAN_CHECK)
+	$(call floorplan_check_run,rxe_top,scan,floorplan)
+	$(call floorplan_check_run,rxe_top,placed,placed)
+
+check-floorplan: check-floorplan-engine check-floorplan-top
