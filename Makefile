@@ -51,3 +51,4 @@ synth-engine: $(rxe_engine_DIR)/synth.v
 synth-top: $(rxe_top_DIR)/synth.v
 
 include tools/tools.mk
+include flow/layout.mk
