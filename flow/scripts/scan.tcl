@@ -13,7 +13,8 @@ foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     if {![dict exists $scan_twins [$master getName]]} {
-        if {[$master isSequential] && [$master getType] ne "BLOCK"} {
+        # Clock gates are sequential too, but have no data pin
+        if {[$master isSequential] && [$master getType] ne "BLOCK" && [$master findMTerm D] ne "NULL"} {
             lappend others "$name ([$master getName])"
         }
         continue
