@@ -6,10 +6,13 @@ module rxe_automaton
   parameter int unsigned POSITIONS = 256
 ) (
   input  logic                         clk,
+  input  logic                         rst,
   input  logic                         scan_en,
 
   // configuration, changed only while stopped
   input  logic                         config_update,
+  input  logic                         config_change,
+  output logic                         config_ready,
   input  logic [POSITIONS-1:0]         position_shift,
   input  logic [POSITIONS-1:0]         position_self,
   input  logic [POSITIONS-1:0]         position_start,
@@ -31,32 +34,66 @@ module rxe_automaton
   localparam int unsigned SELECT_BITS = $clog2(POSITIONS);
   localparam int unsigned SELECT_WIDTH = 2 ** SELECT_BITS;
 
-  logic config_clk;
+  logic [3:0] sweep_link;
+  logic [4:0] settle_count;
+  logic [8:0] sweep_source;
+  logic [8:0] sweep_destination;
+  logic [POSITIONS-1:0] sweep_row;
   logic [POSITIONS-1:0] destination [LINKS];
   logic [SELECT_WIDTH-1:0] state_padded;
   logic [LINKS-1:0] link_active;
   logic [POSITIONS-1:0] enable;
   logic [POSITIONS-1:0] hold_or_load;
 
-  // decode link destinations into one-hot rows
-  rxe_clock_gate u_config_gate (
-    .clk         (clk),
-    .enable      (config_update),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  // A link whose source names no position is dropped here, so the selectors
-  // in the loop need no range check.
-  always_ff @(posedge config_clk) begin
-    for (int k = 0; k < LINKS; k++) begin
-      for (int p = 0; p < POSITIONS; p++) begin
-        destination[k][p] <= link_enable[k]
-                          && link_destination[9*k +: 9] == 9'(p)
-                          && link_source[9*k +: 9] < 9'(POSITIONS);
-      end
+  // The one-hot destination rows are rebuilt one link a cycle while the
+  // engine is stopped, so one decoder serves all sixteen rows. A link whose
+  // source names no position gets an empty row, so the selectors in the loop
+  // need no range check.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_link <= '0;
+    end else if (config_update) begin
+      sweep_link <= sweep_link + 4'd1;
     end
   end
+
+  assign sweep_source = link_source[9*sweep_link +: 9];
+  assign sweep_destination = link_destination[9*sweep_link +: 9];
+
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      sweep_row[p] = link_enable[sweep_link] && sweep_source < 9'(POSITIONS) && sweep_destination == 9'(p);
+    end
+  end
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_row
+    logic row_clk;
+    logic [POSITIONS-1:0] row;
+
+    rxe_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (config_update && sweep_link == 4'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= sweep_row;
+    end
+
+    assign destination[k] = row;
+  end
+
+  // A change restarts the count, and the scan waits for a whole sweep after it.
+  always_ff @(posedge clk) begin
+    if (rst || config_change) begin
+      settle_count <= 5'(LINKS);
+    end else if (config_update && settle_count != 5'd0) begin
+      settle_count <= settle_count - 5'd1;
+    end
+  end
+
+  assign config_ready = settle_count == 5'd0;
 
   // select link sources
   assign state_padded = SELECT_WIDTH'(state);

@@ -29,20 +29,23 @@ module rxe_counting_unit
 
   localparam int unsigned SELECT_BITS = $clog2(POSITIONS);
   localparam int unsigned SELECT_WIDTH = 2 ** SELECT_BITS;
+  localparam int unsigned MEMORIES = POSITIONS / 64;
 
   logic config_clk;
   logic entry_forced;
   logic entry_selected;
-  logic class_valid;
+  logic [MEMORIES-1:0] class_memory;
+  logic [63:0] class_column;
+  logic [63:0] class_word;
   logic [COUNT_BITS-1:0] window_mask;
   logic [SELECT_WIDTH-1:0] state_padded;
-  logic [SELECT_WIDTH-1:0] mask_padded;
   logic entry;
   logic class_bit;
   logic [COUNT_BITS-1:0] vector;
   logic [COUNT_BITS-1:0] hold_or_load;
 
-  // register the decoded configuration
+  // The class position is kept as one-hot memory and column selects, so the
+  // mask reaches the counts through an AND-OR rather than a decoder.
   rxe_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (config_update),
@@ -53,7 +56,12 @@ module rxe_counting_unit
   always_ff @(posedge config_clk) begin
     entry_forced <= count_enable && count_from_start;
     entry_selected <= count_enable && !count_from_start && count_source < 9'(POSITIONS);
-    class_valid <= count_enable && count_class < 9'(POSITIONS);
+    for (int m = 0; m < MEMORIES; m++) begin
+      class_memory[m] <= count_enable && count_class[8:6] == 3'(m);
+    end
+    for (int i = 0; i < 64; i++) begin
+      class_column[i] <= count_class[5:0] == 6'(i);
+    end
     for (int i = 0; i < COUNT_BITS; i++) begin
       window_mask[i] <= count_enable && 6'(i) >= count_minimum && 6'(i) <= count_maximum;
     end
@@ -61,9 +69,16 @@ module rxe_counting_unit
 
   // entry and class of the repeated item
   assign state_padded = SELECT_WIDTH'(state);
-  assign mask_padded = SELECT_WIDTH'(mask);
   assign entry = entry_forced | (entry_selected & state_padded[count_source[SELECT_BITS-1:0]]);
-  assign class_bit = class_valid & mask_padded[count_class[SELECT_BITS-1:0]];
+
+  always_comb begin
+    class_word = '0;
+    for (int m = 0; m < MEMORIES; m++) begin
+      class_word = class_word | (mask[64*m +: 64] & {64{class_memory[m]}});
+    end
+  end
+
+  assign class_bit = |(class_word & class_column);
 
   // Counts above the maximum are kept rather than cut off, because they only
   // move further up and never reach the window.

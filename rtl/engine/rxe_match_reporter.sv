@@ -7,6 +7,7 @@ module rxe_match_reporter
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic [POSITIONS-1:0] position_accept,
 
   // one event per scanned byte or unit end
@@ -35,38 +36,39 @@ module rxe_match_reporter
   output logic                 idle
 );
 
-  localparam int unsigned TREE_BITS = $clog2(POSITIONS);
-  localparam int unsigned TREE_WIDTH = 2 ** TREE_BITS;
+  localparam int unsigned GROUP_BITS = 16;
+  localparam int unsigned GROUPS = (POSITIONS + GROUP_BITS - 1) / GROUP_BITS;
+  localparam int unsigned GROUP_INDEX_BITS = $clog2(GROUPS);
   localparam int unsigned QUEUE_DEPTH = RECORD_QUEUE_ENTRIES;
 
-  // Count set bits, saturating at 3, as a balanced tree.
-  function automatic logic [1:0] count_to_three(input logic [TREE_WIDTH-1:0] bits);
-    logic [1:0] node [2*TREE_WIDTH];
-    logic [2:0] sum;
-    for (int i = 0; i < TREE_WIDTH; i++) begin
-      node[TREE_WIDTH + i] = {1'b0, bits[i]};
+  // Say whether one and whether two or more bits are set, as a balanced tree.
+  function automatic logic [1:0] one_and_two(input logic [POSITIONS-1:0] bits);
+    localparam int unsigned WIDTH = 2 ** $clog2(POSITIONS);
+    logic [1:0] node [2*WIDTH];
+    for (int i = 0; i < WIDTH; i++) begin
+      node[WIDTH + i] = {1'b0, i < POSITIONS && bits[i]};
     end
-    for (int i = TREE_WIDTH - 1; i >= 1; i--) begin
-      sum = {1'b0, node[2*i]} + {1'b0, node[2*i+1]};
-      node[i] = sum[2] ? 2'd3 : sum[1:0];
-    end
-    return node[1];
-  endfunction
-
-  // Say whether at least two bits are set, as a balanced tree.
-  function automatic logic [1:0] any_and_more(input logic [TREE_WIDTH-1:0] bits);
-    logic [1:0] node [2*TREE_WIDTH];
-    for (int i = 0; i < TREE_WIDTH; i++) begin
-      node[TREE_WIDTH + i] = {1'b0, bits[i]};
-    end
-    for (int i = TREE_WIDTH - 1; i >= 1; i--) begin
+    for (int i = WIDTH - 1; i >= 1; i--) begin
       node[i][0] = node[2*i][0] | node[2*i+1][0];
       node[i][1] = node[2*i][1] | node[2*i+1][1] | (node[2*i][0] & node[2*i+1][0]);
     end
     return node[1];
   endfunction
 
+  // Find the lowest set bit of a small vector.
+  function automatic logic [4:0] lowest_bit(input logic [GROUP_BITS-1:0] bits);
+    logic [4:0] index;
+    index = '0;
+    for (int i = GROUP_BITS - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 5'(i);
+      end
+    end
+    return index;
+  endfunction
+
   // event slot
+  logic                 event_clk;
   logic                 event_held;
   logic                 event_held_scan;
   logic [POSITIONS-1:0] event_hits;
@@ -77,8 +79,10 @@ module rxe_match_reporter
   logic [3:0]           event_held_status;
   logic [13:0]          event_held_bytes;
   logic [21:0]          event_held_cycles;
+  logic [1:0]           event_count;
 
   // drain slot
+  logic                 drain_clk;
   logic                 drain_any;
   logic                 drain_multiple;
   logic                 drain_end;
@@ -89,6 +93,16 @@ module rxe_match_reporter
   logic [3:0]           drain_status;
   logic [13:0]          drain_bytes;
   logic [21:0]          drain_cycles;
+
+  // lowest accepting position
+  logic [GROUP_BITS*GROUPS-1:0] drain_padded;
+  logic [GROUPS-1:0]            group_any;
+  logic [GROUP_INDEX_BITS-1:0]  group_index;
+  logic [GROUP_BITS-1:0]        group_hits;
+  logic [3:0]                   bit_index;
+  logic [8:0]                   lowest_index;
+  logic [POSITIONS-1:0]         lowest_clear;
+  logic [1:0]                   drain_count;
 
   // record queue
   logic [64:0]          queue [QUEUE_DEPTH];
@@ -105,12 +119,6 @@ module rxe_match_reporter
   logic                 emit_status;
   logic                 push;
   logic [64:0]          record;
-  logic [TREE_BITS-1:0] lowest_index;
-  logic [POSITIONS-1:0] lowest_clear;
-  logic [TREE_WIDTH-1:0] prefix [TREE_BITS+1];
-  logic [TREE_WIDTH-1:0] below_any;
-  logic [1:0]           event_count;
-  logic [1:0]           drain_count;
 
   // An event slot taken by a byte frees when the drain slot can take it,
   // which depends on registers only, so the automaton's stall does too.
@@ -124,18 +132,23 @@ module rxe_match_reporter
   assign push = emit_match || emit_status;
 
   // take one event
-  always_ff @(posedge clk) begin
-    if (event_valid) begin
-      event_hits <= event_state & position_accept;
-      event_held_scan <= event_scan;
-      event_held_offset <= event_offset;
-      event_held_stream <= event_stream;
-      event_held_tag <= event_tag;
-      event_held_end <= event_end;
-      event_held_status <= event_status;
-      event_held_bytes <= event_bytes;
-      event_held_cycles <= event_cycles;
-    end
+  rxe_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_valid),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_hits <= event_state & position_accept;
+    event_held_scan <= event_scan;
+    event_held_offset <= event_offset;
+    event_held_stream <= event_stream;
+    event_held_tag <= event_tag;
+    event_held_end <= event_end;
+    event_held_status <= event_status;
+    event_held_bytes <= event_bytes;
+    event_held_cycles <= event_cycles;
   end
 
   always_ff @(posedge clk) begin
@@ -146,31 +159,48 @@ module rxe_match_reporter
     end
   end
 
-  // find the lowest accepting position with a parallel prefix
-  always_comb begin
-    prefix[0] = TREE_WIDTH'(drain_hits);
-    for (int level = 0; level < TREE_BITS; level++) begin
-      prefix[level+1] = prefix[level] | (prefix[level] << (2 ** level));
-    end
-    below_any = {prefix[TREE_BITS][TREE_WIDTH-2:0], 1'b0};
-  end
+  assign event_count = one_and_two(event_hits);
+
+  // find the lowest accepting position, first its group of 16
+  assign drain_padded = (GROUP_BITS*GROUPS)'(drain_hits);
 
   always_comb begin
-    lowest_index = '0;
-    for (int i = 0; i < POSITIONS; i++) begin
-      if (drain_hits[i] && !below_any[i]) begin
-        lowest_index = lowest_index | TREE_BITS'(i);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |drain_padded[GROUP_BITS*g +: GROUP_BITS];
+    end
+    group_index = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_index = GROUP_INDEX_BITS'(g);
       end
     end
   end
 
-  assign lowest_clear = drain_hits & below_any[POSITIONS-1:0];
+  assign group_hits = drain_padded[GROUP_BITS*group_index +: GROUP_BITS];
+  assign bit_index = 4'(lowest_bit(group_hits));
+  assign lowest_index = 9'({group_index, bit_index});
 
-  assign event_count = any_and_more(TREE_WIDTH'(event_hits));
-  assign drain_count = count_to_three(TREE_WIDTH'(drain_hits));
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      lowest_clear[p] = drain_hits[p] && !(GROUP_INDEX_BITS'(p / GROUP_BITS) == group_index
+                                           && 4'(p % GROUP_BITS) == bit_index);
+    end
+  end
+
+  // After a record of a byte with several, the count of the rest is taken
+  // as two or more until fewer than two are left, which costs one cycle at
+  // the end of such a byte but needs only a two-bit count.
+  assign drain_count = one_and_two(drain_hits);
 
   // drain one record a cycle
-  always_ff @(posedge clk) begin
+  rxe_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_load || emit_match),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     if (drain_load) begin
       drain_hits <= event_hits;
       drain_offset <= event_held_offset;
@@ -179,7 +209,7 @@ module rxe_match_reporter
       drain_status <= event_held_status;
       drain_bytes <= event_held_bytes;
       drain_cycles <= event_held_cycles;
-    end else if (emit_match) begin
+    end else begin
       drain_hits <= lowest_clear;
     end
   end
@@ -195,8 +225,8 @@ module rxe_match_reporter
       drain_end <= event_held_end;
     end else begin
       if (emit_match) begin
-        drain_any <= drain_multiple;
-        drain_multiple <= drain_count == 2'd3;
+        drain_any <= drain_count[1];
+        drain_multiple <= drain_count[1];
       end
       if (emit_status) begin
         drain_end <= 1'b0;
@@ -207,17 +237,29 @@ module rxe_match_reporter
   // form the record
   always_comb begin
     if (drain_any) begin
-      record = {1'b0, RECORD_MATCH, drain_stream, drain_tag, drain_offset, 9'(lowest_index), 18'd0};
+      record = {1'b0, RECORD_MATCH, drain_stream, drain_tag, drain_offset, lowest_index, 18'd0};
     end else begin
       record = {1'b1, RECORD_STATUS, drain_stream, drain_tag, drain_bytes, drain_status, drain_cycles};
     end
   end
 
   // record queue
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_write] <= record;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [64:0] entry;
+
+    rxe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && queue_write == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= record;
     end
+
+    assign queue[i] = entry;
   end
 
   assign send = queue_free != 4'(QUEUE_DEPTH) && credits != 3'd0;

@@ -6,6 +6,7 @@ module rxe_scan_control
   input  logic        clk,
   input  logic        rst,
   input  logic        run,
+  input  logic        config_ready,
   output logic        stopped,
   output logic        idle,
 
@@ -104,7 +105,7 @@ module rxe_scan_control
   // fetch and unit start
   assign discard_now = !unit_open && !start_valid;
   assign start_ok = byte_end || unit_open || !start_valid || restore_ready;
-  assign fetch = run && !stopped && byte_valid && unit_valid && stage_free
+  assign fetch = run && !stopped && config_ready && byte_valid && unit_valid && stage_free
               && (head_started || start_ok);
   assign start = fetch && !head_started;
   assign byte_pop = fetch;

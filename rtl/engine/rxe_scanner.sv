@@ -116,6 +116,12 @@ module rxe_scanner
   logic [21:0] event_cycles;
   logic        reporter_idle;
 
+  // configuration settling
+  logic config_ready;
+  logic config_update;
+
+  assign config_update = stopped || !config_ready;
+
   // position fields
   logic [POSITIONS-1:0]          position_shift;
   logic [POSITIONS-1:0]          position_self;
@@ -176,6 +182,7 @@ module rxe_scanner
     .clk             (clk),
     .rst             (rst),
     .run             (run),
+    .config_ready    (config_ready),
     .stopped         (stopped),
     .idle            (idle),
     .byte_valid      (byte_valid),
@@ -241,8 +248,11 @@ module rxe_scanner
     .POSITIONS (POSITIONS)
   ) u_automaton (
     .clk              (clk),
+    .rst              (rst),
     .scan_en          (scan_en),
-    .config_update    (stopped),
+    .config_update    (config_update),
+    .config_change    (clear_valid),
+    .config_ready     (config_ready),
     .position_shift   (position_shift),
     .position_self    (position_self),
     .position_start   (position_start),
@@ -265,7 +275,7 @@ module rxe_scanner
     ) u_counter (
       .clk              (clk),
       .scan_en          (scan_en),
-      .config_update    (stopped),
+      .config_update    (config_update),
       .count_enable     (count_enable[c]),
       .count_source     (count_source[9*c +: 9]),
       .count_from_start (count_from_start[c]),
@@ -308,6 +318,7 @@ module rxe_scanner
   ) u_reporter (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .position_accept (position_accept),
     .event_ready     (event_ready),
     .event_valid     (event_valid),
