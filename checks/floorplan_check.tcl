@@ -146,13 +146,17 @@ if {![llength $macros]} {
 }
 
 # Halos and placement status of every macro
+set halo [expr {$level_kind eq "partition" ? $macro_halo : $partition_halo}]
 set missing {}
 foreach inst $macros {
-    if {[$inst getHalo] eq "NULL" || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    set box [$inst getHalo]
+    if {$box eq "NULL" || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}
+            || min([$box xMin], [$box yMin], [$box xMax], [$box yMax]) < round($halo * $dbu)} {
         lappend missing [$inst getName]
     }
 }
-expect {[llength $missing] == 0} keep-outs "[expr {[llength $macros] - [llength $missing]}] of [llength $macros] macros fixed with a halo[expr {[llength $missing] ? ", not: $missing" : ""}]"
+expect {[llength $missing] == 0} keep-outs \
+    "[expr {[llength $macros] - [llength $missing]}] of [llength $macros] macros fixed with a halo of $halo um[expr {[llength $missing] ? ", not: $missing" : ""}]"
 
 # Signal pins: edge and layer
 proc pin_edges {names edge layers} {

@@ -139,10 +139,10 @@ proc place_memories {width height} {
         incr index
     }
 
-    # Keep a halo round every memory
+    # Keep a halo round every memory, given as its distance on each side
     foreach inst [insts_matching *] {
         $inst setPlacementStatus FIRM
-        odb::dbBox_create $inst [to_dbu -$halo] [to_dbu -$halo] [to_dbu $halo] [to_dbu $halo]
+        odb::dbBox_create $inst [to_dbu $halo] [to_dbu $halo] [to_dbu $halo] [to_dbu $halo]
     }
     return $memories
 }
@@ -305,7 +305,7 @@ if {$level_kind eq "partition"} {
             place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
             set inst [[block] findInst $name]
             $inst setPlacementStatus FIRM
-            odb::dbBox_create $inst [to_dbu -$partition_halo] [to_dbu -$partition_halo] \
+            odb::dbBox_create $inst [to_dbu $partition_halo] [to_dbu $partition_halo] \
                 [to_dbu $partition_halo] [to_dbu $partition_halo]
             lappend partitions [list $name $x $y $orient]
             incr column
