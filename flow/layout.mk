@@ -80,7 +80,7 @@ FLOORPLAN_CHECK := checks/floorplan_check.tcl
 floorplan_check_run = $(call layout_env,$(1)) DEF=$($(1)_DIR)/$(2).def CHECK_STAGE=$(3) LIMITS=signoff/$(1).limits.toml \
     $(OPENROAD) -no_init -exit $(FLOORPLAN_CHECK) 2>&1 | grep -E '^(check|PASS|FAIL|Error)'
 
-.PHONY: FORCE layout layout-engine layout-top images check-floorplan check-floorplan-engine check-floorplan-top \
+.PHONY: FORCE layout layout-engine layout-top images check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-bad \
     $(foreach stage,floorplan power scan place,$(stage)-engine $(stage)-top)
 FORCE:
 
@@ -102,3 +102,10 @@ check-floorplan-top: $(rxe_top_DIR)/placed.odb $(FLOORPLAN_CHECK)
 	$(call floorplan_check_run,rxe_top,placed,placed)
 
 check-floorplan: check-floorplan-engine check-floorplan-top
+
+# The check must fail on deliberately bad copies of both levels' layouts
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+check-floorplan-bad: $(rxe_engine_DIR)/placed.odb $(rxe_top_DIR)/placed.odb $(FLOORPLAN_CHECK)
+	python3 $(FLOORPLAN_BAD)/make_cases.py $(rxe_engine_DIR) $(rxe_top_DIR) $(BUILD)/floorplan_bad
+	$(call layout_env,rxe_engine) OPENROAD=$(OPENROAD) $(FLOORPLAN_BAD)/run_cases.sh rxe_engine $(BUILD)/floorplan_bad
+	$(call layout_env,rxe_top) OPENROAD=$(OPENROAD) $(FLOORPLAN_BAD)/run_cases.sh rxe_top $(BUILD)/floorplan_bad
