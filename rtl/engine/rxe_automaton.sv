@@ -31,24 +31,27 @@ module rxe_automaton
   output logic [POSITIONS-1:0]         next_state
 );
 
-  localparam int unsigned SELECT_BITS = $clog2(POSITIONS);
-  localparam int unsigned SELECT_WIDTH = 2 ** SELECT_BITS;
+  localparam int unsigned GROUPS = POSITIONS / 16;
 
   logic [3:0] sweep_link;
   logic [4:0] settle_count;
   logic [8:0] sweep_source;
   logic [8:0] sweep_destination;
   logic [POSITIONS-1:0] sweep_row;
+  logic [15:0] sweep_low;
+  logic [GROUPS-1:0] sweep_high;
   logic [POSITIONS-1:0] destination [LINKS];
-  logic [SELECT_WIDTH-1:0] state_padded;
+  logic [15:0] source_low [LINKS];
+  logic [GROUPS-1:0] source_high [LINKS];
+  logic [GROUPS-1:0] group_active [LINKS];
   logic [LINKS-1:0] link_active;
   logic [POSITIONS-1:0] enable;
   logic [POSITIONS-1:0] hold_or_load;
 
-  // The one-hot destination rows are rebuilt one link a cycle while the
-  // engine is stopped, so one decoder serves all sixteen rows. A link whose
-  // source names no position gets an empty row, so the selectors in the loop
-  // need no range check.
+  // The one-hot destination rows and the source selects, one-hot in two
+  // parts, are rebuilt one link a cycle while the engine is stopped, so one
+  // decoder serves all sixteen links. A source that names no position gets
+  // no select, so the selectors in the loop need no range check.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_link <= '0;
@@ -62,13 +65,21 @@ module rxe_automaton
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      sweep_row[p] = link_enable[sweep_link] && sweep_source < 9'(POSITIONS) && sweep_destination == 9'(p);
+      sweep_row[p] = link_enable[sweep_link] && sweep_destination == 9'(p);
+    end
+    for (int l = 0; l < 16; l++) begin
+      sweep_low[l] = sweep_source[3:0] == 4'(l);
+    end
+    for (int h = 0; h < GROUPS; h++) begin
+      sweep_high[h] = sweep_source[8:4] == 5'(h);
     end
   end
 
   for (genvar k = 0; k < LINKS; k++) begin : g_row
     logic row_clk;
     logic [POSITIONS-1:0] row;
+    logic [15:0] low;
+    logic [GROUPS-1:0] high;
 
     rxe_clock_gate u_row_gate (
       .clk         (clk),
@@ -79,9 +90,13 @@ module rxe_automaton
 
     always_ff @(posedge row_clk) begin
       row <= sweep_row;
+      low <= sweep_low;
+      high <= sweep_high;
     end
 
     assign destination[k] = row;
+    assign source_low[k] = low;
+    assign source_high[k] = high;
   end
 
   // A change restarts the count, and the scan waits for a whole sweep after it.
@@ -95,12 +110,13 @@ module rxe_automaton
 
   assign config_ready = settle_count == 5'd0;
 
-  // select link sources
-  assign state_padded = SELECT_WIDTH'(state);
-
+  // select link sources, a group of 16 and then the position in it
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      link_active[k] = state_padded[link_source[9*k +: SELECT_BITS]];
+      for (int h = 0; h < GROUPS; h++) begin
+        group_active[k][h] = |(state[16*h +: 16] & source_low[k]);
+      end
+      link_active[k] = |(group_active[k] & source_high[k]);
     end
   end
 

@@ -27,25 +27,25 @@ module rxe_counting_unit
   output logic                  window_open
 );
 
-  localparam int unsigned SELECT_BITS = $clog2(POSITIONS);
-  localparam int unsigned SELECT_WIDTH = 2 ** SELECT_BITS;
+  localparam int unsigned GROUPS = POSITIONS / 16;
   localparam int unsigned MEMORIES = POSITIONS / 64;
 
   logic config_clk;
   logic entry_forced;
-  logic entry_selected;
+  logic [15:0] source_low;
+  logic [GROUPS-1:0] source_high;
   logic [MEMORIES-1:0] class_memory;
   logic [63:0] class_column;
   logic [63:0] class_word;
   logic [COUNT_BITS-1:0] window_mask;
-  logic [SELECT_WIDTH-1:0] state_padded;
+  logic [GROUPS-1:0] group_active;
   logic entry;
   logic class_bit;
   logic [COUNT_BITS-1:0] vector;
   logic [COUNT_BITS-1:0] hold_or_load;
 
-  // The class position is kept as one-hot memory and column selects, so the
-  // mask reaches the counts through an AND-OR rather than a decoder.
+  // The source and the class position are kept as one-hot selects, so the
+  // state and the mask reach the counts through AND-OR trees.
   rxe_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (config_update),
@@ -55,7 +55,12 @@ module rxe_counting_unit
 
   always_ff @(posedge config_clk) begin
     entry_forced <= count_enable && count_from_start;
-    entry_selected <= count_enable && !count_from_start && count_source < 9'(POSITIONS);
+    for (int l = 0; l < 16; l++) begin
+      source_low[l] <= count_source[3:0] == 4'(l);
+    end
+    for (int h = 0; h < GROUPS; h++) begin
+      source_high[h] <= count_enable && !count_from_start && count_source[8:4] == 5'(h);
+    end
     for (int m = 0; m < MEMORIES; m++) begin
       class_memory[m] <= count_enable && count_class[8:6] == 3'(m);
     end
@@ -68,8 +73,13 @@ module rxe_counting_unit
   end
 
   // entry and class of the repeated item
-  assign state_padded = SELECT_WIDTH'(state);
-  assign entry = entry_forced | (entry_selected & state_padded[count_source[SELECT_BITS-1:0]]);
+  always_comb begin
+    for (int h = 0; h < GROUPS; h++) begin
+      group_active[h] = |(state[16*h +: 16] & source_low);
+    end
+  end
+
+  assign entry = entry_forced | |(group_active & source_high);
 
   always_comb begin
     class_word = '0;

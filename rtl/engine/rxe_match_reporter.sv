@@ -39,6 +39,7 @@ module rxe_match_reporter
   localparam int unsigned GROUP_BITS = 16;
   localparam int unsigned GROUPS = (POSITIONS + GROUP_BITS - 1) / GROUP_BITS;
   localparam int unsigned GROUP_INDEX_BITS = $clog2(GROUPS);
+  localparam int unsigned SMALL = 2 ** $clog2(GROUPS > GROUP_BITS ? GROUPS : GROUP_BITS);
   localparam int unsigned QUEUE_DEPTH = RECORD_QUEUE_ENTRIES;
 
   // Say whether one and whether two or more bits are set, as a balanced tree.
@@ -55,13 +56,23 @@ module rxe_match_reporter
     return node[1];
   endfunction
 
-  // Find the lowest set bit of a small vector.
-  function automatic logic [4:0] lowest_bit(input logic [GROUP_BITS-1:0] bits);
+  // Keep the lowest set bit of a small vector, through a parallel prefix.
+  function automatic logic [SMALL-1:0] lowest_one(input logic [SMALL-1:0] bits);
+    logic [SMALL-1:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < SMALL; shift = 2 * shift) begin
+      below = below | (below << shift);
+    end
+    return bits & ~below;
+  endfunction
+
+  // Encode a one-hot vector.
+  function automatic logic [4:0] encode(input logic [SMALL-1:0] one_hot);
     logic [4:0] index;
     index = '0;
-    for (int i = GROUP_BITS - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 5'(i);
+    for (int i = 0; i < SMALL; i++) begin
+      if (one_hot[i]) begin
+        index = index | 5'(i);
       end
     end
     return index;
@@ -97,8 +108,10 @@ module rxe_match_reporter
   // lowest accepting position
   logic [GROUP_BITS*GROUPS-1:0] drain_padded;
   logic [GROUPS-1:0]            group_any;
+  logic [GROUPS-1:0]            group_first;
   logic [GROUP_INDEX_BITS-1:0]  group_index;
   logic [GROUP_BITS-1:0]        group_hits;
+  logic [GROUP_BITS-1:0]        bit_first;
   logic [3:0]                   bit_index;
   logic [8:0]                   lowest_index;
   logic [POSITIONS-1:0]         lowest_clear;
@@ -168,22 +181,25 @@ module rxe_match_reporter
     for (int g = 0; g < GROUPS; g++) begin
       group_any[g] = |drain_padded[GROUP_BITS*g +: GROUP_BITS];
     end
-    group_index = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group_index = GROUP_INDEX_BITS'(g);
-      end
+  end
+
+  assign group_first = GROUPS'(lowest_one(SMALL'(group_any)));
+  assign group_index = GROUP_INDEX_BITS'(encode(SMALL'(group_first)));
+
+  always_comb begin
+    group_hits = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_hits = group_hits | (drain_padded[GROUP_BITS*g +: GROUP_BITS] & {GROUP_BITS{group_first[g]}});
     end
   end
 
-  assign group_hits = drain_padded[GROUP_BITS*group_index +: GROUP_BITS];
-  assign bit_index = 4'(lowest_bit(group_hits));
+  assign bit_first = GROUP_BITS'(lowest_one(SMALL'(group_hits)));
+  assign bit_index = 4'(encode(SMALL'(bit_first)));
   assign lowest_index = 9'({group_index, bit_index});
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      lowest_clear[p] = drain_hits[p] && !(GROUP_INDEX_BITS'(p / GROUP_BITS) == group_index
-                                           && 4'(p % GROUP_BITS) == bit_index);
+      lowest_clear[p] = drain_hits[p] && !(group_first[p / GROUP_BITS] && bit_first[p % GROUP_BITS]);
     end
   end
 

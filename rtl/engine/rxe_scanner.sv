@@ -297,6 +297,7 @@ module rxe_scanner
   ) u_snapshot (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .clear_valid     (clear_valid),
     .capture         (capture),
     .capture_stream  (capture_stream),

@@ -8,6 +8,7 @@ module rxe_snapshot
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             clear_valid,
 
   // end of a unit that scanned its last byte
@@ -34,11 +35,14 @@ module rxe_snapshot
 
   logic [STREAMS-1:0] valid;
 
+  logic saved_clk;
   logic [WIDTH-1:0] saved_value;
   logic [5:0] saved_stream;
   logic saved_valid;
   logic save_pending;
 
+  logic held_clk;
+  logic held_load;
   logic [WIDTH-1:0] held_value;
   logic [5:0] held_stream;
   logic held_valid;
@@ -69,11 +73,16 @@ module rxe_snapshot
   assign start_valid = (capture && capture_stream == start_stream) ? capture_save : valid[start_stream];
 
   // final state of the last unit, saved in the next cycle
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      saved_value <= capture_value;
-      saved_stream <= capture_stream;
-    end
+  rxe_clock_gate u_saved_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    saved_value <= capture_value;
+    saved_stream <= capture_stream;
   end
 
   always_ff @(posedge clk) begin
@@ -97,14 +106,17 @@ module rxe_snapshot
 
   // A save to the stream in the held register replaces what was read before
   // it, because the memory gave the word as it stood before the save.
-  always_ff @(posedge clk) begin
-    if (copy) begin
-      held_value <= saved_value;
-    end else if (save_hit) begin
-      held_value <= saved_value;
-    end else if (in_flight && !read) begin
-      held_value <= read_data[WIDTH-1:0];
-    end
+  assign held_load = copy || save_hit || (in_flight && !read);
+
+  rxe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_value <= (copy || save_hit) ? saved_value : read_data[WIDTH-1:0];
   end
 
   always_ff @(posedge clk) begin
