@@ -148,17 +148,25 @@ proc overlaps_any {low high spans clearance} {
     return 0
 }
 
+# Worst slack and total negative slack, and the worst slack between
+# registers, apart from the ports
 proc report_stage_timing {stage} {
     set report $::level_dir/reports/$stage.timing.rpt
+    set registers_from [all_registers -clock_pins]
+    set registers_to [all_registers -data_pins]
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
-    set wns [sta::worst_slack_cmd max]
-    set tns [sta::total_negative_slack_cmd max]
-    set units [sta::unit_scale_abbreviation time]
-    puts [format "%s timing at the slow corner: WNS %.1f TNS %.1f (time unit of the libraries)" \
-        $stage [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+    report_checks -path_delay max -from $registers_from -to $registers_to -format full_clock_expanded >> $report
+    set unit [sta::unit_scale_abbreviation time]s
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set paths [find_timing_paths -from $registers_from -to $registers_to -path_delay max -group_path_count 1 -sort_by_slack]
+    set internal [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts [format "%s timing at the slow corner: WNS %.1f %s, TNS %.1f %s, worst between registers %s %s" \
+        $stage $wns $unit $tns $unit $internal $unit]
     set out [open $::level_dir/reports/$stage.timing.txt w]
-    puts $out [format "wns %.2f" [sta::time_sta_ui $wns]]
-    puts $out [format "tns %.2f" [sta::time_sta_ui $tns]]
+    puts $out [format "wns %.2f" $wns]
+    puts $out [format "tns %.2f" $tns]
+    puts $out "register_wns $internal"
     close $out
 }
 

@@ -193,6 +193,24 @@ step "legalizing"
 detailed_placement
 check_placement
 
+# Stop on open constraints and loose supply pins
+step "checking constraints and supplies"
+set constraints_clean [check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+if {!$constraints_clean && $stop_on_open_constraints} {
+    error "the constraints leave endpoints unconstrained, registers unclocked or loops open"
+}
+set loose {}
+foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $loose]} {
+    error "supply pins on no net: [lrange $loose 0 9] ([llength $loose] in all)"
+}
+
 estimate_parasitics -placement
 report_design_area
 report_stage_timing placed

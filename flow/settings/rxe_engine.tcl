@@ -39,6 +39,9 @@ set strap_M6 {width 0.288 spacing 0.352 pitch 6.480 offset 1.000}
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 set memory_connects {{M4 M5} {M5 M6}}
 
+# Placement
+set stop_on_open_constraints 1
+
 # Scan chains
 set scan_chains {
     0 core_clk

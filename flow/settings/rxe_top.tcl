@@ -45,6 +45,11 @@ set bump_origin {25.0 25.0}
 set bump_ground_offset {25.0 25.0}
 set bump_pad 16.0
 
+# Placement
+# The placeholder timing model of the engine has no check on its reset pins,
+# so they read as unconstrained endpoints; the top reports them and goes on.
+set stop_on_open_constraints 0
+
 # Scan chains
 set scan_chains {
     0 core_clk
