@@ -256,10 +256,11 @@ if {$level_kind eq "partition"} {
             }
         }
 
-        # No sliver under the tap width against the core edge or a macro
+        # No row piece under the tap width beside a macro, against the core
+        # edge or another macro; gaps above and below leave full rows
         dict for {gap_side entry} [nearest_gaps $box $others] {
             lassign $entry other distance
-            if {$distance > 1e-3 && $distance < $memory_channel_min} {
+            if {$gap_side in {east west} && $distance > 1e-3 && $distance < $memory_channel_min} {
                 lappend problems [format "%s leaves %.2f um to %s on its %s side" $name $distance $other $gap_side]
             }
         }

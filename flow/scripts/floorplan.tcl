@@ -126,12 +126,10 @@ proc place_memories {width height} {
             set hx [expr {$width - $hist_width - $slot * ($hist_width + $channel)}]
             set orient R0
         }
+        # A gap above the snapshots may be of any height: its rows run the
+        # full width of the side, and no pins face it
         set below [dict get $side_top $side]
-        if {$y < $below + $::memory_channel_min && $y > $below} {
-            error [format "history memory %s leaves %.2f um above the %s snapshots, under %.1f" \
-                [$memory getName] [expr {$y - $below}] $side $::memory_channel_min]
-        }
-        if {$y < $below} {
+        if {$y < $below - 1e-6} {
             error "history memory [$memory getName] overlaps the $side snapshots: the outline is too low"
         }
         place_macro -macro_name [$memory getName] -location [list $hx $y] -orientation $orient -exact
