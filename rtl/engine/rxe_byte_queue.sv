@@ -32,6 +32,7 @@ module rxe_byte_queue
   logic [9:0] lane_0;
   logic [9:0] lane_1;
   logic [9:0] head;
+  logic [5:0] free_after_push;
 
   assign push_count = {1'b0, push_valid[0]} + {1'b0, push_valid[1]};
   assign second_pointer = write_pointer + POINTER_BITS'(push_valid[0]);
@@ -49,7 +50,9 @@ module rxe_byte_queue
     end
   end
 
-  // pointers and free count
+  // pointers and free count, with the late pop last
+  assign free_after_push = free_count - 6'(push_count);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -57,8 +60,8 @@ module rxe_byte_queue
       free_count <= 6'(DEPTH);
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(push_count);
-      read_pointer <= read_pointer + POINTER_BITS'(pop);
-      free_count <= free_count - 6'(push_count) + 6'(pop);
+      read_pointer <= pop ? read_pointer + 1'b1 : read_pointer;
+      free_count <= pop ? free_after_push + 6'd1 : free_after_push;
     end
   end
 

@@ -28,47 +28,57 @@ module rxe_unit_queue (
 
   localparam int unsigned DEPTH = 4;
 
+  // The queue shifts towards entry 0 on a pop, so the head and the next
+  // descriptor come straight from flops into the scanner's start checks.
   logic [37:0] entries [DEPTH];
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [1:0] next_pointer;
-  logic [37:0] head;
-  logic [37:0] next;
+  logic [2:0] used;
+  logic [2:0] free_after_push;
+  logic [37:0] descriptor;
+  logic [37:0] stay [DEPTH];
+  logic [37:0] shift [DEPTH];
 
-  // write one descriptor
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {push_stream, push_tag, push_open, push_close, push_length};
+  assign used = 3'(DEPTH) - free_count;
+  assign descriptor = {push_stream, push_tag, push_open, push_close, push_length};
+
+  // Both next values are formed before the pop is known, which then picks one.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      stay[i] = (push && used == 3'(i)) ? descriptor : entries[i];
+      if (i < DEPTH - 1) begin
+        shift[i] = (push && used == 3'(i + 1)) ? descriptor : entries[(i + 1) % DEPTH];
+      end else begin
+        shift[i] = entries[i];
+      end
     end
   end
 
-  // pointers and free count
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entries[i] <= pop ? shift[i] : stay[i];
+    end
+  end
+
+  // free count, with the late pop last
+  assign free_after_push = free_count - 3'(push);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       free_count <= 3'(DEPTH);
     end else begin
-      write_pointer <= write_pointer + 2'(push);
-      read_pointer <= read_pointer + 2'(pop);
-      free_count <= free_count - 3'(push) + 3'(pop);
+      free_count <= pop ? free_after_push + 3'd1 : free_after_push;
     end
   end
 
-  assign next_pointer = read_pointer + 2'd1;
-  assign head = entries[read_pointer];
-  assign next = entries[next_pointer];
+  assign head_valid = used != 3'd0;
+  assign head_stream = entries[0][37:32];
+  assign head_tag = entries[0][31:16];
+  assign head_open = entries[0][15];
+  assign head_close = entries[0][14];
+  assign head_length = entries[0][13:0];
 
-  assign head_valid = free_count != 3'(DEPTH);
-  assign head_stream = head[37:32];
-  assign head_tag = head[31:16];
-  assign head_open = head[15];
-  assign head_close = head[14];
-  assign head_length = head[13:0];
-
-  assign next_valid = free_count < 3'(DEPTH - 1);
-  assign next_stream = next[37:32];
-  assign next_open = next[15];
+  assign next_valid = used > 3'd1;
+  assign next_stream = entries[1][37:32];
+  assign next_open = entries[1][15];
 
   // decoder and scanner keep to the counts
   assert property (@(posedge clk) disable iff (rst) push |-> free_count != 3'd0);
