@@ -32,11 +32,27 @@ proc netlist_areas {} {
     return [list $cells $macros]
 }
 
+# The orientations below take every memory's signal pins on its west edge,
+# as R0 has them, so MY turns them east
+proc check_west_pins {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[[$mterm getBBox] xMin] > 0} {
+            error "[$master getName] has the signal pin [$mterm getName] off its west edge"
+        }
+    }
+}
+
 # Partition: memories along the edges from the data flow
 proc place_memories {width height} {
     set halo $::macro_halo
     set channel $::memory_channel
     set memories {}
+    foreach master [lsort -unique [lmap inst [insts_matching *] {$inst getMaster}]] {
+        check_west_pins $master
+    }
 
     # Put the mask memories along the far edge in mirrored pairs
     set masks [insts_matching $::mask_pattern]
