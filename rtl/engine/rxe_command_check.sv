@@ -22,7 +22,6 @@ module rxe_command_check
   input  logic        command_stream_end,
   input  logic        command_header_in_last,
   input  logic        command_end_in_last,
-  input  logic        command_complete_from_last,
   input  logic        command_framing_error,
   input  logic [3:0]  command_status,
 
@@ -58,9 +57,6 @@ module rxe_command_check
   logic element_bad;
   logic element_pass;
   logic element_in_last;
-  logic element_cut;
-  logic cut;
-  logic [3:0] cut_status;
   logic [13:0] element_length;
 
   assign command_ready = operation_room;
@@ -80,11 +76,8 @@ module rxe_command_check
 
   // An element that fails produces no byte. Its status is a framing error
   // only when the byte that shows the failure came in the unit's last word
-  // and that word carried the framing verdict. A literal cut short by the
-  // end of the payload shows its failure at the payload's last byte, which
-  // may not have arrived yet, so its status is taken from the end command.
+  // and that word carried the framing verdict.
   assign element_in_last = element_bad ? command_header_in_last : command_end_in_last;
-  assign element_cut = command_literal && element_bad && !over_left;
 
   assign operation_push = take && (element_pass || (command_end && !finished));
   assign operation_copy = command_copy;
@@ -96,9 +89,7 @@ module rxe_command_check
   assign operation_offset = command_offset[12:0];
   assign operation_length = command_length[13:0];
   assign operation_source = decoded - command_offset[13:0];
-  assign cut_status = command_complete_from_last && command_framing_error
-                      ? STATUS_FRAMING_ERROR : STATUS_DECODE_ERROR;
-  assign operation_status = !failed ? command_status : cut ? cut_status : error_status;
+  assign operation_status = failed ? error_status : command_status;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -134,7 +125,6 @@ module rxe_command_check
     end
     if (take && !failed && !finished && (element_bad || bad_end)) begin
       error_status <= element_in_last && command_framing_error ? STATUS_FRAMING_ERROR : STATUS_DECODE_ERROR;
-      cut <= element_cut;
     end
   end
 

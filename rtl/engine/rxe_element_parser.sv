@@ -40,7 +40,6 @@ module rxe_element_parser
   output logic        command_stream_end,
   output logic        command_header_in_last,
   output logic        command_end_in_last,
-  output logic        command_complete_from_last,
   output logic        command_framing_error,
   output logic [3:0]  command_status,
 
@@ -566,7 +565,6 @@ module rxe_element_parser
       command_stream_end <= emit_stream_end;
       command_header_in_last <= emit_header_in_last;
       command_end_in_last <= emit_end_in_last;
-      command_complete_from_last <= complete_from_last;
       command_framing_error <= framing_error;
       command_status <= end_status;
     end

@@ -63,7 +63,6 @@ module rxe_token_decoder
   logic command_stream_end;
   logic command_header_in_last;
   logic command_end_in_last;
-  logic command_complete_from_last;
   logic command_framing_error;
   logic [3:0] command_status;
   logic parser_idle;
@@ -153,7 +152,6 @@ module rxe_token_decoder
     .command_stream_end       (command_stream_end),
     .command_header_in_last   (command_header_in_last),
     .command_end_in_last      (command_end_in_last),
-    .command_complete_from_last (command_complete_from_last),
     .command_framing_error    (command_framing_error),
     .command_status           (command_status),
     .idle                     (parser_idle)
@@ -177,7 +175,6 @@ module rxe_token_decoder
     .command_stream_end     (command_stream_end),
     .command_header_in_last (command_header_in_last),
     .command_end_in_last    (command_end_in_last),
-    .command_complete_from_last (command_complete_from_last),
     .command_framing_error  (command_framing_error),
     .command_status         (command_status),
     .operation_push         (operation_push),
