@@ -71,7 +71,8 @@ module rxe_byte_aligner
   logic [15:0] next_at_least;
   logic [15:0] next_read_position;
 
-  // route the head word
+  // A word is loaded only while at most 8 bytes wait, so its slot is free
+  // whatever the parser takes in the same cycle.
   assign header_word = word_valid && !unit_words
                        && (header_state == HEADER_FIRST || header_state == HEADER_SECOND);
   assign payload_word = word_valid && unit_words && !window_complete && !discarding

@@ -214,8 +214,7 @@ module rxe_copy_engine
   assign head_length = head_data[26:13];
   assign head_lane = head_data[29:27];
 
-  // bytes this cycle, limited by the byte queue's free count less the push
-  // now in flight
+  // limit the bytes to the free count less the push in flight
   assign free_after = byte_free - 6'(byte_push_valid[0]) - 6'(byte_push_valid[1]);
   assign credit_two = free_after >= 6'd2;
   assign credit_one = free_after != 6'd0;
@@ -481,7 +480,10 @@ module rxe_copy_engine
     end
   end
 
-  // fetch the source words of far copies in order, each once it is written
+  // A far copy's source word is read only once it has been written, and
+  // only while the output is in the copy's own unit, because every unit
+  // starts the history again at word 0. The epochs count unit starts where
+  // operations enter the queue and where they leave it.
   assign fetch_head_source = fetch_source[fetch_read];
   assign fetch_head_length = fetch_length[fetch_read];
   assign fetch_head_end = 13'(fetch_head_source + fetch_head_length - 14'd1);
