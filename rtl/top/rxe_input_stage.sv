@@ -56,7 +56,8 @@ module rxe_input_stage
     port_dest[s_axis_tdest] = 1'b1;
   end
 
-  // capture into the free entry whenever ready, so only registered state gates the clock
+  // Capture into the free entry whenever ready. Only registered state gates
+  // the clock, because the port's inputs arrive late in the cycle.
   for (genvar i = 0; i < 2; i++) begin : g_skid
     rxe_clock_gate u_gate (
       .clk         (clk),
@@ -89,7 +90,7 @@ module rxe_input_stage
   logic [7:0]   head_dest;
   logic         head_last;
   logic         head_valid;
-  logic [5:0]   dispatch_credit [ENGINES];
+  logic [STATION_BEATS-1:0] dispatch_credit [ENGINES];
   logic [7:0]   credit_available;
 
   assign head_data = skid_data[skid_read_pointer];
@@ -278,6 +279,8 @@ module rxe_input_stage
 
   // Beat toward the dispatch bus
 
+  // The verdict and the word count are formed here from the bus head and the
+  // unit state, and the dispatch bus registers them in its first stage.
   assign beat_valid = selected;
   assign beat_data = bus_data;
   assign beat_last = bus_last;
