@@ -1,10 +1,10 @@
 # Layout settings for both levels
 
 # Rows and taps
+# Taps 25 um apart in alternate rows keep every cell within the kit's 30 um.
 set row_height 0.270
 set site_width 0.054
 set tap_distance 25.0
-set tap_rule_distance 30.0
 
 # Macro keep-outs
 # A row piece in front of a memory pin edge starts this far from the macro, so

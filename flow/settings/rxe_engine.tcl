@@ -13,6 +13,7 @@ set utilization_tolerance 0.02
 set mask_pattern *mask*
 set snapshot_pattern *snapshot*
 set history_pattern *history*
+# Mask pair channels in whole sites, no less than 14 um
 set memory_channel 14.04
 
 # Rows
@@ -23,7 +24,6 @@ set row_min_width 10.0
 set port_edge top
 set pin_layer M5
 set pin_edge_margin 2.0
-set pin_min_pitch 0.192
 set pin_order {
     ring_in_frame ring_in* ring_out_frame ring_out* ring_clk ring_rst_n
     in_valid in_last in_error* in_data* in_credit

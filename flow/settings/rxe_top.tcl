@@ -24,7 +24,6 @@ set south_pin_layer M7
 set south_pin_window 96.0
 set west_ports {ring_* scan_* core_rst_n test_mode}
 set west_pin_layer M4
-set pin_min_pitch 0.128
 set pin_edge_margin 2.0
 
 # Power grid
