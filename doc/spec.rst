@@ -117,8 +117,10 @@ The decoder ends the unit with a decode error in each of these cases:
 * in Snappy, the varint differs from the header's uncompressed length, or is
   longer than three bytes
 
-Bytes decoded before the error are scanned and their match records are
-emitted. The rest of the unit's payload is discarded up to ``tlast``.
+An element that fails produces no byte. Bytes of earlier elements are
+scanned and their match records are emitted. An LZ4 block that ends directly
+after a match part has no final literals and ends with a decode error, while
+a final token with zero literals ends it correctly. The rest of the unit's payload is discarded up to ``tlast``.
 
 Records
 -------
@@ -167,7 +169,8 @@ exist, and all eight bytes are valid.
      - stream number from the header, as received
    * - 55:40
      - tag
-     - unit tag from the header, as received
+     - unit tag from the header, as received; header bytes that never
+       arrived read as zero
    * - 39:26
      - bytes
      - bytes of the unit that were scanned
@@ -614,7 +617,7 @@ Top registers
    * - 0x0003
      - UNITS_IN
      - ro
-     - headers accepted, wraps
+     - header beats taken, including those with a header error, wraps
 
 Clocks and resets
 -----------------
