@@ -122,17 +122,12 @@ module rxe_automaton
 
   // enabling sources of each position
   always_comb begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      enable[p] = position_start[p] | (position_self[p] & state[p]);
-      if (p > 0) begin
-        enable[p] = enable[p] | (position_shift[p] & state[p-1]);
-      end
-      for (int k = 0; k < LINKS; k++) begin
-        enable[p] = enable[p] | (destination[k][p] & link_active[k]);
-      end
-      for (int c = 0; c < COUNTERS; c++) begin
-        enable[p] = enable[p] | (position_window[c*POSITIONS + p] & window_open[c]);
-      end
+    enable = position_start | (position_self & state) | (position_shift & {state[POSITIONS-2:0], 1'b0});
+    for (int k = 0; k < LINKS; k++) begin
+      enable = enable | (destination[k] & {POSITIONS{link_active[k]}});
+    end
+    for (int c = 0; c < COUNTERS; c++) begin
+      enable = enable | (position_window[c*POSITIONS +: POSITIONS] & {POSITIONS{window_open[c]}});
     end
   end
 

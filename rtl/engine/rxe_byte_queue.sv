@@ -72,8 +72,12 @@ module rxe_byte_queue
   assign head_last = head[0];
 
   // decoder and scanner keep to the counts
-  assert property (@(posedge clk) disable iff (rst) 6'(push_count) <= free_count);
-  assert property (@(posedge clk) disable iff (rst) push_valid != 2'b10);
-  assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (6'(push_count) <= free_count);
+      assert (push_valid != 2'b10);
+      assert (!pop || head_valid);
+    end
+  end
 
 endmodule

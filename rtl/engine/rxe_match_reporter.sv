@@ -304,7 +304,11 @@ module rxe_match_reporter
   assign idle = !event_held && !drain_any && !drain_end && queue_free == 4'(QUEUE_DEPTH);
 
   // the station never returns more than its four entries
-  assert property (@(posedge clk) disable iff (rst) credits <= 3'(STATION_RECORDS));
-  assert property (@(posedge clk) disable iff (rst) event_valid |-> event_ready);
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (credits <= 3'(STATION_RECORDS));
+      assert (!event_valid || event_ready);
+    end
+  end
 
 endmodule

@@ -229,7 +229,11 @@ module rxe_scan_control
   assign idle = !unit_valid && !byte_valid && !stage_valid && reporter_idle;
 
   // a unit that decodes without error has exactly its stated length
-  assert property (@(posedge clk) disable iff (rst) capture |-> unit_bytes + 14'd1 == stage_length);
-  assert property (@(posedge clk) disable iff (rst) fetch |-> unit_valid);
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!capture || (unit_bytes + 14'd1 == stage_length));
+      assert (!fetch || unit_valid);
+    end
+  end
 
 endmodule

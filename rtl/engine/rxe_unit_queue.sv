@@ -81,7 +81,11 @@ module rxe_unit_queue (
   assign next_open = entries[1][15];
 
   // decoder and scanner keep to the counts
-  assert property (@(posedge clk) disable iff (rst) push |-> free_count != 3'd0);
-  assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!push || (free_count != 3'd0));
+      assert (!pop || head_valid);
+    end
+  end
 
 endmodule
