@@ -100,8 +100,6 @@ module rxe_ring_node
   end
 
   // access of a post that the node takes
-  // These registers have no reset because the core side may still sample
-  // them in the cycles after a ring reset.
   always_ff @(posedge ring_clk) begin
     if (take_now) begin
       hold_write <= command == RING_POST_WRITE;

@@ -49,11 +49,8 @@ module rxe_engine_regs
   input  logic                   mask_done
 );
 
-  // The POSITION window holds 256 registers, so only positions below 256
-  // can be reached.
   localparam int unsigned MASK_MEMORIES = POSITIONS / 64;
-  localparam int unsigned REACHABLE = POSITIONS < 256 ? POSITIONS : 256;
-  localparam int unsigned READ_GROUPS = (REACHABLE + 31) / 32;
+  localparam int unsigned READ_GROUPS = (POSITIONS + 31) / 32;
 
   logic [31:0] mask_hold;
 
@@ -106,7 +103,7 @@ module rxe_engine_regs
 
   // address decode
   assign small_window = request_address[15:3] == 13'd0;
-  assign position_window = request_address[15:8] == REG_POSITION_BASE[15:8];
+  assign position_window = request_address[15:9] == REG_POSITION_BASE[15:9];
   assign link_window = request_address[15:8] == REG_LINK_BASE[15:8];
   assign count_window = request_address[15:3] == REG_COUNT_BASE[15:3];
   assign mask_window = request_address[15:12] == REG_MASK_BASE[15:12]
@@ -198,7 +195,7 @@ module rxe_engine_regs
 
     rxe_clock_gate u_gate (
       .clk(core_clk),
-      .enable(rst || (write_ok && target_position && 32'(request_address[7:0]) == position)),
+      .enable(rst || (write_ok && target_position && 32'(request_address[8:0]) == position)),
       .test_enable(scan_en),
       .gated_clk(position_clk)
     );
@@ -332,8 +329,8 @@ module rxe_engine_regs
 
   // second read stage
   always_comb begin
-    if (32'(request_address[7:5]) < READ_GROUPS) begin
-      position_value = group_value[request_address[7:5]];
+    if (32'(request_address[8:5]) < READ_GROUPS) begin
+      position_value = group_value[request_address[8:5]];
     end else begin
       position_value = 8'd0;
     end
