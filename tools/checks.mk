@@ -1,0 +1,88 @@
+# Simulation checks of reset and scan
+
+POPPY ?= poppy
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_SEED ?= 1
+CHECK_MEMORIES := sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
+CHECK_LOG_LINES := '^(reset_xcheck|scan_shift|cut_chain|ERROR|FATAL|.*: error:)'
+check_sim = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED) \
+    --timescale 1ns/1ps -nospecify -f $(CHECK_CELLS) $(CHECK_MEMORIES)
+
+.PHONY: sim-checks check-reset-xcheck check-reset-xcheck-bad check-scan-shift check-scan-shift-bad
+sim-checks: check-reset-xcheck check-scan-shift
+
+# Kit cell models, with run-time copies for the LVT and SLVT cells
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELLS := $(CHECKS_DIR)/cells/cells.f
+
+$(CHECK_CELLS): checks/scan_shift/cell_models.tcl
+	@test -d "$(CELL_MODEL_DIR)" || { echo "checks: no cell models in '$(CELL_MODEL_DIR)', set FLOW_HOME"; exit 1; }
+	tclsh checks/scan_shift/cell_models.tcl $(CELL_MODEL_DIR) $(@D)
+
+# Reset X check of the top RTL
+RESET_XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
+RESET_XCHECK_CYCLES ?= 400
+reset_xcheck_sim = $(check_sim) -f $(1) checks/reset_xcheck/reset_xcheck_tb.sv --top reset_xcheck_tb +cycles=$(RESET_XCHECK_CYCLES)
+
+check-reset-xcheck: $(CHECK_CELLS)
+	@mkdir -p $(RESET_XCHECK_DIR)
+	$(call reset_xcheck_sim,rtl/files.f) 2>&1 | tee $(RESET_XCHECK_DIR)/reset_xcheck.log | grep -E $(CHECK_LOG_LINES)
+	@grep -q '^reset_xcheck: PASS' $(RESET_XCHECK_DIR)/reset_xcheck.log
+
+# The same check on copies of the RTL with one register left unreset: the
+# top's skid buffer valid flags, and the engine's input credit register
+define reset_xcheck_bad_case
+	rm -rf $(RESET_XCHECK_DIR)/$(1)
+	mkdir -p $(RESET_XCHECK_DIR)/$(1)
+	sed -e "$(3)" $(2) > $(RESET_XCHECK_DIR)/$(1)/$(notdir $(2))
+	! cmp -s $(2) $(RESET_XCHECK_DIR)/$(1)/$(notdir $(2))
+	sed -e 's|^$(2)$$|$(RESET_XCHECK_DIR)/$(1)/$(notdir $(2))|' rtl/files.f > $(RESET_XCHECK_DIR)/$(1)/files.f
+	grep -qx '$(RESET_XCHECK_DIR)/$(1)/$(notdir $(2))' $(RESET_XCHECK_DIR)/$(1)/files.f
+	$(call reset_xcheck_sim,$(RESET_XCHECK_DIR)/$(1)/files.f) > $(RESET_XCHECK_DIR)/$(1)/reset_xcheck.log 2>&1; test $$? -eq 1
+	grep -E $(CHECK_LOG_LINES) $(RESET_XCHECK_DIR)/$(1)/reset_xcheck.log
+	grep -q '^ERROR: .*$(4) is unknown' $(RESET_XCHECK_DIR)/$(1)/reset_xcheck.log
+	grep -q '^reset_xcheck: FAIL' $(RESET_XCHECK_DIR)/$(1)/reset_xcheck.log
+	@echo "reset_xcheck: $(1) fails on $(4), as it must"
+endef
+
+check-reset-xcheck-bad: $(CHECK_CELLS)
+	$(call reset_xcheck_bad_case,unreset_skid,rtl/top/rxe_input_stage.sv,/skid_valid <= '0;/d,s_axis_tready)
+	$(call reset_xcheck_bad_case,unreset_credit,rtl/engine/rxe_engine.sv,/in_credit_port <= 1'b0;/d,u_engine[0-7].in_credit)
+
+# Scan shift through every chain of the stitched engine netlist
+SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(rxe_engine_DIR)/placed.v
+SCAN_SHIFT_REPORT ?= $(rxe_engine_DIR)/reports/scan_chains.txt
+scan_shift_sim = $(check_sim) $(1) checks/scan_shift/scan_shift_tb.sv --top scan_shift_tb -f $(2)
+scan_shift_inputs = for file in $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_REPORT); do \
+    test -f $$file || { echo "scan_shift: FAIL, no $$file, which the engine placement writes (make place-engine)"; exit 1; }; done
+
+check-scan-shift: $(CHECK_CELLS)
+	@$(scan_shift_inputs)
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	tclsh checks/scan_shift/trace_chains.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_REPORT) $(SCAN_SHIFT_DIR)/chains.args
+	$(call scan_shift_sim,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_DIR)/chains.args) 2>&1 | tee $(SCAN_SHIFT_DIR)/scan_shift.log \
+	    | grep -E $(CHECK_LOG_LINES)
+	@grep -q '^scan_shift: PASS' $(SCAN_SHIFT_DIR)/scan_shift.log
+
+# The trace and the shift on a copy of the netlist with one chain cut, the
+# shift expecting the chains of the intact netlist
+SCAN_SHIFT_BAD := $(SCAN_SHIFT_DIR)/cut_chain
+SCAN_CUT_CHAIN ?= 2
+check-scan-shift-bad: $(CHECK_CELLS)
+	@$(scan_shift_inputs)
+	rm -rf $(SCAN_SHIFT_BAD)
+	mkdir -p $(SCAN_SHIFT_BAD)
+	tclsh checks/scan_shift/trace_chains.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_REPORT) $(SCAN_SHIFT_BAD)/intact.args
+	tclsh checks/scan_shift/cut_chain.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_REPORT) $(SCAN_CUT_CHAIN) $(SCAN_SHIFT_BAD)/placed.v
+	tclsh checks/scan_shift/trace_chains.tcl $(SCAN_SHIFT_BAD)/placed.v $(SCAN_SHIFT_REPORT) $(SCAN_SHIFT_BAD)/cut.args \
+	    > $(SCAN_SHIFT_BAD)/trace.log 2>&1; test $$? -eq 1
+	cat $(SCAN_SHIFT_BAD)/trace.log
+	grep -q '^scan_shift: chain $(SCAN_CUT_CHAIN): no scan flop or scan output follows' $(SCAN_SHIFT_BAD)/trace.log
+	$(call scan_shift_sim,$(SCAN_SHIFT_BAD)/placed.v,$(SCAN_SHIFT_BAD)/intact.args) > $(SCAN_SHIFT_BAD)/scan_shift.log 2>&1; \
+	    test $$? -eq 1
+	grep -E $(CHECK_LOG_LINES) $(SCAN_SHIFT_BAD)/scan_shift.log
+	grep -q '^ERROR: .*chain $(SCAN_CUT_CHAIN): the pattern never leaves' $(SCAN_SHIFT_BAD)/scan_shift.log
+	grep -q '^scan_shift: FAIL, 1 of' $(SCAN_SHIFT_BAD)/scan_shift.log
+	@echo "scan_shift: the trace and the shift both fail on the cut chain, as they must"
