@@ -51,4 +51,5 @@ synth-engine: $(rxe_engine_DIR)/synth.v
 synth-top: $(rxe_top_DIR)/synth.v
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/layout.mk
