@@ -20,7 +20,8 @@ module rxe_output_stage (
   // The port register drives the pins. A record that arrives while the port
   // stalls waits in the spare register, so in_ready stays a register output.
   logic        port_valid;
-  logic [67:0] port_data;
+  logic [3:0]  port_control;
+  logic [63:0] port_data;
   logic        spare_valid;
   logic [67:0] spare_data;
   logic        take;
@@ -51,7 +52,16 @@ module rxe_output_stage (
   );
 
   always_ff @(posedge port_clock) begin
-    port_data <= spare_valid ? spare_data : in_data;
+    port_data <= spare_valid ? spare_data[63:0] : in_data[63:0];
+  end
+
+  // Destination and last are reset, so no control pin is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_control <= 4'd0;
+    end else if (port_load) begin
+      port_control <= spare_valid ? spare_data[67:64] : in_data[67:64];
+    end
   end
 
   always_ff @(posedge spare_clock) begin
@@ -75,6 +85,7 @@ module rxe_output_stage (
   end
 
   assign m_axis_tvalid = port_valid & port_enable;
-  assign {m_axis_tdest, m_axis_tlast, m_axis_tdata} = port_data;
+  assign {m_axis_tdest, m_axis_tlast} = port_control;
+  assign m_axis_tdata = port_data;
 
 endmodule
