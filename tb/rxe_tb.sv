@@ -94,11 +94,12 @@ module rxe_tb;
   string test_name = "";
   string case_name = "";
   real core_period = 1.25;
+  real idle_period = 10.0;
   int room_delay = 3;
   int backpressure = 0;
   int host_gap = 0;
   int seed = 1;
-  int watchdog_us = 2000;
+  int watchdog_us = 1000;
   int max_errors = 10;
   bit host_keeps_rule = 1'b1;
 
@@ -142,17 +143,33 @@ module rxe_tb;
 
   // Clocks
   bit core_hold = 1'b0;
+  real core_period_now = 1.25;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("idle_period_ns=%f", idle_period));
     if (core_period < 0.1)
       core_period = 1.25;
+    if (idle_period < core_period)
+      idle_period = core_period;
+    core_period_now = core_period;
     forever begin
-      #(core_period / 2.0);
+      #(core_period_now / 2.0);
       if (!(core_hold && !core_clk))
         core_clk = ~core_clk;
     end
   end
+
+  // Slow the core clock while only the ring works, since every core edge costs a full evaluation of the engines
+  task automatic core_clock_idle();
+    @(posedge core_clk);
+    core_period_now = idle_period;
+  endtask
+
+  task automatic core_clock_run();
+    @(posedge core_clk);
+    core_period_now = core_period;
+  endtask
 
   // Drift the ring clock slowly against the core clock, so that the crossings see every phase
   initial begin
@@ -549,6 +566,8 @@ module rxe_tb;
   // Ring driver and monitor
   logic [63:0] ring_send_queue [$];
   int ring_send_ticket [$];
+  int ring_send_gap [$];
+  int ring_idle_cycles = 0;
   int ring_next_ticket = 0;
   logic [63:0] ring_sending = '0;
   int ring_send_index = 0;
@@ -568,19 +587,27 @@ module rxe_tb;
     return {8'h00, data, address, command, node};
   endfunction
 
-  function automatic int ring_send(logic [63:0] frame);
+  // Queue a frame that starts at least gap idle ring cycles after the frame before it
+  function automatic int ring_send_spaced(logic [63:0] frame, int gap);
     ring_send_queue.push_back(frame);
     ring_send_ticket.push_back(ring_next_ticket);
+    ring_send_gap.push_back(gap);
     ring_next_ticket++;
     return ring_next_ticket - 1;
   endfunction
 
+  function automatic int ring_send(logic [63:0] frame);
+    return ring_send_spaced(frame, 0);
+  endfunction
+
   always @(negedge ring_clk) begin
     if (!ring_driver_paused) begin
-      if (ring_send_index == 0 && ring_send_queue.size() != 0) begin
+      if (ring_send_index == 0 && ring_send_queue.size() != 0 && ring_idle_cycles >= ring_send_gap[0]) begin
         ring_sending = ring_send_queue.pop_front();
         ring_flight_frame.push_back(ring_sending);
         ring_flight_ticket.push_back(ring_send_ticket.pop_front());
+        void'(ring_send_gap.pop_front());
+        ring_idle_cycles = 0;
         ring_in <= ring_sending[7:0];
         ring_in_frame <= 1'b1;
         ring_send_index = 1;
@@ -591,6 +618,7 @@ module rxe_tb;
       end else begin
         ring_in <= '0;
         ring_in_frame <= 1'b0;
+        ring_idle_cycles++;
       end
     end
   end
@@ -766,6 +794,82 @@ module rxe_tb;
       fail($sformatf("read of node %0d address %04h: status %0d", node, address, status));
   endtask
 
+  // Post a read and fetch it in a row of frames, so that some fetch meets the node as the access finishes
+  task automatic fetch_row(logic [3:0] node, logic [15:0] address, logic [31:0] expected, logic [31:0] mask,
+                           int count);
+    int post_ticket;
+    int tickets [$];
+    logic [63:0] frame;
+    bit lost;
+    bit seen_done;
+    post_ticket = ring_send(make_frame(CMD_POST_READ, node, address, 32'h0));
+    for (int i = 0; i < count; i++)
+      tickets.push_back(ring_send(make_frame(CMD_FETCH, node, 16'h0000, 32'h0)));
+    ring_wait(post_ticket, frame, lost);
+    if (lost || !reply_taken(frame))
+      fail($sformatf("node %0d did not take a post before a row of fetches: reply %h", node, frame[63:56]));
+    seen_done = 1'b0;
+    foreach (tickets[i]) begin
+      ring_wait(tickets[i], frame, lost);
+      if (lost) begin
+        fail($sformatf("fetch %0d of a row to node %0d lost", i, node));
+        continue;
+      end
+      if (seen_done && !frame[63])
+        fail($sformatf("fetch %0d of a row to node %0d: done fell back to 0", i, node));
+      if (frame[63]) begin
+        if (frame[58:56] != ACCESS_OK || ((frame[55:24] ^ expected) & mask) != 32'h0)
+          fail($sformatf("fetch %0d of a row to node %0d address %04h: done with status %0d data %08h, expected %08h",
+                         i, node, address, frame[58:56], frame[55:24], expected));
+        seen_done = 1'b1;
+      end
+    end
+    for (int tries = 0; tries < 100 && !seen_done; tries++) begin
+      ring_transfer(make_frame(CMD_FETCH, node, 16'h0000, 32'h0), frame);
+      if (frame[63]) begin
+        seen_done = 1'b1;
+        if (frame[58:56] != ACCESS_OK || ((frame[55:24] ^ expected) & mask) != 32'h0)
+          fail($sformatf("node %0d address %04h after a row of fetches: status %0d data %08h, expected %08h", node,
+                         address, frame[58:56], frame[55:24], expected));
+      end
+    end
+    if (!seen_done)
+      fail($sformatf("node %0d never finished a read of %04h", node, address));
+  endtask
+
+  // Post twice to one node in a row: the second post is taken or dropped, and the result must agree
+  task automatic double_post(logic [3:0] node, logic [15:0] address, logic [31:0] expected, logic [31:0] mask,
+                             logic [15:0] missing_address);
+    int first;
+    int second;
+    logic [63:0] frame_first;
+    logic [63:0] frame_second;
+    bit lost;
+    bit done;
+    logic [2:0] status;
+    logic [31:0] data;
+    first = ring_send(make_frame(CMD_POST_READ, node, address, 32'h0));
+    second = ring_send(make_frame(CMD_POST_READ, node, missing_address, 32'h0));
+    ring_wait(first, frame_first, lost);
+    ring_wait(second, frame_second, lost);
+    if (!reply_taken(frame_first) || frame_second[57:56] == 2'b00 || frame_second[57:56] == 2'b11) begin
+      fail($sformatf("two posts in a row to node %0d: replies %h and %h", node, frame_first[63:56],
+                     frame_second[63:56]));
+      return;
+    end
+    done = 1'b0;
+    for (int tries = 0; tries < 100 && !done; tries++)
+      fetch(node, done, status, data);
+    if (frame_second[56]) begin
+      if (!done || status != ACCESS_NO_REGISTER)
+        fail($sformatf("node %0d took the second of two posts, but its result is done %b status %0d", node, done,
+                       status));
+    end else if (!done || status != ACCESS_OK || ((data ^ expected) & mask) != 32'h0)
+      fail($sformatf("node %0d dropped the second of two posts, but its result is done %b status %0d data %08h",
+                     node, done, status, data));
+    note($sformatf("ring: node %0d %s the second of two posts in a row", node, frame_second[56] ? "took" : "dropped"));
+  endtask
+
   // Broadcast a write and check each engine's bits
   task automatic broadcast_write(logic [15:0] address, logic [31:0] data, logic [7:0] expected_failed,
                                  logic [7:0] expected_in_reset);
@@ -810,9 +914,16 @@ module rxe_tb;
     int post_ticket [16];
     int fetch_ticket [16];
     bit post_checked [16];
+    int refetches;
+    int fetch_gap;
+    int clean_lines;
+    core_clock_idle();
     total = config_lines[phase].size();
     head = 0;
     finished = 0;
+    refetches = 0;
+    fetch_gap = 0;
+    clean_lines = 0;
     for (int n = 0; n < 16; n++)
       line_of[n] = -1;
     note($sformatf("phase %0d: applying %0d configuration lines", phase, total));
@@ -847,8 +958,10 @@ module rxe_tb;
         batch.push_back(int'(node));
         head++;
       end
+      // leave the accesses time to finish, so that most first fetches find them done
       foreach (batch[i])
-        fetch_ticket[batch[i]] = ring_send(make_frame(CMD_FETCH, 4'(batch[i]), 16'h0000, 32'h0));
+        fetch_ticket[batch[i]] = ring_send_spaced(make_frame(CMD_FETCH, 4'(batch[i]), 16'h0000, 32'h0),
+                                                  i == 0 ? fetch_gap : 0);
       @(posedge ring_clk);
 
       // collect results
@@ -870,6 +983,10 @@ module rxe_tb;
         ring_replies.delete(fetch_ticket[n]);
         if (n == int'(NODE_ALL) ? frame[31:24] != 8'hFF : !frame[63]) begin
           fetch_ticket[n] = ring_send(make_frame(CMD_FETCH, n[3:0], 16'h0000, 32'h0));
+          refetches++;
+          if (fetch_gap < 16)
+            fetch_gap++;
+          clean_lines = 0;
           continue;
         end
         if (n == int'(NODE_ALL) ? frame[47:32] != 16'h0 : frame[58:56] != ACCESS_OK)
@@ -878,15 +995,22 @@ module rxe_tb;
                                        : $sformatf("status %0d", frame[58:56])));
         line_of[n] = -1;
         finished++;
+        clean_lines++;
+        if (clean_lines >= 64 && fetch_gap > 0) begin
+          fetch_gap--;
+          clean_lines = 0;
+        end
         if (finished % 512 == 0)
           note($sformatf("phase %0d: %0d of %0d configuration lines done", phase, finished, total));
       end
     end
-    note($sformatf("phase %0d: configuration done", phase));
+    note($sformatf("phase %0d: configuration done, %0d fetches repeated, fetch gap %0d ring cycles", phase,
+                   refetches, fetch_gap));
   endtask
 
   // Traffic
   task automatic start_traffic(int phase, bit force_first);
+    core_clock_run();
     load_expectations(phase);
     load_host(phase);
     host_force_next = force_first;
@@ -927,7 +1051,7 @@ module rxe_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(posedge core_clk);
-    #(core_period * 0.4);
+    #(core_period_now * 0.4);
     engines_fed_since_reset = '0;
     core_rst_n = 1'b1;
     repeat (30) @(posedge core_clk);
@@ -938,19 +1062,20 @@ module rxe_tb;
   // Assert the core reset in the middle of a cycle
   task automatic core_reset_start();
     @(posedge core_clk);
-    #(core_period * 0.4);
+    #(core_period_now * 0.4);
     core_rst_n = 1'b0;
   endtask
 
   task automatic core_reset_end();
     @(posedge core_clk);
-    #(core_period * 0.4);
+    #(core_period_now * 0.4);
     engines_fed_since_reset = '0;
     core_rst_n = 1'b1;
   endtask
 
   // Check the block ID and that every engine is stopped, and idle unless units may already wait
   task automatic check_idle_after_reset(bit units_waiting);
+    core_clock_idle();
     expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
     for (int e = 0; e < ENGINES; e++) begin
       expect_read(4'(e + 1), ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, ACCESS_OK);
@@ -962,6 +1087,7 @@ module rxe_tb;
   task automatic check_counters();
     logic [31:0] value;
     int units_total;
+    core_clock_idle();
     for (int e = 0; e < ENGINES; e++) begin
       logic [31:0] run;
       expect_read(4'(e + 1), ADDR_UNITS, unit_count[e], 32'hFFFF_FFFF, ACCESS_OK);
@@ -982,26 +1108,29 @@ module rxe_tb;
     if (value != units_total && value != units_total - status_count[1])
       fail($sformatf("UNITS_IN is %0d with %0d status records, %0d of them header errors", value, units_total,
                      status_count[1]));
-    note("counters match the records");
+    note("counters read and compared");
   endtask
 
   // Print the scan rate of the status-0 units after each engine's first
+  // Sum each engine's rate in integer picobytes a cycle, rounding every term down, so the figure is never high
   task automatic report_scan_rate();
-    real rate;
-    longint scaled;
-    rate = 0.0;
+    longint rate;
+    bit any;
+    rate = 0;
+    any = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       if (figure_cycles[e] == 0)
         continue;
       note($sformatf("engine %0d: %0d bytes in %0d cycles", e, figure_bytes[e], figure_cycles[e]));
-      rate += real'(figure_bytes[e]) / real'(figure_cycles[e]) * 0.8;
+      rate += figure_bytes[e] * 64'd800_000_000_000 / figure_cycles[e];
+      any = 1'b1;
     end
-    if (rate == 0.0) begin
+    if (!any) begin
       fail("no status-0 unit after an engine's first unit, so no scan rate");
       return;
     end
-    scaled = longint'($floor(rate * 10000.0));
-    $display("FIGURE scan_gbps %0d.%04d", scaled / 10000, scaled % 10000);
+    rate /= 64'd1_000_000;
+    $display("FIGURE scan_gbps %0d.%06d", rate / 1_000_000, rate % 1_000_000);
   endtask
 
   // Run a phase from configuration to the last record
@@ -1036,6 +1165,8 @@ module rxe_tb;
     expect_write(4'd0, ADDR_ID, 32'h0, ACCESS_NO_REGISTER);
     expect_read(4'd0, 16'h0004, 32'h0, 32'h0, ACCESS_NO_REGISTER);
     expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
+    fetch_row(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, 6);
+    double_post(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, 16'h0004);
 
     // reach every engine while its units run
     for (int e = 0; e < ENGINES; e++) begin
@@ -1047,6 +1178,9 @@ module rxe_tb;
       running[e] = control[0];
       expect_write(node, ADDR_CONTROL, control, ACCESS_OK);
       expect_read(node, ADDR_CONTROL, control, 32'h1, ACCESS_OK);
+      fetch_row(node, ADDR_CONTROL, control, 32'h1, 4);
+      if (e == 2)
+        double_post(node, ADDR_CONTROL, control, 32'h1, 16'h0005);
       expect_read(node, 16'h0005, 32'h0, 32'h0, ACCESS_NO_REGISTER);
       expect_read(node, 16'h00FF, 32'h0, 32'h0, ACCESS_NO_REGISTER);
       expect_write(node, ADDR_UNITS, 32'h0, ACCESS_NO_REGISTER);
@@ -1152,6 +1286,11 @@ module rxe_tb;
       running[e] = control[0];
     end
 
+    // repeat the rows of fetches with the core clock slowed to the ring's rate
+    core_clock_idle();
+    fetch_row(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, 6);
+    fetch_row(4'd4, ADDR_CONTROL, {31'd0, running[3]}, 32'h1, 6);
+
     // stop engine 5 so that a broadcast shows mixed bits
     note("ring: broadcast write with engine 5 stopped");
     expect_write(4'd6, ADDR_CONTROL, 32'h0, ACCESS_OK);
@@ -1204,11 +1343,11 @@ module rxe_tb;
     // wait until the traffic is well under way
     wait (host_beats_sent >= host_beats_total / 3 || run_finished);
     note("ring reset: a write in flight, then the reset");
-    ticket_write = ring_send(make_frame(CMD_POST_WRITE, 4'd1, ADDR_CONTROL, 32'h0));
+    ticket_write = ring_send(make_frame(CMD_POST_WRITE, 4'd3, ADDR_CONTROL, 32'h0));
     ticket_read = ring_send(make_frame(CMD_POST_READ, 4'd6, ADDR_STATUS, 32'h0));
     ring_wait(ticket_write, frame, lost);
     if (lost || !reply_taken(frame))
-      fail($sformatf("node 1 did not take the write before the ring reset: reply %h", frame[63:56]));
+      fail($sformatf("node 3 did not take the write before the ring reset: reply %h", frame[63:56]));
     #(2.0);
     ring_rst_n = 1'b0;
     ring_flush();
@@ -1220,7 +1359,7 @@ module rxe_tb;
     // a frame whose first byte arrives at the first edge after the reset is ignored
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    ignored = make_frame(CMD_POST_READ, 4'd3, ADDR_CONTROL, 32'h0);
+    ignored = make_frame(CMD_POST_READ, 4'd2, ADDR_CONTROL, 32'h0);
     for (int i = 0; i < 8; i++) begin
       ring_in <= ignored[8 * i +: 8];
       ring_in_frame <= (i == 0);
@@ -1235,20 +1374,20 @@ module rxe_tb;
     if (!lost)
       fail("a frame on the ring at the ring reset came back");
 
-    // results are lost, the write took effect, and the ignored post left node 3 alone
-    fetch(4'd1, done, status, data);
+    // results are lost, the write took effect, and the ignored post left node 2 alone
+    fetch(4'd3, done, status, data);
     if (done || status != 3'd0 || data != 32'h0)
-      fail($sformatf("node 1 result after the ring reset: done %b status %0d data %08h", done, status, data));
+      fail($sformatf("node 3 result after the ring reset: done %b status %0d data %08h", done, status, data));
     fetch(4'd6, done, status, data);
     if (done || data != 32'h0)
       fail($sformatf("node 6 result after the ring reset: done %b status %0d data %08h", done, status, data));
-    fetch(4'd3, done, status, data);
+    fetch(4'd2, done, status, data);
     if (done || data != 32'h0)
-      fail($sformatf("node 3 took a post sent in the first ring cycle after the reset: done %b data %08h", done,
+      fail($sformatf("node 2 took a post sent in the first ring cycle after the reset: done %b data %08h", done,
                      data));
-    expect_read(4'd1, ADDR_CONTROL, 32'h0, 32'h1, ACCESS_OK);
-    expect_write(4'd1, ADDR_CONTROL, 32'h1, ACCESS_OK);
-    note("ring reset: engine 0 restarted, second reset");
+    expect_read(4'd3, ADDR_CONTROL, 32'h0, 32'h1, ACCESS_OK);
+    expect_write(4'd3, ADDR_CONTROL, 32'h1, ACCESS_OK);
+    note("ring reset: engine 2 restarted, second reset");
 
     // a frame whose first byte arrives at the third edge after the reset is handled
     repeat (20) @(posedge ring_clk);
@@ -1310,7 +1449,7 @@ module rxe_tb;
     // present a beat at the edge where the reset starts
     host_force_next = 1'b1;
     @(posedge core_clk);
-    #(core_period * 0.4);
+    #(core_period_now * 0.4);
     if (!s_axis_tvalid)
       fail("bench: no beat presented at the core reset edge");
     core_rst_n = 1'b0;
@@ -1330,7 +1469,7 @@ module rxe_tb;
     load_host(1);
     host_force_next = 1'b1;
     host_enable = 1'b1;
-    #(core_period * 0.4);
+    #(core_period_now * 0.4);
     engines_fed_since_reset = '0;
     core_rst_n = 1'b1;
     note($sformatf("core reset released; phase 1 sends %0d beats, expects %0d records", host_beats_total,
@@ -1338,7 +1477,9 @@ module rxe_tb;
     repeat (4) @(posedge ring_clk);
     check_idle_after_reset(1'b1);
     apply_config(1);
+    core_clock_run();
     wait_traffic(1);
+    check_counters();
   endtask
 
   // Progress watchdog and run limit
@@ -1348,8 +1489,8 @@ module rxe_tb;
     limit = real'(watchdog_us) * 1000.0;
     forever begin
       #(1000.0);
-      if ($realtime - last_progress > 100_000.0) begin
-        fail($sformatf("watchdog: nothing moved for 100 us (%0d of %0d beats, %0d of %0d records)", host_beats_sent,
+      if ($realtime - last_progress > 50_000.0) begin
+        fail($sformatf("watchdog: nothing moved for 50 us (%0d of %0d beats, %0d of %0d records)", host_beats_sent,
                        host_beats_total, records_received, records_expected));
         finish_run();
       end
