@@ -29,12 +29,12 @@ module rxe_register_crossing
   input  logic [31:0] acknowledge_read_data
 );
 
-  // ring side state: draining, idle or waiting (ring_request)
+  // ring side, draining while neither flag is set
   logic ring_request;
   logic ring_idle;
 
-  // core side state, {core_busy, core_answered} steps through the Gray
-  // sequence 00, 10, 11, 10, 00 so the ring side never samples a mix
+  // The core side steps {core_busy, core_answered} through 00, 10, 11, 10
+  // and back to 00, one bit at a time, so the ring side never samples a mix.
   logic core_busy;
   logic core_answered;
   logic core_serving;
@@ -75,6 +75,8 @@ module rxe_register_crossing
   // After a reset or an answer the ring side waits until the core side is
   // back at 00, so a request can never meet an answer to an older one. The
   // wait also runs during a ring reset, so the first frame after it is taken.
+  // A 00 seen after the request fell is final only because the core side
+  // reacts to the request within one ring period (8 core cycles in func).
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       ring_request <= 1'b0;
