@@ -24,9 +24,6 @@ module rxe_scan_control
   input  logic        unit_open,
   input  logic        unit_close,
   input  logic [13:0] unit_length,
-  input  logic        next_valid,
-  input  logic [5:0]  next_stream,
-  input  logic        next_open,
   output logic        unit_pop,
 
   // class lookup
@@ -41,9 +38,7 @@ module rxe_scan_control
   input  logic        start_valid,
   input  logic        restore_ready,
   input  logic        restore_live,
-  output logic        prefetch_valid,
-  output logic [5:0]  prefetch_stream,
-  output logic        prefetch_open,
+  output logic        prefetch_next,
   output logic        capture,
   output logic [5:0]  capture_stream,
   output logic        capture_save,
@@ -124,19 +119,9 @@ module rxe_scan_control
     end
   end
 
-  // Fetch ahead for the unit that starts next, which is the one after the
-  // head once the head has started or starts now.
-  always_comb begin
-    if (head_started || start) begin
-      prefetch_valid = next_valid;
-      prefetch_stream = next_stream;
-      prefetch_open = next_open;
-    end else begin
-      prefetch_valid = unit_valid;
-      prefetch_stream = unit_stream;
-      prefetch_open = unit_open;
-    end
-  end
+  // The restore fetched ahead is for the unit after the head once the head
+  // has started or starts now.
+  assign prefetch_next = head_started || start;
 
   // A byte held in the scan stage is read again, because the mask memory
   // output is valid only in the cycle after a read.

@@ -96,9 +96,7 @@ module rxe_scanner
   logic             restore_ready;
   logic             restore_live;
   logic [WIDTH-1:0] restore_value;
-  logic             prefetch_valid;
-  logic [5:0]       prefetch_stream;
-  logic             prefetch_open;
+  logic             prefetch_next;
   logic             capture;
   logic [5:0]       capture_stream;
   logic             capture_save;
@@ -196,9 +194,6 @@ module rxe_scanner
     .unit_open       (unit_open),
     .unit_close      (unit_close),
     .unit_length     (unit_length),
-    .next_valid      (next_valid),
-    .next_stream     (next_stream),
-    .next_open       (next_open),
     .unit_pop        (unit_pop),
     .scan_read       (scan_read),
     .scan_byte       (scan_byte),
@@ -207,9 +202,7 @@ module rxe_scanner
     .start_valid     (start_valid),
     .restore_ready   (restore_ready),
     .restore_live    (restore_live),
-    .prefetch_valid  (prefetch_valid),
-    .prefetch_stream (prefetch_stream),
-    .prefetch_open   (prefetch_open),
+    .prefetch_next   (prefetch_next),
     .capture         (capture),
     .capture_stream  (capture_stream),
     .capture_save    (capture_save),
@@ -303,15 +296,17 @@ module rxe_scanner
     .capture_stream  (capture_stream),
     .capture_save    (capture_save),
     .capture_value   ({next_vectors, next_state}),
+    .start_present   (unit_valid),
     .start_stream    (unit_stream),
     .start_open      (unit_open),
     .start_valid     (start_valid),
     .restore_ready   (restore_ready),
     .restore_live    (restore_live),
     .restore_value   (restore_value),
-    .prefetch_valid  (prefetch_valid),
-    .prefetch_stream (prefetch_stream),
-    .prefetch_open   (prefetch_open)
+    .next_present    (next_valid),
+    .next_stream     (next_stream),
+    .next_open       (next_open),
+    .prefetch_next   (prefetch_next)
   );
 
   rxe_match_reporter #(

@@ -17,7 +17,8 @@ module rxe_snapshot
   input  logic             capture_save,
   input  logic [WIDTH-1:0] capture_value,
 
-  // unit about to start
+  // unit about to start, the queue head
+  input  logic             start_present,
   input  logic [5:0]       start_stream,
   input  logic             start_open,
   output logic             start_valid,
@@ -25,10 +26,11 @@ module rxe_snapshot
   output logic             restore_live,
   output logic [WIDTH-1:0] restore_value,
 
-  // unit whose restore is fetched ahead
-  input  logic             prefetch_valid,
-  input  logic [5:0]       prefetch_stream,
-  input  logic             prefetch_open
+  // the unit after it, fetched ahead once the head starts
+  input  logic             next_present,
+  input  logic [5:0]       next_stream,
+  input  logic             next_open,
+  input  logic             prefetch_next
 );
 
   localparam int unsigned MEMORIES = (WIDTH + 255) / 256;
@@ -53,6 +55,11 @@ module rxe_snapshot
   logic memory_enable;
   logic [5:0] memory_address;
 
+  logic [5:0] prefetch_stream;
+  logic want_head;
+  logic want_next;
+  logic copy_head;
+  logic copy_next;
   logic want;
   logic copy;
   logic read;
@@ -97,10 +104,18 @@ module rxe_snapshot
     end
   end
 
-  // fetch ahead into the held register
-  assign want = prefetch_valid && !prefetch_open
-             && !(held_stream == prefetch_stream && (held_valid || in_flight));
-  assign copy = want && saved_valid && saved_stream == prefetch_stream;
+  // Fetch ahead into the held register, for the head or for the unit after
+  // it. Both are weighed before the late choice between them.
+  assign want_head = start_present && !start_open
+                  && !(held_stream == start_stream && (held_valid || in_flight));
+  assign copy_head = want_head && saved_valid && saved_stream == start_stream;
+  assign want_next = next_present && !next_open
+                  && !(held_stream == next_stream && (held_valid || in_flight));
+  assign copy_next = want_next && saved_valid && saved_stream == next_stream;
+
+  assign prefetch_stream = prefetch_next ? next_stream : start_stream;
+  assign want = prefetch_next ? want_next : want_head;
+  assign copy = prefetch_next ? copy_next : copy_head;
   assign read = want && !copy && !save_pending;
   assign save_hit = save_pending && saved_stream == held_stream;
 
