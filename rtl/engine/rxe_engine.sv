@@ -3,7 +3,7 @@
 module rxe_engine
   import rxe_pkg::*;
 #(
-  parameter int unsigned POSITIONS = 256
+  parameter int unsigned POSITIONS = 192
 ) (
   input  logic        core_clk,
   input  logic        ring_clk,
