@@ -488,7 +488,8 @@ register holds done = 1, the status and, for a read, the data. On a fetch
 addressed to it, a node replaces bytes 3 to 6 with the result data and byte 7
 with ``{done, 4'b0, status[2:0]}``. A fetch does not change the result.
 
-A post with node address 15 goes to every engine. A fetch with node address
+A post with node address 15 goes to every engine, and each engine ORs its
+two reply bits into byte 7. A fetch with node address
 15 collects one set-only bit per engine: engine *e* sets bit *e* of byte 3 if
 its done flag is set, bit *e* of byte 4 if its status is not 0, and bit *e* of
 byte 5 if its core domain is in reset. Node 0 passes both unchanged.
@@ -541,7 +542,8 @@ valid flag.
    * - 0x0001
      - STATUS
      - ro
-     - bit 0 running, bit 1 stopped, bit 2 idle (no unit in the engine)
+     - bit 0 running (not stopped), bit 1 stopped, bit 2 idle (no unit in
+       the engine)
    * - 0x0002
      - UNITS
      - ro
@@ -938,3 +940,38 @@ Sizing
 ``POSITIONS`` is 192, 256 or 320. The mask memories number ``POSITIONS`` /
 64, and the snapshot needs ``ceil((POSITIONS + 256) / 256)`` memories, so an
 engine holds 9, 10 or 12 memories and the block 72, 80 or 96.
+
+The first synthesis of the whole engine at the slow corner, with the flow's
+cell lists and registers kept, gave these counts. Each is far above the
+estimate of about 24,000 cells a partition, mostly because every ASAP7 flop
+has an inverted output and the engine holds about 12,000 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``POSITIONS``
+     - cells
+     - flops
+     - memories
+     - memories in the block
+   * - 192
+     - 37,994
+     - 12,328
+     - 9
+     - 72
+   * - 256
+     - 42,201
+     - 14,284
+     - 10
+     - 80
+   * - 320
+     - 47,729
+     - 16,241
+     - 12
+     - 96
+
+``POSITIONS`` is set to 192, the size whose count lies nearest the
+estimate. The top synthesized to 26,193 cells, against an estimate of about
+11,000, because the stations, merge tree and dispatch bus hold about 13,800
+flops. The outlines are derived from these areas in the floorplan scripts.
