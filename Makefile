@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 4
-POSITIONS ?= 256
+POSITIONS ?= 192
 LEVELS := rxe_engine rxe_top
 
 # Technology set-up, generated from the installed kit
