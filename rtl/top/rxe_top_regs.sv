@@ -20,40 +20,54 @@ module rxe_top_regs
   input  logic        framing_error
 );
 
-  logic        header_accepted_seen;
-  logic        header_error_seen;
-  logic        framing_error_seen;
-  logic [31:0] units_in_count;
-  logic [31:0] header_errors_count;
-  logic [31:0] framing_errors_count;
+  localparam int unsigned EVENTS = 3;
+
+  logic [EVENTS-1:0] event_seen;
+  logic [31:0]       event_count [EVENTS];
+  logic [31:0]       units_in_count;
+  logic [31:0]       header_errors_count;
+  logic [31:0]       framing_errors_count;
 
   logic        in_map;
   logic [31:0] read_value;
 
-  // event counters
+  // register the input stage events
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      header_accepted_seen <= 1'b0;
-      header_error_seen <= 1'b0;
-      framing_error_seen <= 1'b0;
-      units_in_count <= 32'd0;
-      header_errors_count <= 32'd0;
-      framing_errors_count <= 32'd0;
+      event_seen <= '0;
     end else begin
-      header_accepted_seen <= header_accepted;
-      header_error_seen <= header_error;
-      framing_error_seen <= framing_error;
-      if (header_accepted_seen) begin
-        units_in_count <= units_in_count + 32'd1;
-      end
-      if (header_error_seen) begin
-        header_errors_count <= header_errors_count + 32'd1;
-      end
-      if (framing_error_seen) begin
-        framing_errors_count <= framing_errors_count + 32'd1;
-      end
+      event_seen <= {framing_error, header_error, header_accepted};
     end
   end
+
+  // event counters in two halves
+  // low_full flags a low half of all ones one event ahead, so the high half
+  // steps at the edge where the low half wraps and no 32-bit carry is needed.
+  for (genvar index = 0; index < EVENTS; index++) begin : g_counter
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        low <= 16'd0;
+        high <= 16'd0;
+        low_full <= 1'b0;
+      end else if (event_seen[index]) begin
+        low <= low + 16'd1;
+        low_full <= low == 16'hfffe;
+        if (low_full) begin
+          high <= high + 16'd1;
+        end
+      end
+    end
+
+    assign event_count[index] = {high, low};
+  end
+
+  assign units_in_count = event_count[0];
+  assign header_errors_count = event_count[1];
+  assign framing_errors_count = event_count[2];
 
   // read-only map
   assign in_map = request_address[15:2] == 14'd0;
