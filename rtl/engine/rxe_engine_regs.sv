@@ -51,6 +51,7 @@ module rxe_engine_regs
 
   localparam int unsigned MASK_MEMORIES = POSITIONS / 64;
   localparam int unsigned READ_GROUPS = (POSITIONS + 31) / 32;
+  localparam int unsigned POSITION_GROUPS = (POSITIONS + 3) / 4;
 
   logic [31:0] mask_hold;
 
@@ -187,26 +188,36 @@ module rxe_engine_regs
   assign min_next = rst ? 6'd0 : request_write_data[5:0];
   assign max_next = rst ? 6'd0 : request_write_data[13:8];
 
-  // Each configuration register has its own clock gate. The gate also
-  // opens in reset, since these flops reset synchronously.
-  for (genvar position = 0; position < POSITIONS; position++) begin : g_position
-    logic position_clk;
-    logic [7:0] value;
+  // Four POSITION registers share a clock gate, so that each gated clock
+  // drives 32 flops, and a write enable picks the register inside the group.
+  // Every configuration gate also opens in reset, since these flops reset
+  // synchronously.
+  for (genvar group = 0; group < POSITION_GROUPS; group++) begin : g_position_group
+    logic group_clk;
 
     rxe_clock_gate u_gate (
       .clk(core_clk),
-      .enable(rst || (write_ok && target_position && 32'(request_address[8:0]) == position)),
+      .enable(rst || (write_ok && target_position && 32'(request_address[8:2]) == group)),
       .test_enable(scan_en),
-      .gated_clk(position_clk)
+      .gated_clk(group_clk)
     );
 
-    always_ff @(posedge position_clk) begin
-      value <= position_next;
-    end
+    for (genvar lane = 0; lane < 4; lane++) begin : g_position
+      if (4 * group + lane < POSITIONS) begin : g_register
+        logic [7:0] value;
 
-    assign position_config[position*8 +: 8] = value;
+        always_ff @(posedge group_clk) begin
+          if (rst || 32'(request_address[1:0]) == lane) begin
+            value <= position_next;
+          end
+        end
+
+        assign position_config[(4 * group + lane) * 8 +: 8] = value;
+      end
+    end
   end
 
+  // one gate per link and count register
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     logic link_clk;
     logic [8:0] source;
