@@ -44,10 +44,9 @@ set ring_clock [at_mean_arrival ring]
 # the top and a port register here. The partition keeps 500 ps of the
 # 1250 ps for its pin, a short route and the port register. The top keeps
 # 750 ps for its register, the spine and the channel. The delay outside the
-# partition is therefore 60% of the period, 750 ps in func. engine_id is
-# tied at the top and takes the same budget.
+# partition is therefore 60% of the period, 750 ps in func.
 set core_budget [expr {$core_period * 60 / 100}]
-set core_inputs [get_ports {in_valid in_data[*] in_last in_error[*] rec_credit engine_id[*]}]
+set core_inputs [get_ports {in_valid in_data[*] in_last in_error[*] rec_credit}]
 set core_outputs [get_ports {in_credit rec_valid rec_data[*] rec_last}]
 set_input_delay {*}$core_clock -max $core_budget $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -55,7 +54,9 @@ set_output_delay {*}$core_clock -max $core_budget $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Ring ports
-set ring_inputs [get_ports {ring_in[*] ring_in_frame}]
+# engine_id is tied at the top and read only by the ring node, so it takes
+# the ring ports' budget.
+set ring_inputs [get_ports {ring_in[*] ring_in_frame engine_id[*]}]
 set ring_outputs [get_ports {ring_out[*] ring_out_frame}]
 set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
