@@ -3,6 +3,9 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
+# Layout: one stage script a run
+PNR ?= laypnr -exit
+
 # Synthesis of each level into its folder
 define synth_rule
 $$($(1)_DIR)/synth.v: tools/synth.tcl $$(TECH_MK) $$(RTL_FILES) $$(wildcard constraints/$(1).*sdc)
