@@ -29,14 +29,19 @@ rxe_top_DIR ?= $(BUILD)/rxe_top
 # shift or flow (functional clocks, scan_en and test_mode free)
 MODES := func shift flow
 
-.PHONY: all tech synth synth-engine synth-top eqcheck-engine help
+.PHONY: all tech synth synth-engine synth-top eqcheck-engine help ci
 all: synth
+
+# Integration checks, as CI runs them
+ci:
+	bash checks/ci.sh
 
 help:
 	@echo "make tech            technology set-up in $(TECH_DIR)"
 	@echo "make synth-engine    $(rxe_engine_DIR)/synth.v (POSITIONS=$(POSITIONS))"
 	@echo "make synth-top       $(rxe_top_DIR)/synth.v, partitions as boxes"
 	@echo "make eqcheck-engine  engine netlist against its RTL"
+	@echo "make ci              the integration checks of CI"
 
 tech: $(TECH_MK)
 

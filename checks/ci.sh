@@ -30,10 +30,14 @@ mkdir -p build/ci
 step engine-function signoff run signoff/rxe_engine.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_engine
 step top-function signoff run signoff/rxe_top.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}" --out build/signoff/ci_top
 
+# four-state reset
+step reset-xcheck make check-reset-xcheck
+
 # partition through global placement
 step engine-placement make place-engine
 step engine-floorplan make check-floorplan-engine
-step engine-equivalence make eqcheck-engine
+step engine-scan-shift make check-scan-shift
+step engine-equivalence make eqcheck-engine EQ_NETLIST=build/rxe_engine/placed.v
 step engine-early signoff run signoff/rxe_engine.toml --early build/rxe_engine/placed.def --out build/signoff/ci_engine_early
 
 # top level
