@@ -15,6 +15,11 @@ if {$test_controls ne "free"} {
     # Hold scan_en and test_mode at the mode's value, 0 in functional
     # operation and 1 in scan shift, as the tester drives them.
     set_case_analysis $test_controls [get_ports {scan_en test_mode}]
+} else {
+    # In layout scan_en stays free, so repair sees the shift paths. test_mode
+    # only bypasses the reset synchronizers, and left free it forms port to
+    # port paths that no mode has, so it is held at its functional value.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads

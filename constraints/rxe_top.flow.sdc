@@ -1,7 +1,7 @@
 # Top level, layout
 
-# Functional clocks with scan_en and test_mode free, so that placement and
-# repair see the shift paths too.
+# Functional clocks with scan_en free, so that placement and repair see the
+# shift paths too.
 set core_period 1250
 set test_controls free
 source [file join [file dirname [info script]] rxe_top.sdc]
