@@ -55,12 +55,13 @@ module rxe_engine_regs
 
   logic [31:0] mask_hold;
 
-  logic [31:0] units_count;
-  logic [31:0] matches_count;
-  logic [31:0] errors_count;
-  logic        unit_done_seen;
-  logic        unit_error_seen;
-  logic        match_seen;
+  localparam int unsigned EVENTS = 3;
+
+  logic [EVENTS-1:0] event_seen;
+  logic [31:0]       event_count [EVENTS];
+  logic [31:0]       units_count;
+  logic [31:0]       matches_count;
+  logic [31:0]       errors_count;
 
   logic       small_window;
   logic       position_window;
@@ -300,30 +301,43 @@ module rxe_engine_regs
     mask_hold <= request_write_data;
   end
 
-  // event counters
+  // register the scanner events
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      unit_done_seen <= 1'b0;
-      unit_error_seen <= 1'b0;
-      match_seen <= 1'b0;
-      units_count <= 32'd0;
-      matches_count <= 32'd0;
-      errors_count <= 32'd0;
+      event_seen <= '0;
     end else begin
-      unit_done_seen <= unit_done;
-      unit_error_seen <= unit_error;
-      match_seen <= match;
-      if (unit_done_seen) begin
-        units_count <= units_count + 32'd1;
-      end
-      if (match_seen) begin
-        matches_count <= matches_count + 32'd1;
-      end
-      if (unit_error_seen) begin
-        errors_count <= errors_count + 32'd1;
-      end
+      event_seen <= {unit_error, match, unit_done};
     end
   end
+
+  // event counters in two halves
+  // low_full flags a low half of all ones one event ahead, so the high half
+  // steps at the edge where the low half wraps and no 32-bit carry is needed.
+  for (genvar index = 0; index < EVENTS; index++) begin : g_counter
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        low <= 16'd0;
+        high <= 16'd0;
+        low_full <= 1'b0;
+      end else if (event_seen[index]) begin
+        low <= low + 16'd1;
+        low_full <= low == 16'hfffe;
+        if (low_full) begin
+          high <= high + 16'd1;
+        end
+      end
+    end
+
+    assign event_count[index] = {high, low};
+  end
+
+  assign units_count = event_count[0];
+  assign matches_count = event_count[1];
+  assign errors_count = event_count[2];
 
   // first read stage, 32 positions a group
   for (genvar group = 0; group < READ_GROUPS; group++) begin : g_read_group
