@@ -168,15 +168,18 @@ module rxe_copy_engine
     end
   end
 
+  // The free entry at each write pointer takes the offered operation in
+  // every cycle, and only a push moves the pointer. This keeps the element
+  // checks off the enables of these wide registers.
   always_ff @(posedge clk) begin
-    if (operation_push) begin
+    if (queue_fill != (QUEUE_BITS+1)'(OPERATION_DEPTH)) begin
       queue_kind[queue_write] <= push_kind;
       queue_unit_start[queue_write] <= operation_unit_start;
       queue_last[queue_write] <= operation_last;
       queue_data[queue_write] <= push_data;
       queue_count[queue_write] <= push_count;
     end
-    if (operation_push && push_far) begin
+    if (fetch_fill != (FETCH_BITS+1)'(FETCH_DEPTH)) begin
       fetch_source[fetch_write] <= operation_source;
       fetch_length[fetch_write] <= operation_length;
       fetch_epoch_queue[fetch_write] <= input_epoch;
