@@ -550,8 +550,11 @@ module rxe_element_parser
     end
   end
 
+  // The command fields load whenever the register is free, so only the
+  // valid flag waits for the element decode. The checks read the fields
+  // only while command_valid is set.
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (can_emit) begin
       command_start <= emit_start;
       command_literal <= emit_literal;
       command_copy <= emit_copy;
