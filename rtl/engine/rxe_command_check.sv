@@ -115,11 +115,14 @@ module rxe_command_check
     end
   end
 
+  // The counts also step on an element that fails, which keeps the checks
+  // off their enable. The unit has failed then, so they are not read again
+  // before the next start.
   always_ff @(posedge clk) begin
     if (take && command_start) begin
       decoded <= 14'd0;
       left <= command_length[13:0];
-    end else if (take && element_pass) begin
+    end else if (take && (command_literal || command_copy) && !failed && !finished) begin
       decoded <= decoded + element_length;
       left <= left - element_length;
     end
