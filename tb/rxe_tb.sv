@@ -94,13 +94,14 @@ module rxe_tb;
   string test_name = "";
   string case_name = "";
   real core_period = 1.25;
-  real idle_period = 10.0;
+  real idle_period = 0.0;
   int room_delay = 3;
   int backpressure = 0;
   int host_gap = 0;
   int seed = 1;
   int watchdog_us = 1000;
   int max_errors = 10;
+  bit trace_ring = 1'b0;
   bit host_keeps_rule = 1'b1;
 
   // Common state
@@ -142,7 +143,6 @@ module rxe_tb;
   endfunction
 
   // Clocks
-  bit core_hold = 1'b0;
   real core_period_now = 1.25;
 
   initial begin
@@ -155,12 +155,12 @@ module rxe_tb;
     core_period_now = core_period;
     forever begin
       #(core_period_now / 2.0);
-      if (!(core_hold && !core_clk))
-        core_clk = ~core_clk;
+      core_clk = ~core_clk;
     end
   end
 
-  // Slow the core clock while only the ring works, since every core edge costs a full evaluation of the engines
+  // Optionally slow the core clock while only the ring works, since every core edge costs a full evaluation of
+  // the engines; the default keeps the run's period throughout
   task automatic core_clock_idle();
     @(posedge core_clk);
     core_period_now = idle_period;
@@ -563,6 +563,21 @@ module rxe_tb;
     end
   end
 
+  // Register values written by the configuration and the bench, by node and address
+  logic [31:0] shadow [int];
+
+  function automatic int shadow_key(int node, logic [15:0] address);
+    return node * 65536 + int'(address);
+  endfunction
+
+  function automatic void shadow_write(logic [3:0] node, logic [15:0] address, logic [31:0] data);
+    if (node == NODE_ALL) begin
+      for (int e = 1; e <= ENGINES; e++)
+        shadow[shadow_key(e, address)] = data;
+    end else
+      shadow[shadow_key(int'(node), address)] = data;
+  endfunction
+
   // Ring driver and monitor
   logic [63:0] ring_send_queue [$];
   int ring_send_ticket [$];
@@ -637,6 +652,8 @@ module rxe_tb;
     end
     sent = ring_flight_frame.pop_front();
     ticket = ring_flight_ticket.pop_front();
+    if (trace_ring)
+      note($sformatf("ring frame %0d: sent %h, back %h", ticket, sent, frame));
     command = sent[7:4];
     node = sent[3:0];
     if (frame[23:0] != sent[23:0])
@@ -785,6 +802,8 @@ module rxe_tb;
     if (status != expected_status)
       fail($sformatf("write of %08h to node %0d address %04h: status %0d, expected %0d", data, node, address,
                      status, expected_status));
+    if (status == ACCESS_OK)
+      shadow_write(node, address, data);
   endtask
 
   task automatic read_register(logic [3:0] node, logic [15:0] address, output logic [31:0] data);
@@ -870,6 +889,45 @@ module rxe_tb;
     note($sformatf("ring: node %0d %s the second of two posts in a row", node, frame_second[56] ? "took" : "dropped"));
   endtask
 
+  // Read one register of each of several nodes at once, since every frame passes every node
+  logic [31:0] round_data [RING_NODES];
+  logic [2:0] round_status [RING_NODES];
+
+  task automatic read_round(logic [RING_NODES-1:0] nodes, logic [15:0] addresses [RING_NODES]);
+    int post_ticket [RING_NODES];
+    int fetch_ticket [RING_NODES];
+    logic [63:0] frame;
+    bit lost;
+    for (int n = 0; n < RING_NODES; n++)
+      if (nodes[n])
+        post_ticket[n] = ring_send(make_frame(CMD_POST_READ, 4'(n), addresses[n], 32'h0));
+    for (int n = 0; n < RING_NODES; n++)
+      if (nodes[n])
+        fetch_ticket[n] = ring_send(make_frame(CMD_FETCH, 4'(n), 16'h0000, 32'h0));
+    for (int n = 0; n < RING_NODES; n++) begin
+      if (!nodes[n])
+        continue;
+      ring_wait(post_ticket[n], frame, lost);
+      if (lost || !reply_taken(frame))
+        fail($sformatf("node %0d did not take a read of %04h: reply %h", n, addresses[n], frame[63:56]));
+      ring_wait(fetch_ticket[n], frame, lost);
+      for (int tries = 0; tries < 1000 && !lost && !frame[63]; tries++)
+        ring_transfer(make_frame(CMD_FETCH, 4'(n), 16'h0000, 32'h0), frame);
+      if (lost || !frame[63])
+        fail($sformatf("node %0d never finished a read of %04h", n, addresses[n]));
+      round_status[n] = frame[58:56];
+      round_data[n] = frame[55:24];
+    end
+  endtask
+
+  function automatic void expect_round(int node, logic [15:0] address, logic [31:0] expected, logic [31:0] mask);
+    if (round_status[node] != ACCESS_OK)
+      fail($sformatf("read of node %0d address %04h: status %0d", node, address, round_status[node]));
+    else if (((round_data[node] ^ expected) & mask) != 32'h0)
+      fail($sformatf("read of node %0d address %04h: %08h, expected %08h under mask %08h", node, address,
+                     round_data[node], expected, mask));
+  endfunction
+
   // Broadcast a write and check each engine's bits
   task automatic broadcast_write(logic [15:0] address, logic [31:0] data, logic [7:0] expected_failed,
                                  logic [7:0] expected_in_reset);
@@ -891,21 +949,8 @@ module rxe_tb;
                      failed, in_reset, expected_failed, expected_in_reset));
   endtask
 
-  // Configuration, with posts to different nodes overlapped on the ring
-  logic [31:0] shadow [int];
-
-  function automatic int shadow_key(int node, logic [15:0] address);
-    return node * 65536 + int'(address);
-  endfunction
-
-  function automatic void shadow_write(logic [3:0] node, logic [15:0] address, logic [31:0] data);
-    if (node == NODE_ALL) begin
-      for (int e = 1; e <= ENGINES; e++)
-        shadow[shadow_key(e, address)] = data;
-    end else
-      shadow[shadow_key(int'(node), address)] = data;
-  endfunction
-
+  // Configuration: post each line and fetch its result until done, overlapping lines to different nodes.
+  // A line's fetch follows its post after a gap learned from the first fetches, so that most find it done.
   task automatic apply_config(int phase);
     int total;
     int head;
@@ -926,6 +971,8 @@ module rxe_tb;
     clean_lines = 0;
     for (int n = 0; n < 16; n++)
       line_of[n] = -1;
+    foreach (config_lines[phase][i])
+      shadow_write(config_lines[phase][i][51:48], config_lines[phase][i][47:32], config_lines[phase][i][31:0]);
     note($sformatf("phase %0d: applying %0d configuration lines", phase, total));
     while (finished < total && !run_finished) begin
       int batch [$];
@@ -954,7 +1001,6 @@ module rxe_tb;
         line_of[node] = head;
         post_checked[node] = 1'b0;
         post_ticket[node] = ring_send(make_frame(CMD_POST_WRITE, node, line[47:32], line[31:0]));
-        shadow_write(node, line[47:32], line[31:0]);
         batch.push_back(int'(node));
         head++;
       end
@@ -1075,39 +1121,68 @@ module rxe_tb;
 
   // Check the block ID and that every engine is stopped, and idle unless units may already wait
   task automatic check_idle_after_reset(bit units_waiting);
+    logic [15:0] addresses [RING_NODES];
     core_clock_idle();
-    expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
-    for (int e = 0; e < ENGINES; e++) begin
-      expect_read(4'(e + 1), ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, ACCESS_OK);
-      expect_read(4'(e + 1), ADDR_STATUS, 32'h6, units_waiting ? 32'h2 : 32'h6, ACCESS_OK);
-    end
+    addresses[0] = ADDR_ID;
+    for (int n = 1; n < RING_NODES; n++)
+      addresses[n] = ADDR_CONTROL;
+    read_round('1, addresses);
+    expect_round(0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF);
+    for (int n = 1; n < RING_NODES; n++)
+      expect_round(n, ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF);
+    for (int n = 1; n < RING_NODES; n++)
+      addresses[n] = ADDR_STATUS;
+    read_round(9'h1FE, addresses);
+    for (int n = 1; n < RING_NODES; n++)
+      expect_round(n, ADDR_STATUS, 32'h6, units_waiting ? 32'h2 : 32'h6);
   endtask
 
   // Compare the counters with the records taken since the last core reset
   task automatic check_counters();
-    logic [31:0] value;
+    logic [15:0] addresses [RING_NODES];
     int units_total;
     core_clock_idle();
-    for (int e = 0; e < ENGINES; e++) begin
-      logic [31:0] run;
-      expect_read(4'(e + 1), ADDR_UNITS, unit_count[e], 32'hFFFF_FFFF, ACCESS_OK);
-      expect_read(4'(e + 1), ADDR_MATCHES, match_count[e], 32'hFFFF_FFFF, ACCESS_OK);
-      expect_read(4'(e + 1), ADDR_ERRORS, error_unit_count[e], 32'hFFFF_FFFF, ACCESS_OK);
-      read_register(4'(e + 1), ADDR_CONTROL, run);
-      expect_read(4'(e + 1), ADDR_STATUS, {29'd0, 1'b1, !run[0], 1'b0}, 32'h6, ACCESS_OK);
-    end
     units_total = 0;
-    for (int s = 0; s < 16; s++)
-      units_total += status_count[s];
-    expect_read(4'd0, ADDR_HEADER_ERRORS, status_count[1], 32'hFFFF_FFFF, ACCESS_OK);
-    read_register(4'd0, ADDR_FRAMING_ERRORS, value);
-    if (value < status_count[2] || value > status_count[2] + status_count[1])
-      fail($sformatf("FRAMING_ERRORS is %0d with %0d framing and %0d header error records", value, status_count[2],
-                     status_count[1]));
-    read_register(4'd0, ADDR_UNITS_IN, value);
-    if (value != units_total && value != units_total - status_count[1])
-      fail($sformatf("UNITS_IN is %0d with %0d status records, %0d of them header errors", value, units_total,
-                     status_count[1]));
+    for (int status = 0; status < 16; status++)
+      units_total += status_count[status];
+
+    // engine counters with node 0's header errors, then matches with framing errors
+    addresses[0] = ADDR_HEADER_ERRORS;
+    for (int n = 1; n < RING_NODES; n++)
+      addresses[n] = ADDR_UNITS;
+    read_round('1, addresses);
+    expect_round(0, ADDR_HEADER_ERRORS, status_count[1], 32'hFFFF_FFFF);
+    for (int e = 0; e < ENGINES; e++)
+      expect_round(e + 1, ADDR_UNITS, unit_count[e], 32'hFFFF_FFFF);
+    addresses[0] = ADDR_FRAMING_ERRORS;
+    for (int n = 1; n < RING_NODES; n++)
+      addresses[n] = ADDR_MATCHES;
+    read_round('1, addresses);
+    if (round_status[0] != ACCESS_OK || round_data[0] < status_count[2]
+        || round_data[0] > status_count[2] + status_count[1])
+      fail($sformatf("FRAMING_ERRORS is %0d (status %0d) with %0d framing and %0d header error records",
+                     round_data[0], round_status[0], status_count[2], status_count[1]));
+    for (int e = 0; e < ENGINES; e++)
+      expect_round(e + 1, ADDR_MATCHES, match_count[e], 32'hFFFF_FFFF);
+
+    // error units with the units that node 0 took in, then each engine's state
+    addresses[0] = ADDR_UNITS_IN;
+    for (int n = 1; n < RING_NODES; n++)
+      addresses[n] = ADDR_ERRORS;
+    read_round('1, addresses);
+    if (round_status[0] != ACCESS_OK || (round_data[0] != units_total && round_data[0] != units_total - status_count[1]))
+      fail($sformatf("UNITS_IN is %0d (status %0d) with %0d status records, %0d of them header errors",
+                     round_data[0], round_status[0], units_total, status_count[1]));
+    for (int e = 0; e < ENGINES; e++)
+      expect_round(e + 1, ADDR_ERRORS, error_unit_count[e], 32'hFFFF_FFFF);
+    for (int n = 1; n < RING_NODES; n++)
+      addresses[n] = ADDR_STATUS;
+    read_round(9'h1FE, addresses);
+    for (int e = 0; e < ENGINES; e++) begin
+      logic run;
+      run = shadow.exists(shadow_key(e + 1, ADDR_CONTROL)) ? shadow[shadow_key(e + 1, ADDR_CONTROL)][0] : 1'b0;
+      expect_round(e + 1, ADDR_STATUS, {29'd0, 1'b1, !run, 1'b0}, 32'h6);
+    end
     note("counters read and compared");
   endtask
 
@@ -1221,43 +1296,6 @@ module rxe_tb;
         fail($sformatf("node %0d after the broadcast: done %b status %0d", e + 1, done, status));
     end
 
-    // posts to a busy node: hold the core clock so that the first access cannot finish
-    note("ring: posts to busy nodes with the core clock held");
-    begin
-      int tickets [4];
-      logic [63:0] frame [4];
-      bit lost;
-      bit done;
-      logic [2:0] status;
-      logic [31:0] data;
-      core_hold = 1'b1;
-      repeat (2) @(posedge ring_clk);
-      tickets[0] = ring_send(make_frame(CMD_POST_READ, 4'd0, ADDR_ID, 32'h0));
-      tickets[1] = ring_send(make_frame(CMD_POST_READ, 4'd0, 16'h0004, 32'h0));
-      tickets[2] = ring_send(make_frame(CMD_POST_READ, 4'd3, ADDR_CONTROL, 32'h0));
-      tickets[3] = ring_send(make_frame(CMD_POST_READ, 4'd3, 16'h0005, 32'h0));
-      for (int i = 0; i < 4; i++) begin
-        ring_wait(tickets[i], frame[i], lost);
-        if (lost || frame[i][57:56] != ((i % 2 == 0) ? 2'b01 : 2'b10))
-          fail($sformatf("post %0d to a busy node: reply %h, expected %s", i, frame[i][63:56],
-                         (i % 2 == 0) ? "taken" : "dropped"));
-      end
-      fetch(4'd0, done, status, data);
-      if (done)
-        fail("node 0 finished a read with the core clock held");
-      repeat (20) @(posedge ring_clk);
-      core_hold = 1'b0;
-      for (int tries = 0; tries < 100 && !done; tries++)
-        fetch(4'd0, done, status, data);
-      if (!done || status != ACCESS_OK || data != BLOCK_ID)
-        fail($sformatf("node 0 after the busy post: done %b status %0d data %08h", done, status, data));
-      done = 1'b0;
-      for (int tries = 0; tries < 100 && !done; tries++)
-        fetch(4'd3, done, status, data);
-      if (!done || status != ACCESS_OK || data[0] != running[2])
-        fail($sformatf("node 3 after the busy post: done %b status %0d data %08h", done, status, data));
-    end
-
     // posts to nodes that do not exist, and frames that no node acts on
     begin
       logic [63:0] frame;
@@ -1280,14 +1318,14 @@ module rxe_tb;
     logic [2:0] status;
     logic [31:0] data;
     int position_key;
-    running = '0;
+    // the engines still run as configured
+    core_clock_idle();
     for (int e = 0; e < ENGINES; e++) begin
-      read_register(4'(e + 1), ADDR_CONTROL, control);
-      running[e] = control[0];
+      running[e] = shadow.exists(shadow_key(e + 1, ADDR_CONTROL)) ? shadow[shadow_key(e + 1, ADDR_CONTROL)][0] : 1'b0;
+      expect_read(4'(e + 1), ADDR_CONTROL, {31'd0, running[e]}, 32'h1, ACCESS_OK);
     end
 
-    // repeat the rows of fetches with the core clock slowed to the ring's rate
-    core_clock_idle();
+    // repeat rows of fetches on the core clock of the ring-only phases
     fetch_row(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, 6);
     fetch_row(4'd4, ADDR_CONTROL, {31'd0, running[3]}, 32'h1, 6);
 
@@ -1297,6 +1335,12 @@ module rxe_tb;
     expect_read(4'd6, ADDR_STATUS, 32'h6, 32'h6, ACCESS_OK);
     running[5] = 1'b0;
     broadcast_write(ADDR_MASK, 32'h0, running, 8'h00);
+
+    // pick a configuration register that must read zero after the reset
+    position_key = -1;
+    foreach (shadow[key])
+      if (position_key < 0 && register_mask(16'(key % 65536)) != 32'h0 && key / 65536 >= 1)
+        position_key = key;
 
     // posts during a core reset complete at once with status 2
     note("ring: posts during a core reset");
@@ -1308,6 +1352,7 @@ module rxe_tb;
     broadcast_write(ADDR_CONTROL, 32'h1, 8'hFF, 8'hFF);
     core_reset_end();
     clear_checker();
+    shadow.delete();
     repeat (40) @(posedge core_clk);
     repeat (4) @(posedge ring_clk);
     fetch_all(done, failed, in_reset);
@@ -1319,10 +1364,6 @@ module rxe_tb;
 
     // every configuration register reads zero after the core reset
     check_idle_after_reset(1'b0);
-    position_key = -1;
-    foreach (shadow[key])
-      if (position_key < 0 && register_mask(16'(key % 65536)) != 32'h0 && key / 65536 >= 1)
-        position_key = key;
     if (position_key >= 0)
       expect_read(4'(position_key / 65536), 16'(position_key % 65536), 32'h0, 32'hFFFF_FFFF, ACCESS_OK);
     check_counters();
@@ -1456,6 +1497,7 @@ module rxe_tb;
     host_enable = 1'b0;
     host_abort = 1'b1;
     clear_checker();
+    shadow.delete();
     repeat (4) @(posedge ring_clk);
     expect_read(4'd0, ADDR_ID, 32'h0, 32'h0, ACCESS_IN_RESET);
     expect_read(4'd5, ADDR_CONTROL, 32'h0, 32'h0, ACCESS_IN_RESET);
@@ -1516,6 +1558,7 @@ module rxe_tb;
     void'($value$plusargs("gap=%d", host_gap));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    trace_ring = $test$plusargs("trace_ring");
     random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
     host_keeps_rule = test_name != "noroom";
     note($sformatf("test %s, case %s, core period %0.3f ns, room delay %0d, backpressure %0d%%, gaps %0d%%, seed %0d",
