@@ -942,7 +942,7 @@ Sizing
 engine holds 9, 10 or 12 memories and the block 72, 80 or 96.
 
 The first synthesis of the whole engine at the slow corner, with the flow's
-cell lists and registers kept, gave these counts. Each is far above the
+cell lists and registers kept (run S1 in the run table), gave these counts. Each is far above the
 estimate of about 24,000 cells a partition, mostly because every ASAP7 flop
 has an inverted output and the engine holds about 12,000 flops.
 
@@ -956,22 +956,22 @@ has an inverted output and the engine holds about 12,000 flops.
      - memories
      - memories in the block
    * - 192
-     - 37,994
-     - 12,328
+     - 41,590
+     - 12,332
      - 9
      - 72
    * - 256
-     - 42,201
-     - 14,284
+     - 46,390
+     - 14,288
      - 10
      - 80
    * - 320
-     - 47,729
-     - 16,241
+     - 52,034
+     - 16,245
      - 12
      - 96
 
 ``POSITIONS`` is set to 192, the size whose count lies nearest the
-estimate. The top synthesized to 26,193 cells, against an estimate of about
+estimate. The top synthesized to 26,210 cells, against an estimate of about
 11,000, because the stations, merge tree and dispatch bus hold about 13,800
 flops. The outlines are derived from these areas in the floorplan scripts.

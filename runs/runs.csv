@@ -1,0 +1,9 @@
+run,date,commit,level,positions,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_drc,cells,area_um2,record
+S1,2026-12-19,0f68caa,rxe_engine,192,synthesis,,,,,,41590,14430,01-first-synthesis.rst
+S1,2026-12-19,0f68caa,rxe_engine,256,synthesis,,,,,,46390,16088,01-first-synthesis.rst
+S1,2026-12-19,0f68caa,rxe_engine,320,synthesis,,,,,,52034,19271,01-first-synthesis.rst
+S1,2026-12-19,0f68caa,rxe_top,192,synthesis,,,,,,26210,5283,01-first-synthesis.rst
+P1,2026-12-19,f2b8b6d,rxe_engine,256,global placement,-148.4,-280.4,,,,45719,,02-first-placement.rst
+P1,2026-12-19,f2b8b6d,rxe_top,256,global placement,-3390.3,-60047.6,,,,26193,,02-first-placement.rst
+P2,2026-12-20,514e870,rxe_engine,192,global placement,193.5,0.0,,,,,,02-first-placement.rst
+P2,2026-12-20,514e870,rxe_top,192,global placement,-197.7,-3677.6,,,,,,02-first-placement.rst
