@@ -58,7 +58,13 @@ module rxe_byte_aligner
   logic [13:0] load_remaining;
 
   logic [7:0] buffer [16];
+  logic [7:0] buffer_next [16];
   logic [1:0] slot_last;
+  logic [1:0] slot_last_next;
+  logic [7:0] ahead [16];
+  logic [15:0] ahead_from_last;
+  logic [63:0] next_window_data;
+  logic [7:0] next_window_from_last;
   logic [15:0] read_position;
   logic write_slot;
 
@@ -188,14 +194,41 @@ module rxe_byte_aligner
 
   // Bytes past the payload are cleared on load, and the buffer is reset, so
   // the parser never decodes an unknown byte.
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      buffer_next[index] = buffer[index];
+    end
+    slot_last_next = slot_last;
+    if (payload_word) begin
+      for (int index = 0; index < 8; index++) begin
+        buffer_next[{write_slot, 3'(index)}] = 4'(index) < load_count ? word_data[8*index +: 8] : 8'd0;
+      end
+      slot_last_next[write_slot] = word_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int index = 0; index < 16; index++) begin
         buffer[index] <= 8'd0;
       end
-    end else if (payload_word) begin
-      for (int index = 0; index < 8; index++) begin
-        buffer[{write_slot, 3'(index)}] <= 4'(index) < load_count ? word_data[8*index +: 8] : 8'd0;
+    end else begin
+      buffer <= buffer_next;
+    end
+  end
+
+  // rotate the loaded buffer to the read position, 16 bytes ahead
+  // The window is a register, so that this rotation runs beside the parser
+  // and only the shift by the bytes consumed closes the loop through it.
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      ahead[index] = '0;
+      ahead_from_last[index] = 1'b0;
+      for (int position = 0; position < 16; position++) begin
+        if (read_position[position]) begin
+          ahead[index] = ahead[index] | buffer_next[(position + index) % 16];
+          ahead_from_last[index] = ahead_from_last[index] | slot_last_next[((position + index) % 16) / 8];
+        end
       end
     end
   end
@@ -208,11 +241,17 @@ module rxe_byte_aligner
     end
     next_at_least = '0;
     next_read_position = '0;
+    next_window_data = '0;
+    next_window_from_last = '0;
     for (int shift = 0; shift <= 8; shift++) begin
       if (consume[shift]) begin
         next_at_least = next_at_least | (loaded_at_least >> shift);
         next_read_position = next_read_position
                              | ((read_position << shift) | (read_position >> (16 - shift)));
+        for (int index = 0; index < 8; index++) begin
+          next_window_data[8*index +: 8] = next_window_data[8*index +: 8] | ahead[shift + index];
+          next_window_from_last[index] = next_window_from_last[index] | ahead_from_last[shift + index];
+        end
       end
     end
   end
@@ -228,22 +267,24 @@ module rxe_byte_aligner
       read_position <= next_read_position;
       if (payload_word) begin
         write_slot <= !write_slot;
-        slot_last[write_slot] <= word_last;
       end
+      slot_last <= slot_last_next;
     end
   end
 
-  // rotate the buffer to the read position
-  always_comb begin
-    window_data = '0;
-    window_from_last = '0;
-    for (int index = 0; index < 8; index++) begin
-      for (int position = 0; position < 16; position++) begin
-        if (read_position[position]) begin
-          window_data[8*index +: 8] = window_data[8*index +: 8] | buffer[(position + index) % 16];
-          window_from_last[index] = window_from_last[index] | slot_last[((position + index) % 16) / 8];
-        end
+  // window, byte 0 first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_data <= '0;
+      window_from_last <= '0;
+    end else if (unit_take) begin
+      for (int index = 0; index < 8; index++) begin
+        window_data[8*index +: 8] <= buffer_next[index];
       end
+      window_from_last <= '0;
+    end else begin
+      window_data <= next_window_data;
+      window_from_last <= next_window_from_last;
     end
   end
 
