@@ -2,8 +2,67 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage scan
+# First fault of a list, and how many follow
+proc first_of {faults} {
+    set more [expr {[llength $faults] - 1}]
+    return "[lindex $faults 0][expr {$more ? ", and $more more" : ""}]"
+}
+
+# Open the scan stage, keeping what reading the constraints prints
+read_technology
+read_db $level_dir/scan.odb
+tee -variable constraint_messages read_timing_setup
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layer_range
+
+# Stop on a constraint that matches nothing or does nothing. The timer only
+# warns when a name matches no object, and then drops or shortens the
+# command, so every warning of the read counts as a fault.
+step "checking the constraints as read"
+set constraint_warnings [lsearch -all -inline -regexp [split $constraint_messages \n] {^\[?(WARNING|ERROR|Warning|Error)}]
+if {[llength $constraint_warnings]} {
+    puts [join $constraint_warnings \n]
+    error "a constraint of $::env(SDC) matches nothing or does nothing: [first_of $constraint_warnings]"
+}
+puts "  $::env(SDC) read without warnings"
+
+# Stop on a macro that is not fixed, lies off the manufacturing grid or
+# outside the core, or overlaps another
+step "checking the macros"
+set tech [[ord::get_db] getTech]
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set core [[block] getCoreArea]
+set macros [lmap inst [[block] getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? $inst : [continue]}}]
+set macro_faults {}
+foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![$macro isFixed]} {
+        lappend macro_faults "$name is [$macro getPlacementStatus], not fixed"
+    }
+    if {[llength [lmap value $corners {expr {$value % $grid ? $value : [continue]}}]]} {
+        lappend macro_faults [format "%s at (%.3f, %.3f) um is off the %.3f um manufacturing grid" \
+            $name [to_um [$box xMin]] [to_um [$box yMin]] [to_um $grid]]
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend macro_faults [format "%s (%.3f %.3f %.3f %.3f) um reaches outside the core" \
+            $name {*}[lmap value $corners {to_um $value}]]
+    }
+}
+foreach first $macros {
+    set a [$first getBBox]
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend macro_faults "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+if {[llength $macro_faults]} {
+    puts [join [lmap fault $macro_faults {string cat "  " $fault}] \n]
+    error "illegal macro: [first_of $macro_faults]"
+}
+puts "  [llength $macros] macros fixed, on the grid, inside the core and apart"
 
 proc is_scan_flop {inst} {
     return [expr {[$inst findITerm $::scan_data_pin] ne "NULL" && [$inst findITerm $::scan_enable_pin] ne "NULL"}]
@@ -184,6 +243,69 @@ foreach {chain port} $scan_chains {
 }
 global_connect
 
+# Stop on an unconstrained endpoint, an input without a delay, an unclocked
+# register or a loop, now that the chains end at their ports
+step "checking for open constraints"
+tee -variable setup_text {
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_clock -multiple_clock -loops -generated_clocks
+}
+set open_items {}
+set heading ""
+foreach line [split $setup_text \n] {
+    if {[regexp {^Warning: (.*)$} $line -> heading]} {
+        continue
+    }
+    if {[regexp {^\s+(\S.*)$} $line -> item]} {
+        lappend open_items [list $heading $item]
+    }
+}
+if {[string trim $setup_text] ne "" && ![llength $open_items]} {
+    error "check_setup reported what this stage can't read: [lindex [split [string trim $setup_text] \n] 0]"
+}
+
+# Accept two kinds of item that a set_max_delay bounds. Asynchronous reset
+# ports have no input delay by design. At the top, the partition's
+# placeholder timing model gives its reset pins a setup check to its clock,
+# which check_setup counts only for clocked arrivals, so these pins wait for
+# the routed partition's own views; until then the bound from the reset port
+# is their only check.
+set partition_masters [expr {[info exists partition_master] ? [list $partition_master] : {}}]
+set accepted {}
+set faults {}
+foreach entry $open_items {
+    lassign $entry heading item
+    set paths {}
+    if {[string match "*missing set_input_delay*" $heading] && [llength [get_ports -quiet $item]]} {
+        set paths [find_timing_paths -from [get_ports $item] -path_delay max -sort_by_slack]
+    } elseif {[string match "*unconstrained endpoints*" $heading] && [llength [get_pins -quiet $item]]} {
+        set pin [get_pins $item]
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $partition_masters} {
+            set paths [find_timing_paths -to $pin -path_delay max -sort_by_slack]
+        }
+    }
+    if {[llength $paths]} {
+        set path [lindex $paths 0]
+        lappend accepted [format "%s, bounded from %s with %.1f ps of slack" $item \
+            [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    } else {
+        lappend faults "$item ([string trimright $heading .])"
+    }
+}
+set out [open $level_dir/reports/placed.constraints.txt w]
+puts $out $setup_text
+puts $out [join [lmap item $accepted {string cat "accepted " $item}] \n]
+close $out
+foreach item $accepted {
+    puts "  accepted $item"
+}
+foreach item $faults {
+    puts "  open $item"
+}
+if {[llength $faults]} {
+    error "open constraint: [first_of $faults] ($level_dir/reports/placed.constraints.txt)"
+}
+puts "  no open constraints, [llength $accepted] items bounded by a set_max_delay"
+
 # Timing-driven placement from the first one
 step "timing-driven placement"
 estimate_parasitics -placement
@@ -193,23 +315,40 @@ step "legalizing"
 detailed_placement
 check_placement
 
-# Stop on open constraints and loose supply pins
-step "checking constraints and supplies"
-set constraints_clean [check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
-if {!$constraints_clean && $stop_on_open_constraints} {
-    error "the constraints leave endpoints unconstrained, registers unclocked or loops open"
-}
-set loose {}
+# Stop on a supply pin off a net of its kind, and on a supply net in pieces
+step "checking the supplies"
+set supply_faults {}
 foreach inst [[block] getInsts] {
     foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+        set kind [$iterm getSigType]
+        if {$kind ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend supply_faults "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+        } elseif {[$net getSigType] ne $kind} {
+            lappend supply_faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], a [$net getSigType] net"
         }
     }
 }
-if {[llength $loose]} {
-    error "supply pins on no net: [lrange $loose 0 9] ([llength $loose] in all)"
+if {[llength $supply_faults]} {
+    puts [join [lmap fault [lrange $supply_faults 0 19] {string cat "  " $fault}] \n]
+    error "unconnected supply: [first_of $supply_faults]"
 }
+foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set grid_text ""
+    set report $level_dir/reports/placed.$name.grid.rpt
+    if {[catch {tee -variable grid_text [list check_power_grid -net $name -error_file $report]} message]} {
+        set cut [lsearch -all -inline -regexp [split $grid_text \n] {(?i)unconnected instance|cut off}]
+        error "unconnected supply: net $name is in pieces, [lindex [concat $cut [list $message]] 0] ($report)"
+    }
+}
+puts "  every supply pin on a net of its kind, every supply net in one piece"
 
 estimate_parasitics -placement
 report_design_area
