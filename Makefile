@@ -58,3 +58,4 @@ synth-top: $(rxe_top_DIR)/synth.v
 include tools/tools.mk
 include tools/checks.mk
 include flow/layout.mk
+include flow/report.mk
