@@ -69,7 +69,8 @@ module rxe_copy_engine
 
   // fetch queue
   logic [13:0] fetch_source [FETCH_DEPTH];
-  logic [13:0] fetch_length [FETCH_DEPTH];
+  logic [9:0] fetch_end_queue [FETCH_DEPTH];
+  logic [12:0] push_end;
   logic [3:0] fetch_epoch_queue [FETCH_DEPTH];
   logic [FETCH_BITS-1:0] fetch_write;
   logic [FETCH_BITS-1:0] fetch_read;
@@ -123,8 +124,11 @@ module rxe_copy_engine
   logic [13:0] head_length;
   logic [2:0] head_lane;
   logic [13:0] fetch_head_source;
-  logic [13:0] fetch_head_length;
-  logic [12:0] fetch_head_end;
+  logic [9:0] fetch_head_word;
+  logic [10:0] fetch_next_word;
+  logic written_step;
+  logic fetch_written;
+  logic fetch_last;
 
   logic [5:0] free_after;
   logic credit_two;
@@ -155,6 +159,7 @@ module rxe_copy_engine
 
   // queue an operation
   assign push_far = operation_copy && operation_offset > 13'(NEAR_BYTES);
+  assign push_end = 13'(operation_source + operation_length - 14'd1);
   always_comb begin
     push_kind = KIND_LITERAL;
     push_data = operation_data;
@@ -181,7 +186,7 @@ module rxe_copy_engine
     end
     if (fetch_fill != (FETCH_BITS+1)'(FETCH_DEPTH)) begin
       fetch_source[fetch_write] <= operation_source;
-      fetch_length[fetch_write] <= operation_length;
+      fetch_end_queue[fetch_write] <= push_end[12:3];
       fetch_epoch_queue[fetch_write] <= input_epoch;
     end
   end
@@ -488,15 +493,13 @@ module rxe_copy_engine
   // starts the history again at word 0. The epochs count unit starts where
   // operations enter the queue and where they leave it.
   assign fetch_head_source = fetch_source[fetch_read];
-  assign fetch_head_length = fetch_length[fetch_read];
-  assign fetch_head_end = 13'(fetch_head_source + fetch_head_length - 14'd1);
+  assign fetch_head_word = fetch_head_source[12:3];
 
-  assign fetch_allowed = fetch_active && fetch_epoch == output_epoch
-                         && {1'b0, fetch_word} < written_words
+  assign fetch_allowed = fetch_active && fetch_epoch == output_epoch && fetch_written
                          && source_fill + 3'(read_returning) < 3'(SOURCE_WORDS);
   assign history_read = fetch_allowed;
   assign history_read_address = fetch_word;
-  assign fetch_done = history_read_granted && fetch_word == fetch_end_word;
+  assign fetch_done = history_read_granted && fetch_last;
   assign fetch_load = (!fetch_active || fetch_done) && fetch_fill != '0;
 
   always_ff @(posedge clk) begin
@@ -511,11 +514,40 @@ module rxe_copy_engine
 
   always_ff @(posedge clk) begin
     if (fetch_load) begin
-      fetch_word <= fetch_head_source[12:3];
-      fetch_end_word <= fetch_head_end[12:3];
+      fetch_word <= fetch_head_word;
+      fetch_end_word <= fetch_end_queue[fetch_read];
       fetch_epoch <= fetch_epoch_queue[fetch_read];
     end else if (history_read_granted) begin
       fetch_word <= fetch_word + 10'd1;
+    end
+  end
+
+  // compare the next fetch word ahead
+  // fetch_written is {1'b0, fetch_word} < written_words and fetch_last is
+  // fetch_word == fetch_end_word, both registered from the candidates of the
+  // next cycle, so that neither comparison sits in the loop through the
+  // history's grant.
+  assign written_step = write_pending && write_counts;
+  assign fetch_next_word = {1'b0, fetch_word} + 11'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst || load_unit_start) begin
+      fetch_written <= 1'b0;
+    end else if (fetch_load) begin
+      fetch_written <= written_step ? {1'b0, fetch_head_word} <= written_words
+                                    : {1'b0, fetch_head_word} < written_words;
+    end else if (history_read_granted) begin
+      fetch_written <= written_step ? fetch_written : fetch_next_word < written_words;
+    end else if (written_step) begin
+      fetch_written <= {1'b0, fetch_word} <= written_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_load) begin
+      fetch_last <= fetch_head_word == fetch_end_queue[fetch_read];
+    end else if (history_read_granted) begin
+      fetch_last <= fetch_next_word[9:0] == fetch_end_word;
     end
   end
 
