@@ -928,6 +928,59 @@ module rxe_tb;
                      round_data[node], expected, mask));
   endfunction
 
+  // Cut a read of node 0 with a core reset at a sweep of times while fetches pass, so that the access completes
+  // as the fetches meet the node. Either outcome of the rule for an access in flight is taken, but a fetch that
+  // shows done must carry that outcome whole.
+  task automatic reset_in_flight_trials(int trials);
+    for (int trial = 0; trial < trials; trial++) begin
+      int post_ticket;
+      int fetch_tickets [$];
+      logic [63:0] frame;
+      bit lost;
+      bit seen_done;
+      logic [2:0] seen_status;
+      expect_read(4'd0, ADDR_HEADER_ERRORS, 32'h0, 32'h0, ACCESS_OK);
+      post_ticket = ring_send(make_frame(CMD_POST_READ, 4'd0, ADDR_ID, 32'h0));
+      for (int i = 0; i < 6; i++)
+        fetch_tickets.push_back(ring_send(make_frame(CMD_FETCH, 4'd0, 16'h0000, 32'h0)));
+      while (ring_send_queue.size() > 6)
+        @(posedge ring_clk);
+      repeat (2 + trial % 8) @(posedge ring_clk);
+      #(0.3 + 0.9 * (trial % 3));
+      core_rst_n = 1'b0;
+      repeat (2 + trial % 3) @(posedge ring_clk);
+      core_reset_end();
+      ring_wait(post_ticket, frame, lost);
+      if (lost || !reply_taken(frame))
+        fail($sformatf("trial %0d: node 0 did not take the read before the core reset: reply %h", trial,
+                       frame[63:56]));
+      seen_done = 1'b0;
+      seen_status = '0;
+      foreach (fetch_tickets[i]) begin
+        ring_wait(fetch_tickets[i], frame, lost);
+        if (lost || !frame[63]) begin
+          if (seen_done)
+            fail($sformatf("trial %0d fetch %0d: done fell back to 0", trial, i));
+          continue;
+        end
+        if (seen_done && frame[58:56] != seen_status)
+          fail($sformatf("trial %0d fetch %0d: status changed from %0d to %0d", trial, i, seen_status,
+                         frame[58:56]));
+        if (frame[58:56] != ACCESS_OK && frame[58:56] != ACCESS_IN_RESET)
+          fail($sformatf("trial %0d fetch %0d: an access cut by a core reset ended with status %0d", trial, i,
+                         frame[58:56]));
+        else if (frame[58:56] == ACCESS_OK && frame[55:24] != BLOCK_ID)
+          fail($sformatf("trial %0d fetch %0d: done with status 0 and data %08h, expected %08h", trial, i,
+                         frame[55:24], BLOCK_ID));
+        seen_done = 1'b1;
+        seen_status = frame[58:56];
+      end
+      repeat (30) @(posedge core_clk);
+      if (!seen_done)
+        expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
+    end
+  endtask
+
   // Broadcast a write and check each engine's bits
   task automatic broadcast_write(logic [15:0] address, logic [31:0] data, logic [7:0] expected_failed,
                                  logic [7:0] expected_in_reset);
@@ -1221,11 +1274,11 @@ module rxe_tb;
 
   // Field masks of the readable configuration registers
   function automatic logic [31:0] register_mask(logic [15:0] address);
-    if (address[15:8] == 8'h01)
+    if (address[15:8] == ADDR_POSITION[15:8])
       return 32'h0000_00FF;
-    if (address[15:8] == 8'h02)
+    if (address[15:8] == ADDR_LINK[15:8])
       return 32'h81FF_01FF;
-    if (address[15:8] == 8'h03)
+    if (address[15:8] == ADDR_COUNT[15:8])
       return address[0] ? 32'h0000_3F3F : 32'h81FF_03FF;
     return 32'h0;
   endfunction
@@ -1310,7 +1363,6 @@ module rxe_tb;
 
   task automatic ring_checks_after_traffic();
     logic [7:0] running;
-    logic [31:0] control;
     logic [7:0] done;
     logic [7:0] failed;
     logic [7:0] in_reset;
@@ -1336,6 +1388,10 @@ module rxe_tb;
     running[5] = 1'b0;
     broadcast_write(ADDR_MASK, 32'h0, running, 8'h00);
 
+    // accesses cut by core resets at a sweep of times
+    note("ring: reads of node 0 cut by core resets");
+    reset_in_flight_trials(8);
+
     // pick a configuration register that must read zero after the reset
     position_key = -1;
     foreach (shadow[key])
@@ -1356,8 +1412,9 @@ module rxe_tb;
     repeat (40) @(posedge core_clk);
     repeat (4) @(posedge ring_clk);
     fetch_all(done, failed, in_reset);
-    if (in_reset != 8'h00)
-      fail($sformatf("broadcast fetch after the core reset shows in-reset bits %b", in_reset));
+    if (done != 8'hFF || failed != 8'hFF || in_reset != 8'h00)
+      fail($sformatf("broadcast fetch after the core reset: done %b error %b in reset %b, expected 11111111 11111111 00000000",
+                     done, failed, in_reset));
     fetch(4'd1, one_done, status, data);
     if (!one_done || status != ACCESS_IN_RESET)
       fail($sformatf("node 1 result after the core reset: done %b status %0d", one_done, status));
@@ -1472,9 +1529,6 @@ module rxe_tb;
 
   // Core reset run
   task automatic core_reset_run();
-    bit done;
-    logic [2:0] status;
-    logic [31:0] data;
     logic [7:0] done_bits;
     logic [7:0] failed;
     logic [7:0] in_reset;
@@ -1502,8 +1556,9 @@ module rxe_tb;
     expect_read(4'd0, ADDR_ID, 32'h0, 32'h0, ACCESS_IN_RESET);
     expect_read(4'd5, ADDR_CONTROL, 32'h0, 32'h0, ACCESS_IN_RESET);
     fetch_all(done_bits, failed, in_reset);
-    if (in_reset != 8'hFF)
-      fail($sformatf("broadcast fetch during the core reset: in-reset bits %b", in_reset));
+    if (done_bits != 8'hFF || in_reset != 8'hFF)
+      fail($sformatf("broadcast fetch during the core reset: done %b in reset %b, expected all ones", done_bits,
+                     in_reset));
 
     // offer the first beat of phase 1 in the first cycle after the reset
     @(posedge core_clk);
