@@ -20,6 +20,13 @@ proc env_list {name} {
     return [string trim $::env($name)]
 }
 
+# Options of the layout program beyond OpenROAD's, from the tools' folder
+set cts_tool_options {}
+set detailed_route_tool_options {}
+if {[env_list LAYOUT_TOOL_OPTIONS] ne ""} {
+    source $::env(LAYOUT_TOOL_OPTIONS)
+}
+
 # Rows of a cell list of the technology set-up
 proc read_cell_list {name} {
     set channel [open [file join $::cell_list_dir $name.txt]]
@@ -46,13 +53,33 @@ proc step {text} {
     puts "\n== $::level: $text"
 }
 
-proc read_technology {} {
+# Read the views, at the slow corner alone or at each corner named. A
+# block's view of a corner ends in _CORNER.lib; a single view serves all.
+proc read_technology {{corners {}}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat [env_list CELL_LEFS] [env_list MACRO_LEFS] [env_list BLOCK_LEFS]] {
         read_lef $lef
     }
-    foreach lib [concat [env_list SLOW_LIBS] [env_list BLOCK_LIBS]] {
-        read_liberty $lib
+    if {![llength $corners]} {
+        set slow [lindex [lmap corner $::corners {expr {$::corner_role($corner) eq "slow" ? $corner : [continue]}}] 0]
+        set block_libs [lsearch -all -inline -glob [env_list BLOCK_LIBS] *_$slow.lib]
+        if {![llength $block_libs]} {
+            set block_libs [env_list BLOCK_LIBS]
+        }
+        foreach lib [concat [env_list SLOW_LIBS] $block_libs] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        set block_libs [lsearch -all -inline -glob [env_list BLOCK_LIBS] *_$corner.lib]
+        if {![llength $block_libs]} {
+            set block_libs [env_list BLOCK_LIBS]
+        }
+        foreach lib [concat $::lib_files($corner) $block_libs] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -62,10 +89,27 @@ proc read_timing_setup {} {
 }
 
 # Open the database that the previous stage saved
-proc open_stage {previous} {
-    read_technology
+proc open_stage {previous {corners {}}} {
+    read_technology $corners
     read_db $::level_dir/$previous.odb
     read_timing_setup
+}
+
+# Bar the cells of the dont-use list. Hold repair frees its own list.
+proc bar_cells {} {
+    set_dont_use [concat {*}[read_cell_list dont_use]]
+}
+
+proc hold_cells {} {
+    return [concat {*}[read_cell_list hold]]
+}
+
+# Extract the routed wires into a SPEF, which the timer then reads for
+# every corner, since the extraction rules hold one RC model
+proc extract_routed {name} {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    write_spef $::level_dir/$name.spef
+    read_spef $::level_dir/$name.spef
 }
 
 proc save_stage {stage {with_def 0}} {
@@ -195,4 +239,89 @@ proc top_m7_strap_offset {} {
 proc top_m7_straps {width} {
     set strap [dict merge $::strap_M7 [dict create pitch $::m7_band_pitch offset [top_m7_strap_offset]]]
     return [strap_spans $strap 0.0 $width]
+}
+
+# Worst setup and hold slack at each corner, total negative slack over all,
+# and the design area, for the run table
+proc report_corner_timing {stage} {
+    set report $::level_dir/reports/$stage.timing.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+    set unit [sta::unit_scale_abbreviation time]s
+    set out [open $::level_dir/reports/$stage.timing.txt w]
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        foreach {kind delay} {setup max hold min} {
+            set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+            set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
+            puts $out [format "%s_%s_wns %.2f" $kind $corner $slack]
+            puts [format "%s timing at %s: worst %s slack %.1f %s" $stage $corner $kind $slack $unit]
+        }
+    }
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    puts $out [format "setup_tns %.2f" $setup_tns]
+    puts $out [format "hold_tns %.2f" $hold_tns]
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            set area [expr {$area + [master_area [$inst getMaster]]}]
+        }
+    }
+    puts $out [format "cell_area %.1f" $area]
+    close $out
+    puts [format "%s timing: setup TNS %.1f %s, hold TNS %.1f %s, cell area %.1f um2" \
+        $stage $setup_tns $unit $hold_tns $unit $area]
+}
+
+# Hold cells by where their chain starts or ends: an input port, a memory
+# input, a scan input or another register
+proc report_hold_cells {stage} {
+    set names [hold_cells]
+    set counts [dict create port 0 memory 0 scan 0 register 0]
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $names || ![string match hold* [$inst getName]]} {
+            continue
+        }
+        set kind register
+        set net [[$inst findITerm A] getNet]
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            if {[llength [$net getBTerms]]} {
+                set kind port
+                break
+            }
+            set previous NULL
+            foreach iterm [$net getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $names && [string match hold* [$driver getName]]} {
+                    set previous [[$driver findITerm A] getNet]
+                }
+            }
+            set net $previous
+        }
+        set net [[$inst findITerm Y] getNet]
+        for {set depth 0} {$depth < 64 && $net ne "NULL" && $kind ne "port"} {incr depth} {
+            set next NULL
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[[$load getMaster] getName] in $names && [string match hold* [$load getName]]} {
+                    set next [[$load findITerm Y] getNet]
+                } elseif {[[$load getMaster] getType] eq "BLOCK"} {
+                    set kind memory
+                } elseif {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
+                    set kind scan
+                }
+            }
+            set net $next
+        }
+        dict incr counts $kind
+    }
+    set out [open $::level_dir/reports/$stage.hold_cells.txt w]
+    dict for {kind count} $counts {
+        puts $out "$kind $count"
+    }
+    close $out
+    puts "$stage hold cells: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
 }

@@ -35,3 +35,57 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # First stages of the two-flop synchronizers, which no chain may end on
 set sync_first_stage_patterns {*first_stage*}
+
+# Corners after placement
+# Setup and hold are repaired at the slow and fast corners together. Times
+# below are in ps, the unit of the libraries.
+set timing_corners {SS FF}
+
+# Design rule repair
+set slew_margin 10
+set cap_margin 10
+
+# Clock tree
+# Clock wires are estimated on M5, where the trunks run, rather than with
+# the platform's mean clock wire.
+set clock_wire_layer M5
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 80
+
+# Ports that are static in every mode or asynchronous, and so have no
+# register that the port budgets time
+set unclocked_ports {scan_en test_mode core_rst_n ring_rst_n}
+
+# Memory clocks
+# Each memory's clock pin hangs on the register tree this far from the mean
+# clock of the flops that feed its inputs, at the slow corner. Its chain of
+# clock buffers stands at most memory_clock_spacing apart, and a delay a
+# buffer picks the tree nets worth a try.
+set memory_clock_offset -60
+set memory_clock_tolerance 10
+set memory_clock_cell BUFx12f_ASAP7_75t_L
+set memory_clock_spacing 50.0
+set memory_clock_cell_delay 30
+set memory_clock_tries 12
+
+# Timing repair after the tree
+set cts_setup_margin 20
+set hold_margin 8
+
+# Global routing
+# Each layer keeps a quarter of its tracks back from global routing for the
+# detailed router, as the kit's own flow does. A run stops before detailed
+# routing where a gcell edge needs more than all its tracks, or on a setup
+# miss beyond groute_wns_limit. An edge that only eats into the reserve is
+# reported and left to the detailed router.
+set route_adjustment 0.25
+set groute_setup_margin 10
+set route_overflow_limit 0
+set groute_wns_limit -25
+set antenna_margin 10
+
+# Detailed routing
+set route_end_iterations 64
+set route_time_limit 5400
+set route_violation_limit 0

@@ -1,0 +1,323 @@
+# Clock tree and timing repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage placed $timing_corners
+bar_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layer_range
+set_wire_rc -clock -layer $clock_wire_layer
+
+proc instance_name {pin} {
+    return [get_full_name [get_cells -of_objects $pin]]
+}
+
+proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Repair slew, load and fanout left by placement
+step "repairing slew, load and fanout"
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+
+# Take the memories' clock pins off the clock nets, so that the tree is built
+# for the registers alone
+step "taking the memories off the clock"
+set memory_clocks {}
+foreach memory [insts_matching *] {
+    if {[[$memory getMaster] getName] ni $macros} {
+        continue
+    }
+    set name [$memory getName]
+    set pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set clock_pins [lmap pin $pins {expr {[sta::is_clock $pin] ? $pin : [continue]}}]
+    if {[llength $clock_pins] != 1} {
+        error "memory $name has [llength $clock_pins] clock pins"
+    }
+    set iterm [$memory findITerm [get_property [lindex $clock_pins 0] lib_pin_name]]
+    lappend memory_clocks [list $name [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+puts "  [llength $memory_clocks] memory clock pins taken off"
+
+step "building the clock trees"
+set clock_cells [concat {*}[read_cell_list clock_tree]]
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell {*}$cts_tool_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# The port net that a clock net is reached from through buffers and
+# inverters alone, or NULL behind a clock gate
+proc clock_root {net} {
+    if {[dict exists $::clock_roots $net]} {
+        return [dict get $::clock_roots $net]
+    }
+    set root NULL
+    if {[llength [$net getBTerms]]} {
+        set root $net
+    } else {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set input [$inst findITerm A]
+            if {[[$inst getMaster] getName] in $::clock_cells && $input ne "NULL" && [$input getNet] ne "NULL"} {
+                set root [clock_root [$input getNet]]
+            }
+        }
+    }
+    dict set ::clock_roots $net $root
+    return $root
+}
+set clock_roots [dict create]
+
+proc distance {x1 y1 x2 y2} {
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Free-running nets of the tree under each clock port, as {net arrival
+# points}, with the late arrival at the driver and the places of the driver
+# and the loads
+proc tree_taps {} {
+    set taps [dict create]
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::clock_cells} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        set root [clock_root $net]
+        if {$root eq "NULL"} {
+            continue
+        }
+        set points {}
+        foreach iterm [$net getITerms] {
+            lappend points [centre [[$iterm getInst] getBBox]]
+        }
+        set arrival [late_arrival [get_pins [$inst getName]/Y]]
+        dict lappend taps [$root getName] [list $net $arrival $points]
+    }
+    return $taps
+}
+
+# Drive a pin from a net through clock buffers at the given places
+proc build_chain {iterm net points} {
+    set master [[ord::get_db] findMaster $::memory_clock_cell]
+    set cells {}
+    foreach point $points {
+        set name memory_clock_[incr ::memory_clock_count]
+        set cell [odb::dbInst_create [block] $master $name]
+        $cell setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create [block] $name]
+        $output setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        set net $output
+        lappend cells $cell
+    }
+    $iterm connect $net
+    return $cells
+}
+
+proc remove_chain {iterm cells} {
+    $iterm disconnect
+    foreach cell $cells {
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+}
+set memory_clock_count 0
+
+# Hang a memory's clock pin on the free-running tree, so that its clock
+# comes memory_clock_offset from the mean clock of the flops feeding it at
+# the slow corner. A chain of clock buffers runs evenly spaced from the
+# nearest point of a tree net to the pin. The nearest nets that are early
+# enough for the chain are tried with the fewest buffers that span the way,
+# and the chain that comes closest to the aim is kept.
+proc hang_memory_clock {name pin_name clock_net taps} {
+    set memory [[block] findInst $name]
+    set iterm [$memory findITerm $pin_name]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set launch {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {[get_property $start is_port] || ![sta::is_clock $start]} {
+            continue
+        }
+        lappend launch $start
+    }
+    if {![llength $launch]} {
+        error "no register drives memory $name"
+    }
+    set target [expr {[mean [lmap pin $launch {late_arrival $pin}]] + $::memory_clock_offset}]
+
+    # Stand the last buffer just outside the halo in front of the pin
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    set box [$memory getBBox]
+    set clearance [to_dbu [expr {$::macro_halo + 1.0}]]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+        set end_x [expr {[$box xMin] - $clearance}]
+    } else {
+        set end_x [expr {[$box xMax] + $clearance}]
+    }
+
+    set candidates {}
+    foreach tap [dict get $taps $clock_net] {
+        lassign $tap net arrival points
+        set gap inf
+        foreach point $points {
+            lassign $point x y
+            set length [to_um [distance $end_x $pin_y $x $y]]
+            if {$length < $gap} {
+                set gap $length
+                set start [list $x $y]
+            }
+        }
+        set count [expr {max(1, int(ceil($gap / $::memory_clock_spacing)))}]
+        set estimate [expr {$arrival + $count * $::memory_clock_cell_delay}]
+        if {$estimate <= $target + $::memory_clock_tolerance} {
+            lappend candidates [list $gap $net $count {*}$start]
+        }
+    }
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$::memory_clock_tries - 1}]]
+
+    set pin [get_pins $name/$pin_name]
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate gap net count x y
+        set points {}
+        for {set index 0} {$index < $count} {incr index} {
+            set share [expr {$count == 1 ? 1.0 : double($index) / ($count - 1)}]
+            lappend points [list [to_um [expr {$x + ($end_x - $x) * $share}]] [to_um [expr {$y + ($pin_y - $y) * $share}]]]
+        }
+        set cells [build_chain $iterm $net $points]
+        estimate_parasitics -placement
+        set arrival [late_arrival $pin]
+        remove_chain $iterm $cells
+        puts [format "    %s, %.1f um off, %d buffers: clock %.1f for %.1f" [$net getName] $gap $count $arrival $target]
+        if {![llength $best] || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+            set best [list $arrival $net $gap $points]
+        }
+        if {abs($arrival - $target) <= $::memory_clock_tolerance} {
+            break
+        }
+    }
+    if {![llength $best]} {
+        error "memory $name: no tap of $clock_net is early enough for $target"
+    }
+
+    lassign $best arrival net gap points
+    set cells [build_chain $iterm $net $points]
+    set_dont_touch [lmap cell $cells {$cell getName}]
+    estimate_parasitics -placement
+    set early [expr {[get_property $pin arrival_min_rise] - [mean [lmap pin $launch {get_property $pin arrival_min_rise}]]}]
+    return [list $name [$net getName] [llength $launch] [llength $cells] $target $arrival $early]
+}
+
+step "hanging the memory clocks on the register tree"
+set taps [tree_taps]
+foreach memory $memory_clocks {
+    lassign $memory name pin_name net_name
+    set result [hang_memory_clock $name $pin_name $net_name $taps]
+    lassign $result name tap flops cells target arrival early
+    puts [format "  %s: %d flops, %d buffers from %s, clock %.1f for %.1f, %.1f from the flops at the fast corner" \
+        $name $flops $cells $tap $arrival $target $early]
+    if {abs($arrival - $target) > $memory_clock_tolerance} {
+        puts [format "  %s: clock %.1f off its aim" $name [expr {$arrival - $target}]]
+    }
+}
+detailed_placement
+
+# Time the ports from the mean clock arrival of the built tree
+step "reading the constraints against the tree"
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Registers on port paths against the mean arrival of their clock
+proc report_port_registers {} {
+    set report [open $::level_dir/reports/port_registers.txt w]
+    puts $report "# clock port_registers mean_ps worst_offset_ps worst_register"
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set all [all_registers -clock $clock -edge_triggered -clock_pins]
+        set all [lmap pin $all {expr {[get_property [get_cells -of_objects $pin] is_macro] ? [continue] : $pin}}]
+        if {![llength $all]} {
+            continue
+        }
+        set mean [mean [lmap pin $all {late_arrival $pin}]]
+        set ports {}
+        set inputs [lmap port [all_inputs -no_clocks] {expr {[get_name $port] in $::unclocked_ports ? [continue] : $port}}]
+        set outputs [lmap port [all_outputs] {expr {[get_name $port] in $::unclocked_ports ? [continue] : $port}}]
+        foreach pin [get_fanout -from $inputs -endpoints_only] {
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            if {[get_property $inst is_macro]} {
+                continue
+            }
+            foreach clock_pin [get_pins -of_objects $inst -filter "direction == input"] {
+                if {[lsearch -exact $all $clock_pin] >= 0} {
+                    lappend ports $clock_pin
+                }
+            }
+        }
+        foreach pin [get_fanin -to $outputs -startpoints_only] {
+            if {[lsearch -exact $all $pin] >= 0} {
+                lappend ports $pin
+            }
+        }
+        set ports [lsort -unique $ports]
+        set worst 0.0
+        set worst_pin ""
+        foreach pin $ports {
+            set offset [expr {[late_arrival $pin] - $mean}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+                set worst_pin [instance_name $pin]
+            }
+        }
+        puts $report [format "%s %d %.1f %.1f %s" $clock_name [llength $ports] $mean $worst $worst_pin]
+        puts [format "  %-6s %5d port registers, mean clock %.1f, worst offset %.1f (%s)" \
+            $clock_name [llength $ports] $mean $worst $worst_pin]
+    }
+    close $report
+}
+report_port_registers
+
+step "repairing setup"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+
+# Repair hold at both corners with the hold cells freed
+step "repairing hold"
+unset_dont_use [hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+bar_cells
+report_hold_cells cts
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_port_registers
+report_design_area
+report_corner_timing cts
+save_stage cts 1
