@@ -3,8 +3,9 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
-# Layout: one stage script a run
+# Layout: one stage script a run, with the program's own options
 PNR ?= laypnr -exit
+LAYOUT_TOOL_OPTIONS ?= tools/layout_options.tcl
 
 # Synthesis of each level into its folder
 define synth_rule

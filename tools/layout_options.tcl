@@ -1,0 +1,8 @@
+# Layout program options beyond OpenROAD's
+
+# Bound the clock tree's skew and slew, which the tree builder would
+# otherwise spend on data paths
+set cts_tool_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew]
+
+# End a detailed route that runs past its time
+set detailed_route_tool_options [list -droute_time_limit $route_time_limit]
