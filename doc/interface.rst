@@ -1,10 +1,11 @@
 Durance-RXE interface
 =====================
 
-This is what you see of Durance-RXE at its ports and registers. A testbench
-or a driver can be written from it together with the formats in the
-specification (doc/spec.rst): the unit header, the records and status codes,
-the register ring's frame, and the register maps.
+This is what you see of Durance-RXE at its ports and registers: the
+streams, the unit header and the compressed formats that the block accepts,
+the records it sends, the register ring and the register maps, and the
+outcome wherever two requests meet on one resource. A testbench or a driver
+can be written from it alone.
 
 Ports
 -----
@@ -129,13 +130,383 @@ Sending units
 Send a unit as one packet for one engine: the header beat, then the payload,
 with ``tlast`` on the last beat. Beats of units for different engines may
 interleave in any way. Beats of two units for one engine must not. Keep the
-room rule of the specification: send a beat for engine *e* only in a cycle in
+room rule: send a beat for engine *e* only in a cycle in
 which ``s_axis_room[e]`` was 1, read at a fixed delay of at most three
 cycles. A host that does so never sees ``s_axis_tready`` at 0 outside reset.
 
 Before a unit is scanned, its engine must be configured and its ``RUN`` bit
 set. Units sent to a stopped engine wait in its queues, and the room for
 that engine closes.
+
+Unit header
+-----------
+
+The header is the first beat of a unit. Byte *i* of a beat is
+``s_axis_tdata[8*i+7:8*i]``, and multi-byte fields are little-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - bytes
+     - field
+     - meaning
+   * - 0, 1
+     - marker
+     - 0x52, 0x58
+   * - 2
+     - flags
+     - bit 0 format (0 Snappy raw block, 1 LZ4 block), bit 1 open, bit 2
+       close, bits 7:3 zero
+   * - 3
+     - stream
+     - bits 5:0 stream number, bits 7:6 zero
+   * - 4, 5
+     - compressed length
+     - payload bytes that follow the header, 1 to 12288
+   * - 6, 7
+     - uncompressed length
+     - decompressed bytes of the unit, 1 to 8192
+   * - 8, 9
+     - unit tag
+     - copied into every record of the unit
+   * - 10 to 13
+     - reserved
+     - zero
+   * - 14, 15
+     - check code
+     - XOR of the seven 16-bit words formed by bytes 0 to 13
+
+The header beat has all 16 ``tkeep`` bits set. Payload beats other than the
+last have all ``tkeep`` bits set. The last beat has ``tkeep`` bits 0 to
+*n*-1 set and the others clear, for some *n* from 1 to 16. The payload of a
+unit is exactly its compressed length, counted over the ``tkeep`` bits of its
+payload beats.
+
+Compressed formats
+------------------
+
+A Snappy unit is one raw Snappy block: the varint of the uncompressed length,
+then literal and copy elements. Copies with 1-, 2- and 4-byte offsets are
+accepted. An LZ4 unit is one LZ4 block: a sequence of tokens, each with its
+literal length extension, literals, a 2-byte offset and a match length
+extension. The block ends when the compressed bytes end after the literals of
+a sequence. The end-of-block rules of the LZ4 block format (last five bytes
+literal, last match twelve bytes before the end) are not enforced.
+
+Copies refer only to bytes of the same unit. Every unit is compressed on its
+own, so its history starts empty.
+
+Decode errors
+-------------
+
+The decoder ends the unit with a decode error in each of these cases:
+
+* a copy offset is zero or larger than the number of bytes decoded so far in
+  the unit
+* the decoded output would exceed the header's uncompressed length
+* the compressed bytes end inside an element, or before the output reaches
+  the uncompressed length
+* in Snappy, the varint differs from the header's uncompressed length, or is
+  longer than three bytes
+
+An element that fails produces no byte. Bytes of earlier elements are
+scanned and their match records are emitted. An LZ4 block that ends directly
+after a match part has no final literals and ends with a decode error, while
+a final token with zero literals ends it correctly. The rest of the unit's payload is discarded up to ``tlast``.
+
+Records
+-------
+
+Every record is one 64-bit ``m_axis_tdata`` word. ``m_axis_tkeep`` does not
+exist, and all eight bytes are valid.
+
+.. list-table:: Match record (``m_axis_tlast`` = 0)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - kind
+     - 2'b01
+   * - 61:56
+     - stream
+     - stream number from the header
+   * - 55:40
+     - tag
+     - unit tag from the header
+   * - 39:27
+     - offset
+     - byte offset in the unit of the byte that made the position active
+   * - 26:18
+     - position
+     - the accepting position
+   * - 17:0
+     - zero
+     -
+
+.. list-table:: Status record (``m_axis_tlast`` = 1)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - kind
+     - 2'b10
+   * - 61:56
+     - stream
+     - stream number from the header, as received
+   * - 55:40
+     - tag
+     - unit tag from the header, as received; header bytes that never
+       arrived read as zero
+   * - 39:26
+     - bytes
+     - bytes of the unit that were scanned
+   * - 25:22
+     - status
+     - see the table below
+   * - 21:0
+     - cycles
+     - for status 0, core cycles from the scan of the engine's previous unit's
+       last byte (or of this unit's first byte, for the first unit after a
+       core reset) to the scan of this unit's last byte, saturating; zero for
+       other statuses
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - code
+     - name
+     - cause
+   * - 0
+     - ok
+     - the unit decoded and was scanned completely
+   * - 1
+     - header error
+     - wrong marker or check code, a reserved bit set, a length out of range,
+       or a header beat without all ``tkeep`` bits
+   * - 2
+     - framing error
+     - the payload length at ``tlast`` differs from the compressed length, or
+       a ``tkeep`` pattern is not allowed
+   * - 3
+     - decode error
+     - see Decode errors
+   * - 4
+     - stream not open
+     - a unit without the open flag for a stream whose snapshot is not valid
+
+Within one unit, match records come in byte order, and the records of one
+byte come in ascending position order. The status record is the last record
+of the unit.
+
+The ``cycles`` field measures the scan rate. An engine that scans a unit of
+*n* bytes with no lost cycle, directly after its previous unit, reports
+exactly *n*.
+
+Register ring
+-------------
+
+The ring is a daisy chain of 8-bit registers on ``ring_clk``. A frame is 8
+bytes, and ``ring_in_frame`` marks its first byte. It passes node 0 at the
+top, then the engines in the order ``u_engine0``, 1, 2, 3, 7, 6, 5, 4, then
+the top's output register. Each node adds one register stage, so a byte takes
+10 ring cycles from ``ring_in`` to ``ring_out``. Node addresses are 0 for the
+top and 1 + *e* for ``u_engine``\ *e*, whatever their order on the ring.
+
+.. list-table:: Frame
+   :header-rows: 1
+   :widths: 12 25 63
+
+   * - byte
+     - field
+     - meaning
+   * - 0
+     - command, node
+     - bits 7:4 command, bits 3:0 node address (15 = every engine)
+   * - 1, 2
+     - register address
+     - 16 bits, little-endian
+   * - 3 to 6
+     - data
+     - 32 bits, little-endian
+   * - 7
+     - reply
+     - written by the addressed node
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - code
+     - name
+     - action
+   * - 0
+     - none
+     - the frame passes unchanged
+   * - 1
+     - post write
+     - the node starts a write of the data to the register
+   * - 2
+     - post read
+     - the node starts a read of the register
+   * - 3
+     - fetch
+     - the node puts its result into the frame
+   * - other
+     - reserved
+     - the frame passes unchanged
+
+Configuration that the core domain uses lives in the core domain, and a
+request and acknowledge crossing reaches it in several ring cycles. Accesses
+are therefore split. A post starts the access, and a later fetch reads the
+node's result register, which is in the ring domain.
+
+On a post addressed to it, a node writes reply bit 0 if it took the post, or
+bit 1 if it dropped it because its previous access has not finished. A new
+post clears the result's done flag. When the access completes, the result
+register holds done = 1, the status and, for a read, the data. On a fetch
+addressed to it, a node replaces bytes 3 to 6 with the result data and byte 7
+with ``{done, 4'b0, status[2:0]}``. A fetch does not change the result.
+
+A post with node address 15 goes to every engine, and each engine ORs its
+two reply bits into byte 7. A fetch with node address
+15 collects one set-only bit per engine: engine *e* sets bit *e* of byte 3 if
+its done flag is set, bit *e* of byte 4 if its status is not 0, and bit *e* of
+byte 5 if its core domain is in reset. Node 0 passes both unchanged.
+
+.. list-table:: Access status
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - code
+     - name
+     - cause
+   * - 0
+     - ok
+     -
+   * - 1
+     - refused
+     - a write to a protected register while the engine runs
+   * - 2
+     - in reset
+     - the node's core domain is in reset
+   * - 3
+     - no register
+     - the address is not in the map, or a write to a read-only register
+
+While a node's core domain is in reset, a post completes at once with status
+2. An access in flight when the core domain is reset either completes with
+status 2, or completes after the reset with its usual status; a write that
+completes with status 0 has taken effect.
+
+Engine registers
+----------------
+
+Addresses are in 32-bit registers. Protected registers accept writes only
+while the engine is stopped, that is, ``RUN`` is 0 and no byte is being
+scanned. An accepted write to a protected register clears every snapshot
+valid flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 10 52
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x0000
+     - CONTROL
+     - rw
+     - bit 0 RUN, reset 0
+   * - 0x0001
+     - STATUS
+     - ro
+     - bit 0 running (not stopped), bit 1 stopped, bit 2 idle (no unit in
+       the engine)
+   * - 0x0002
+     - UNITS
+     - ro
+     - status records emitted, wraps
+   * - 0x0003
+     - MATCHES
+     - ro
+     - match records emitted, wraps
+   * - 0x0004
+     - ERRORS
+     - ro
+     - status records with a status other than 0, wraps
+   * - 0x0400 + *p*
+     - POSITION[p], *p* < 512
+     - rw, protected
+     - bit 0 shift, bit 1 self, bit 2 start, bit 3 accept, bits 7:4 window
+       for counting units 3 to 0
+   * - 0x0200 + *k*
+     - LINK[k], *k* < 16
+     - rw, protected
+     - bits 8:0 source, bits 24:16 destination, bit 31 enable
+   * - 0x0300 + 2 *c*
+     - COUNT_A[c], *c* < 4
+     - rw, protected
+     - bits 8:0 source, bit 9 from start, bits 24:16 class position,
+       bit 31 enable
+   * - 0x0301 + 2 *c*
+     - COUNT_B[c]
+     - rw, protected
+     - bits 5:0 min - 1, bits 13:8 max - 1
+   * - 0x1000 + 0x200 *m* + 2 *b* + *h*
+     - MASK[m][b]
+     - rw, protected
+     - half *h* of word *b* of mask memory *m*; writing half 0 holds the
+       data, writing half 1 writes the whole word
+
+Positions and links out of range read as zero and ignore writes. A link or
+position field that names a position at or above ``POSITIONS`` never
+matches. Every configuration register resets to zero. The mask memories are
+not reset, so you must write every mask word that a pattern uses after a core
+reset.
+
+Reads of MASK words need the mask memories' port, so they are refused like
+protected writes while the engine is not stopped. Reads of the other
+protected registers are allowed at any time.
+
+Setting ``RUN`` to 0 stops the scan at the next byte. A unit in progress
+continues from its current state once ``RUN`` is 1 again.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 10 48
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x0000
+     - ID
+     - ro
+     - 0x52584531
+   * - 0x0001
+     - HEADER_ERRORS
+     - ro
+     - units with a header error, wraps
+   * - 0x0002
+     - FRAMING_ERRORS
+     - ro
+     - units with a framing error, wraps
+   * - 0x0003
+     - UNITS_IN
+     - ro
+     - header beats taken, including those with a header error, wraps
 
 Reading results
 ---------------
