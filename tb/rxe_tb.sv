@@ -99,7 +99,7 @@ module rxe_tb;
   int backpressure = 0;
   int host_gap = 0;
   int seed = 1;
-  int watchdog_us = 1000;
+  int watchdog_us = 600;
   int max_errors = 10;
   bit trace_ring = 1'b0;
   bit host_keeps_rule = 1'b1;
@@ -145,13 +145,17 @@ module rxe_tb;
   // Clocks
   real core_period_now = 1.25;
 
-  initial begin
+  function automatic void read_periods();
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("idle_period_ns=%f", idle_period));
     if (core_period < 0.1)
       core_period = 1.25;
     if (idle_period < core_period)
       idle_period = core_period;
+  endfunction
+
+  initial begin
+    read_periods();
     core_period_now = core_period;
     forever begin
       #(core_period_now / 2.0);
@@ -1139,9 +1143,9 @@ module rxe_tb;
                    records_received));
   endtask
 
-  // Reset both domains at the start
+  // Assert both resets before the first clock edge, so that no flop is clocked in its random start state
   task automatic reset_all();
-    #2.0;
+    #0.1;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_checks_on = 1'b1;
@@ -1601,6 +1605,7 @@ module rxe_tb;
   // Main sequence
   initial begin
     $timeformat(-9, 1, " ns", 12);
+    read_periods();
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
     if (test_name == "core_reset")
@@ -1618,6 +1623,8 @@ module rxe_tb;
     host_keeps_rule = test_name != "noroom";
     note($sformatf("test %s, case %s, core period %0.3f ns, room delay %0d, backpressure %0d%%, gaps %0d%%, seed %0d",
                    test_name, case_name, core_period, room_delay, backpressure, host_gap, seed));
+    if (idle_period > core_period)
+      note($sformatf("core period %0.3f ns while only the ring works", idle_period));
     if (!(test_name inside {"workload", "basic", "streams", "dense", "errors", "noroom", "ring", "core_reset",
                             "ring_reset"})) begin
       fail($sformatf("unknown test '%s'", test_name));
