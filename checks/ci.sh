@@ -35,14 +35,17 @@ step reset-xcheck make check-reset-xcheck
 
 # partition through global placement
 step engine-placement make place-engine
+step engine-timing-modes make timing-modes-engine
 step engine-floorplan make check-floorplan-engine
 step engine-scan-shift make check-scan-shift
 step engine-equivalence make eqcheck-engine EQ_NETLIST=build/rxe_engine/placed.v
 step engine-early signoff run signoff/rxe_engine.toml --early build/rxe_engine/placed.def --out build/signoff/ci_engine_early
 
-# top level
+# top level, over the placeholder views of the placed partition, since CI
+# takes the partition no further than placement
 step top-synthesis make synth-top
-step top-early signoff run signoff/rxe_top.toml --early build/rxe_top/synth.v --out build/signoff/ci_top_early
+step top-placement make place-top ENGINE_VIEWS=placeholder
+step top-early signoff run signoff/rxe_top.toml --early build/rxe_top/placed.def --out build/signoff/ci_top_early
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps:${failures}"
