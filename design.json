@@ -75,6 +75,7 @@
       "+test=basic",
       "+test=streams",
       "+test=dense",
+      "+test=dense +backpressure=60 +room_delay=1 +seed=7",
       "+test=errors",
       "+test=noroom",
       "+test=ring",
