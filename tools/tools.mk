@@ -30,8 +30,8 @@ eqcheck-engine: $(EQ_NETLIST) tools/eqcheck_engine.yaml
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top rxe_engine --threads $(THREADS) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out -G $(rxe_engine_PARAMETERS) \
 	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(rxe_engine_SOURCES) 2>&1 | tee $(EQ_DIR)/ref.log
-	sed -E -e '1,/\);/s/(^|[(,[:space:]])scan_out[[:space:]]*,/\1/' \
-	    -e 's/^([[:space:]]*)output([[:space:]]+\[[0-9]+:[0-9]+\])?[[:space:]]+scan_out[[:space:]]*;/\1wire\2 scan_out;/' \
+	perl -0777 -pe 's/\A(.*?\));/ my $$h = $$1; $$h =~ s{,\s*scan_out\s*\)}{)}; $$h =~ s{(\(|,)\s*scan_out\s*,}{$$1}; "$$h;" /se;' \
+	    -e 's/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	! grep -qE 'output([[:space:]]+\[[0-9:]+\])?[[:space:]]+scan_out' $(EQ_DIR)/in/net.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
