@@ -52,7 +52,8 @@ for {set y [dict get $strap_M8 offset]} {$y < $die_height} {set y [expr {$y + $p
     if {[in_memory_row [expr {$y - $width}] [expr {$y + $width}]]} {
         set width [dict get $strap_M8 wide]
     }
-    if {$y - $width / 2.0 > 0 && $y + $width / 2.0 < $die_height} {
+    # The offset is the strap's lower edge, so the whole width must fit.
+    if {$y + $width < $die_height} {
         add_pdn_stripe -grid core -layer M8 -width $width -pitch $die_height -offset $y \
             -number_of_straps 1 -nets $net
     }
