@@ -19,8 +19,10 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Repair slew, load and fanout left by placement
-step "repairing slew, load and fanout"
+# Put a buffer on every port, since a reset-gated handshake output would
+# otherwise meet its gate directly, and repair slew, load and fanout
+step "buffering the ports and repairing slew, load and fanout"
+buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
@@ -114,7 +116,9 @@ proc tree_taps {} {
     return $taps
 }
 
-# Drive a pin from a net through clock buffers at the given places
+# Drive a pin from a net through clock buffers at the given places. A net
+# must not share its instance's name, or a SPEF node of the net reads as a
+# pin of the instance.
 proc build_chain {iterm net points} {
     set master [[ord::get_db] findMaster $::memory_clock_cell]
     set cells {}
@@ -123,7 +127,7 @@ proc build_chain {iterm net points} {
         set cell [odb::dbInst_create [block] $master $name]
         $cell setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
         $cell setPlacementStatus PLACED
-        set output [odb::dbNet_create [block] $name]
+        set output [odb::dbNet_create [block] ${name}_net]
         $output setSigType CLOCK
         [$cell findITerm A] connect $net
         [$cell findITerm Y] connect $output
