@@ -23,6 +23,7 @@ proc env_list {name} {
 # Options of the layout program beyond OpenROAD's, from the tools' folder
 set cts_tool_options {}
 set detailed_route_tool_options {}
+set abstract_tool_options {}
 if {[env_list LAYOUT_TOOL_OPTIONS] ne ""} {
     source $::env(LAYOUT_TOOL_OPTIONS)
 }

@@ -89,3 +89,11 @@ set antenna_margin 10
 set route_end_iterations 64
 set route_time_limit 5400
 set route_violation_limit 0
+
+# Hold repair on the extracted wires, where they still miss
+set routed_hold_margin 0
+
+# Partition views
+# The abstract shows the partition's metal as drawn within this distance of
+# its edge, where the top's wires reach the pins, and closes the rest.
+set abstract_edge_detail 2.0
