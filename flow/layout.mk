@@ -39,17 +39,20 @@ rxe_top_BLOCK_GDS := $(rxe_engine_DIR)/final.gds
 LAYOUT_COMMON = $(LAYOUT_SCRIPTS)/common.tcl $(LAYOUT_SETTINGS)/common.tcl $(TECH_MK) $(TECH_TCL) \
     $(TRACKS_TCL) $(RC_TCL) $(addprefix $(CELL_LIST_DIR)/,scan.txt tap.txt)
 
-# Inputs of each stage, besides the common ones and the level's settings
+# Inputs of each stage, besides the common ones and the level's settings.
+# Every stage from placement on reads the constraints again.
+constraints = $($(1)_SDC) $(wildcard $(dir $($(1)_SDC))$(1).sdc)
 floorplan_INPUTS = $(LAYOUT_SCRIPTS)/floorplan.tcl $($(1)_NETLIST) $($(1)_SDC) $(wildcard constraints/$(1).sdc) $($(1)_BLOCK_INPUTS)
 power_INPUTS = $(LAYOUT_SCRIPTS)/power.tcl $(LAYOUT_SCRIPTS)/power_top.tcl $($(1)_DIR)/floorplan.odb
 scan_INPUTS = $(LAYOUT_SCRIPTS)/scan.tcl $($(1)_DIR)/power.odb
-placed_INPUTS = $(LAYOUT_SCRIPTS)/place.tcl $($(1)_DIR)/scan.odb
+placed_INPUTS = $(LAYOUT_SCRIPTS)/place.tcl $($(1)_DIR)/scan.odb $(call constraints,$(1))
 placed_SCRIPT := place
-cts_INPUTS = $(LAYOUT_SCRIPTS)/cts.tcl $($(1)_DIR)/placed.odb $(addprefix $(CELL_LIST_DIR)/,clock_tree.txt hold.txt dont_use.txt) \
-    $(LAYOUT_TOOL_OPTIONS)
-route_INPUTS = $(LAYOUT_SCRIPTS)/route.tcl $($(1)_DIR)/cts.odb $(EXTRACTION_RULES) $(addprefix $(CELL_LIST_DIR)/,hold.txt dont_use.txt) \
-    $(LAYOUT_TOOL_OPTIONS)
-final_INPUTS = $(LAYOUT_SCRIPTS)/final.tcl $($(1)_DIR)/route.odb $(EXTRACTION_RULES) $(addprefix $(CELL_LIST_DIR)/,fill.txt tap.txt)
+cts_INPUTS = $(LAYOUT_SCRIPTS)/cts.tcl $($(1)_DIR)/placed.odb $(call constraints,$(1)) $(LAYOUT_TOOL_OPTIONS) \
+    $(addprefix $(CELL_LIST_DIR)/,clock_tree.txt hold.txt dont_use.txt)
+route_INPUTS = $(LAYOUT_SCRIPTS)/route.tcl $($(1)_DIR)/cts.odb $(call constraints,$(1)) $(LAYOUT_TOOL_OPTIONS) \
+    $(EXTRACTION_RULES) $(addprefix $(CELL_LIST_DIR)/,hold.txt dont_use.txt)
+final_INPUTS = $(LAYOUT_SCRIPTS)/final.tcl $($(1)_DIR)/route.odb $(call constraints,$(1)) $(EXTRACTION_RULES) \
+    $(addprefix $(CELL_LIST_DIR)/,fill.txt tap.txt)
 
 # Environment of a stage
 layout_env = LEVEL=$(1) LEVEL_DIR=$($(1)_DIR) SETTINGS_DIR=$(LAYOUT_SETTINGS) \
@@ -117,7 +120,7 @@ $(ENGINE_VIEW_SDC): $(rxe_engine_SDC) $(wildcard constraints/rxe_engine.sdc)
 	! grep -q set_driving_cell $(@D)/*.sdc
 
 $(ENGINE_VIEW_DIR)/views.inputs: FORCE $(LAYOUT_SCRIPTS)/views.tcl $(rxe_engine_DIR)/final.odb $(ENGINE_VIEW_SDC) \
-    $(LAYOUT_COMMON) $(LAYOUT_SETTINGS)/rxe_engine.tcl
+    $(LAYOUT_COMMON) $(LAYOUT_SETTINGS)/rxe_engine.tcl $(LAYOUT_TOOL_OPTIONS)
 	$(content_stamp)
 
 $(ENGINE_VIEW_DIR)/rxe_engine.lef $(ENGINE_VIEW_LIBS) &: $(ENGINE_VIEW_DIR)/views.inputs

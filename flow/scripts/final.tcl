@@ -4,6 +4,37 @@ source [file join [file dirname [info script]] common.tcl]
 
 set clock_tree_built 1
 open_stage route $timing_corners
+bar_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layer_range
+read_spef $level_dir/route.spef
+
+# Repair hold that the extracted wires miss, and route the changed nets
+# again, since global routes foretold hold less well than setup
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_worst < 0} {
+    step [format "repairing hold on the extracted wires, worst %.1f" $hold_worst]
+    global_route -start_incremental
+    unset_dont_use [hold_cells]
+    repair_timing -hold -hold_margin $routed_hold_margin
+    bar_cells
+    detailed_placement
+    global_route -end_incremental
+    set violations $level_dir/reports/final.drc.rpt
+    file delete $violations
+    detailed_route -output_drc $violations -droute_end_iter $route_end_iterations -verbose 1 \
+        {*}$detailed_route_tool_options
+    set markers 0
+    if {[file exists $violations]} {
+        set channel [open $violations]
+        set markers [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+    }
+    puts "detailed route: $markers violations after the hold repair"
+    report_hold_cells final
+    if {$markers > $route_violation_limit} {
+        error "routing the hold repair leaves $markers violations: read $violations"
+    }
+}
 
 # Fill every gap in the rows. A filler must match the implant of the cells
 # beside it, so each listed filler is taken in every Vt.
