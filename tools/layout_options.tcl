@@ -6,3 +6,7 @@ set cts_tool_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew]
 
 # End a detailed route that runs past its time
 set detailed_route_tool_options [list -droute_time_limit $route_time_limit]
+
+# Show a partition's metal as drawn near its edge in its abstract, and close
+# the rest, so that the top's router finds a clear way into each pin
+set abstract_tool_options [list -edge_detail $abstract_edge_detail]
