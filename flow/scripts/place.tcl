@@ -134,11 +134,8 @@ proc is_first_sync_stage {inst} {
     return 0
 }
 
-# Hook a chain of flops behind a scan input. What the input drove already,
-# such as a partition's chain, then hangs on the last flop; else the last
-# flop drives the scan output, whose tie cell goes.
-proc stitch_chain {chain flops scan_in_net scan_out_port} {
-    # Move a first synchronizer stage off the end of the chain
+# Move a first synchronizer stage off the end of a chain
+proc end_off_sync_stage {chain flops} {
     set last [expr {[llength $flops] - 1}]
     for {set index $last} {$index >= 0 && [is_first_sync_stage [lindex $flops $index]]} {incr index -1} {}
     if {$index < 0} {
@@ -149,11 +146,19 @@ proc stitch_chain {chain flops scan_in_net scan_out_port} {
         set flops [lreplace $flops $index $index]
         lappend flops $tail
     }
+    return $flops
+}
 
-    set onward [lmap iterm [$scan_in_net getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : [continue]}
-    }]
-    set previous $scan_in_net
+# Hook a chain of flops behind a partition's chain, from the net that drives
+# the scan output, west to east reversed, so that the chain ends on a flop
+# near the output pin on the west edge and no long wire meets the port's
+# budget.
+proc stitch_after_partition {chain flops scan_out_port} {
+    set out_bterm [[block] findBTerm $scan_out_port]
+    set previous [$out_bterm getNet]
+    set keyed [lmap flop $flops {list [lindex [location $flop] 0] $flop}]
+    set flops [lmap item [lsort -integer -decreasing -index 0 $keyed] {lindex $item 1}]
+    set flops [end_off_sync_stage $chain $flops]
     foreach flop $flops {
         [$flop findITerm $::scan_data_pin] connect $previous
         set previous [[$flop findITerm QN] getNet]
@@ -162,13 +167,35 @@ proc stitch_chain {chain flops scan_in_net scan_out_port} {
             [$flop findITerm QN] connect $previous
         }
     }
+    set out_net [odb::dbNet_create [block] scan_out_net_$chain]
+    $out_bterm disconnect
+    $out_bterm connect $out_net
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_out_buffer] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    return $flops
+}
 
+# Hook a chain of flops behind a scan input; the last flop drives the scan
+# output, whose tie cell goes. Where the input drives a partition's chain,
+# the flops follow that chain instead.
+proc stitch_chain {chain flops scan_in_net scan_out_port} {
+    set flops [end_off_sync_stage $chain $flops]
+
+    set onward [lmap iterm [$scan_in_net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
     if {[llength $onward]} {
-        foreach iterm $onward {
-            $iterm disconnect
-            $iterm connect $previous
+        return [stitch_after_partition $chain $flops $scan_out_port]
+    }
+    set previous $scan_in_net
+    foreach flop $flops {
+        [$flop findITerm $::scan_data_pin] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create [block] [$flop getName]_scan_q]
+            [$flop findITerm QN] connect $previous
         }
-        return $flops
     }
 
     set out_net [[[block] findBTerm $scan_out_port] getNet]
@@ -310,6 +337,12 @@ puts "  no open constraints, [llength $accepted] items bounded by a set_max_dela
 step "timing-driven placement"
 estimate_parasitics -placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_initial_place
+
+# Buffer long nets and mend slew and load, such as the scan inputs and
+# resets that cross the top to the far partitions
+step "repairing slew, load and long wires"
+estimate_parasitics -placement
+repair_design
 
 step "legalizing"
 detailed_placement
