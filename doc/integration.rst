@@ -10,8 +10,9 @@ block assumes.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean
-checkout. Each view comes from the layout that ``make signoff`` signs off.
+The hand-off views come from the layout stages after placement:
+``make layout-engine`` builds the partition's GDS and its abstract and
+timing views, and ``make layout-top`` the top's GDS on those views.
 
 .. list-table::
    :header-rows: 1
@@ -20,17 +21,20 @@ checkout. Each view comes from the layout that ``make signoff`` signs off.
    * - view
      - file
    * - layout
-     - ``build/rxe_top/final.gds``, ``build/rxe_engine/final.gds``
-   * - abstract
-     - ``build/rxe_top/views/rxe_top.lef``
-   * - timing
-     - ``build/rxe_top/views/rxe_top_SS.lib``, ``_TT.lib`` and ``_FF.lib``
-   * - netlist
-     - ``build/rxe_top/final.v``, ``build/rxe_engine/final.v``
-   * - parasitics
-     - ``build/rxe_top/final_SS.spef``, ``_FF.spef`` and those of the engine
+     - ``build/rxe_engine/final.gds``, ``build/rxe_top/final.gds``
+   * - partition abstract
+     - ``build/rxe_engine/views/rxe_engine.lef``
+   * - partition timing
+     - ``build/rxe_engine/views/rxe_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - netlists
+     - the final netlist of each level beside its GDS
    * - constraints
      - ``constraints/rxe_top.func.sdc``, ``constraints/rxe_top.shift.sdc``
+
+Note that these stages are still being brought up. The runs recorded in the
+run table reach global placement at both levels; no routed layout, GDS or
+timing view of this release has passed sign-off, and the block is not signed
+off.
 
 Clocks and resets
 -----------------

@@ -7,3 +7,5 @@ P1,2026-12-19,f2b8b6d,rxe_engine,256,global placement,-148.4,-280.4,,,,45719,,02
 P1,2026-12-19,f2b8b6d,rxe_top,256,global placement,-3390.3,-60047.6,,,,26193,,02-first-placement.rst
 P2,2026-12-20,514e870,rxe_engine,192,global placement,193.5,0.0,,,,,,02-first-placement.rst
 P2,2026-12-20,514e870,rxe_top,192,global placement,-197.7,-3677.6,,,,,,02-first-placement.rst
+P3,2026-12-20,0cc311b,rxe_engine,192,global placement,136.0,0.0,-8.7,,,41664,,02-first-placement.rst
+P3,2026-12-20,0cc311b,rxe_top,192,global placement,-223.6,-1208.1,38.4,,,26210,,02-first-placement.rst
