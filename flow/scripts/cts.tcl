@@ -19,10 +19,26 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Put a buffer on every port, since a reset-gated handshake output would
-# otherwise meet its gate directly, and repair slew, load and fanout
+# Put one buffer at every port, since a reset-gated handshake output or a
+# reset input would otherwise meet logic directly, and hold the port nets so
+# that later repairs hang no load beside the buffer
 step "buffering the ports and repairing slew, load and fanout"
 buffer_ports
+set port_nets {}
+foreach port [all_inputs -no_clocks] {
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1 || ![get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
+        insert_buffer -buffer_cell $port_buffer_cell -net $net \
+            -buffer_name [get_name $port]_buffer -net_name [get_name $port]_buffered
+        puts "  [get_name $port] buffered after [llength $loads] loads"
+    }
+    lappend port_nets $net
+}
+foreach port [all_outputs] {
+    lappend port_nets [get_nets -of_objects $port]
+}
+set_dont_touch $port_nets
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement

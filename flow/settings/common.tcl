@@ -44,6 +44,7 @@ set timing_corners {SS FF}
 # Design rule repair
 set slew_margin 10
 set cap_margin 10
+set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Clock tree
 # Clock wires are estimated on M5, where the trunks run, rather than with
