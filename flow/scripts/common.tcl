@@ -105,6 +105,17 @@ proc hold_cells {} {
     return [concat {*}[read_cell_list hold]]
 }
 
+# Markers in a report of the router or the global router
+proc marker_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
 # Extract the routed wires into a SPEF, which the timer then reads for
 # every corner, since the extraction rules hold one RC model
 proc extract_routed {name} {

@@ -23,12 +23,7 @@ if {$hold_worst < 0} {
     file delete $violations
     detailed_route -output_drc $violations -droute_end_iter $route_end_iterations -verbose 1 \
         {*}$detailed_route_tool_options
-    set markers 0
-    if {[file exists $violations]} {
-        set channel [open $violations]
-        set markers [regexp -all -line {^violation type:} [read $channel]]
-        close $channel
-    }
+    set markers [marker_count $violations]
     puts "detailed route: $markers violations after the hold repair"
     report_hold_cells final
     if {$markers > $route_violation_limit} {

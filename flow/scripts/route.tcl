@@ -27,16 +27,6 @@ proc overflow {report} {
     return [list $reserve $full]
 }
 
-proc marker_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set count [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-
 step "global routing"
 set congestion $level_dir/reports/groute.congestion.rpt
 file delete $congestion
