@@ -6,7 +6,8 @@ and who read only the requirements and the plan. They worked concrete cases
 through it and kept only faults that they could show with a failing case.
 This table keeps each finding, the fix now in the specification, and the test
 or run that covers it. A finding stays open until that test or run exists and
-passes.
+passes. The states name the run in the run table that closed them; C1 is the
+CI run on a clean checkout, whose bench runs all passed.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ passes.
        a unit shorter than the restore lead may stall the scan.
      - bench run ``streams`` (A|B and A|X|B with a split match and a split
        counted repetition)
-     - open
+     - closed, C1
    * - R2
      - Engines 0 and 5 finish units at the same time, and the merge put
        records of both units into one output packet.
@@ -40,7 +41,7 @@ passes.
        between different ``m_axis_tdest`` values.
      - the bench's checker, which rebuilds packets per ``m_axis_tdest`` in
        every run
-     - open
+     - closed, C1
    * - R3
      - Engines 0 to 6 take incompressible units and engine 7 takes a unit
        compressed 100:1, beats in turn. Each turn waited for engine 7, and
@@ -51,7 +52,7 @@ passes.
        and queue depths derived from the credit round trip.
      - bench runs ``workload`` (``scan_gbps`` with the rule kept) and
        ``noroom`` (the rule ignored, correctness only)
-     - open
+     - closed, C1 (``scan_gbps`` 6.4)
    * - R4
      - Rules that accept every four bytes in every engine offer two records a
        cycle against one on ``m_axis``, and three positions accepting on one
@@ -61,7 +62,7 @@ passes.
        reporter queues 8 records and stalls the automaton when full, and no
        record is dropped.
      - bench runs ``workload`` and ``dense``
-     - open
+     - closed, C1
    * - R5
      - A ring read's answer crosses back three or four ring cycles after its
        address byte, when the frame has moved on. A running engine's refusal
@@ -71,7 +72,7 @@ passes.
        with a done flag. Broadcast status is one set-only bit per engine. A
        node whose core domain is in reset answers at once.
      - bench run ``ring``
-     - open
+     - closed, C1 at 1.25 ns
    * - R6
      - After a core reset the host resent a unit whose state had already been
        saved, and every count advanced twice. A unit without the open flag
@@ -83,7 +84,7 @@ passes.
        a stream whose flag is clear ends with status 4.
      - bench runs ``core_reset`` and ``streams``; the four-state reset
        simulation
-     - open
+     - closed, C1 and the reset X check
    * - R7
      - For engine 2 the host sent a0 a1 a2 b0 b1 (``tlast``) a3 a4. The byte
        count agreed at b1, the engine decoded b0 and b1 as part of A, took a3
@@ -93,7 +94,7 @@ passes.
        last word and the top's verdict to the engine, and no snapshot is
        saved for a unit that ends with an error.
      - bench run ``errors``
-     - open
+     - closed, C1
    * - R8
      - ``core_rst_n`` fell in mid-cycle while ``s_axis_tready`` was 1. The
        flop held 1 to the next edge, and the host counted a beat that the
@@ -103,7 +104,7 @@ passes.
        partition's valid and credit outputs are gated by the asynchronously
        asserted reset.
      - bench run ``core_reset`` (a beat at the reset edge)
-     - open
+     - closed, C1
    * - R9
      - A far row of four mask and two snapshot memories on a 160 um edge left
        three channels of 8.9 um, under the 14 um that rows need for taps. The
@@ -116,7 +117,7 @@ passes.
        of hold buffers.
      - the floorplan check in CI; hold-buffer counts and fast-corner hold in
        the first routed runs
-     - open
+     - open: the floorplan check passes in C1; no routed run yet
    * - R10
      - At ``POSITIONS`` = 320 the eight memories take 10,988 um2, 45.8% of a
        24,000 um2 partition, leaving about 1,000 um2 for cells at 50%
@@ -125,7 +126,7 @@ passes.
      - The outline is derived from ``POSITIONS`` and the synthesized area at
        50% utilization, and the memory count follows (72, 80 or 96).
      - the cell counts and outline recorded at the first synthesis
-     - open
+     - closed, S1
    * - R11
      - At about 1 W/mm2, a single feed point per bump gives 1.55 to 1.76% of
        drop at the top, and about 2% under the memory rows, against a share
@@ -136,4 +137,4 @@ passes.
        1.5% at the top and 0.5% in a partition.
      - the ``ir`` check at both levels with the bump sources, and the sum of
        both levels' drops
-     - open
+     - open: no IR run yet

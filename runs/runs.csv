@@ -9,3 +9,5 @@ P2,2026-12-20,514e870,rxe_engine,192,global placement,193.5,0.0,,,,,,02-first-pl
 P2,2026-12-20,514e870,rxe_top,192,global placement,-197.7,-3677.6,,,,,,02-first-placement.rst
 P3,2026-12-20,0cc311b,rxe_engine,192,global placement,136.0,0.0,-8.7,,,41664,,02-first-placement.rst
 P3,2026-12-20,0cc311b,rxe_top,192,global placement,-223.6,-1208.1,38.4,,,26210,,02-first-placement.rst
+C1,2026-12-20,4555b94,rxe_engine,192,global placement,136.0,0.0,-8.7,,,41664,,03-ci-c1.rst
+C1,2026-12-20,4555b94,rxe_top,192,global placement,,,,,,26210,,03-ci-c1.rst
