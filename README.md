@@ -46,10 +46,13 @@ both modes; synthesis, scan, floorplan, power grid and placement of both
 levels; the floorplan, reset and scan shift checks; equivalence of the placed
 partition with its RTL; CI.
 
+Begun: the partition runs through clock tree, routing, fill, GDS and its
+three timing views, and sign-off's slack, electrical and clocks checks pass
+on it (run E7: setup +131.5 ps, hold +5.8 ps). The top stops at global route.
+
 Open: the top's placed timing in func mode, the bench's run time, the mutant
-score at the partition, and everything after placement (clock trees,
-routing, GDS, views, a whole sign-off run, IR drop, the correlation report),
-which the scripts in `flow/scripts` have begun. The top-level mutants are
+score at the partition, the top's routing, and the whole sign-off runs, IR
+drop and correlation report of both levels. The top-level mutants are
 not run in CI, because they repeat the whole bench over the whole block.
 
 The sign-off command `signoff`, installed on the build machine, is the
@@ -78,6 +81,15 @@ change or a test answers them.
   no crossings yet.
 - The partition's hold at the fast corner reads -9.7 ps before the clock
   tree; hold is repaired only in the stages after placement.
+- The placement stage does not apply the dont-use list, so its repairs use
+  barred cells (about 5,200 ``INVxp33`` in the partition); the later stages
+  apply it. Applying it in placement broke one scan chain in a trial, which
+  the floorplan check caught, so the change was left out.
+- The review's R9 fix clocks the memories about 60 ps after the flops that
+  drive them. That makes hold at the memory inputs harder: on one placement
+  it took 937 hold cells at the memory inputs, against 173 with the memories
+  clocked 60 ps before their flops, which the clock tree stage now uses. The
+  plan and the review table still state the first direction.
 
 ## Building
 
