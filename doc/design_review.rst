@@ -117,7 +117,10 @@ CI run on a clean checkout, whose bench runs all passed.
        of hold buffers.
      - the floorplan check in CI; hold-buffer counts and fast-corner hold in
        the first routed runs
-     - open: the floorplan check passes in C1; no routed run yet
+     - open: the floorplan check passes in C1; run E3 measured 937 hold
+       cells at the memory inputs with the memories clocked 60 ps after
+       their flops and 173 with them 60 ps before, so the clock tree stage
+       uses the second and this fix needs the same review again
    * - R10
      - At ``POSITIONS`` = 320 the eight memories take 10,988 um2, 45.8% of a
        24,000 um2 partition, leaving about 1,000 um2 for cells at 50%
