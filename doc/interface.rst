@@ -552,6 +552,18 @@ following.
      - the restore takes the pending save
    * - a close and a following unit of the same stream without the open flag
      - the second unit ends with status 4
+   * - a unit that ends with status 2, 3 or 4, and a following unit of the
+       same stream without the open flag
+     - the second unit ends with status 4, because a failed unit clears its
+       stream's valid flag, even when it had the open flag itself
+   * - a unit that ends with status 1, and any following unit without the
+       open flag
+     - the second unit ends with status 4, because a header error clears
+       every valid flag of the engine
+   * - a snapshot fetched ahead for a unit, and a close, error or accepted
+       protected write that clears its flag before the unit starts
+     - the unit ends with status 4; the flag is checked when the unit's
+       first byte is scanned, not when its snapshot is fetched
    * - two units for one engine
      - scanned in arrival order, the second unit's records after the first
        unit's status record
@@ -597,14 +609,21 @@ and of every engine together.
    * - event
      - what you see
    * - ``core_rst_n`` falls
-     - ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` fall at once;
-       no beat or record is transferred at that edge or later during the
+     - ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` fall after
+       the second ``core_clk`` edge at which ``core_rst_n`` is seen low (the
+       third if it falls inside a flop's setup window), and never between
+       edges; a beat or record transferred before they fall is lost with the
+       rest of the traffic in flight; none is transferred after it during the
        reset
+   * - length of a reset
+     - ``core_rst_n`` and ``ring_rst_n`` must stay low for at least four
+       edges of their own clock, with the clock running
    * - during a core reset
      - ring frames pass; a post to an engine or to node 0 completes at once
        with status 2; a broadcast fetch shows the in-reset bits
    * - ``core_rst_n`` rises
-     - after two ``core_clk`` edges, ``s_axis_tready`` rises; each
+     - after the second ``core_clk`` edge at which ``core_rst_n`` is seen
+       high, ``s_axis_tready`` rises; each
        ``s_axis_room`` bit rises within 20 cycles; every configuration
        register reads zero, ``RUN`` is 0 and no stream is open
    * - a beat offered in the first cycle after a core reset
@@ -617,8 +636,9 @@ and of every engine together.
      - completes with status 2, or completes after the reset with its usual
        status
    * - ``ring_rst_n`` falls
-     - ``ring_out`` and ``ring_out_frame`` are 0 from the next ``ring_clk``
-       edge; frames on the ring are lost
+     - ``ring_out`` and ``ring_out_frame`` are 0 after the second
+       ``ring_clk`` edge at which ``ring_rst_n`` is seen low; frames on the
+       ring are lost
    * - ``ring_rst_n`` rises
      - ring bytes are ignored until two ``ring_clk`` edges later; a frame
        whose first byte arrives at the third edge or later is handled

@@ -66,9 +66,13 @@ unit, the engine acts on the unit's flags and status:
    * - 0
      - set
      - clear the stream's valid flag
-   * - not 0
+   * - 2, 3 or 4
      - either
-     - no save, valid flag unchanged
+     - no save, clear the stream's valid flag
+   * - 1
+     - either
+     - no save, clear every valid flag of the engine, because a header that
+       fails its check gives no stream number to trust
 
 At the start of a unit:
 
@@ -83,6 +87,11 @@ A core reset clears every valid flag, so it ends every open stream. A write
 that the configuration accepts into a protected register (interface
 description, section Engine registers) also clears every valid flag.
 
+A unit that fails therefore ends its stream. Without that rule, the next
+unit of the stream would resume from the state saved before the failed unit
+(or from an older file's state, if the failed unit had the open flag), and
+its records would be computed from the wrong state under a good status.
+
 The next unit's header and snapshot are fetched while the current unit is
 still being scanned, so a unit switch costs no scan cycle. When the next unit
 belongs to the stream whose save is still pending, the restore takes the
@@ -92,6 +101,13 @@ short unit of another stream (A, X, B). A save has priority on the
 single-port snapshot memories. When a restore must wait for a save, the scan
 stalls, which can happen only for a unit shorter than the restore lead of two
 cycles.
+
+The fetch ahead is provisional. The valid flag is checked at the unit
+switch, in the cycle in which the unit's first byte enters the scan stage,
+after the previous unit's save, close or error has taken effect. A unit
+that fails the check there is discarded with status 4, whatever was fetched
+for it. A reconfiguration needs the engine stopped, so it always lands
+before the next unit's check.
 
 Automaton
 ---------
@@ -242,7 +258,9 @@ Errors
 ------
 
 A header, framing or decode error ends the unit at ``tlast`` with a status
-record, and no snapshot is saved for it. The top's input stage checks each
+record. No snapshot is saved for it, and its stream's valid flag is cleared,
+or every flag of the engine after a header error (section Streams and
+snapshots). The top's input stage checks each
 header and the framing of each unit, per engine, and tells the engine with
 each word (section Engine partition). The framing verdict arrives with the
 unit's last word. A unit with both a decode error and a framing error
@@ -261,23 +279,32 @@ both modes and asynchronous to ``core``. Every crossing uses a synchronizer
 wrapper: a two-flop synchronizer for a level, or a request and acknowledge
 handshake whose data is held until the acknowledge returns.
 
-Each partition and the top synchronize each reset locally, with asynchronous
-assertion and synchronous deassertion after two clock edges. Functional flops
-take the synchronized reset as a synchronous reset, because no ASAP7 scan
-flop has an asynchronous reset. In test mode the synchronizers are bypassed,
-and the reset pins drive the flops directly.
+Each partition and the top synchronize each reset locally through two
+flops, for assertion and release alike. Functional flops take the
+synchronized reset as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. In test mode the synchronizers are bypassed, and the
+reset pins drive the flops directly.
 
 The ready, valid, credit and room outputs of the top and of each partition
-are gated by the asynchronously asserted reset, so no transfer is taken at
-the edge where a reset starts.
+are gated by a register copy of the synchronized reset. They therefore
+change only after a clock edge, and never inside the setup window of a
+receiver on the same clock, which a gate driven straight from the
+asynchronous reset pin could not promise. The gate closes at the edge after
+which the flops behind the port take the reset, one edge before they reset,
+so no transfer is taken at an edge at which the logic behind the port is in
+reset, and none is taken by logic about to lose it without the reset
+explaining the loss. On release, the flops leave reset at the same edge at
+which the gate opens. A reset pin must stay low for at least four edges of
+its clock, with the clock running.
 
 Core reset alone
   Every core-domain register of the top and the engines returns to its reset
   value. Beats, words and records in flight are lost, every snapshot valid
   flag is cleared, the configuration registers return to zero, and ``RUN``
-  is 0. ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are 0 from
-  the edge at which ``core_rst_n`` falls until two ``core_clk`` edges after
-  it rises. Each engine then returns its input credits, one per cycle, so
+  is 0. ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` fall after
+  the second ``core_clk`` edge at which ``core_rst_n`` is seen low, and rise
+  after the second edge at which it is seen high again (a change inside a
+  flop's setup window may be seen one edge later). Each engine then returns its input credits, one per cycle, so
   ``s_axis_room`` bits rise within 20 cycles. The ring keeps running. A post
   to an engine whose core domain is in reset completes at once with status 2.
   A beat offered in the first cycle after the reset ends waits until
@@ -285,7 +312,8 @@ Core reset alone
 
 Ring reset alone
   The ring registers and the nodes' result registers return to zero, and
-  frames on the ring are lost. ``ring_out`` and ``ring_out_frame`` are 0 while
+  frames on the ring are lost. ``ring_out`` and ``ring_out_frame`` are 0 from
+  the second ``ring_clk`` edge at which ``ring_rst_n`` is seen low, while
   the ring domain is in reset. Ring bytes are ignored until two ``ring_clk``
   edges after ``ring_rst_n`` rises. An access already handed to the core
   domain completes there, and its result is lost. The core domain keeps
