@@ -577,6 +577,18 @@ with pins toward the decoder, which lies near the input pins. Every memory's
 pin edge faces the open core or a channel of at least 14 um, and macros sit
 flush with the core edge.
 
+The memories are clocked about 60 ps before the flops that drive their
+inputs, in place of hold buffers on each of their 1,120 inputs a partition.
+With a driving flop clocked at 0 ps, a memory hold time *H* and 10 ps of hold
+uncertainty, new data must not arrive before *H* + 10 ps with no skew, and
+before *H* - 50 ps with the memory clocked 60 ps early. The fakeram views ask
+about 50 ps of hold, so the early clock leaves those inputs with little or no
+repair. The 60 ps comes off the setup budget of the address, data and enable
+paths into the memories, which start at registers beside them, and is added
+to the paths from the memory outputs, so the mask read into the automaton
+loop gains it. Clocking the memories 60 ps late instead would add 60 ps to
+every memory input's hold requirement and take 60 ps from the mask path.
+
 Partitions route on M1 to M6 and keep their supply on M6 and below. The top
 routes signals to M7 and keeps out of the chip's M7 bands, which are 10.24 um
 wide on a 30.72 um pitch. Power runs on M8 and M9 at the top and drops
