@@ -42,6 +42,8 @@ module rxe_scan_control
   output logic        capture,
   output logic [5:0]  capture_stream,
   output logic        capture_save,
+  output logic        clear_stream,
+  output logic        clear_all,
 
   // match reporter
   input  logic        event_ready,
@@ -85,6 +87,7 @@ module rxe_scan_control
   logic start;
   logic start_ok;
   logic discard_now;
+  logic failed_end;
   logic [3:0] unit_status;
 
   // scan stage
@@ -190,6 +193,12 @@ module rxe_scan_control
       unit_status = STATUS_OK;
     end
   end
+
+  // A unit that fails ends its stream, and a header error every stream,
+  // since its stream number cannot be trusted.
+  assign failed_end = stage_unit_end && unit_status != STATUS_OK;
+  assign clear_all = failed_end && unit_status == STATUS_HEADER_ERROR;
+  assign clear_stream = failed_end && unit_status != STATUS_HEADER_ERROR;
 
   // event towards the reporter
   assign event_valid = stage_advance && stage_event;

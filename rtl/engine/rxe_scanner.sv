@@ -100,6 +100,8 @@ module rxe_scanner
   logic             capture;
   logic [5:0]       capture_stream;
   logic             capture_save;
+  logic             clear_stream;
+  logic             clear_all;
 
   // reporter events
   logic        event_ready;
@@ -206,6 +208,8 @@ module rxe_scanner
     .capture         (capture),
     .capture_stream  (capture_stream),
     .capture_save    (capture_save),
+    .clear_stream    (clear_stream),
+    .clear_all       (clear_all),
     .event_ready     (event_ready),
     .reporter_idle   (reporter_idle),
     .event_valid     (event_valid),
@@ -296,6 +300,8 @@ module rxe_scanner
     .capture_stream  (capture_stream),
     .capture_save    (capture_save),
     .capture_value   ({next_vectors, next_state}),
+    .clear_stream    (clear_stream),
+    .clear_all       (clear_all),
     .start_present   (unit_valid),
     .start_stream    (unit_stream),
     .start_open      (unit_open),
@@ -336,5 +342,13 @@ module rxe_scanner
     .error_pulse     (unit_error),
     .idle            (reporter_idle)
   );
+
+  // A protected write is accepted only while the engine is stopped, so its
+  // clear reaches the flags before any unit can start and check them.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!clear_valid || stopped);
+    end
+  end
 
 endmodule

@@ -17,6 +17,10 @@ module rxe_snapshot
   input  logic             capture_save,
   input  logic [WIDTH-1:0] capture_value,
 
+  // end of a unit that failed, of capture_stream or of any stream
+  input  logic             clear_stream,
+  input  logic             clear_all,
+
   // unit about to start, the queue head
   input  logic             start_present,
   input  logic [5:0]       start_stream,
@@ -70,14 +74,19 @@ module rxe_snapshot
 
   // valid flags
   always_ff @(posedge clk) begin
-    if (rst || clear_valid) begin
+    if (rst || clear_valid || clear_all) begin
       valid <= '0;
-    end else if (capture) begin
-      valid[capture_stream] <= capture_save;
+    end else if (capture || clear_stream) begin
+      valid[capture_stream] <= capture && capture_save;
     end
   end
 
-  assign start_valid = (capture && capture_stream == start_stream) ? capture_save : valid[start_stream];
+  // The unit that starts in the cycle in which another ends sees that end.
+  // The saved state and the held copy stay as they are after a clear, since
+  // only the flag lets a restore use them, and the next save replaces them.
+  assign start_valid = !clear_all
+                    && ((capture || clear_stream) && capture_stream == start_stream ? capture && capture_save
+                                                                                   : valid[start_stream]);
 
   // final state of the last unit, saved in the next cycle
   rxe_clock_gate u_saved_gate (
