@@ -19,7 +19,6 @@ module rxe_register_crossing
   // core domain
   input  logic        core_clk,
   input  logic        core_rst,
-  input  logic        test_mode,
   output logic        request,
   output logic        request_write,
   output logic [15:0] request_address,
@@ -41,26 +40,34 @@ module rxe_register_crossing
 
   logic request_seen;
   logic [1:0] core_state_seen;
-  logic core_reset_ring;
+  logic core_reset_flag;
+  logic core_reset_echo;
 
   logic [2:0]  answer_status;
   logic [31:0] answer_read_data;
 
   // core reset into the ring domain
-  // The reset synchronizer catches a core reset of any length, and the
-  // two-flop stage behind it removes its asynchronous assertion.
-  rxe_reset_sync u_core_reset_sync (
-    .clk(ring_clk),
-    .reset_n(!core_rst),
-    .test_mode(test_mode),
-    .rst(core_reset_ring),
-    .port_enable()
-  );
+  // A core reset can be shorter than a ring cycle, so the core side holds
+  // its flag until the ring side shows it back. The ring side thus sees
+  // every core reset, and a request that it lost is answered with status 2.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_reset_flag <= 1'b1;
+    end else if (core_reset_echo) begin
+      core_reset_flag <= 1'b0;
+    end
+  end
 
   rxe_sync_2ff u_core_reset_seen (
     .clk(ring_clk),
-    .data_in(core_reset_ring),
+    .data_in(core_reset_flag),
     .data_out(core_in_reset)
+  );
+
+  rxe_sync_2ff u_core_reset_echo (
+    .clk(core_clk),
+    .data_in(core_in_reset),
+    .data_out(core_reset_echo)
   );
 
   rxe_sync_2ff #(

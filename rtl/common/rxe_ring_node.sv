@@ -17,7 +17,6 @@ module rxe_ring_node
   // core domain
   input  logic        core_clk,
   input  logic        core_rst,
-  input  logic        test_mode,
   output logic        request,
   output logic        request_write,
   output logic [15:0] request_address,
@@ -137,7 +136,6 @@ module rxe_ring_node
     .core_in_reset(core_in_reset),
     .core_clk(core_clk),
     .core_rst(core_rst),
-    .test_mode(test_mode),
     .request(request),
     .request_write(request_write),
     .request_address(request_address),

@@ -158,8 +158,8 @@ module rxe_engine
     rec_last_port <= record_last;
   end
 
-  // An output goes low as soon as its reset is asserted, before any edge,
-  // so the station takes nothing at the edge where the reset starts.
+  // The gate closes one edge before the port registers reset, so the
+  // station takes nothing at an edge at which this side is in reset.
   assign in_credit = in_credit_port && core_port_enable;
   assign rec_valid = rec_valid_port && core_port_enable;
   assign rec_data = rec_data_port;
@@ -217,7 +217,6 @@ module rxe_engine
     .ring_out_frame        (ring_out_frame),
     .core_clk              (core_clk),
     .core_rst              (core_rst),
-    .test_mode             (test_mode),
     .request               (request),
     .request_write         (request_write),
     .request_address       (request_address),

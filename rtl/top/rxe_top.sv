@@ -486,7 +486,6 @@ module rxe_top
     .ring_out_frame        (node_ring_frame),
     .core_clk              (core_clk),
     .core_rst              (core_rst),
-    .test_mode             (test_mode),
     .request               (request),
     .request_write         (request_write),
     .request_address       (request_address),
