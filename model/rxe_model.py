@@ -567,8 +567,12 @@ class Engine:
         stream, tag = header.stream, header.tag
         emit = self.records.append
 
+        # A header that fails its check names no stream to trust, so it ends
+        # every stream of the engine.
         if unit.verdict == STATUS_HEADER:
             emit((1, status_record(stream, tag, 0, STATUS_HEADER)))
+            self.valid = [False] * STREAMS
+            self.saved = [None] * STREAMS
             return STATUS_HEADER
         if not header.open and not self.valid[stream]:
             emit((1, status_record(stream, tag, 0, STATUS_NOT_OPEN)))
@@ -589,13 +593,13 @@ class Engine:
         state = automaton.scan(state, output, report)
         emit((1, status_record(stream, tag, len(output), status)))
 
-        if status == STATUS_OK:
-            if header.close:
-                self.valid[stream] = False
-                self.saved[stream] = None
-            else:
-                self.valid[stream] = True
-                self.saved[stream] = state
+        # save after a good unit, and end the stream on a close or an error
+        if status == STATUS_OK and not header.close:
+            self.valid[stream] = True
+            self.saved[stream] = state
+        else:
+            self.valid[stream] = False
+            self.saved[stream] = None
         return status
 
 
