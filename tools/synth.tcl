@@ -72,6 +72,17 @@ if {$level eq "rxe_top"} {
 puts "synth: [llength $files] sources, options {$options}"
 read_rtl -top $level {*}$options {*}$files
 
+# Keep the logic of each reset synchronizer in its own form, so that the
+# test-mode bypass stays a gate on test_mode, which the timer's case
+# analysis closes, rather than being merged into the reset logic behind it
+set synchronizers [get_cells -quiet {u_core_reset u_ring_reset}]
+if {[llength $synchronizers] != 2} {
+    puts "synth: ERROR: [llength $synchronizers] of the reset synchronizers u_core_reset and u_ring_reset found"
+    exit 1
+}
+set_dont_touch $synchronizers
+puts "synth: [llength $synchronizers] reset synchronizers kept in their own form"
+
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $sdc
 
