@@ -11,15 +11,16 @@ set_clock_uncertainty -setup 35 [get_clocks {core ring}]
 set_clock_uncertainty -hold 10 [get_clocks {core ring}]
 
 # Test controls
-if {$test_controls ne "free"} {
-    # Hold scan_en and test_mode at the mode's value, 0 in functional
-    # operation and 1 in scan shift, as the tester drives them.
-    set_case_analysis $test_controls [get_ports {scan_en test_mode}]
-} else {
-    # In layout scan_en stays free, so repair sees the shift paths. test_mode
-    # only bypasses the reset synchronizers, and left free it forms port to
-    # port paths that no mode has, so it is held at its functional value.
-    set_case_analysis 0 [get_ports test_mode]
+# test_mode is held at the mode's value, 1 in scan shift and 0 otherwise. It
+# only bypasses the reset synchronizers, and left free it would form port to
+# port paths that no mode has.
+set test_mode_value [expr {$test_controls eq "1" ? 1 : 0}]
+set_case_analysis $test_mode_value [get_ports test_mode]
+
+# scan_en is 0 in functional operation. In scan shift and in layout it stays
+# free, so the shift and capture paths are both timed and repaired.
+if {$test_controls eq "0"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -61,33 +62,53 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 # Ring ports
 # engine_id is tied at the top and read only by the ring node, so it takes
 # the ring ports' budget.
+set ring_budget 4000
 set ring_inputs [get_ports {ring_in[*] ring_in_frame engine_id[*]}]
 set ring_outputs [get_ports {ring_out[*] ring_out_frame}]
-set_input_delay {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay {*}$ring_clock -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
-set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # Scan ports, chains 0 to 3 on core and chain 4 on ring
+set core_scan_budget [expr {$core_period * 40 / 100}]
+set ring_scan_budget [expr {$ring_period * 40 / 100}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_en test_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core_clock -max [expr {$core_period * 40 / 100}] $core_scan_inputs
+set_input_delay {*}$core_clock -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max [expr {$core_period * 40 / 100}] $core_scan_outputs
+set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$ring_clock -max [expr {$ring_period * 40 / 100}] [get_ports {scan_in[4]}]
+set_input_delay {*}$ring_clock -max $ring_scan_budget [get_ports {scan_in[4]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$ring_clock -max [expr {$ring_period * 40 / 100}] [get_ports {scan_out[4]}]
+set_output_delay {*}$ring_clock -max $ring_scan_budget [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
 
+# In layout scan_en is timed as in scan shift, with 40% of the shift
+# period outside and its paths bounded by that period. The bound is neither a
+# multicycle nor a false path: it repeats the shift mode's own check of the
+# same paths, which sign-off times there, and functional operation holds
+# scan_en at 0.
+if {$test_controls eq "free"} {
+    set_input_delay {*}$core_clock -max [expr {$shift_period * 40 / 100}] [get_ports scan_en]
+    set_max_delay $shift_period -from [get_ports scan_en]
+}
+
 # Asynchronous resets
-# core_rst_n and ring_rst_n assert asynchronously into the reset
-# synchronizers and the gated handshake outputs, and have no launching clock.
-# Bound each to one period of its own clock so that an assertion acts within
-# a cycle, and cut hold, which has no edge to count from.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n and ring_rst_n change at any time and have no launching clock.
+# They feed only the first stages of the reset synchronizers and the
+# test-mode bypass, which test_mode holds closed but in scan shift. The top
+# bounds each pin to every synchronizer of the block by one period of its
+# clock, so that all of them sample the same edge. This partition keeps a
+# share of that bound for its pin, a port buffer and the synchronizer, which
+# stands by the pin: 150 ps of the core period and 1 ns of the ring period.
+# In scan shift the bypass carries each pin to every flop, within the whole
+# period. Hold is cut, having no edge to count from.
+set core_reset_share [expr {$test_controls eq "1" ? $core_period : 150}]
+set ring_reset_share [expr {$test_controls eq "1" ? $ring_period : 1000}]
+set_max_delay $core_reset_share -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $ring_reset_share -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock crossings

@@ -11,15 +11,16 @@ set_clock_uncertainty -setup 35 [get_clocks {core ring}]
 set_clock_uncertainty -hold 10 [get_clocks {core ring}]
 
 # Test controls
-if {$test_controls ne "free"} {
-    # Hold scan_en and test_mode at the mode's value, 0 in functional
-    # operation and 1 in scan shift, as the tester drives them.
-    set_case_analysis $test_controls [get_ports {scan_en test_mode}]
-} else {
-    # In layout scan_en stays free, so repair sees the shift paths. test_mode
-    # only bypasses the reset synchronizers, and left free it forms port to
-    # port paths that no mode has, so it is held at its functional value.
-    set_case_analysis 0 [get_ports test_mode]
+# test_mode is held at the mode's value, 1 in scan shift and 0 otherwise. It
+# only bypasses the reset synchronizers, and left free it would form port to
+# port paths that no mode has.
+set test_mode_value [expr {$test_controls eq "1" ? 1 : 0}]
+set_case_analysis $test_mode_value [get_ports test_mode]
+
+# scan_en is 0 in functional operation. In scan shift and in layout it stays
+# free, so the shift and capture paths are both timed and repaired.
+if {$test_controls eq "0"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -76,12 +77,24 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max [expr {$ring_period * 40 / 100}] [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 
+# In layout scan_en is timed as in scan shift, with 40% of the shift
+# period outside and its paths bounded by that period. The bound is neither a
+# multicycle nor a false path: it repeats the shift mode's own check of the
+# same paths, which sign-off times there, and functional operation holds
+# scan_en at 0.
+if {$test_controls eq "free"} {
+    set_input_delay {*}$core_clock -max [expr {$shift_period * 40 / 100}] [get_ports scan_en]
+    set_max_delay $shift_period -from [get_ports scan_en]
+}
+
 # Asynchronous resets
-# core_rst_n and ring_rst_n assert asynchronously into the reset
-# synchronizers of the top and of every partition, and into the gated
-# handshake outputs, and have no launching clock. Bound each to one period of
-# its own clock so that an assertion acts within a cycle, and cut hold, which
-# has no edge to count from.
+# core_rst_n and ring_rst_n change at any time and have no launching clock.
+# They feed only the first stages of the reset synchronizers, in the top and
+# in every partition, and the test-mode bypass, which test_mode holds closed
+# but in scan shift. Bound each to one period of its own clock from the pin to
+# every synchronizer, so that all synchronizers of the block sample the same
+# edge, and cut hold, which has no edge to count from. Each partition keeps a
+# share of the bound for its own pin and synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
