@@ -54,6 +54,10 @@ proc place_memories {width height} {
         check_west_pins $master
     }
 
+    # Stack memories on the pitch of their pins' layer, so each pin meets a
+    # track; the first row stands at the core's edge, on that pitch too
+    set pin_pitch [layer_pitch $::memory_pin_layer]
+
     # Put the mask memories along the far edge in mirrored pairs
     set masks [insts_matching $::mask_pattern]
     if {[llength $masks] == 0} {
@@ -106,7 +110,7 @@ proc place_memories {width height} {
         }
         place_macro -macro_name [$snapshot getName] -location [list $sx $y] -orientation $orient -exact
         lappend memories [list snapshot [$snapshot getName] $sx $y $snap_width $snap_height $orient]
-        dict set side_top $side [snap_up [expr {$y + $snap_height}] $::row_height]
+        dict set side_top $side [snap_up [expr {$y + $snap_height}] $pin_pitch]
         incr index
     }
 
@@ -132,7 +136,7 @@ proc place_memories {width height} {
         set hist_width [to_um [$master getWidth]]
         set hist_height [to_um [$master getHeight]]
         set slot [expr {$index % $per_side}]
-        set y [expr {$height - $hist_height}]
+        set y [snap_down [expr {$height - $hist_height}] $pin_pitch]
         if {$index < $per_side} {
             set side west
             set hx [expr {$slot * ($hist_width + $channel)}]
@@ -267,6 +271,59 @@ proc write_memories {memories width height} {
     close $out
 }
 
+# Pitch of a layer's tracks across its direction
+proc layer_pitch {layer_name} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        return [to_um [$layer getPitchX]]
+    }
+    return [to_um [$layer getPitchY]]
+}
+
+# Least common multiple of two lengths, in database units
+proc common_grid {a b} {
+    set x [to_dbu $a]
+    set y [to_dbu $b]
+    set product [expr {$x * $y}]
+    while {$y} {
+        lassign [list $y [expr {$x % $y}]] x y
+    }
+    return [to_um [expr {$product / $x}]]
+}
+
+# Stop where a macro's signal pin misses the track of its layer, which
+# leaves the router no access point on it
+proc check_macro_pins_on_tracks {names} {
+    set off {}
+    set count 0
+    foreach name $names {
+        foreach iterm [[[block] findInst $name] getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+            set grid [[block] findTrackGrid $layer]
+            set box [$iterm getBBox]
+            if {[$layer getDirection] eq "VERTICAL"} {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                set tracks [$grid getGridX]
+            } else {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                set tracks [$grid getGridY]
+            }
+            set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+            if {($centre - [lindex $tracks 0]) % $step} {
+                lappend off "$name/[[$iterm getMTerm] getName]"
+            }
+            incr count
+        }
+    }
+    if {[llength $off]} {
+        error "[llength $off] macro pins off their layer's tracks: [lrange $off 0 9]"
+    }
+    puts "  $count macro pins on their layer's tracks"
+}
+
 if {$level_kind eq "partition"} {
     step "sizing the outline"
     lassign [netlist_areas] cell_area macro_area
@@ -286,6 +343,7 @@ if {$level_kind eq "partition"} {
     foreach memory $memories {
         puts [format "  %-9s %-40s %8.3f %8.3f %s" {*}[lrange $memory 0 3] [lindex $memory 6]]
     }
+    check_macro_pins_on_tracks [lmap memory $memories {lindex $memory 1}]
     write_memories $memories $width $height
 
     step "placing the pins on the port edge"
@@ -301,35 +359,75 @@ if {$level_kind eq "partition"} {
     set part_width [to_um [$master getWidth]]
     set part_height [to_um [$master getHeight]]
     set columns [llength [lindex $partition_rows 2]]
-    set channel [snap_up $partition_channel $site_width]
+
+    # Step the columns on a grid that holds both the sites and the pin
+    # layer's tracks, so every copy's pins fall on the top's tracks
+    set pin_pitch [layer_pitch $partition_pin_layer]
+    set column_grid [common_grid $site_width $pin_pitch]
+    set first_pitch [snap_up [expr {$part_width + $partition_channel}] $column_grid]
+
+    # Keep every partition edge off the top's M7 straps. A strap across an
+    # edge joins a top M6 strap and the partition's M6 pin on one crossing,
+    # and the two via arrays then break the cut spacing. Of the column pitches
+    # and west margins on the grid that do, take the narrowest block.
+    set best {}
+    for {set margin 0.0} {$margin < $m7_band_pitch} {set margin [expr {$margin + $column_grid}]} {
+        for {set column_pitch $first_pitch} {$column_pitch - $part_width <= $partition_channel_max + 1e-6} \
+                {set column_pitch [expr {$column_pitch + $column_grid}]} {
+            set channel [expr {$column_pitch - $part_width}]
+            set width [expr {$margin + $columns * $column_pitch - $channel}]
+            set straps [top_m7_straps $width]
+            set crossed 0
+            for {set column 0} {$column < $columns} {incr column} {
+                set left [expr {$margin + $column * $column_pitch}]
+                foreach x [list $left [expr {$left + $part_width}]] {
+                    if {[overlaps_any $x $x $straps $partition_strap_clearance]} {
+                        set crossed 1
+                    }
+                }
+            }
+            if {!$crossed && (![llength $best] || $width < [lindex $best 0] - 1e-6)} {
+                set best [list $width $margin $column_pitch $channel]
+            }
+        }
+    }
+    if {![llength $best]} {
+        error [format "no column pitch on the %.3f um grid keeps the partition edges %.1f um off the M7 straps\
+            with channels of at most %.1f um" $column_grid $partition_strap_clearance $partition_channel_max]
+    }
+    lassign $best width margin column_pitch channel
     set spine [snap_up $spine_height [expr {2 * $row_height}]]
-    set width [expr {$columns * $part_width + ($columns - 1) * $channel}]
     set height [expr {2 * $part_height + $spine}]
-    puts [format "partition %.3f x %.3f um, block %.3f x %.3f um" $part_width $part_height $width $height]
+    puts [format "partition %.3f x %.3f um, columns every %.3f um (grid %.3f) from %.3f um, channels %.3f um, block %.3f x %.3f um" \
+        $part_width $part_height $column_pitch $column_grid $margin $channel $width $height]
 
     initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
     source $::env(TRACKS_TCL)
 
+    # Give each partition half the channel as its halo at the sides, so the
+    # core grid keeps its M5 and M6 out of the channels, which hold no cells
+    set side_halo [expr {max($partition_halo, $channel / 2.0)}]
     set partitions {}
     foreach {row orient names} $partition_rows {
         set y [expr {$row eq "upper" ? $height - $part_height : 0.0}]
         set column 0
         foreach name $names {
-            set x [expr {$column * ($part_width + $channel)}]
+            set x [expr {$margin + $column * $column_pitch}]
             place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
             set inst [[block] findInst $name]
             $inst setPlacementStatus FIRM
-            odb::dbBox_create $inst [to_dbu $partition_halo] [to_dbu $partition_halo] \
-                [to_dbu $partition_halo] [to_dbu $partition_halo]
+            odb::dbBox_create $inst [to_dbu $side_halo] [to_dbu $partition_halo] \
+                [to_dbu $side_halo] [to_dbu $partition_halo]
             lappend partitions [list $name $x $y $orient]
             incr column
         }
     }
+    check_macro_pins_on_tracks [lmap item $partitions {lindex $item 0}]
 
     # Keep the channels between partitions free of cells
     foreach y [list 0.0 [expr {$height - $part_height}]] {
         for {set column 1} {$column < $columns} {incr column} {
-            set x [expr {$column * ($part_width + $channel) - $channel}]
+            set x [expr {$margin + $column * $column_pitch - $channel}]
             create_blockage -region [list $x $y [expr {$x + $channel}] [expr {$y + $part_height}]]
         }
     }

@@ -57,6 +57,7 @@ step "building the grid"
 pdngen
 if {$level_kind eq "top"} {
     widen_m9_over_memory_rows
+    clip_to_die
 }
 check_power_grid -net $power_net
 check_power_grid -net $ground_net

@@ -107,6 +107,52 @@ proc widen_m9_over_memory_rows {} {
     puts "widened $count M9 strap pieces over the memory rows"
 }
 
+# Clip the supply shapes and pins to the die. pdngen runs the straps a few
+# nanometres past the die edge, which leaves a minimum step at each end.
+proc clip_to_die {} {
+    set die [[block] getDieArea]
+    set clipped 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$die contains [$sbox getBox]]} {
+                    continue
+                }
+                set box [list [expr {max([$sbox xMin], [$die xMin])}] [expr {max([$sbox yMin], [$die yMin])}] \
+                    [expr {min([$sbox xMax], [$die xMax])}] [expr {min([$sbox yMax], [$die yMax])}]]
+                set layer [$sbox getTechLayer]
+                set shape [$sbox getWireShapeType]
+                set direction [$sbox getDirection]
+                odb::dbSBox_destroy $sbox
+                odb::dbSBox_create $swire $layer {*}$box $shape $direction
+                incr clipped
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach pin_box [$bpin getBoxes] {
+                    if {![$die contains [$pin_box getBox]]} {
+                        set box [list [expr {max([$pin_box xMin], [$die xMin])}] [expr {max([$pin_box yMin], [$die yMin])}] \
+                            [expr {min([$pin_box xMax], [$die xMax])}] [expr {min([$pin_box yMax], [$die yMax])}]]
+                        set layer [$pin_box getTechLayer]
+                        set status [$bpin getPlacementStatus]
+                        odb::dbBPin_destroy $bpin
+                        set bpin [odb::dbBPin_create $bterm]
+                        odb::dbBox_create $bpin $layer {*}$box
+                        $bpin setPlacementStatus $status
+                        incr clipped
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "clipped $clipped supply shapes and pins to the die"
+}
+
 # Join the partitions' M6 straps from M7 outside the bands
 define_pdn_grid -macro -name partitions -cells $partition_master -voltage_domains CORE -grid_over_boundary
 add_connects partitions $partition_connects

@@ -15,6 +15,7 @@ set snapshot_pattern *snapshot*
 set history_pattern *history*
 # Mask pair channels in whole sites, no less than 14 um
 set memory_channel 14.04
+set memory_pin_layer M4
 
 # Rows
 # Rows in the memory channels stay; their ends get taps as end caps.

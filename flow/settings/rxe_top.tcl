@@ -9,9 +9,11 @@ set partition_rows {
     upper MX {u_engine0 u_engine1 u_engine2 u_engine3}
     lower R0 {u_engine4 u_engine5 u_engine6 u_engine7}
 }
+set partition_pin_layer M5
 set partition_channel 10.0
 set partition_channel_max 12.0
 set partition_halo 0.540
+set partition_strap_clearance 1.0
 set spine_height 40.0
 
 # Rows
