@@ -50,6 +50,15 @@ foreach row [read_cell_list scan] {
 lassign $signal_layers($level) min_signal_layer max_signal_layer
 set clock_layer_range [join $clock_layers($level) -]
 
+proc is_reset_synchronizer {inst} {
+    foreach pattern $::reset_synchronizer_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc step {text} {
     puts "\n== $::level: $text"
 }

@@ -12,6 +12,7 @@ proc first_of {faults} {
 read_technology
 read_db $level_dir/scan.odb
 tee -variable constraint_messages read_timing_setup
+bar_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layer_range
 
 # Stop on a constraint that matches nothing or does nothing. The timer only
@@ -109,20 +110,82 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flops along horizontal bands, west to east and back
-proc serpentine {flops band} {
-    set keyed {}
+proc term_location {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Position along the chain order: along horizontal bands, west to east and
+# back. At the top the bands are the spine's two halves, the upper one west
+# to east and the lower one back, so the order passes the partitions' port
+# edges in turn.
+proc order_key {point} {
+    lassign $point x y
+    set row [expr {int($y / $::order_band)}]
+    if {$::level_kind eq "top"} {
+        set row [expr {$y >= $::order_middle ? 0 : 1}]
+    }
+    set along [expr {$row % 2 == 0 ? $x : 2 * $::order_width - $x}]
+    return [expr {double($row) * 4 * $::order_width + $along}]
+}
+
+# Order flops by clock branch and place. The flops behind one clock gate, or
+# on one tile of a clock net without a gate, stay together, since the skew
+# between branches of the tree would otherwise cost a hold cell at each
+# crossing. Groups follow each other by their centres, and the flops of a
+# group by their own places.
+proc branch_order {flops} {
+    set tile [to_dbu $::scan_tile]
+    set groups [dict create]
     foreach flop $flops {
+        set net [[$flop findITerm CLK] getNet]
         lassign [location $flop] x y
-        set row [expr {int($y / $band)}]
-        set key [expr {$row % 2 == 0 ? $x : -$x}]
-        lappend keyed [list $row $key $flop]
+        set key [$net getName]
+        if {[llength [$net getBTerms]]} {
+            append key /[expr {$x / $tile}]/[expr {$y / $tile}]
+        }
+        dict lappend groups $key $flop
+    }
+    set keyed {}
+    dict for {key members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach flop $members {
+            lassign [location $flop] fx fy
+            set x [expr {$x + $fx}]
+            set y [expr {$y + $fy}]
+        }
+        set count [llength $members]
+        set inner [lmap flop $members {list [order_key [location $flop]] $flop}]
+        lappend keyed [list [order_key [list [expr {$x / $count}] [expr {$y / $count}]]] \
+            [lmap item [lsort -real -index 0 $inner] {lindex $item 1}]]
     }
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+    foreach item [lsort -real -index 0 $keyed] {
+        lappend ordered {*}[lindex $item 1]
     }
     return $ordered
+}
+
+# Take the flops nearest to a point out of a pool, nearest last
+proc take_nearest {pool_name point count} {
+    upvar 1 $pool_name pool
+    set keyed [lmap flop $pool {list [distance [location $flop] $point] $flop}]
+    set nearest [lmap item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$count - 1}]] {lindex $item 1}]
+    set pool [lmap flop $pool {expr {$flop in $nearest ? [continue] : $flop}}]
+    return [lreverse $nearest]
+}
+
+# Turn a run of flops so that it ends nearest to a point
+proc end_near {flops point} {
+    if {[llength $flops] > 1 && [distance [location [lindex $flops 0]] $point] < [distance [location [lindex $flops end]] $point]} {
+        return [lreverse $flops]
+    }
+    return $flops
 }
 
 proc is_first_sync_stage {inst} {
@@ -149,16 +212,9 @@ proc end_off_sync_stage {chain flops} {
     return $flops
 }
 
-# Hook a chain of flops behind a partition's chain, from the net that drives
-# the scan output, west to east reversed, so that the chain ends on a flop
-# near the output pin on the west edge and no long wire meets the port's
-# budget.
-proc stitch_after_partition {chain flops scan_out_port} {
-    set out_bterm [[block] findBTerm $scan_out_port]
-    set previous [$out_bterm getNet]
-    set keyed [lmap flop $flops {list [lindex [location $flop] 0] $flop}]
-    set flops [lmap item [lsort -integer -decreasing -index 0 $keyed] {lindex $item 1}]
-    set flops [end_off_sync_stage $chain $flops]
+# Link flops from a net, each SI from the QN of the one before, and return
+# the net of the last QN
+proc link_flops {previous flops} {
     foreach flop $flops {
         [$flop findITerm $::scan_data_pin] connect $previous
         set previous [[$flop findITerm QN] getNet]
@@ -167,37 +223,49 @@ proc stitch_after_partition {chain flops scan_out_port} {
             [$flop findITerm QN] connect $previous
         }
     }
-    set out_net [odb::dbNet_create [block] scan_out_net_$chain]
-    $out_bterm disconnect
-    $out_bterm connect $out_net
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_out_buffer] scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    return $flops
+    return $previous
 }
 
-# Hook a chain of flops behind a scan input; the last flop drives the scan
-# output, whose tie cell goes. Where the input drives a partition's chain,
-# the flops follow that chain instead.
-proc stitch_chain {chain flops scan_in_net scan_out_port} {
-    set flops [end_off_sync_stage $chain $flops]
+# Drive a scan output from a net through the scan output buffer
+proc drive_scan_out {chain net out_net} {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_out_buffer] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+}
 
-    set onward [lmap iterm [$scan_in_net getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+# Loads of a scan net on partition pins
+proc partition_entries {net} {
+    return [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK" ? $iterm : [continue]}
     }]
-    if {[llength $onward]} {
-        return [stitch_after_partition $chain $flops $scan_out_port]
-    }
-    set previous $scan_in_net
-    foreach flop $flops {
-        [$flop findITerm $::scan_data_pin] connect $previous
-        set previous [[$flop findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create [block] [$flop getName]_scan_q]
-            [$flop findITerm QN] connect $previous
+}
+
+# The partition chains that a chain passes, in order, as {entry exit} pin
+# pairs: each partition's scan input and the scan output of the same chain
+proc partition_segments {scan_in_net} {
+    set segments {}
+    set net $scan_in_net
+    while {[llength [set entries [partition_entries $net]]]} {
+        if {[llength $entries] != 1} {
+            error "[$net getName] drives [llength $entries] partition scan pins"
+        }
+        set entry [lindex $entries 0]
+        regsub {^scan_in} [[$entry getMTerm] getName] scan_out exit_name
+        set exit [[$entry getInst] findITerm $exit_name]
+        lappend segments [list $entry $exit]
+        set net [$exit getNet]
+        if {$net eq "NULL" || [llength $segments] > 64} {
+            error "the partition chain from [$entry getName] leads nowhere"
         }
     }
+    return $segments
+}
 
+# A chain of the level's own flops: the first flop takes the scan input, and
+# the last drives the scan output, whose tie cell goes
+proc stitch_chain {chain flops scan_in_net scan_out_port} {
+    set flops [end_off_sync_stage $chain $flops]
+    set previous [link_flops $scan_in_net $flops]
     set out_net [[[block] findBTerm $scan_out_port] getNet]
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -208,10 +276,44 @@ proc stitch_chain {chain flops scan_in_net scan_out_port} {
             }
         }
     }
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_out_buffer] scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
+    drive_scan_out $chain $previous $out_net
     return $flops
+}
+
+# A chain through partitions' chains. The scan input reaches only the first
+# flops, which stand by its pin, and the next flops lead to the first
+# partition pin, so that the long way to a far partition runs between two
+# flops in a whole cycle. A flop of the level links each partition chain to
+# the next, since each side of such a link keeps its budget for a flop on the
+# other. After the last partition pin the flops lead back to the ones by the
+# scan output pin, which end the chain.
+proc stitch_through_partitions {chain segments head before links after tail scan_in_net scan_out_port} {
+    foreach segment $segments {
+        [lindex $segment 0] disconnect
+    }
+    set previous [link_flops $scan_in_net [concat $head $before]]
+    set flops [concat $head $before]
+    foreach segment $segments link [concat [list {}] $links] {
+        if {[llength $link]} {
+            set previous [link_flops $previous $link]
+            lappend flops {*}$link
+        }
+        lassign $segment entry exit
+        $entry connect $previous
+        set previous [$exit getNet]
+    }
+
+    set out_bterm [[block] findBTerm $scan_out_port]
+    if {$previous ne [$out_bterm getNet]} {
+        error "the last partition chain of chain $chain does not drive $scan_out_port"
+    }
+    set last [end_off_sync_stage $chain [concat $after $tail]]
+    set previous [link_flops $previous $last]
+    set out_net [odb::dbNet_create [block] scan_out_net_$chain]
+    $out_bterm disconnect
+    $out_bterm connect $out_net
+    drive_scan_out $chain $previous $out_net
+    return [concat $flops $last]
 }
 
 # First placement, to order the chains by location
@@ -232,6 +334,9 @@ if {[dict exists $domains ""]} {
     error "scan flops whose clock leads to no port: [lrange [lmap f [dict get $domains {}] {$f getName}] 0 9]"
 }
 
+set core [[block] getCoreArea]
+set order_width [$core dx]
+set order_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set chains_of_clock [dict create]
 foreach {chain port} $scan_chains {
     dict lappend chains_of_clock $port $chain
@@ -244,18 +349,56 @@ dict for {port chains} $chains_of_clock {
     if {![dict exists $domains $port]} {
         error "no scan flops on $port for chains $chains"
     }
-    set flops [dict get $domains $port]
-    set band [expr {[to_dbu [to_um [[[block] getCoreArea] dy]]] / (4 * [llength $chains])}]
-    set ordered [serpentine $flops $band]
+    set pool [dict get $domains $port]
+    set order_band [expr {[$core dy] / (4 * [llength $chains])}]
+
+    # Set aside the flops by the scan pins of the chains through partitions
+    # and those that link one partition chain to the next, and take the
+    # chains in the order of the partitions' first pins
+    set keyed {}
+    foreach chain $chains {
+        set in_bterm [[block] findBTerm "$scan_in_port\[$chain\]"]
+        set out_bterm [[block] findBTerm "$scan_out_port\[$chain\]"]
+        set segments($chain) [partition_segments [$in_bterm getNet]]
+        set head($chain) {}
+        set tail($chain) {}
+        set links($chain) {}
+        if {![llength $segments($chain)]} {
+            lappend keyed [list $chain $chain]
+            continue
+        }
+        set head($chain) [lreverse [take_nearest pool [term_location $in_bterm] $scan_end_flops]]
+        set tail($chain) [take_nearest pool [term_location $out_bterm] $scan_end_flops]
+        foreach from [lrange $segments($chain) 0 end-1] to [lrange $segments($chain) 1 end] {
+            lassign [term_location [lindex $from 1]] x1 y1
+            lassign [term_location [lindex $to 0]] x2 y2
+            lappend links($chain) [take_nearest pool [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] 1]
+        }
+        set entry_point($chain) [term_location [lindex $segments($chain) 0 0]]
+        set exit_point($chain) [term_location [lindex $segments($chain) end 1]]
+        lappend keyed [list [order_key $entry_point($chain)] $chain]
+    }
+    set ordered_chains [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+
+    set ordered [branch_order $pool]
     set count [llength $chains]
     set total [llength $ordered]
     set start 0
     set index 0
-    foreach chain $chains {
+    foreach chain $ordered_chains {
         set end [expr {($total * ($index + 1)) / $count}]
         set members [lrange $ordered $start [expr {$end - 1}]]
         set in_net [[[block] findBTerm "$scan_in_port\[$chain\]"] getNet]
-        set members [stitch_chain $chain $members $in_net "$scan_out_port\[$chain\]"]
+        set out_port "$scan_out_port\[$chain\]"
+        if {[llength $segments($chain)]} {
+            set half [expr {[llength $members] / 2}]
+            set before [end_near [lrange $members 0 [expr {$half - 1}]] $entry_point($chain)]
+            set after [lreverse [end_near [lreverse [lrange $members $half end]] $exit_point($chain)]]
+            set members [stitch_through_partitions $chain $segments($chain) $head($chain) $before $links($chain) \
+                $after $tail($chain) $in_net $out_port]
+        } else {
+            set members [stitch_chain $chain $members $in_net $out_port]
+        }
         puts $report [format "%d %s %d %s %s" $chain $port [llength $members] \
             [[lindex $members 0] getName] [[lindex $members end] getName]]
         puts $chain_order [list set scan_chain($chain) [list $port [lmap flop $members {$flop getName}]]]
@@ -291,12 +434,10 @@ if {[string trim $setup_text] ne "" && ![llength $open_items]} {
 }
 
 # Accept two kinds of item that a set_max_delay bounds. Asynchronous reset
-# ports have no input delay by design. At the top, the partition's
-# placeholder timing model gives its reset pins a setup check to its clock,
-# which check_setup counts only for clocked arrivals, so these pins wait for
-# the routed partition's own views; until then the bound from the reset port
-# is their only check.
-set partition_masters [expr {[info exists partition_master] ? [list $partition_master] : {}}]
+# ports have no input delay by design. Their loads, the first stages of the
+# reset synchronizers here and the reset pins of the partitions at the top,
+# see only that unclocked arrival, which check_setup counts as unconstrained;
+# the bound from the reset port is their only check.
 set accepted {}
 set faults {}
 foreach entry $open_items {
@@ -306,9 +447,7 @@ foreach entry $open_items {
         set paths [find_timing_paths -from [get_ports $item] -path_delay max -sort_by_slack]
     } elseif {[string match "*unconstrained endpoints*" $heading] && [llength [get_pins -quiet $item]]} {
         set pin [get_pins $item]
-        if {[get_property [get_cells -of_objects $pin] ref_name] in $partition_masters} {
-            set paths [find_timing_paths -to $pin -path_delay max -sort_by_slack]
-        }
+        set paths [find_timing_paths -from [get_ports $reset_ports] -to $pin -path_delay max -sort_by_slack]
     }
     if {[llength $paths]} {
         set path [lindex $paths 0]
@@ -333,10 +472,70 @@ if {[llength $faults]} {
 }
 puts "  no open constraints, [llength $accepted] items bounded by a set_max_delay"
 
+# Registers that a net drives, through buffers and inverters that the
+# placement may have put on it
+proc registers_behind {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {![$iterm isInputSignal] || [$master getType] eq "BLOCK"} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    lappend found $inst
+                    continue
+                }
+                set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+                set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+                if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                    lappend next [[lindex $outputs 0] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Stand the flops that a reset pin drives, the first stages of its
+# synchronizers, just inside the pin, so that the reset bound from the pin is
+# left to the level above. They stay put through the timing-driven placement
+# and are legalized with the rest.
+step "placing the reset synchronizers by their pins"
+set core [[block] getCoreArea]
+set inset [to_dbu $reset_synchronizer_inset]
+set reset_synchronizers {}
+foreach port $reset_ports {
+    set bterm [[block] findBTerm $port]
+    lassign [term_location $bterm] x y
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set moved {}
+    foreach inst [registers_behind [$bterm getNet]] {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus FIRM
+        lappend moved $inst
+    }
+    if {![llength $moved]} {
+        error "$port drives no register to stand by its pin"
+    }
+    puts [format "  %s: %s at (%.1f, %.1f) um" $port [join [lmap inst $moved {$inst getName}] ", "] [to_um $x] [to_um $y]]
+    lappend reset_synchronizers {*}$moved
+}
+
 # Timing-driven placement from the first one
 step "timing-driven placement"
 estimate_parasitics -placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_initial_place
+foreach inst $reset_synchronizers {
+    $inst setPlacementStatus PLACED
+}
 
 # Buffer long nets and mend slew and load, such as the scan inputs and
 # resets that cross the top to the far partitions

@@ -20,7 +20,7 @@ foreach inst [[block] getInsts] {
         continue
     }
     set twin_name [dict get $scan_twins [$master getName]]
-    if {$twin_name eq "-"} {
+    if {$twin_name eq "-" || [is_reset_synchronizer $inst]} {
         dict incr kept [$master getName]
         continue
     }

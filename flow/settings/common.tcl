@@ -33,8 +33,22 @@ set scan_data_pin SI
 set scan_enable_port scan_en
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# Scan order
+# Flops on a clock net without a gate are grouped by tiles of this size. A
+# chain through a partition starts and ends on this many flops by its scan
+# pins.
+set scan_tile 20.0
+set scan_end_flops 2
+
 # First stages of the two-flop synchronizers, which no chain may end on
 set sync_first_stage_patterns {*first_stage*}
+
+# Reset synchronizers
+# Their flops stay plain flops outside the chains. The flops that a reset
+# port drives are placed this far inside its pin.
+set reset_synchronizer_patterns {u_core_reset.* u_ring_reset.*}
+set reset_ports {core_rst_n ring_rst_n}
+set reset_synchronizer_inset 2.0
 
 # Corners after placement
 # Setup and hold are repaired at the slow and fast corners together. Times

@@ -43,6 +43,20 @@ set memory_connects {{M4 M5} {M5 M6}}
 # Placement
 set stop_on_open_constraints 1
 
+# Placeholder timing model
+# The partition's own share of each port path, in ps, from the variables of
+# its constraints: the period less the delay outside. The first pattern that
+# a pin matches counts. The ring ports keep their placed delays, because the
+# engines' ring ports meet each other directly and two ring shares would
+# exceed the ring period.
+set placeholder_shares {
+    core_rst_n                   {$core_reset_share}
+    ring_rst_n                   {$ring_reset_share}
+    {in_* rec_*}                 {$core_period - $core_budget}
+    {scan_in\[4\] scan_out\[4\]}   {$ring_period - $ring_scan_budget}
+    {scan_* test_mode}           {$core_period - $core_scan_budget}
+}
+
 # Scan chains
 set scan_chains {
     0 core_clk
