@@ -59,3 +59,4 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/layout.mk
 include flow/report.mk
+include checks/own.mk
