@@ -29,12 +29,20 @@ rxe_top_DIR ?= $(BUILD)/rxe_top
 # shift or flow (functional clocks, scan_en and test_mode free)
 MODES := func shift flow
 
-.PHONY: all tech synth synth-engine synth-top eqcheck-engine help ci
+.PHONY: all tech synth synth-engine synth-top eqcheck-engine help ci signoff
 all: synth
 
 # Integration checks, as CI runs them
 ci:
 	bash checks/ci.sh
+
+# Both levels from synthesis to GDS, the partition and its views first and
+# the top on them, then a whole sign-off run of each level. SIGNOFF_CHECKS
+# takes the project's own checks, which run before the sign-off runs.
+SIGNOFF_CHECKS ?=
+signoff: layout check-power-sources $(SIGNOFF_CHECKS)
+	signoff run signoff/rxe_engine.toml
+	signoff run signoff/rxe_top.toml
 
 help:
 	@echo "make tech            technology set-up in $(TECH_DIR)"
@@ -42,6 +50,9 @@ help:
 	@echo "make synth-top       $(rxe_top_DIR)/synth.v, partitions as boxes"
 	@echo "make eqcheck-engine  engine netlist against its RTL"
 	@echo "make ci              the integration checks of CI"
+	@echo "make layout          both levels to GDS, the partition's views first"
+	@echo "make power-sources   the top's bump feed points into its sign-off configuration"
+	@echo "make signoff         both levels to GDS, then a sign-off run of each"
 
 tech: $(TECH_MK)
 

@@ -98,12 +98,14 @@ $(ENGINE_ABSTRACT) &: $(rxe_engine_DIR)/abstract.inputs
 
 # GDS of each level: the final DEF with the kit's cells, and at the top the
 # engine's own GDS. The memories have no layout in the kit and stay empty.
+# The merge stops on a shape in an area that the final stage keeps out.
 define gds_rule
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb $(LAYOUT_SCRIPTS)/gds.py $(KLAYOUT_TECH) $$($(1)_BLOCK_GDS)
 	@echo "layout: $(1) gds"
 	$(PYTHON_EXE) $(LAYOUT_SCRIPTS)/gds.py --def $$($(1)_DIR)/final.def --top $(1) --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$($(1)_BLOCK_INPUTS)) \
-	    --gds $(CELL_GDS) $$($(1)_BLOCK_GDS) --no-layout $(basename $(notdir $(MACRO_LEFS))) --out $$@ 2>&1 \
+	    --gds $(CELL_GDS) $$($(1)_BLOCK_GDS) --no-layout $(basename $(notdir $(MACRO_LEFS))) \
+	    --keep-out $$($(1)_DIR)/keep_out.txt --out $$@ 2>&1 \
 	    | tee $$($(1)_DIR)/logs/gds.log
 	@test -s $$@
 endef
@@ -132,6 +134,21 @@ $(ENGINE_VIEW_DIR)/rxe_engine.lef $(ENGINE_VIEW_LIBS) &: $(ENGINE_VIEW_DIR)/view
 	    grep -E $(LAYOUT_LOG_LINES) $(rxe_engine_DIR)/logs/views_$$corner.log; \
 	done
 	@for file in $(ENGINE_VIEW_DIR)/rxe_engine.lef $(ENGINE_VIEW_LIBS); do test -s $$file; done
+
+# Bump feed points of the top's floorplan, which the power stage writes, in
+# the top's sign-off configuration
+POWER_SOURCES_CONFIG := signoff/rxe_top.toml
+power_sources_run = $(PYTHON_EXE) $(LAYOUT_SCRIPTS)/power_sources.py --sources $(rxe_top_DIR)/power_sources.toml \
+    --config $(POWER_SOURCES_CONFIG)
+
+$(rxe_top_DIR)/power_sources.toml: $(rxe_top_DIR)/power.odb ;
+
+.PHONY: power-sources check-power-sources
+power-sources: $(rxe_top_DIR)/power_sources.toml
+	$(power_sources_run)
+
+check-power-sources: $(rxe_top_DIR)/power_sources.toml
+	$(power_sources_run) --check
 
 # The engine floorplan writes where its memories stand
 $(rxe_engine_DIR)/memories.tcl: $(rxe_engine_DIR)/floorplan.odb ;

@@ -8,12 +8,16 @@ bar_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layer_range
 read_spef $level_dir/route.spef
 
-# Repair hold that the extracted wires miss, and route the changed nets
-# again, since global routes foretold hold less well than setup
+# Repair setup and hold that the extracted wires miss, and route the
+# changed nets again, since global routes foretold hold less well than setup
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_worst < 0} {
-    step [format "repairing hold on the extracted wires, worst %.1f" $hold_worst]
+if {$setup_worst < 0 || $hold_worst < 0} {
+    step [format "repairing the extracted wires, worst setup %.1f, worst hold %.1f" $setup_worst $hold_worst]
     global_route -start_incremental
+    if {$setup_worst < 0} {
+        repair_timing -setup -setup_margin 0
+    }
     unset_dont_use [hold_cells]
     repair_timing -hold -hold_margin $routed_hold_margin
     bar_cells
@@ -24,10 +28,10 @@ if {$hold_worst < 0} {
     detailed_route -output_drc $violations -droute_end_iter $route_end_iterations -verbose 1 \
         {*}$detailed_route_tool_options
     set markers [marker_count $violations]
-    puts "detailed route: $markers violations after the hold repair"
+    puts "detailed route: $markers violations after the repair"
     report_hold_cells final
     if {$markers > $route_violation_limit} {
-        error "routing the hold repair leaves $markers violations: read $violations"
+        error "routing the repair leaves $markers violations: read $violations"
     }
 }
 
@@ -52,6 +56,18 @@ foreach inst [[block] getInsts] {
 write_verilog -remove_cells [lsort -unique $physical_cells] $level_dir/final.v
 report_design_area
 save_stage final 1
+
+# Write the chip's reserved M7 bands over the top, which its GDS must leave
+# empty, vias included
+set out [open $level_dir/keep_out.txt w]
+if {$level_kind eq "top"} {
+    set die [[block] getDieArea]
+    foreach band [m7_bands [to_um [$die dx]]] {
+        lassign $band kind low high
+        puts $out [format "%s %.3f %.3f %.3f %.3f" $m7_band_layer $low 0.0 $high [to_um [$die dy]]]
+    }
+}
+close $out
 
 step "extracting the routed wires"
 extract_routed final

@@ -15,8 +15,33 @@ def parse_arguments():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--no-layout", nargs="*", default=[], help="cells that have no layout and stay empty")
+    parser.add_argument("--keep-out", help="file of areas, as LAYER X1 Y1 X2 Y2 in um, that no shape may touch")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
+
+
+def check_keep_out(layout, top, path, layer_map):
+    """Stop on any shape of the layout, its cells' included, in a kept-out area."""
+    areas = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip():
+                name, *box = line.split()
+                x1, y1, x2, y2 = (round(float(value) / layout.dbu) for value in box)
+                areas.setdefault(name, db.Region()).insert(db.Box(x1, y1, x2, y2))
+    for name, region in areas.items():
+        number = layer_map.mapping(layer_map.logical(db.LayerInfo(name))).layer
+        shapes = db.Region()
+        for layer_index in layout.layer_indexes():
+            if layout.get_info(layer_index).layer == number:
+                shapes.insert(top.begin_shapes_rec(layer_index))
+        inside = shapes & region
+        if not inside.is_empty():
+            box = inside.bbox()
+            sys.exit(f"gds: {inside.count()} {name} shapes in its {region.count()} kept-out areas,"
+                     f" within ({box.left * layout.dbu:.3f}, {box.bottom * layout.dbu:.3f})"
+                     f" - ({box.right * layout.dbu:.3f}, {box.top * layout.dbu:.3f}) um")
+        print(f"gds: no {name} shape in its {region.count()} kept-out areas")
 
 
 def main():
@@ -76,6 +101,9 @@ def main():
                 missing.append(cell.name)
     if missing:
         sys.exit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+
+    if arguments.keep_out:
+        check_keep_out(output, output.cell(arguments.top), arguments.keep_out, options.lefdef_config.layer_map)
 
     output.write(arguments.out)
     print(f"gds: wrote {arguments.out}")
