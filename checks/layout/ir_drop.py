@@ -3,7 +3,6 @@
 import argparse
 import json
 import re
-import sys
 
 from sessions import verdict
 
@@ -30,6 +29,8 @@ def drops(path, level):
         name, text = item.get("name", ""), item.get("text", "")
         if not name.startswith("drop/"):
             continue
+        if item.get("status") not in ("pass", "fail"):
+            raise ValueError(f"{path}: {name} could not be measured: '{text}'")
         match = re.match(r"\s*([-+0-9.eE]+) %", text)
         if not match:
             raise ValueError(f"{path}: no drop figure in {name}: '{text}'")
