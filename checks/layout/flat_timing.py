@@ -87,9 +87,10 @@ def main():
 
     summary = ""
     if optimism and worst_flat:
+        near = [entry[0] for entry in optimism if entry[5] < entry[7] / 10]
         summary = (f"flat worst setup {min(v for k, v in worst_flat.items() if k[2] == 'setup'):.1f} ps and hold "
                    f"{min(v for k, v in worst_flat.items() if k[2] == 'hold'):.1f} ps; the views were up to "
-                   f"{-min(0.0, optimism[0][0]):.1f} ps optimistic at a pin")
+                   f"{-min(0.0, optimism[0][0]):.1f} ps optimistic at a pin, {-min([0.0] + near):.1f} ps near failing")
     verdict(CHECK, failures, summary)
 
 
