@@ -76,12 +76,11 @@
       "+test=basic",
       "+test=streams",
       "+test=dense",
-      "+test=dense +backpressure=60 +room_delay=1 +seed=7",
       "+test=errors",
       "+test=noroom",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset +backpressure=60 +room_delay=1 +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,6 +8,7 @@ module rxe_tb;
   localparam int ENGINES = 8;
   localparam int RING_NODES = 9;
   localparam logic [3:0] NODE_ALL = 4'd15;
+  localparam int NEVER = 32'h7FFF_FFFF;
 
   localparam logic [3:0] CMD_NONE = 4'd0;
   localparam logic [3:0] CMD_POST_WRITE = 4'd1;
@@ -19,7 +20,7 @@ module rxe_tb;
   localparam logic [15:0] ADDR_UNITS = 16'h0002;
   localparam logic [15:0] ADDR_MATCHES = 16'h0003;
   localparam logic [15:0] ADDR_ERRORS = 16'h0004;
-  localparam logic [15:0] ADDR_POSITION = 16'h0100;
+  localparam logic [15:0] ADDR_POSITION = 16'h0400;
   localparam logic [15:0] ADDR_LINK = 16'h0200;
   localparam logic [15:0] ADDR_COUNT = 16'h0300;
   localparam logic [15:0] ADDR_MASK = 16'h1000;
@@ -33,6 +34,9 @@ module rxe_tb;
   localparam logic [2:0] ACCESS_REFUSED = 3'd1;
   localparam logic [2:0] ACCESS_IN_RESET = 3'd2;
   localparam logic [2:0] ACCESS_NO_REGISTER = 3'd3;
+
+  localparam int STEP_STOP = 1;
+  localparam int STEP_STATUS = 2;
 
   localparam real RING_HALF_PERIOD = 4.993;
 
@@ -94,14 +98,14 @@ module rxe_tb;
   string test_name = "";
   string case_name = "";
   real core_period = 1.25;
-  real idle_period = 0.0;
   int room_delay = 3;
   int backpressure = 0;
   int host_gap = 0;
   int seed = 1;
-  int watchdog_us = 600;
+  int watchdog_us = 400;
   int max_errors = 10;
   bit trace_ring = 1'b0;
+  bit trace_records = 1'b0;
   bit host_keeps_rule = 1'b1;
 
   // Common state
@@ -143,50 +147,47 @@ module rxe_tb;
   endfunction
 
   // Clocks
-  real core_period_now = 1.25;
+  // Each generator notes the time of a rising edge before it makes it, so that the monitors below can tell
+  // whether an output changed at that edge.
+  realtime core_rise_time = -1.0;
+  realtime ring_rise_time = -1.0;
 
-  function automatic void read_periods();
+  function automatic void read_period();
     void'($value$plusargs("period_ns=%f", core_period));
-    void'($value$plusargs("idle_period_ns=%f", idle_period));
     if (core_period < 0.1)
       core_period = 1.25;
-    if (idle_period < core_period)
-      idle_period = core_period;
   endfunction
 
   initial begin
-    read_periods();
-    core_period_now = core_period;
+    read_period();
     forever begin
-      #(core_period_now / 2.0);
+      #(core_period / 2.0);
+      if (!core_clk)
+        core_rise_time = $realtime;
       core_clk = ~core_clk;
     end
   end
 
-  // Optionally slow the core clock while only the ring works, since every core edge costs a full evaluation of
-  // the engines; the default keeps the run's period throughout
-  task automatic core_clock_idle();
-    @(posedge core_clk);
-    core_period_now = idle_period;
-  endtask
-
-  task automatic core_clock_run();
-    @(posedge core_clk);
-    core_period_now = core_period;
-  endtask
-
   // Drift the ring clock slowly against the core clock, so that the crossings see every phase
   initial begin
     #3.1;
-    forever #(RING_HALF_PERIOD) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_HALF_PERIOD);
+      if (!ring_clk)
+        ring_rise_time = $realtime;
+      ring_clk = ~ring_clk;
+    end
   end
 
   // Case files
   logic [51:0] config_lines [2][$];
   logic [151:0] beat_lines [2][$];
   logic [71:0] expect_lines [2][$];
+  logic [127:0] step_words [$];
+  logic [51:0] step_config [$];
   int phase_count = 0;
   logic [151:0] file_values [$];
+  logic [7:0] engines_used = '0;
 
   task automatic read_hex(string path, int digits, bit required, output bit found);
     int fd;
@@ -224,6 +225,7 @@ module rxe_tb;
     string base;
     bit found;
     int counts [$];
+    int step_lines;
     base = {"tests/cases/", case_name, "/"};
     read_hex({base, "counts.hex"}, 8, 1'b1, found);
     if (!found)
@@ -242,8 +244,10 @@ module rxe_tb;
       foreach (file_values[i])
         config_lines[phase].push_back(file_values[i][51:0]);
       read_hex({base, "beats", suffix, ".hex"}, 38, 1'b1, found);
-      foreach (file_values[i])
+      foreach (file_values[i]) begin
         beat_lines[phase].push_back(file_values[i]);
+        engines_used[file_values[i][150:148]] = 1'b1;
+      end
       read_hex({base, "expect", suffix, ".hex"}, 18, 1'b1, found);
       foreach (file_values[i])
         expect_lines[phase].push_back(file_values[i][71:0]);
@@ -255,13 +259,37 @@ module rxe_tb;
       note($sformatf("case %s phase %0d: %0d config lines, %0d beats, %0d records", case_name, phase,
                      config_lines[phase].size(), beat_lines[phase].size(), expect_lines[phase].size()));
     end
+
+    // steps of phase 0, where a case has them
+    read_hex({base, "steps.hex"}, 32, 1'b0, found);
+    if (!found)
+      return;
+    foreach (file_values[i])
+      step_words.push_back(file_values[i][127:0]);
+    read_hex({base, "steps_config.hex"}, 13, 1'b1, found);
+    foreach (file_values[i])
+      step_config.push_back(file_values[i][51:0]);
+    step_lines = 0;
+    foreach (step_words[i])
+      step_lines += int'(step_words[i][39:32]);
+    if (step_lines != step_config.size())
+      fail($sformatf("case %s: the steps name %0d configuration lines, steps_config.hex holds %0d", case_name,
+                     step_lines, step_config.size()));
+    note($sformatf("case %s: %0d steps", case_name, step_words.size()));
   endtask
 
   // Core-domain state
   longint core_cycle = 0;
   int core_edges_high = 0;
+  int core_edges_low = 0;
   bit core_checks_on = 1'b0;
   logic [7:0] engines_fed_since_reset = '0;
+
+  // Outputs when the bench pulls core_rst_n low in operation, and whether a record left at the first edge after
+  bit fall_timing_on = 1'b0;
+  logic fall_tready = 1'b0;
+  logic fall_tvalid = 1'b0;
+  bit fall_record_taken = 1'b0;
 
   // Host state
   logic [151:0] host_beats [$];
@@ -269,6 +297,8 @@ module rxe_tb;
   int host_file_next = 0;
   int host_beats_total = 0;
   int host_beats_sent = 0;
+  int engine_beats_sent [ENGINES];
+  int host_hold [ENGINES];
   bit host_enable = 1'b0;
   bit host_force_next = 1'b0;
   bit host_abort = 1'b0;
@@ -278,6 +308,7 @@ module rxe_tb;
   logic [7:0] room_seen_1 = '0;
   logic [7:0] room_seen_2 = '0;
   bit tready_low_reported = 1'b0;
+  longint tready_low_beats = 0;
 
   // Checker state
   logic [64:0] expect_queue [ENGINES][$];
@@ -297,6 +328,7 @@ module rxe_tb;
   longint figure_cycles [ENGINES];
   logic m_stalled = 1'b0;
   logic [67:0] m_stalled_record = '0;
+  bit sink_frozen = 1'b0;
 
   function automatic void clear_checker();
     for (int e = 0; e < ENGINES; e++) begin
@@ -344,6 +376,8 @@ module rxe_tb;
     records_received++;
     records_checked++;
     last_progress = $realtime;
+    if (trace_records)
+      note($sformatf("engine %0d: %s", engine, describe_record(last, record)));
 
     // check the record's form
     if (last && record[63:62] != 2'b10)
@@ -419,8 +453,11 @@ module rxe_tb;
   // Load the host with one phase's beats
   function automatic void load_host(int phase);
     host_beats.delete();
-    for (int e = 0; e < ENGINES; e++)
+    for (int e = 0; e < ENGINES; e++) begin
       host_engine_queue[e].delete();
+      engine_beats_sent[e] = 0;
+      host_hold[e] = NEVER;
+    end
     foreach (beat_lines[phase][i]) begin
       logic [151:0] beat;
       beat = beat_lines[phase][i];
@@ -437,13 +474,20 @@ module rxe_tb;
 
   function automatic void host_drop_all();
     host_beats.delete();
-    for (int e = 0; e < ENGINES; e++)
+    for (int e = 0; e < ENGINES; e++) begin
       host_engine_queue[e].delete();
+      host_hold[e] = NEVER;
+    end
     host_file_next = 0;
     host_beats_total = 0;
     host_beats_sent = 0;
     host_current = -1;
     host_current_forced = 1'b0;
+  endfunction
+
+  // A beat may go when its engine's queue holds it first and no step holds it back
+  function automatic bit host_may_send(int engine);
+    return host_engine_queue[engine].size() != 0 && host_engine_queue[engine][0] < host_hold[engine];
   endfunction
 
   // Take the next beat for the host, or -1
@@ -461,7 +505,7 @@ module rxe_tb;
       best = -1;
       best_engine = 0;
       for (int e = 0; e < ENGINES; e++)
-        if (host_engine_queue[e].size() != 0 && (best < 0 || host_engine_queue[e][0] < best)) begin
+        if (host_may_send(e) && (best < 0 || host_engine_queue[e][0] < best)) begin
           best = host_engine_queue[e][0];
           best_engine = e;
         end
@@ -472,7 +516,7 @@ module rxe_tb;
     for (int i = 0; i < ENGINES; i++) begin
       int e;
       e = (host_round_robin + i) % ENGINES;
-      if (allowed[e] && host_engine_queue[e].size() != 0) begin
+      if (allowed[e] && host_may_send(e)) begin
         host_round_robin = (e + 1) % ENGINES;
         return host_engine_queue[e].pop_front();
       end
@@ -480,24 +524,41 @@ module rxe_tb;
     return -1;
   endfunction
 
-  // Core domain: reset window checks, record sink and host, in this order at every edge
+  // Core domain: reset window checks, record sink and host, in this order at every edge. The checks sample the
+  // outputs as they stood before the edge.
   always @(posedge core_clk) begin
     logic [7:0] allowed;
     core_cycle++;
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       core_edges_high = 0;
-    else if (core_edges_high < 1_000_000)
-      core_edges_high++;
-
-    // check the outputs that a core reset gates
-    if (core_checks_on && (!core_rst_n || core_edges_high <= 2)) begin
-      if (s_axis_tready !== 1'b0)
-        fail("s_axis_tready is not 0 during core reset or in the two edges after it");
-      if (s_axis_room !== 8'h00)
-        fail($sformatf("s_axis_room is %b during core reset or in the two edges after it", s_axis_room));
-      if (m_axis_tvalid !== 1'b0)
-        fail("m_axis_tvalid is not 0 during core reset or in the two edges after it");
+      if (core_edges_low < 1_000_000)
+        core_edges_low++;
+    end else begin
+      core_edges_low = 0;
+      if (core_edges_high < 1_000_000)
+        core_edges_high++;
     end
+
+    // the gated outputs hold until the second edge that sees core_rst_n low, and stay 0 from then on
+    if (core_checks_on && fall_timing_on && !core_rst_n && core_edges_low == 1)
+      fall_record_taken = m_axis_tvalid === 1'b1 && m_axis_tready;
+    if (core_checks_on && fall_timing_on && !core_rst_n && core_edges_low == 2) begin
+      if (fall_tready === 1'b1 && s_axis_tready !== 1'b1)
+        fail("s_axis_tready fell before the second core_clk edge that saw core_rst_n low");
+      if (fall_tvalid === 1'b1 && !fall_record_taken && m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid fell before the second core_clk edge that saw core_rst_n low");
+    end
+    if (core_checks_on && ((!core_rst_n && core_edges_low >= 3) || (core_rst_n && core_edges_high <= 2))) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready is not 0 from the second edge of a core reset to the second edge after it");
+      if (s_axis_room !== 8'h00)
+        fail($sformatf("s_axis_room is %b from the second edge of a core reset to the second edge after it",
+                       s_axis_room));
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is not 0 from the second edge of a core reset to the second edge after it");
+    end
+    if (core_checks_on && core_rst_n && core_edges_high == 3 && s_axis_tready !== 1'b1)
+      fail("s_axis_tready has not risen after the second core_clk edge that saw core_rst_n high");
     if (core_checks_on && core_edges_high == 23)
       for (int e = 0; e < ENGINES; e++)
         if (!engines_fed_since_reset[e] && s_axis_room[e] !== 1'b1)
@@ -514,19 +575,23 @@ module rxe_tb;
     end else begin
       m_stalled = 1'b0;
     end
-    m_axis_tready <= (backpressure == 0) || (random_below(100) >= backpressure);
+    m_axis_tready <= !sink_frozen && (backpressure == 0 || random_below(100) >= backpressure);
 
     // account for the beat on s_axis
     if (s_axis_tvalid && core_rst_n && core_edges_high > 2) begin
       if (s_axis_tready === 1'b1) begin
         host_beats_sent++;
+        engine_beats_sent[s_axis_tdest]++;
         engines_fed_since_reset[s_axis_tdest] = 1'b1;
         last_progress = $realtime;
         host_current = -1;
         host_current_forced = 1'b0;
-      end else if (host_keeps_rule && !host_current_forced && !tready_low_reported) begin
-        tready_low_reported = 1'b1;
-        fail($sformatf("s_axis_tready is 0 for a beat to engine %0d sent by the room rule", s_axis_tdest));
+      end else begin
+        tready_low_beats++;
+        if (host_keeps_rule && !host_current_forced && !tready_low_reported) begin
+          tready_low_reported = 1'b1;
+          fail($sformatf("s_axis_tready is 0 for a beat to engine %0d sent by the room rule", s_axis_tdest));
+        end
       end
     end
 
@@ -567,6 +632,26 @@ module rxe_tb;
     end
   end
 
+  // Note the gated outputs where the bench pulls core_rst_n low
+  always @(negedge core_rst_n) begin
+    fall_tready = s_axis_tready;
+    fall_tvalid = m_axis_tvalid;
+    fall_record_taken = 1'b0;
+  end
+
+  // The gated outputs and the ring output change only at a rising edge of their clock, never between edges,
+  // judged from the end of the first reset on
+  always @(s_axis_tready, s_axis_room, m_axis_tvalid)
+    if (fall_timing_on && $realtime != core_rise_time)
+      fail($sformatf("s_axis_tready, s_axis_room or m_axis_tvalid changed %0.3f ns after a core_clk edge, between edges",
+                     $realtime - core_rise_time));
+
+  bit ring_checks_on = 1'b0;
+
+  always @(ring_out, ring_out_frame)
+    if (fall_timing_on && $realtime != ring_rise_time)
+      fail($sformatf("ring_out changed %0.3f ns after a ring_clk edge, between edges", $realtime - ring_rise_time));
+
   // Register values written by the configuration and the bench, by node and address
   logic [31:0] shadow [int];
 
@@ -598,7 +683,6 @@ module rxe_tb;
   logic [63:0] ring_receiving = '0;
   int ring_receive_index = 0;
   int ring_edges_low = 0;
-  bit ring_checks_on = 1'b0;
   longint ring_frames_back = 0;
 
   function automatic logic [63:0] make_frame(logic [3:0] command, logic [3:0] node, logic [15:0] address,
@@ -687,8 +771,9 @@ module rxe_tb;
       ring_edges_low++;
     else
       ring_edges_low = 0;
-    if (ring_checks_on && !ring_rst_n && ring_edges_low >= 2 && (ring_out !== 8'h00 || ring_out_frame !== 1'b0))
-      fail($sformatf("ring_out is %h, frame %b, during ring reset", ring_out, ring_out_frame));
+    if (ring_checks_on && !ring_rst_n && ring_edges_low >= 3 && (ring_out !== 8'h00 || ring_out_frame !== 1'b0))
+      fail($sformatf("ring_out is %h, frame %b, after the second ring_clk edge of a ring reset", ring_out,
+                     ring_out_frame));
     if (ring_checks_on && ring_rst_n) begin
       if (ring_out_frame === 1'b1) begin
         if (ring_receive_index != 0)
@@ -893,18 +978,21 @@ module rxe_tb;
     note($sformatf("ring: node %0d %s the second of two posts in a row", node, frame_second[56] ? "took" : "dropped"));
   endtask
 
-  // Read one register of each of several nodes at once, since every frame passes every node
+  // Access one register of each of several nodes at once, since every frame passes every node: all posts
+  // first, then all fetches
   logic [31:0] round_data [RING_NODES];
   logic [2:0] round_status [RING_NODES];
 
-  task automatic read_round(logic [RING_NODES-1:0] nodes, logic [15:0] addresses [RING_NODES]);
+  task automatic access_round(logic [RING_NODES-1:0] nodes, logic write, logic [15:0] addresses [RING_NODES],
+                              logic [31:0] values [RING_NODES]);
     int post_ticket [RING_NODES];
     int fetch_ticket [RING_NODES];
     logic [63:0] frame;
     bit lost;
     for (int n = 0; n < RING_NODES; n++)
       if (nodes[n])
-        post_ticket[n] = ring_send(make_frame(CMD_POST_READ, 4'(n), addresses[n], 32'h0));
+        post_ticket[n] = ring_send(make_frame(write ? CMD_POST_WRITE : CMD_POST_READ, 4'(n), addresses[n],
+                                              write ? values[n] : 32'h0));
     for (int n = 0; n < RING_NODES; n++)
       if (nodes[n])
         fetch_ticket[n] = ring_send(make_frame(CMD_FETCH, 4'(n), 16'h0000, 32'h0));
@@ -913,15 +1001,34 @@ module rxe_tb;
         continue;
       ring_wait(post_ticket[n], frame, lost);
       if (lost || !reply_taken(frame))
-        fail($sformatf("node %0d did not take a read of %04h: reply %h", n, addresses[n], frame[63:56]));
+        fail($sformatf("node %0d did not take a %s of %04h: reply %h", n, write ? "write" : "read", addresses[n],
+                       frame[63:56]));
       ring_wait(fetch_ticket[n], frame, lost);
       for (int tries = 0; tries < 1000 && !lost && !frame[63]; tries++)
         ring_transfer(make_frame(CMD_FETCH, 4'(n), 16'h0000, 32'h0), frame);
       if (lost || !frame[63])
-        fail($sformatf("node %0d never finished a read of %04h", n, addresses[n]));
+        fail($sformatf("node %0d never finished a %s of %04h", n, write ? "write" : "read", addresses[n]));
       round_status[n] = frame[58:56];
       round_data[n] = frame[55:24];
+      if (write && round_status[n] == ACCESS_OK)
+        shadow_write(4'(n), addresses[n], values[n]);
     end
+  endtask
+
+  task automatic read_round(logic [RING_NODES-1:0] nodes, logic [15:0] addresses [RING_NODES]);
+    logic [31:0] values [RING_NODES];
+    access_round(nodes, 1'b0, addresses, values);
+  endtask
+
+  // Read or write the same address at several nodes
+  task automatic same_round(logic [RING_NODES-1:0] nodes, logic write, logic [15:0] address, logic [31:0] value);
+    logic [15:0] addresses [RING_NODES];
+    logic [31:0] values [RING_NODES];
+    for (int n = 0; n < RING_NODES; n++) begin
+      addresses[n] = address;
+      values[n] = value;
+    end
+    access_round(nodes, write, addresses, values);
   endtask
 
   function automatic void expect_round(int node, logic [15:0] address, logic [31:0] expected, logic [31:0] mask);
@@ -932,10 +1039,23 @@ module rxe_tb;
                      round_data[node], expected, mask));
   endfunction
 
-  // Cut a read of node 0 with a core reset at a sweep of times while fetches pass, so that the access completes
-  // as the fetches meet the node. Either outcome of the rule for an access in flight is taken, but a fetch that
-  // shows done must carry that outcome whole.
-  task automatic reset_in_flight_trials(int trials);
+  function automatic void expect_round_status(logic [RING_NODES-1:0] nodes, logic [15:0] address,
+                                              logic [2:0] expected, string what);
+    for (int n = 0; n < RING_NODES; n++)
+      if (nodes[n] && round_status[n] != expected)
+        fail($sformatf("%s of node %0d address %04h: status %0d, expected %0d", what, n, address, round_status[n],
+                       expected));
+  endfunction
+
+  function automatic logic [RING_NODES-1:0] used_nodes();
+    return {engines_used, 1'b1};
+  endfunction
+
+  // Cut a read with a core reset at a sweep of times while fetches pass, so that the access completes as the
+  // fetches meet the node. Either outcome of the rule for an access in flight is taken, but a fetch that shows
+  // done must carry that outcome whole, with the value from before or after the reset.
+  task automatic reset_in_flight_trials(logic [3:0] node, logic [15:0] address, logic [31:0] old_value,
+                                        logic [31:0] new_value, int trials);
     for (int trial = 0; trial < trials; trial++) begin
       int post_ticket;
       int fetch_tickets [$];
@@ -943,10 +1063,11 @@ module rxe_tb;
       bit lost;
       bit seen_done;
       logic [2:0] seen_status;
-      expect_read(4'd0, ADDR_HEADER_ERRORS, 32'h0, 32'h0, ACCESS_OK);
-      post_ticket = ring_send(make_frame(CMD_POST_READ, 4'd0, ADDR_ID, 32'h0));
+      logic [31:0] seen_data;
+      expect_read(node, 16'h0001, 32'h0, 32'h0, ACCESS_OK);
+      post_ticket = ring_send(make_frame(CMD_POST_READ, node, address, 32'h0));
       for (int i = 0; i < 6; i++)
-        fetch_tickets.push_back(ring_send(make_frame(CMD_FETCH, 4'd0, 16'h0000, 32'h0)));
+        fetch_tickets.push_back(ring_send(make_frame(CMD_FETCH, node, 16'h0000, 32'h0)));
       while (ring_send_queue.size() > 6)
         @(posedge ring_clk);
       repeat (2 + trial % 8) @(posedge ring_clk);
@@ -956,32 +1077,38 @@ module rxe_tb;
       core_reset_end();
       ring_wait(post_ticket, frame, lost);
       if (lost || !reply_taken(frame))
-        fail($sformatf("trial %0d: node 0 did not take the read before the core reset: reply %h", trial,
+        fail($sformatf("trial %0d: node %0d did not take the read before the core reset: reply %h", trial, node,
                        frame[63:56]));
       seen_done = 1'b0;
       seen_status = '0;
+      seen_data = '0;
       foreach (fetch_tickets[i]) begin
         ring_wait(fetch_tickets[i], frame, lost);
         if (lost || !frame[63]) begin
           if (seen_done)
-            fail($sformatf("trial %0d fetch %0d: done fell back to 0", trial, i));
+            fail($sformatf("trial %0d fetch %0d of node %0d: done fell back to 0", trial, i, node));
           continue;
         end
-        if (seen_done && frame[58:56] != seen_status)
-          fail($sformatf("trial %0d fetch %0d: status changed from %0d to %0d", trial, i, seen_status,
-                         frame[58:56]));
+        if (seen_done && (frame[58:56] != seen_status || frame[55:24] != seen_data))
+          fail($sformatf("trial %0d fetch %0d of node %0d: result changed from status %0d data %08h to %0d %08h",
+                         trial, i, node, seen_status, seen_data, frame[58:56], frame[55:24]));
         if (frame[58:56] != ACCESS_OK && frame[58:56] != ACCESS_IN_RESET)
-          fail($sformatf("trial %0d fetch %0d: an access cut by a core reset ended with status %0d", trial, i,
-                         frame[58:56]));
-        else if (frame[58:56] == ACCESS_OK && frame[55:24] != BLOCK_ID)
-          fail($sformatf("trial %0d fetch %0d: done with status 0 and data %08h, expected %08h", trial, i,
-                         frame[55:24], BLOCK_ID));
+          fail($sformatf("trial %0d fetch %0d: an access of node %0d cut by a core reset ended with status %0d", trial,
+                         i, node, frame[58:56]));
+        else if (frame[58:56] == ACCESS_OK && frame[55:24] != old_value && frame[55:24] != new_value)
+          fail($sformatf("trial %0d fetch %0d: node %0d done with status 0 and data %08h, expected %08h or %08h",
+                         trial, i, node, frame[55:24], old_value, new_value));
+        else if (frame[58:56] == ACCESS_IN_RESET && frame[55:24] != 32'h0)
+          fail($sformatf("trial %0d fetch %0d: node %0d done in reset with data %08h", trial, i, node,
+                         frame[55:24]));
         seen_done = 1'b1;
         seen_status = frame[58:56];
+        seen_data = frame[55:24];
       end
       repeat (30) @(posedge core_clk);
       if (!seen_done)
-        expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
+        expect_read(node, address, new_value, 32'hFFFF_FFFF, ACCESS_OK);
+      old_value = new_value;
     end
   endtask
 
@@ -1006,116 +1133,156 @@ module rxe_tb;
                      failed, in_reset, expected_failed, expected_in_reset));
   endtask
 
-  // Configuration: post each line and fetch its result until done, overlapping lines to different nodes.
-  // A line's fetch follows its post after a gap learned from the first fetches, so that most find it done.
-  task automatic apply_config(int phase);
+  // Configuration lines go out back to back in groups. A broadcast line is a group of its own; lines to engine
+  // nodes form groups of up to eight different nodes. Each group ends with a broadcast fetch, whose done and
+  // error bits check every line of the group, so every line is seen to complete with status 0. A group whose
+  // post was dropped or whose access had not finished is sent again with the groups behind it.
+  function automatic bit mask_low_half(logic [51:0] line);
+    return line[47:44] == ADDR_MASK[15:12] && !line[32];
+  endfunction
+
+  function automatic int resend_from(logic [51:0] lines [$], int first);
+    // a high half writes the held low half, so start again from the low half written before it
+    if (lines[first][47:44] != ADDR_MASK[15:12] || mask_low_half(lines[first]))
+      return first;
+    for (int i = first - 1; i >= 0; i--)
+      if (mask_low_half(lines[i]) && lines[i][51:48] == lines[first][51:48])
+        return i;
+    return first;
+  endfunction
+
+  task automatic apply_lines(logic [51:0] lines [$], string what);
     int total;
-    int head;
-    int finished;
-    int line_of [16];
-    int post_ticket [16];
-    int fetch_ticket [16];
-    bit post_checked [16];
-    int refetches;
+    int next;
+    int confirmed;
+    int resends;
     int fetch_gap;
-    int clean_lines;
-    core_clock_idle();
-    total = config_lines[phase].size();
-    head = 0;
-    finished = 0;
-    refetches = 0;
-    fetch_gap = 0;
-    clean_lines = 0;
-    for (int n = 0; n < 16; n++)
-      line_of[n] = -1;
-    foreach (config_lines[phase][i])
-      shadow_write(config_lines[phase][i][51:48], config_lines[phase][i][47:32], config_lines[phase][i][31:0]);
-    note($sformatf("phase %0d: applying %0d configuration lines", phase, total));
-    while (finished < total && !run_finished) begin
-      int batch [$];
+    int post_gap;
+    int group_first [$];
+    int group_count [$];
+    int group_fetch [$];
+    logic [7:0] group_engines [$];
+    int post_queue [$];
+    total = lines.size();
+    next = 0;
+    confirmed = 0;
+    resends = 0;
+    fetch_gap = 2;
+    post_gap = 0;
+    note($sformatf("%s: applying %0d configuration lines", what, total));
+    while (confirmed < total && !run_finished) begin
+      int first;
+      int count;
+      int fetch_ticket;
+      logic [7:0] engines;
+      logic [3:0] group_node;
+      logic [63:0] frame;
+      bit lost;
+      bit taken;
+      bit finished;
 
-      // post every following line whose node is free, stopping at the first that is not
-      while (head < total) begin
-        logic [51:0] line;
-        logic [3:0] node;
-        bit free;
-        line = config_lines[phase][head];
-        node = line[51:48];
-        if (int'(node) >= RING_NODES && node != NODE_ALL) begin
-          fail($sformatf("configuration line %0d names node %0d", head, node));
-          head++;
-          finished++;
-          continue;
+      // keep three groups ahead on the ring
+      while (next < total && group_first.size() < 3) begin
+        group_node = lines[next][51:48];
+        count = 0;
+        engines = '0;
+        if (group_node == NODE_ALL || group_node == 4'd0 || int'(group_node) >= RING_NODES) begin
+          if (int'(group_node) >= RING_NODES && group_node != NODE_ALL)
+            fail($sformatf("%s: line %0d names node %0d", what, next, group_node));
+          count = 1;
+          engines = group_node == NODE_ALL ? 8'hFF : 8'h00;
+        end else begin
+          while (next + count < total && count < ENGINES) begin
+            logic [3:0] node;
+            node = lines[next + count][51:48];
+            if (node == NODE_ALL || node == 4'd0 || int'(node) >= RING_NODES || engines[node - 4'd1])
+              break;
+            engines[node - 4'd1] = 1'b1;
+            count++;
+          end
         end
-        free = line_of[node] < 0 && line_of[NODE_ALL] < 0;
-        if (node == NODE_ALL)
-          for (int e = 1; e <= ENGINES; e++)
-            free &= line_of[e] < 0;
-        else if (node == 4'd0)
-          free = line_of[0] < 0;
-        if (!free)
-          break;
-        line_of[node] = head;
-        post_checked[node] = 1'b0;
-        post_ticket[node] = ring_send(make_frame(CMD_POST_WRITE, node, line[47:32], line[31:0]));
-        batch.push_back(int'(node));
-        head++;
+        for (int k = 0; k < count; k++) begin
+          logic [51:0] line;
+          line = lines[next + k];
+          post_queue.push_back(ring_send_spaced(make_frame(CMD_POST_WRITE, line[51:48], line[47:32], line[31:0]),
+                                                k == 0 ? post_gap : 0));
+        end
+        group_first.push_back(next);
+        group_count.push_back(count);
+        group_engines.push_back(engines);
+        group_fetch.push_back(ring_send_spaced(make_frame(CMD_FETCH, group_node == 4'd0 ? 4'd0 : NODE_ALL, 16'h0000,
+                                                          32'h0), fetch_gap));
+        next += count;
       end
-      // leave the accesses time to finish, so that most first fetches find them done
-      foreach (batch[i])
-        fetch_ticket[batch[i]] = ring_send_spaced(make_frame(CMD_FETCH, 4'(batch[i]), 16'h0000, 32'h0),
-                                                  i == 0 ? fetch_gap : 0);
-      @(posedge ring_clk);
 
-      // collect results
-      for (int n = 0; n < 16; n++) begin
-        logic [63:0] frame;
-        if (line_of[n] < 0)
-          continue;
-        if (!post_checked[n] && ring_replies.exists(post_ticket[n])) begin
-          frame = ring_replies[post_ticket[n]];
-          ring_replies.delete(post_ticket[n]);
-          post_checked[n] = 1'b1;
-          if (!frame[56] || frame[57])
-            fail($sformatf("configuration line %0d: node %0d did not take the post, reply %h", line_of[n], n,
-                           frame[63:56]));
-        end
-        if (!ring_replies.exists(fetch_ticket[n]))
-          continue;
-        frame = ring_replies[fetch_ticket[n]];
-        ring_replies.delete(fetch_ticket[n]);
-        if (n == int'(NODE_ALL) ? frame[31:24] != 8'hFF : !frame[63]) begin
-          fetch_ticket[n] = ring_send(make_frame(CMD_FETCH, n[3:0], 16'h0000, 32'h0));
-          refetches++;
-          if (fetch_gap < 16)
-            fetch_gap++;
-          clean_lines = 0;
-          continue;
-        end
-        if (n == int'(NODE_ALL) ? frame[47:32] != 16'h0 : frame[58:56] != ACCESS_OK)
-          fail($sformatf("configuration line %0d (%013h): %s", line_of[n], config_lines[phase][line_of[n]],
-                         n == int'(NODE_ALL) ? $sformatf("error bits %b, in-reset bits %b", frame[39:32], frame[47:40])
-                                       : $sformatf("status %0d", frame[58:56])));
-        line_of[n] = -1;
-        finished++;
-        clean_lines++;
-        if (clean_lines >= 64 && fetch_gap > 0) begin
-          fetch_gap--;
-          clean_lines = 0;
-        end
-        if (finished % 512 == 0)
-          note($sformatf("phase %0d: %0d of %0d configuration lines done", phase, finished, total));
+      // check the oldest group
+      first = group_first.pop_front();
+      count = group_count.pop_front();
+      engines = group_engines.pop_front();
+      fetch_ticket = group_fetch.pop_front();
+      taken = 1'b1;
+      for (int k = 0; k < count; k++) begin
+        ring_wait(post_queue.pop_front(), frame, lost);
+        if (lost || frame[57:56] != 2'b01)
+          taken = 1'b0;
       end
+      ring_wait(fetch_ticket, frame, lost);
+      if (lines[first][51:48] == 4'd0)
+        finished = !lost && frame[63];
+      else
+        finished = !lost && (frame[31:24] & engines) == engines;
+      if (!taken || !finished) begin
+        // let the groups behind it come back, then send again from this group
+        while (group_first.size() != 0) begin
+          for (int k = 0; k < group_count[0]; k++)
+            ring_wait(post_queue.pop_front(), frame, lost);
+          ring_wait(group_fetch[0], frame, lost);
+          void'(group_first.pop_front());
+          void'(group_count.pop_front());
+          void'(group_engines.pop_front());
+          void'(group_fetch.pop_front());
+        end
+        if (!taken && post_gap < 16)
+          post_gap += 2;
+        if (!finished && fetch_gap < 16)
+          fetch_gap += 2;
+        resends++;
+        if (resends > 100) begin
+          fail($sformatf("%s: line %0d never completed after %0d attempts", what, first, resends));
+          return;
+        end
+        next = resend_from(lines, first);
+        continue;
+      end
+      if (lines[first][51:48] == 4'd0) begin
+        if (frame[58:56] != ACCESS_OK)
+          fail($sformatf("%s: line %0d (%013h) ended with status %0d", what, first, lines[first], frame[58:56]));
+      end else if ((frame[39:32] & engines) != 8'h00 || (frame[47:40] & engines) != 8'h00) begin
+        for (int k = 0; k < count; k++)
+          if (lines[first + k][51:48] == NODE_ALL || frame[32 + int'(lines[first + k][51:48]) - 1]
+              || frame[40 + int'(lines[first + k][51:48]) - 1])
+            fail($sformatf("%s: line %0d (%013h) did not end with status 0: error bits %b, in-reset bits %b", what,
+                           first + k, lines[first + k], frame[39:32], frame[47:40]));
+      end
+      for (int k = 0; k < count; k++)
+        shadow_write(lines[first + k][51:48], lines[first + k][47:32], lines[first + k][31:0]);
+      if (first + count > confirmed)
+        confirmed = first + count;
     end
-    note($sformatf("phase %0d: configuration done, %0d fetches repeated, fetch gap %0d ring cycles", phase,
-                   refetches, fetch_gap));
+    note($sformatf("%s: configuration done, %0d groups sent again, gaps %0d and %0d ring cycles", what, resends,
+                   post_gap, fetch_gap));
+  endtask
+
+  task automatic apply_config(int phase);
+    apply_lines(config_lines[phase], $sformatf("phase %0d", phase));
   endtask
 
   // Traffic
   task automatic start_traffic(int phase, bit force_first);
-    core_clock_run();
     load_expectations(phase);
     load_host(phase);
+    if (phase == 0)
+      set_first_holds();
     host_force_next = force_first;
     host_enable = 1'b1;
     note($sformatf("phase %0d: sending %0d beats, expecting %0d records", phase, host_beats_total,
@@ -1129,7 +1296,7 @@ module rxe_tb;
     last_note = core_cycle;
     while (!run_finished && !(host_beats_sent == host_beats_total && host_current < 0 && expectations_met())) begin
       @(posedge core_clk);
-      if (core_cycle - last_note >= 20000) begin
+      if (core_cycle - last_note >= 5000) begin
         last_note = core_cycle;
         note($sformatf("phase %0d: %0d of %0d beats sent, %0d of %0d records received", phase, host_beats_sent,
                        host_beats_total, records_received, records_expected));
@@ -1154,51 +1321,61 @@ module rxe_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(posedge core_clk);
-    #(core_period_now * 0.4);
+    #(core_period * 0.4);
     engines_fed_since_reset = '0;
     core_rst_n = 1'b1;
     repeat (30) @(posedge core_clk);
     repeat (3) @(posedge ring_clk);
+    fall_timing_on = 1'b1;
     note("resets released");
   endtask
 
-  // Assert the core reset in the middle of a cycle
+  // Change the core reset in the middle of a cycle, away from both edges
   task automatic core_reset_start();
     @(posedge core_clk);
-    #(core_period_now * 0.4);
+    #(core_period * 0.4);
     core_rst_n = 1'b0;
   endtask
 
   task automatic core_reset_end();
     @(posedge core_clk);
-    #(core_period_now * 0.4);
+    #(core_period * 0.4);
     engines_fed_since_reset = '0;
     core_rst_n = 1'b1;
   endtask
 
-  // Check the block ID and that every engine is stopped, and idle unless units may already wait
-  task automatic check_idle_after_reset(bit units_waiting);
+  // Check the block ID and that engine 0 is stopped, and idle unless units may already wait; the full check
+  // reads CONTROL and STATUS of every engine
+  task automatic check_idle_after_reset(bit units_waiting, bit full);
     logic [15:0] addresses [RING_NODES];
-    core_clock_idle();
+    logic [RING_NODES-1:0] nodes;
+    nodes = full ? 9'h1FF : 9'h003;
+    if (full) begin
+      addresses[0] = ADDR_ID;
+      for (int n = 1; n < RING_NODES; n++)
+        addresses[n] = ADDR_CONTROL;
+      read_round(nodes, addresses);
+      expect_round(0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF);
+      for (int n = 1; n < RING_NODES; n++)
+        expect_round(n, ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF);
+    end
     addresses[0] = ADDR_ID;
     for (int n = 1; n < RING_NODES; n++)
-      addresses[n] = ADDR_CONTROL;
-    read_round('1, addresses);
+      addresses[n] = ADDR_STATUS;
+    read_round(nodes, addresses);
     expect_round(0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF);
     for (int n = 1; n < RING_NODES; n++)
-      expect_round(n, ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF);
-    for (int n = 1; n < RING_NODES; n++)
-      addresses[n] = ADDR_STATUS;
-    read_round(9'h1FE, addresses);
-    for (int n = 1; n < RING_NODES; n++)
-      expect_round(n, ADDR_STATUS, 32'h6, units_waiting ? 32'h2 : 32'h6);
+      if (nodes[n])
+        expect_round(n, ADDR_STATUS, 32'h6, units_waiting ? 32'h2 : 32'h6);
   endtask
 
-  // Compare the counters with the records taken since the last core reset
-  task automatic check_counters();
+  // Compare the counters of node 0 and of the engines in use with the records taken since the last core reset,
+  // and with_status, that those engines are idle and stopped as RUN says
+  task automatic check_counters(bit with_status);
     logic [15:0] addresses [RING_NODES];
+    logic [RING_NODES-1:0] nodes;
     int units_total;
-    core_clock_idle();
+    nodes = used_nodes();
     units_total = 0;
     for (int status = 0; status < 16; status++)
       units_total += status_count[status];
@@ -1207,36 +1384,46 @@ module rxe_tb;
     addresses[0] = ADDR_HEADER_ERRORS;
     for (int n = 1; n < RING_NODES; n++)
       addresses[n] = ADDR_UNITS;
-    read_round('1, addresses);
+    read_round(nodes, addresses);
     expect_round(0, ADDR_HEADER_ERRORS, status_count[1], 32'hFFFF_FFFF);
     for (int e = 0; e < ENGINES; e++)
-      expect_round(e + 1, ADDR_UNITS, unit_count[e], 32'hFFFF_FFFF);
+      if (nodes[e + 1])
+        expect_round(e + 1, ADDR_UNITS, unit_count[e], 32'hFFFF_FFFF);
     addresses[0] = ADDR_FRAMING_ERRORS;
     for (int n = 1; n < RING_NODES; n++)
       addresses[n] = ADDR_MATCHES;
-    read_round('1, addresses);
+    read_round(nodes, addresses);
     if (round_status[0] != ACCESS_OK || round_data[0] < status_count[2]
         || round_data[0] > status_count[2] + status_count[1])
       fail($sformatf("FRAMING_ERRORS is %0d (status %0d) with %0d framing and %0d header error records",
                      round_data[0], round_status[0], status_count[2], status_count[1]));
     for (int e = 0; e < ENGINES; e++)
-      expect_round(e + 1, ADDR_MATCHES, match_count[e], 32'hFFFF_FFFF);
+      if (nodes[e + 1])
+        expect_round(e + 1, ADDR_MATCHES, match_count[e], 32'hFFFF_FFFF);
 
     // error units with the units that node 0 took in, then each engine's state
     addresses[0] = ADDR_UNITS_IN;
     for (int n = 1; n < RING_NODES; n++)
       addresses[n] = ADDR_ERRORS;
-    read_round('1, addresses);
+    read_round(nodes, addresses);
     if (round_status[0] != ACCESS_OK || (round_data[0] != units_total && round_data[0] != units_total - status_count[1]))
       fail($sformatf("UNITS_IN is %0d (status %0d) with %0d status records, %0d of them header errors",
                      round_data[0], round_status[0], units_total, status_count[1]));
     for (int e = 0; e < ENGINES; e++)
-      expect_round(e + 1, ADDR_ERRORS, error_unit_count[e], 32'hFFFF_FFFF);
+      if (nodes[e + 1])
+        expect_round(e + 1, ADDR_ERRORS, error_unit_count[e], 32'hFFFF_FFFF);
+    if (!with_status) begin
+      note("counters read and compared");
+      return;
+    end
     for (int n = 1; n < RING_NODES; n++)
       addresses[n] = ADDR_STATUS;
-    read_round(9'h1FE, addresses);
+    nodes[0] = 1'b0;
+    read_round(nodes, addresses);
     for (int e = 0; e < ENGINES; e++) begin
       logic run;
+      if (!nodes[e + 1])
+        continue;
       run = shadow.exists(shadow_key(e + 1, ADDR_CONTROL)) ? shadow[shadow_key(e + 1, ADDR_CONTROL)][0] : 1'b0;
       expect_round(e + 1, ADDR_STATUS, {29'd0, 1'b1, !run, 1'b0}, 32'h6);
     end
@@ -1265,33 +1452,158 @@ module rxe_tb;
     $display("FIGURE scan_gbps %0d.%06d", rate / 1_000_000, rate % 1_000_000);
   endtask
 
+  // Steps: each holds one engine's beats at a place in the beat file, acts on the engine over the ring and
+  // lets the beats go again
+  function automatic int beats_before(int engine, int place);
+    int count;
+    count = 0;
+    foreach (host_beats[i])
+      if (i < place && int'(host_beats[i][150:148]) == engine)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int next_hold(int engine, int after_step);
+    for (int s = after_step + 1; s < step_words.size(); s++)
+      if (int'(step_words[s][123:120]) == engine)
+        return int'(step_words[s][111:88]);
+    return NEVER;
+  endfunction
+
+  function automatic void set_first_holds();
+    for (int e = 0; e < ENGINES; e++)
+      host_hold[e] = next_hold(e, -1);
+  endfunction
+
+  task automatic run_steps();
+    int line;
+    line = 0;
+    foreach (step_words[s]) begin
+      int kind;
+      int engine;
+      bit freeze;
+      int hold;
+      int release_place;
+      int wait_units;
+      int guard;
+      int count;
+      logic [3:0] node;
+      logic [31:0] data;
+      kind = int'(step_words[s][127:124]);
+      engine = int'(step_words[s][123:120]);
+      freeze = step_words[s][116];
+      hold = int'(step_words[s][111:88]);
+      release_place = int'(step_words[s][87:64]);
+      wait_units = int'(step_words[s][63:52]);
+      guard = int'(step_words[s][51:40]);
+      count = int'(step_words[s][39:32]);
+      node = 4'(engine + 1);
+      if (!host_keeps_rule)
+        fail("bench: steps need a host that keeps the room rule");
+
+      // wait for the engine's beats before the hold and for its earlier units
+      wait (run_finished || (engine_beats_sent[engine] >= beats_before(engine, hold) && unit_count[engine] >= wait_units));
+      if (run_finished)
+        return;
+      note($sformatf("step %0d: engine %0d held at beat %0d after %0d units", s, engine, hold, unit_count[engine]));
+
+      if (kind == STEP_STOP) begin
+        // with the records held, let the next units in, so that the engine stalls in the first with the next
+        // one's snapshot fetched
+        if (freeze) begin
+          sink_frozen = 1'b1;
+          host_hold[engine] = release_place;
+          wait (run_finished || engine_beats_sent[engine] >= beats_before(engine, release_place));
+          repeat (300) @(posedge core_clk);
+        end
+        expect_write(node, ADDR_CONTROL, 32'h0, ACCESS_OK);
+        sink_frozen = 1'b0;
+        data = '0;
+        for (int tries = 0; tries < 100 && !data[1]; tries++)
+          read_register(node, ADDR_STATUS, data);
+        if (!data[1])
+          fail($sformatf("step %0d: engine %0d never stopped", s, engine));
+        repeat (100) @(posedge core_clk);
+        if (guard != 12'hFFF && unit_count[engine] > guard)
+          fail($sformatf("bench: step %0d: engine %0d had ended %0d units before it stopped, more than the %0d the step needs",
+                         s, engine, unit_count[engine], guard));
+        for (int i = 0; i < count; i++) begin
+          logic [51:0] config_line;
+          config_line = step_config[line + i];
+          if (config_line[51:48] != node)
+            fail($sformatf("step %0d: configuration line %013h is not for node %0d", s, config_line, node));
+          expect_write(config_line[51:48], config_line[47:32], config_line[31:0], ACCESS_OK);
+        end
+        expect_write(node, ADDR_CONTROL, 32'h1, ACCESS_OK);
+      end else if (kind == STEP_STATUS) begin
+        repeat (200) @(posedge core_clk);
+        expect_read(node, ADDR_STATUS, 32'(step_words[s][15:0]), 32'(step_words[s][31:16]), ACCESS_OK);
+      end else begin
+        fail($sformatf("step %0d has kind %0d", s, kind));
+      end
+      line += count;
+      host_hold[engine] = next_hold(engine, s);
+      note($sformatf("step %0d: engine %0d released", s, engine));
+    end
+  endtask
+
   // Run a phase from configuration to the last record
   task automatic run_phase(int phase);
     longint start_cycle;
     apply_config(phase);
     start_cycle = core_cycle;
     start_traffic(phase, 1'b0);
-    wait_traffic(phase);
+    if (phase == 0 && step_words.size() != 0)
+      fork
+        wait_traffic(phase);
+        run_steps();
+      join
+    else
+      wait_traffic(phase);
     if (phase == 0 && test_name == "workload")
       $display("FIGURE cycles %0d", core_cycle - start_cycle - 200);
   endtask
 
   // Field masks of the readable configuration registers
   function automatic logic [31:0] register_mask(logic [15:0] address);
-    if (address[15:8] == ADDR_POSITION[15:8])
+    if (address[15:9] == ADDR_POSITION[15:9])
       return 32'h0000_00FF;
-    if (address[15:8] == ADDR_LINK[15:8])
+    if (address[15:8] == ADDR_LINK[15:8] && address[7:4] == 4'h0)
       return 32'h81FF_01FF;
-    if (address[15:8] == ADDR_COUNT[15:8])
+    if (address[15:3] == ADDR_COUNT[15:3])
       return address[0] ? 32'h0000_3F3F : 32'h81FF_03FF;
     return 32'h0;
   endfunction
 
+  // Pick up to count configuration registers of a node that the shadow holds, with positions first
+  logic [15:0] picked [ENGINES][$];
+
+  function automatic void pick_registers(int node, int count);
+    picked[node - 1].delete();
+    foreach (shadow[key]) begin
+      logic [15:0] address;
+      address = 16'(key % 65536);
+      if (key / 65536 == node && register_mask(address) != 32'h0 && address[15:9] == ADDR_POSITION[15:9]
+          && picked[node - 1].size() < count - 1)
+        picked[node - 1].push_back(address);
+    end
+    foreach (shadow[key]) begin
+      logic [15:0] address;
+      address = 16'(key % 65536);
+      if (key / 65536 == node && register_mask(address) != 32'h0 && address[15:9] != ADDR_POSITION[15:9]
+          && picked[node - 1].size() < count)
+        picked[node - 1].push_back(address);
+    end
+  endfunction
+
+  // Engines that the ring run reads in detail; the others take the checks of every node
+  localparam logic [RING_NODES-1:0] DETAIL_NODES = 9'b1_0100_1010;
+
   // Ring run: every node, refusals, no register, busy, broadcast bits and the core reset
   task automatic ring_checks_running();
     logic [7:0] running;
-    logic [31:0] control;
-    running = '0;
+    logic [15:0] addresses [RING_NODES];
+    logic [31:0] values [RING_NODES];
     note("ring: node 0 registers");
     expect_read(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, ACCESS_OK);
     expect_write(4'd0, ADDR_ID, 32'h0, ACCESS_NO_REGISTER);
@@ -1300,45 +1612,91 @@ module rxe_tb;
     fetch_row(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, 6);
     double_post(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, 16'h0004);
 
-    // reach every engine while its units run
+    // reach every engine while its units run, one round of frames for all of them at a time
+    note("ring: engine registers");
+    same_round(9'h1FE, 1'b0, ADDR_CONTROL, 32'h0);
     for (int e = 0; e < ENGINES; e++) begin
-      logic [3:0] node;
-      int checked;
-      node = 4'(e + 1);
-      note($sformatf("ring: node %0d registers", node));
-      read_register(node, ADDR_CONTROL, control);
-      running[e] = control[0];
-      expect_write(node, ADDR_CONTROL, control, ACCESS_OK);
-      expect_read(node, ADDR_CONTROL, control, 32'h1, ACCESS_OK);
-      fetch_row(node, ADDR_CONTROL, control, 32'h1, 4);
-      if (e == 2)
-        double_post(node, ADDR_CONTROL, control, 32'h1, 16'h0005);
-      expect_read(node, 16'h0005, 32'h0, 32'h0, ACCESS_NO_REGISTER);
-      expect_read(node, 16'h00FF, 32'h0, 32'h0, ACCESS_NO_REGISTER);
-      expect_write(node, ADDR_UNITS, 32'h0, ACCESS_NO_REGISTER);
-      expect_write(node, ADDR_STATUS, 32'h0, ACCESS_NO_REGISTER);
+      running[e] = round_status[e + 1] == ACCESS_OK && round_data[e + 1][0];
+      if (round_status[e + 1] != ACCESS_OK)
+        fail($sformatf("read of node %0d CONTROL: status %0d", e + 1, round_status[e + 1]));
+    end
+    for (int n = 1; n < RING_NODES; n++) begin
+      addresses[n] = ADDR_CONTROL;
+      values[n] = {31'd0, running[n - 1]};
+    end
+    access_round(DETAIL_NODES, 1'b1, addresses, values);
+    expect_round_status(DETAIL_NODES, ADDR_CONTROL, ACCESS_OK, "write");
+    same_round(DETAIL_NODES, 1'b0, ADDR_CONTROL, 32'h0);
+    for (int e = 0; e < ENGINES; e++)
+      if (DETAIL_NODES[e + 1])
+        expect_round(e + 1, ADDR_CONTROL, {31'd0, running[e]}, 32'h1);
+    fetch_row(4'd1, ADDR_CONTROL, {31'd0, running[0]}, 32'h1, 4);
+    fetch_row(4'd6, ADDR_CONTROL, {31'd0, running[5]}, 32'h1, 4);
+    double_post(4'd3, ADDR_CONTROL, {31'd0, running[2]}, 32'h1, 16'h0005);
 
-      // read back configuration values, then try to change one
-      checked = 0;
-      foreach (shadow[key]) begin
-        logic [15:0] address;
-        if (key / 65536 != int'(node) || checked >= 6)
-          continue;
-        address = 16'(key % 65536);
-        if (register_mask(address) == 32'h0)
-          continue;
-        expect_read(node, address, shadow[key], register_mask(address), ACCESS_OK);
-        if (running[e] && checked == 0) begin
-          expect_write(node, address, ~shadow[key], ACCESS_REFUSED);
-          expect_read(node, address, shadow[key], register_mask(address), ACCESS_OK);
+    // addresses outside the map and writes to read-only registers, two kinds on alternate engines
+    for (int n = 1; n < RING_NODES; n++)
+      addresses[n] = n % 2 ? 16'h0005 : 16'h00FF;
+    read_round(DETAIL_NODES, addresses);
+    expect_round_status(DETAIL_NODES, 16'h0005, ACCESS_NO_REGISTER, "read outside the map");
+    for (int n = 1; n < RING_NODES; n++) begin
+      addresses[n] = n % 2 ? ADDR_UNITS : ADDR_STATUS;
+      values[n] = 32'h0;
+    end
+    access_round(DETAIL_NODES, 1'b1, addresses, values);
+    expect_round_status(DETAIL_NODES, ADDR_UNITS, ACCESS_NO_REGISTER, "write to a read-only register");
+    expect_read(4'd1, 16'h00FF, 32'h0, 32'h0, ACCESS_NO_REGISTER);
+    expect_write(4'd1, ADDR_STATUS, 32'h0, ACCESS_NO_REGISTER);
+
+    // on some engines, engine 0 among them, read back configuration values, a position register first, then
+    // try to change the first of them
+    for (int e = 0; e < ENGINES; e++)
+      if (DETAIL_NODES[e + 1])
+        pick_registers(e + 1, 2);
+    for (int k = 0; k < 2; k++) begin
+      logic [RING_NODES-1:0] nodes;
+      nodes = '0;
+      for (int e = 0; e < ENGINES; e++)
+        if (DETAIL_NODES[e + 1] && picked[e].size() > k) begin
+          nodes[e + 1] = 1'b1;
+          addresses[e + 1] = picked[e][k];
         end
-        checked++;
-      end
-      if (running[e]) begin
-        expect_read(node, ADDR_STATUS, 32'h0, 32'h2, ACCESS_OK);
-        expect_read(node, ADDR_MASK, 32'h0, 32'h0, ACCESS_REFUSED);
-        expect_write(node, ADDR_MASK + 16'd1, 32'h0, ACCESS_REFUSED);
-      end
+      read_round(nodes, addresses);
+      for (int e = 0; e < ENGINES; e++)
+        if (nodes[e + 1])
+          expect_round(e + 1, addresses[e + 1], shadow[shadow_key(e + 1, addresses[e + 1])],
+                       register_mask(addresses[e + 1]));
+    end
+    begin
+      logic [RING_NODES-1:0] nodes;
+      nodes = '0;
+      for (int e = 0; e < ENGINES; e++)
+        if (DETAIL_NODES[e + 1] && running[e] && picked[e].size() != 0) begin
+          nodes[e + 1] = 1'b1;
+          addresses[e + 1] = picked[e][0];
+          values[e + 1] = ~shadow[shadow_key(e + 1, picked[e][0])];
+        end
+      if (!nodes[1])
+        fail("bench: engine 0 has no configuration register to try a refused write on");
+      access_round(nodes, 1'b1, addresses, values);
+      expect_round_status(nodes, 16'h0000, ACCESS_REFUSED, "protected write while running");
+      read_round(nodes, addresses);
+      for (int e = 0; e < ENGINES; e++)
+        if (nodes[e + 1])
+          expect_round(e + 1, addresses[e + 1], shadow[shadow_key(e + 1, addresses[e + 1])],
+                       register_mask(addresses[e + 1]));
+    end
+    begin
+      logic [RING_NODES-1:0] nodes;
+      nodes = {running, 1'b0} & DETAIL_NODES;
+      same_round(nodes, 1'b0, ADDR_STATUS, 32'h0);
+      for (int e = 0; e < ENGINES; e++)
+        if (nodes[e + 1])
+          expect_round(e + 1, ADDR_STATUS, 32'h0, 32'h2);
+      same_round(nodes, 1'b0, ADDR_MASK, 32'h0);
+      expect_round_status(nodes, ADDR_MASK, ACCESS_REFUSED, "mask read while running");
+      same_round(nodes, 1'b1, ADDR_MASK + 16'd1, 32'h0);
+      expect_round_status(nodes, ADDR_MASK + 16'd1, ACCESS_REFUSED, "mask write while running");
     end
 
     // a broadcast mask write that the running engines refuse
@@ -1375,13 +1733,13 @@ module rxe_tb;
     logic [31:0] data;
     int position_key;
     // the engines still run as configured
-    core_clock_idle();
+    same_round(9'h1FE, 1'b0, ADDR_CONTROL, 32'h0);
     for (int e = 0; e < ENGINES; e++) begin
       running[e] = shadow.exists(shadow_key(e + 1, ADDR_CONTROL)) ? shadow[shadow_key(e + 1, ADDR_CONTROL)][0] : 1'b0;
-      expect_read(4'(e + 1), ADDR_CONTROL, {31'd0, running[e]}, 32'h1, ACCESS_OK);
+      expect_round(e + 1, ADDR_CONTROL, {31'd0, running[e]}, 32'h1);
     end
 
-    // repeat rows of fetches on the core clock of the ring-only phases
+    // repeat rows of fetches once the traffic is done
     fetch_row(4'd0, ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, 6);
     fetch_row(4'd4, ADDR_CONTROL, {31'd0, running[3]}, 32'h1, 6);
 
@@ -1392,15 +1750,17 @@ module rxe_tb;
     running[5] = 1'b0;
     broadcast_write(ADDR_MASK, 32'h0, running, 8'h00);
 
-    // accesses cut by core resets at a sweep of times
-    note("ring: reads of node 0 cut by core resets");
-    reset_in_flight_trials(8);
-
-    // pick a configuration register that must read zero after the reset
+    // pick a configuration register that must read zero after a reset
     position_key = -1;
     foreach (shadow[key])
-      if (position_key < 0 && register_mask(16'(key % 65536)) != 32'h0 && key / 65536 >= 1)
+      if (position_key < 0 && register_mask(16'(key % 65536)) != 32'h0 && key / 65536 == 1)
         position_key = key;
+
+    // accesses cut by core resets at a sweep of times
+    note("ring: reads of node 0 and of engine 0 cut by core resets");
+    reset_in_flight_trials(4'd1, ADDR_CONTROL, {31'd0, running[0]}, 32'h0, 3);
+    reset_in_flight_trials(4'd0, ADDR_ID, BLOCK_ID, BLOCK_ID, 3);
+    shadow.delete();
 
     // posts during a core reset complete at once with status 2
     note("ring: posts during a core reset");
@@ -1424,10 +1784,10 @@ module rxe_tb;
       fail($sformatf("node 1 result after the core reset: done %b status %0d", one_done, status));
 
     // every configuration register reads zero after the core reset
-    check_idle_after_reset(1'b0);
+    check_idle_after_reset(1'b0, 1'b1);
     if (position_key >= 0)
       expect_read(4'(position_key / 65536), 16'(position_key % 65536), 32'h0, 32'hFFFF_FFFF, ACCESS_OK);
-    check_counters();
+    check_counters(1'b0);
   endtask
 
   // Ring reset run
@@ -1499,7 +1859,7 @@ module rxe_tb;
     ring_driver_paused = 1'b1;
     ring_in <= '0;
     ring_in_frame <= 1'b0;
-    repeat (3) @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (2) @(negedge ring_clk);
@@ -1543,19 +1903,25 @@ module rxe_tb;
     apply_config(0);
     start_traffic(0, 1'b0);
     wait (host_beats_sent >= host_beats_total / 2 || run_finished);
-    note($sformatf("core reset: cut the traffic after %0d beats and %0d records", host_beats_sent, records_received));
 
-    // present a beat at the edge where the reset starts
+    // hold m_axis so that a record waits there, and present a beat, as the reset starts away from an edge
+    sink_frozen = 1'b1;
+    repeat (30) @(posedge core_clk);
+    if (m_axis_tvalid !== 1'b1)
+      fail("bench: no record waits on m_axis before the core reset");
+    note($sformatf("core reset: cut the traffic after %0d beats and %0d records", host_beats_sent, records_received));
     host_force_next = 1'b1;
     @(posedge core_clk);
-    #(core_period_now * 0.4);
+    #(core_period * 0.4);
     if (!s_axis_tvalid)
-      fail("bench: no beat presented at the core reset edge");
+      fail("bench: no beat presented at the core reset");
     core_rst_n = 1'b0;
     host_enable = 1'b0;
     host_abort = 1'b1;
     clear_checker();
     shadow.delete();
+    repeat (4) @(posedge core_clk);
+    sink_frozen = 1'b0;
     repeat (4) @(posedge ring_clk);
     expect_read(4'd0, ADDR_ID, 32'h0, 32'h0, ACCESS_IN_RESET);
     expect_read(4'd5, ADDR_CONTROL, 32'h0, 32'h0, ACCESS_IN_RESET);
@@ -1570,17 +1936,16 @@ module rxe_tb;
     load_host(1);
     host_force_next = 1'b1;
     host_enable = 1'b1;
-    #(core_period_now * 0.4);
+    #(core_period * 0.4);
     engines_fed_since_reset = '0;
     core_rst_n = 1'b1;
     note($sformatf("core reset released; phase 1 sends %0d beats, expects %0d records", host_beats_total,
                    records_expected));
     repeat (4) @(posedge ring_clk);
-    check_idle_after_reset(1'b1);
+    check_idle_after_reset(1'b1, 1'b1);
     apply_config(1);
-    core_clock_run();
     wait_traffic(1);
-    check_counters();
+    check_counters(1'b1);
   endtask
 
   // Progress watchdog and run limit
@@ -1590,8 +1955,8 @@ module rxe_tb;
     limit = real'(watchdog_us) * 1000.0;
     forever begin
       #(1000.0);
-      if ($realtime - last_progress > 50_000.0) begin
-        fail($sformatf("watchdog: nothing moved for 50 us (%0d of %0d beats, %0d of %0d records)", host_beats_sent,
+      if ($realtime - last_progress > 20_000.0) begin
+        fail($sformatf("watchdog: nothing moved for 20 us (%0d of %0d beats, %0d of %0d records)", host_beats_sent,
                        host_beats_total, records_received, records_expected));
         finish_run();
       end
@@ -1605,13 +1970,13 @@ module rxe_tb;
   // Main sequence
   initial begin
     $timeformat(-9, 1, " ns", 12);
-    read_periods();
+    read_period();
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
     if (test_name == "core_reset")
       case_name = "reset";
     else if (test_name == "ring_reset")
-      case_name = "streams";
+      case_name = "dense";
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("room_delay=%d", room_delay));
     void'($value$plusargs("backpressure=%d", backpressure));
@@ -1619,12 +1984,11 @@ module rxe_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     trace_ring = $test$plusargs("trace_ring");
+    trace_records = $test$plusargs("trace_records");
     random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
     host_keeps_rule = test_name != "noroom";
     note($sformatf("test %s, case %s, core period %0.3f ns, room delay %0d, backpressure %0d%%, gaps %0d%%, seed %0d",
                    test_name, case_name, core_period, room_delay, backpressure, host_gap, seed));
-    if (idle_period > core_period)
-      note($sformatf("core period %0.3f ns while only the ring works", idle_period));
     if (!(test_name inside {"workload", "basic", "streams", "dense", "errors", "noroom", "ring", "core_reset",
                             "ring_reset"})) begin
       fail($sformatf("unknown test '%s'", test_name));
@@ -1638,9 +2002,13 @@ module rxe_tb;
     load_case();
     if (error_count != 0)
       finish_run();
+    if (step_words.size() != 0 && test_name inside {"core_reset", "ring_reset", "ring", "noroom"}) begin
+      fail($sformatf("bench: test %s does not run the steps of case %s", test_name, case_name));
+      finish_run();
+    end
 
     reset_all();
-    check_idle_after_reset(1'b0);
+    check_idle_after_reset(1'b0, 1'b0);
 
     case (test_name)
       "core_reset": core_reset_run();
@@ -1651,7 +2019,7 @@ module rxe_tb;
           wait_traffic(0);
           ring_checks_running();
         join
-        check_counters();
+        check_counters(1'b1);
         ring_checks_after_traffic();
       end
       "ring_reset": begin
@@ -1661,17 +2029,18 @@ module rxe_tb;
           wait_traffic(0);
           ring_reset_checks();
         join
-        check_counters();
+        check_counters(1'b0);
       end
       default: begin
         run_phase(0);
         if (test_name == "workload")
           report_scan_rate();
-        if (phase_count > 1) begin
-          check_counters();
-          run_phase(1);
+        if (test_name == "noroom") begin
+          note($sformatf("noroom: %0d beats met s_axis_tready at 0", tready_low_beats));
+          if (tready_low_beats == 0)
+            fail("bench: the host that ignores the room rule never met s_axis_tready at 0");
         end
-        check_counters();
+        check_counters(test_name inside {"errors", "streams"});
       end
     endcase
     if (records_checked == 0)

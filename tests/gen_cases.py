@@ -464,20 +464,32 @@ def compile_pattern(text, base, counter_slots):
     return result
 
 
+# Pattern positions are taken from the high half of a mask word first: words
+# whose low half is zero share one held half, so each byte then costs one
+# configuration line. The low half and the other memories follow.
+PLACEMENT = [(32, 64), (0, 32), (96, 128), (64, 96), (160, 192), (128, 160)]
+
+
 class PatternTable:
     """Mask columns of one case, shared by every engine through broadcast writes."""
 
     def __init__(self):
         self.bases = {}
         self.columns = {}
-        self.next = 0
+
+    def free_base(self, width):
+        for low, high in PLACEMENT:
+            for base in range(low, high - width + 1):
+                if not any(position in self.columns for position in range(base, base + width)):
+                    return base
+        raise PatternError("no room for %d positions" % width)
 
     def place(self, text, base=None):
         key = (text, base)
         if key in self.bases:
             return self.bases[key]
         if base is None:
-            base = self.next
+            base = self.free_base(compile_pattern(text, 0, [0, 1, 2, 3]).width)
         probe = compile_pattern(text, base, [0, 1, 2, 3])
         for position, members in probe.columns.items():
             if position in self.columns:
@@ -486,12 +498,10 @@ class PatternTable:
                 raise PatternError("position %d beyond the smallest POSITIONS" % position)
             self.columns[position] = members
         self.bases[key] = base
-        if base == self.next:
-            self.next = base + probe.width
         return base
 
     def column(self, position, members):
-        if position in self.columns and self.columns[position] != members:
+        if position in self.columns and self.columns[position] != frozenset(members):
             raise PatternError("position %d taken twice" % position)
         self.columns[position] = frozenset(members)
 
@@ -546,14 +556,29 @@ class EnginePlan:
                 return compiled.accepts
         raise KeyError(text)
 
+    def memories(self):
+        """Mask memories whose columns this engine's configuration names."""
+        named = set()
+        for address, value in self.registers.items():
+            if 0x0400 <= address < 0x0600 and value:
+                named.add(address - 0x0400)
+            elif 0x0200 <= address < 0x0300:
+                named |= {value & 0x1FF, value >> 16 & 0x1FF}
+            elif 0x0300 <= address < 0x0308 and not address & 1:
+                named |= {value & 0x1FF, value >> 16 & 0x1FF}
+        return {position // 64 for position in named if position < 192}
 
-def mask_lines(table, node=model.NODE_BROADCAST, memories=None):
-    """Mask writes, ordered so that words sharing a low half reuse the held half."""
+
+def mask_lines(table, node=model.NODE_BROADCAST, memories=None, used=None):
+    """Mask writes, ordered so that words sharing a low half reuse the held half.
+
+    With used, a memory gets only the words of the bytes that its engines scan."""
     lines = []
     for memory in (memories if memories is not None else table.memories()):
         words = table.words(memory)
+        chosen = range(256) if used is None else used.get(memory, ())
         held = None
-        for byte in sorted(range(256), key=lambda b: (words[b] & 0xFFFFFFFF, b)):
+        for byte in sorted(chosen, key=lambda b: (words[b] & 0xFFFFFFFF, b)):
             address = 0x1000 + 0x200 * memory + 2 * byte
             low = words[byte] & 0xFFFFFFFF
             if low != held:
@@ -563,25 +588,44 @@ def mask_lines(table, node=model.NODE_BROADCAST, memories=None):
     return lines
 
 
-def register_lines(plans, share=False):
-    """Register writes per engine; with share, writes common to all eight go by broadcast."""
+def register_lines(plans, share=True):
+    """Register writes per engine; writes common to every planned engine go by broadcast.
+
+    Engines without a plan take the broadcast writes too, but they get no units."""
     lines = []
     common = set()
-    if share and len(plans) == 8:
-        common = set(plans[0].registers.items())
-        for plan in plans.values():
-            common &= set(plan.registers.items())
+    if share and len(plans) > 1:
+        common = set.intersection(*(set(plan.registers.items()) for plan in plans.values()))
         for address, data in sorted(common):
             lines.append((model.NODE_BROADCAST, address, data))
-    for engine, plan in sorted(plans.items()):
-        for address, data in sorted(plan.registers.items()):
-            if (address, data) not in common:
-                lines.append((1 + engine, address, data))
+
+    # take the engines in turn, so that the bench can post to several nodes before one fetch
+    own = [[(1 + engine, address, data) for address, data in sorted(plan.registers.items())
+            if (address, data) not in common] for engine, plan in sorted(plans.items())]
+    for index in range(max([len(items) for items in own] + [0])):
+        lines += [items[index] for items in own if index < len(items)]
     return lines
 
 
 def run_lines(engines):
+    if set(engines) == set(range(8)):
+        return [(model.NODE_BROADCAST, 0x0000, 1)]
     return [(1 + engine, 0x0000, 1) for engine in sorted(engines)]
+
+
+def scanned_bytes(beats):
+    """Byte values that the units among these beats of one engine can scan."""
+    found = set()
+    stage = model.InputStage()
+    for last, keep, data in beats:
+        unit = stage.beat(last, keep, data)
+        if unit is None or unit.verdict == model.STATUS_HEADER:
+            continue
+        header = unit.header
+        for payload in (unit.payload, b"".join(unit.words)):
+            result = model.decode(header.format, payload, header.compressed_length, header.uncompressed_length)
+            found.update(result.output)
+    return found
 
 
 # Units and beats
@@ -658,14 +702,15 @@ def shaped_text(rng, size, repeat, copy_length, alphabet=LETTERS, words=(), word
     return bytes(out[:size])
 
 
-def text_for_ratio(rng, fmt, size, ratio, words=(), word_rate=0.0):
+def text_for_ratio(rng, fmt, size, ratio, words=(), word_rate=0.0, alphabet=LETTERS):
     """Search the copy share until the compressor gives about the wanted ratio."""
     copy_length = 48 if ratio < 8 else 400
     low, high = 0.0, 0.999
     best = None
     for _ in range(14):
         repeat = (low + high) / 2
-        data = shaped_text(random.Random(rng.random()), size, repeat, copy_length, words=words, word_rate=word_rate)
+        data = shaped_text(random.Random(rng.random()), size, repeat, copy_length, alphabet=alphabet, words=words,
+                           word_rate=word_rate)
         payload = compress(fmt, data)
         achieved = len(data) / len(payload)
         if best is None or abs(achieved - ratio) < abs(best[2] - ratio):
@@ -679,7 +724,73 @@ def text_for_ratio(rng, fmt, size, ratio, words=(), word_rate=0.0):
     return best
 
 
+def de_bruijn(count, order):
+    """Cyclic sequence over count symbols in which every run of order symbols occurs once."""
+    digits = [0] * count * order
+    sequence = []
+
+    def extend(t, p):
+        if t > order:
+            if order % p == 0:
+                sequence.extend(digits[1:p + 1])
+        else:
+            digits[t] = digits[t - p]
+            extend(t + 1, p)
+            for symbol in range(digits[t - p] + 1, count):
+                digits[t] = symbol
+                extend(t + 1, t)
+
+    extend(1, 1)
+    return sequence
+
+
+def unique_text(rng, size, alphabet):
+    """Text over a small alphabet in which no four bytes repeat, so that neither format compresses it."""
+    symbols = list(alphabet)
+    rng.shuffle(symbols)
+    sequence = de_bruijn(len(symbols), 4)
+    if size > len(sequence):
+        raise ValueError("%d symbols give at most %d bytes without a repeat" % (len(symbols), len(sequence)))
+    start = rng.randrange(len(sequence))
+    return bytes(symbols[sequence[(start + index) % len(sequence)]] for index in range(size))
+
+
 # Cases
+
+ONES = (1 << 64) - 1
+STEP_STOP = 1
+STEP_STATUS = 2
+STEP_FREEZE = 1
+
+
+def filler_lines(positions, value):
+    """Every word of every mask memory, for the model alone, ahead of the case's own lines.
+
+    The bench writes only the words of bytes that are scanned, and the model wants
+    every word of a memory that it uses; the build checks that the fill changes nothing."""
+    lines = []
+    for memory in range(positions // 64):
+        for byte in range(256):
+            address = 0x1000 + 0x200 * memory + 2 * byte
+            lines += [(model.NODE_BROADCAST, address, value & 0xFFFFFFFF), (model.NODE_BROADCAST, address + 1, value >> 32)]
+    return lines
+
+
+class Step:
+    """A pause of one engine's beats in which the bench acts on that engine over the ring."""
+
+    def __init__(self, kind, engine, hold, wait, release, after, guard, lines, status, freeze):
+        self.kind = kind
+        self.engine = engine
+        self.hold = hold
+        self.wait = wait
+        self.release = release
+        self.after = after
+        self.guard = guard
+        self.lines = [(1 + engine, address, data) for address, data in lines]
+        self.status = status
+        self.freeze = freeze
+
 
 class Phase:
     def __init__(self, case):
@@ -691,6 +802,8 @@ class Phase:
         self.units = []
         self.expected = None
         self.tags = {engine: 0 for engine in range(8)}
+        self.steps = []
+        self.used = {}
 
     def plan(self, engine):
         if engine not in self.plans:
@@ -718,8 +831,102 @@ class Phase:
         self.queues[engine].extend(beats)
         self.units.append((engine, tag, note, len(beats)))
 
-    def configure(self, share=False, mask_node=model.NODE_BROADCAST):
-        self.config = mask_lines(self.case.table, mask_node) + register_lines(self.plans, share) + run_lines(self.plans)
+    def step(self, engine, hold, wait, kind=STEP_STOP, release=None, after=None, guard=None, lines=(), status=None,
+             freeze=False):
+        """Hold the engine's beats from hold, a (tag, beat) place or None for its end, and act.
+
+        wait and guard name units by tag: the bench waits for every status record before
+        wait's, and with a guard it checks at the stop that guard's has not come. A stop
+        step stops the engine, writes lines and restarts it, and the model takes the
+        lines after the last beat of unit after. With freeze, the bench holds m_axis from
+        the hold on and lets the beats up to release through."""
+        self.steps.append(Step(kind, engine, hold, wait, release, after, guard, lines, status, freeze))
+
+    def configure(self, share=True, mask_node=model.NODE_BROADCAST, memories=None):
+        self.used = {}
+        for engine, plan in self.plans.items():
+            scanned = scanned_bytes(self.queues[engine])
+            for memory in plan.memories():
+                self.used.setdefault(memory, set()).update(scanned)
+        if memories is None:
+            memories = sorted(self.used)
+        self.config = (mask_lines(self.case.table, mask_node, memories, self.used) + register_lines(self.plans, share)
+                       + run_lines(self.plans))
+
+    def finish(self):
+        if self.beats is None:
+            self.beats = interleave(self.queues)
+        self.places = {engine: [] for engine in range(8)}
+        for index, beat in enumerate(self.beats):
+            self.places[beat[0]].append(index)
+        self.unit_start = {}
+        offset = {engine: 0 for engine in range(8)}
+        for engine, tag, _, count in self.units:
+            self.unit_start[(engine, tag)] = (offset[engine], count)
+            offset[engine] += count
+
+    def place(self, engine, where):
+        """Index in the beat file of a (tag, beat) place of an engine, or of its end."""
+        if where is None:
+            return len(self.beats)
+        tag, beat = where
+        start, count = self.unit_start[(engine, tag)]
+        local = start + (beat if beat >= 0 else count + beat)
+        return self.places[engine][local]
+
+    def inserts(self):
+        found = {}
+        for step in self.steps:
+            if step.kind != STEP_STOP:
+                continue
+            node = 1 + step.engine
+            start, count = self.unit_start[(step.engine, step.after)]
+            index = self.places[step.engine][start + count - 1]
+            found.setdefault(index, []).extend([(node, 0x0000, 0)] + step.lines + [(node, 0x0000, 1)])
+        return found
+
+    def status_index(self, engine, tag):
+        """Number of status records of the engine before the one of this unit."""
+        if tag is None:
+            return 0xFFF
+        count = 0
+        for last, record in self.expected[engine]:
+            if last and (record >> 40) & 0xFFFF == tag:
+                return count
+            count += last
+        raise model.ModelError("%s: engine %d has no status record for tag %04x" % (self.case.name, engine, tag))
+
+    def step_lines(self):
+        headers = []
+        lines = []
+        for step in self.steps:
+            status_value, status_mask = step.status if step.status else (0, 0)
+            release = self.place(step.engine, step.release) if step.freeze else self.place(step.engine, step.hold)
+            fields = [(step.kind, 4), (step.engine, 4), (STEP_FREEZE if step.freeze else 0, 4), (0, 4),
+                      (self.place(step.engine, step.hold), 24), (release, 24),
+                      (self.status_index(step.engine, step.wait), 12), (self.status_index(step.engine, step.guard), 12),
+                      (len(step.lines), 8), (status_mask, 16), (status_value, 16)]
+            value = 0
+            for field, width in fields:
+                value = value << width | field
+            headers.append("%032x" % value)
+            lines += [model.format_config(*line) for line in step.lines]
+        return headers, lines
+
+
+def run_with_inserts(block, config, beats, inserts):
+    for node, address, data in config:
+        status = block.configure(node, address, data)
+        if status != model.ACCESS_OK:
+            raise model.ModelError("config write node %d address %04x gives status %d" % (node, address, status))
+    for index, (dest, last, keep, data) in enumerate(beats):
+        block.beat(dest, last, keep, data)
+        for node, address, data_word in inserts.get(index, ()):
+            status = block.configure(node, address, data_word)
+            if status != model.ACCESS_OK:
+                raise model.ModelError("step write node %d address %04x gives status %d" % (node, address, status))
+    if block.pending():
+        raise model.ModelError("units without tlast on engines %s" % block.pending())
 
 
 class Case:
@@ -739,17 +946,16 @@ class Case:
     def check(self, function):
         self.checks.append(function)
 
-    def evaluate(self, positions=model.POSITIONS_DEFAULT):
+    def evaluate(self, positions=model.POSITIONS_DEFAULT, fill=0):
         block = model.Block(positions)
         results = []
         for number, phase in enumerate(self.phases):
-            if phase.beats is None:
-                phase.beats = interleave(phase.queues)
+            phase.finish()
             if number:
                 block.core_reset()
             for engine in block.engines:
                 engine.records = []
-            model.run_phase(block, phase.config, phase.beats)
+            run_with_inserts(block, filler_lines(positions, fill) + phase.config, phase.beats, phase.inserts())
             notes = block.notes()
             if notes:
                 raise model.ModelError("%s phase %d has outcomes that the specification leaves open:\n  %s"
@@ -762,8 +968,12 @@ class Case:
         for positions in (192, 320):
             if self.evaluate(positions) != results:
                 raise model.ModelError("%s depends on POSITIONS" % self.name)
+        if self.evaluate(fill=ONES) != results:
+            raise model.ModelError("%s depends on mask words that its configuration leaves unwritten" % self.name)
         for number, phase in enumerate(self.phases):
             phase.expected = results[number]
+            if number and phase.steps:
+                raise model.ModelError("%s: steps are only read in phase 0" % self.name)
         view = CaseView(self)
         for function in self.checks:
             function(view)
@@ -783,6 +993,10 @@ class Case:
             write_lines(os.path.join(folder, expect_name), [model.format_record(*item) for item in records])
             counts += [len(phase.config), len(phase.beats), len(records)]
         write_lines(os.path.join(folder, "counts.hex"), ["%08x" % value for value in counts])
+        if self.phases[0].steps:
+            headers, lines = self.phases[0].step_lines()
+            write_lines(os.path.join(folder, "steps.hex"), headers)
+            write_lines(os.path.join(folder, "steps_config.hex"), lines)
 
 
 def write_lines(path, lines):
@@ -831,20 +1045,41 @@ def by_hand(elements):
 
 # basic
 
+BASIC_TEXT = b"abcdegorstx "
+
+
+def big_snappy_unit(rng, head, count):
+    """A Snappy block longer than 8192 bytes whose first literal is long, then one-byte elements.
+
+    The one-byte elements take five or six compressed bytes each, a literal with a
+    four-byte length or a copy with a four-byte offset, so that the compressed length
+    passes 8192 while the unit stays short."""
+    elements = [("lit", head, 1)]
+    for index in range(count):
+        if index % 2:
+            elements.append(("copy", rng.randint(1, len(head)), 1, 4))
+        else:
+            elements.append(("lit", bytes([rng.choice(BASIC_TEXT)]), 4))
+    data = expand(elements)
+    return data, snappy_encode(elements, len(data))
+
+
 def case_basic():
     case = Case("basic", 101, "both formats, literals, copies, classes, self loops, links, counted repetitions")
     phase = case.phase()
     rng = case.rng
 
-    # engine 0, Snappy with hand-made elements
+    # engine 0, Snappy with hand-made elements, sixteen links and counting unit 3 fed from position 64
     plan = phase.plan(0)
+    ladder = plan.add("(a|b|c|d)(w|x|y|z)", base=32)
     secret = plan.add("secret").accepts[0]
     abc = plan.add("ab*c").accepts[0]
-    pets = plan.add("(cat|dog)s").accepts[0]
     plan.add("[0-9][0-9]x")
+    if plan.link_count != model.LINKS or plan.registers[0x020C] & 0x1FF != ladder.base + 3:
+        raise PatternError("engine 0 of basic must fill every link, link 12 from position %d" % (ladder.base + 3))
 
     elements = [
-        ("lit", b"xxsecret_"),                      # literal match
+        ("lit", b"xxsecret."),                      # literal match
         ("lit", b"ab"), ("copy", 1, 6), ("lit", b"c "),   # offset 1 run of b
         ("lit", b"cats", 2),                        # literal with a two-byte length
         ("lit", b"do"), ("copy", 2, 4, 1),          # "dodododo"
@@ -853,20 +1088,29 @@ def case_basic():
         ("lit", b"se"), ("lit", b"cret"),
         ("lit", b"abc"), ("copy", 3, 9),            # offset 3 repeats "abc"
         ("lit", b"sec"), ("copy", 4, 4),            # offset 4 "secs"
-        ("lit", b"dogs!"), ("copy", 5, 12),         # offset 5 over "dogs!"
+        ("lit", b"dogs."), ("copy", 5, 12),         # offset 5 over "dogs."
         ("lit", b"secret"), ("copy", 6, 13),        # offset 6 over "secret"
         ("lit", b"1234567"), ("copy", 7, 7, 2), ("lit", b"x"),  # offset 7, two-byte form
     ]
     data_a, _ = by_hand(elements)
     tag_a = phase.unit(0, SNAPPY, 1, data_a, open_flag=True, payload=snappy_encode(elements))
 
-    filler = random_text(rng, 5000)
+    # offsets past 4096 reach the history's upper half
+    filler = random_text(rng, 4200, BASIC_TEXT)
     elements = [("lit", b"the secret cat"), ("lit", filler, 4), ("copy", len(filler) + 14, 14, 4),
-                ("copy", len(filler) + 14, 10), ("lit", b"s ab"), ("copy", 5000, 40), ("lit", b"bbbc.")]
+                ("copy", len(filler) + 14, 10), ("lit", b"s ab"), ("copy", 4100, 40), ("lit", b"bbbc.")]
     data_b, _ = by_hand(elements)
     tag_b = phase.unit(0, SNAPPY, 1, data_b, payload=snappy_encode(elements))
 
-    text = sprinkle(rng, random_text(rng, 3000), [b"secret", b"abbbc", b"cats", b"dogs", b"42x"], 40)
+    pairs = b" ".join(bytes([first, second]) for first in b"abcd" for second in b"wxyz")
+    data_l = pairs + b" dx"
+    tag_l = phase.unit(0, SNAPPY, 3, data_l, open_flag=True)
+
+    data_big, payload_big = big_snappy_unit(rng, b"a secret then x12 and more text for a long first literal" * 4,
+                                            1360)
+    tag_big = phase.unit(0, SNAPPY, 4, data_big, open_flag=True, payload=payload_big)
+
+    text = sprinkle(rng, random_text(rng, 400, BASIC_TEXT), [b"secret", b"abbbc", b"cats", b"dogs", b"42x"], 8)
     phase.unit(0, SNAPPY, 2, text, open_flag=True, close_flag=True)
 
     # engine 1, LZ4 with hand-made sequences
@@ -876,15 +1120,15 @@ def case_basic():
     elements = [
         ("lit", b"a"), ("copy", 1, 4), ("lit", b"bbbbbbbbc"),
         ("lit", b"dog"), ("copy", 3, 19),            # match length 19 needs one zero extension byte
-        ("lit", b"s" + b"-" * 14 + b"secret"),       # literal length 21 with an extension byte
+        ("lit", b"s" + b"." * 14 + b"secret"),       # literal length 21 with an extension byte
         ("copy", 6, 6),
         ("lit", b"1x"), ("copy", 2, 4),
         ("lit", b"sec"), ("copy", 3, 5),
         ("lit", b"abcd"), ("copy", 4, 8),
         ("lit", b"12x45"), ("copy", 5, 10),
         ("lit", b"cats.."), ("copy", 6, 300),        # match length 300 with extensions
-        ("lit", b"se" + b"c" + b"ret__"), ("copy", 7, 15),
-        ("lit", bytes(rng.choice(LETTERS) for _ in range(270))),   # literal length 270, extension 255 then 0
+        ("lit", b"se" + b"c" + b"ret.."), ("copy", 7, 15),
+        ("lit", random_text(rng, 270, BASIC_TEXT)),   # literal length 270, extension 255 then 0
         ("copy", 270, 16),
         ("lit", b"abbc"),
     ]
@@ -894,11 +1138,12 @@ def case_basic():
     data_d, _ = by_hand(elements)
     # the block ends with a literal-only sequence of zero literals
     tag_d = phase.unit(1, LZ4, 5, data_d, payload=lz4_encode(elements))
-    text = shaped_text(rng, 6000, 0.5, 40, words=(b"secret", b"abbbbc", b"dogs", b"77x"), word_rate=0.2)
+    text = shaped_text(rng, 500, 0.5, 40, alphabet=BASIC_TEXT, words=(b"secret", b"abbbbc", b"dogs", b"77x"),
+                       word_rate=0.2)
     phase.unit(1, LZ4, 6, text, open_flag=True)
-    filler = random_bytes(rng, 7000)
-    elements = [("lit", b"cats and dogs, secret"), ("lit", filler), ("copy", 7021, 21), ("copy", 4000, 300),
-                ("lit", b"12x.....")]
+    filler_g = random_text(rng, 2100, BASIC_TEXT)
+    elements = [("lit", b"cats and dogs. secret"), ("lit", filler_g), ("copy", len(filler_g) + 21, 21),
+                ("copy", 2000, 300), ("lit", b"12x.....")]
     data_g, _ = by_hand(elements)
     tag_g = phase.unit(1, LZ4, 6, data_g, payload=lz4_encode(elements))
 
@@ -909,24 +1154,24 @@ def case_basic():
     tail = plan.add("q[a-z]{4,6}").accepts[0]
     wide = plan.add("k.{20,40}m").accepts[0]
     data_e = (b"a1b a12b a123b a1234b xxz xxxz yxyxyz xyxyxyz qab qabcd qabcdefgh "
-            b"k" + b"-" * 19 + b"m k" + b"-" * 20 + b"m k" + b"-" * 40 + b"m k" + b"-" * 41 + b"m")
+              b"k" + b"." * 19 + b"m k" + b"." * 20 + b"m k" + b"." * 40 + b"m k" + b"." * 41 + b"m")
     tag_e = phase.unit(2, SNAPPY, 7, data_e, open_flag=True)
-    text = sprinkle(rng, random_text(rng, 4000, b"abqxyz0123456789 "), [b"a12b", b"xyxz", b"qwerty"], 30)
+    text = sprinkle(rng, random_text(rng, 500, b"abqxyz0123456789 "), [b"a12b", b"xyxz", b"qwerty"], 8)
     phase.unit(2, LZ4, 8, text, open_flag=True)
     phase.unit(2, SNAPPY, 7, b"a9" + b"8b" + b"a77b", close_flag=True)
 
     # engine 3, links, a second mask memory and a link from beyond every POSITIONS size
     plan = phase.plan(3)
     route = plan.add("(ab|cd)(ef|gh)*ij")
-    high = plan.add("h[aeiou]+t", base=64).accepts[0]
-    star = plan.add("z(xy)*w")
-    table_column = 70
+    high = plan.add("h[aeiou]+t", base=96).accepts[0]
+    plan.add("z(xy)*w")
+    table_column = 100
     case.table.column(table_column, ALL_BYTES)
     plan.position(table_column, 8)
     plan.link(0x1C0 | route.base, table_column)
     data_f = b"abij cdefij abghefghij cdij abefgj haaat heiot hat hxt zw zxyw zxyxyw zxw abzij"
     tag_f = phase.unit(3, SNAPPY, 9, data_f, open_flag=True)
-    text = sprinkle(rng, random_text(rng, 2500), [b"hot", b"abij", b"cdghij", b"zxyxyw"], 20)
+    text = sprinkle(rng, random_text(rng, 400, b"abcdeghijtwxyz "), [b"hot", b"abij", b"cdghij", b"zxyxyw"], 8)
     phase.unit(3, LZ4, 10, text, open_flag=True, close_flag=True)
 
     phase.configure()
@@ -935,10 +1180,13 @@ def case_basic():
         view.expect_status(0, tag_a, 0, len(data_a))
         view.expect_match(0, tag_a, data_a.index(b"secret") + 5, secret)
         view.expect_match(0, tag_a, data_a.index(b"bc ") + 1, abc)
-        view.expect_match(0, tag_b, data_b.index(b"cats") + 3, pets)
+        view.expect_status(0, tag_b, 0, len(data_b))
+        for index, (first, second) in enumerate((a, b) for a in range(4) for b in range(4)):
+            view.expect_match(0, tag_l, 3 * index + 1, ladder.accepts[second])
+        view.expect_status(0, tag_big, 0, len(data_big))
         view.expect_status(1, tag_c, 0, len(data_c))
         view.expect_status(1, tag_d, 0, len(data_d))
-        view.expect_match(1, tag_g, 7021 + 20, phase.plan(1).accepts("secret")[0])
+        view.expect_match(1, tag_g, 21 + len(filler_g) + 20, phase.plan(1).accepts("secret")[0])
         view.expect_match(2, tag_e, data_e.index(b"a12b") + 3, ranged)
         view.expect_match(2, tag_e, data_e.index(b"a1b") + 2, ranged, present=False)
         view.expect_match(2, tag_e, data_e.index(b"a1234b") + 5, ranged, present=False)
@@ -948,7 +1196,7 @@ def case_basic():
         view.expect_match(2, tag_e, data_e.index(b"qabcd ") + 4, tail)
         view.expect_match(2, tag_e, data_e.index(b"qabcdefgh") + 6, tail)
         view.expect_match(2, tag_e, data_e.index(b"qabcdefgh") + 7, tail, present=False)
-        short, fits, longest, over = [data_e.index(b"k" + b"-" * n + b"m") + n + 1 for n in (19, 20, 40, 41)]
+        short, fits, longest, over = [data_e.index(b"k" + b"." * n + b"m") + n + 1 for n in (19, 20, 40, 41)]
         view.expect_match(2, tag_e, short, wide, present=False)
         view.expect_match(2, tag_e, fits, wide)
         view.expect_match(2, tag_e, longest, wide)
@@ -962,31 +1210,58 @@ def case_basic():
 
 # streams
 
+STREAMS_TEXT = b"cerst xyq0123456789."
+
+
+def failing_payload(fmt, head, length):
+    """A block that decodes head and then fails on a copy from before the unit start."""
+    elements = [("lit", head), ("copy", len(head) + 2, 4)]
+    if fmt == SNAPPY:
+        return snappy_encode(elements, length)
+    return lz4_encode(elements)
+
+
 def case_streams():
-    case = Case("streams", 202, "units of one stream back to back and around short units, open and close")
+    case = Case("streams", 202, "units of one stream back to back and around short units, open, close and errors")
     phase = case.phase()
+    rng = case.rng
     patterns = ("secret", "x[0-9]{4,6}y", "[0-9]{3,4}q")
     positions = {}
-    for engine in (2, 5):
+    for engine in (0, 5):
         plan = phase.plan(engine)
         for text in patterns:
             positions[text] = plan.add(text).accepts[0]
+
+    # engine 0 alone: three accepting positions for '#', and a second secret whose r is state bit 113
+    plan = phase.plan(0)
+    for text in ("#", "[#]", "#|%"):
+        plan.add(text)
+    late = plan.add("secret", base=110)
+    if late.base + 3 != 113:
+        raise PatternError("the second secret must put its r at position 113")
+    plan.slots = [3, 2]
+    counted = plan.add("k[0-9]{2,4}m", base=64)
+    if 0x0306 not in plan.registers:
+        raise PatternError("the count from position 64 must take counting unit 3")
     checks = []
 
     def send(engine, fmt, stream, data, **flags):
         return phase.unit(engine, fmt, stream, data, **flags)
 
-    for engine, fmt, other in ((2, SNAPPY, LZ4), (5, LZ4, SNAPPY)):
+    def status(engine, tag, code, scanned=None):
+        case.check(lambda view: view.expect_status(engine, tag, code, scanned))
+
+    for engine, fmt, other in ((0, SNAPPY, LZ4), (5, LZ4, SNAPPY)):
         # A then B of stream 9, a match and a count split at the boundary
-        a = send(engine, fmt, 9, b"......sec", open_flag=True)
+        send(engine, fmt, 9, b"......sec", open_flag=True)
         b = send(engine, fmt, 9, b"ret x12")
         c = send(engine, fmt, 9, b"345y 12")
         d = send(engine, other, 9, b"34q...")
         checks += [(engine, b, 2, "secret"), (engine, c, 3, "x[0-9]{4,6}y"), (engine, d, 2, "[0-9]{3,4}q")]
 
         # A, X of one beat on stream 11, then B
-        a = send(engine, fmt, 10, b"more se", open_flag=True)
-        x = send(engine, other, 11, b"s", open_flag=True)
+        send(engine, fmt, 10, b"..x. se", open_flag=True)
+        send(engine, other, 11, b"s", open_flag=True)
         b = send(engine, fmt, 10, b"cret x1")
         x2 = send(engine, fmt, 11, b"ecret")
         c = send(engine, other, 10, b"2345678y")
@@ -1010,24 +1285,52 @@ def case_streams():
         after_close = send(engine, fmt, 15, b"secret")
         never_saved = send(engine, other, 16, b"secret")
         garbage = phase.unit(engine, fmt, 19, payload=b"\x00\x01\x02\x03" * 5, uncompressed_length=30)
-        case.check(lambda view, e=engine, t=garbage: view.expect_status(e, t, 4, 0))
+        status(engine, garbage, 4, 0)
         reopened = send(engine, fmt, 15, b"ret secret", open_flag=True)
         checks += [(engine, closing, 2, "secret")]
-        case.check(lambda view, e=engine, t=after_close: view.expect_status(e, t, 4, 0))
-        case.check(lambda view, e=engine, t=never_saved: view.expect_status(e, t, 4, 0))
+        status(engine, after_close, 4, 0)
+        status(engine, never_saved, 4, 0)
         case.check(lambda view, e=engine, t=reopened: view.expect_match(e, t, 2, positions["secret"], present=False))
         case.check(lambda view, e=engine, t=reopened: view.expect_match(e, t, 9, positions["secret"]))
 
-        # a decode error saves nothing, so the next unit restores the older state
+        # a decode error ends the stream that the unit restored
         send(engine, fmt, 17, b"x12 sec", open_flag=True)
-        if fmt == SNAPPY:
-            broken = snappy_encode([("lit", b"re"), ("copy", 9, 4)], 6)
-        else:
-            broken = lz4_encode([("lit", b"re"), ("copy", 9, 4)])
-        failed = phase.unit(engine, fmt, 17, payload=broken, uncompressed_length=6)
+        failed = phase.unit(engine, fmt, 17, payload=failing_payload(fmt, b"re", 6), uncompressed_length=6)
         resumed = send(engine, fmt, 17, b"ret")
-        case.check(lambda view, e=engine, t=failed: view.expect_status(e, t, 3, 2))
-        checks.append((engine, resumed, 2, "secret"))
+        status(engine, failed, 3, 2)
+        status(engine, resumed, 4, 0)
+
+        # a decode error on a unit with the open flag ends the stream saved before it
+        send(engine, fmt, 25, b"xx. x12", open_flag=True)
+        opened = phase.unit(engine, fmt, 25, payload=failing_payload(fmt, b"tests", 9), uncompressed_length=9,
+                            open_flag=True)
+        after_open = send(engine, fmt, 25, b"34y")
+        status(engine, opened, 3, 5)
+        status(engine, after_open, 4, 0)
+
+        # unit 1 saves, unit 2 restores and fails after many bytes, unit 3 right behind it ends with status 4
+        send(engine, fmt, 26, b"1st. ", open_flag=True)
+        head = random_text(rng, 160, STREAMS_TEXT)
+        failing = phase.unit(engine, fmt, 26, payload=failing_payload(fmt, head, 164), uncompressed_length=164)
+        behind = send(engine, fmt, 26, b"333")
+        status(engine, failing, 3, 160)
+        status(engine, behind, 4, 0)
+
+        # a framing error ends the stream too
+        send(engine, fmt, 27, b"..  sec", open_flag=True)
+        payload = compress(fmt, b"ret . secret x1")
+        framed = phase.unit(engine, fmt, 27, payload=payload + b"!" * 20, uncompressed_length=15,
+                            compressed_length=len(payload))
+        after_framing = send(engine, fmt, 27, b"....")
+        status(engine, framed, 2, 15)
+        case.check(lambda view, e=engine, t=framed: view.expect_match(e, t, 2, positions["secret"]))
+        status(engine, after_framing, 4, 0)
+
+        # A restores and closes the stream, and B, queued right behind it without the open flag, ends with status 4
+        send(engine, fmt, 28, b"... x1", open_flag=True)
+        send(engine, fmt, 28, random_text(rng, 300, STREAMS_TEXT), close_flag=True)
+        right_behind = send(engine, fmt, 28, b"23y")
+        status(engine, right_behind, 4, 0)
 
         # an open unit on a saved stream starts from the initial state
         send(engine, fmt, 18, b"se", open_flag=True)
@@ -1035,13 +1338,48 @@ def case_streams():
         case.check(lambda view, e=engine, t=fresh: view.expect_match(e, t, 3, positions["secret"], present=False))
 
     # longer units of one stream with copies across the boundary
-    rng = case.rng
-    for engine, fmt in ((2, LZ4), (5, SNAPPY)):
-        body = sprinkle(rng, random_text(rng, 3000, LETTERS + b"0123456789xyq"), [b"secret", b"x1234y", b"987q"], 25)
-        first = send(engine, fmt, 20, body[:1499] + b"x123", open_flag=True)
-        second = send(engine, fmt, 20, b"45y" + body[1500:] + b"se")
+    for engine, fmt in ((0, LZ4), (5, SNAPPY)):
+        body = sprinkle(rng, random_text(rng, 800, STREAMS_TEXT), [b"secret", b"x1234y", b"987q"], 8)
+        send(engine, fmt, 20, body[:399] + b"x123", open_flag=True)
+        second = send(engine, fmt, 20, b"45y" + body[400:] + b"se")
         third = send(engine, fmt, 20, b"cret" + body[:200], close_flag=True)
         checks += [(engine, second, 2, "x[0-9]{4,6}y"), (engine, third, 3, "secret")]
+
+    # engine 0: a save that reaches the snapshot memory and returns from it, with state bit 113 set and clear
+    set_end = send(0, SNAPPY, 21, b"...... secr", open_flag=True)
+    send(0, LZ4, 22, b"33 .. 33", open_flag=True)
+    send(0, SNAPPY, 23, b"44 .. 44", open_flag=True)
+    set_resume = send(0, SNAPPY, 21, b"et . 12")
+    send(0, SNAPPY, 24, b"...... sect", open_flag=True)
+    send(0, LZ4, 22, b" 55")
+    send(0, SNAPPY, 23, b" 66")
+    clear_resume = send(0, SNAPPY, 24, b"et")
+    case.check(lambda view: view.expect_match(0, set_resume, 1, late.accepts[0]))
+    case.check(lambda view: view.expect_match(0, clear_resume, 1, late.accepts[0], present=False))
+
+    # engine 0: counting unit 3 counts from position 64, then takes {1,2} with the engine stopped between units
+    data_k = b" k12m k123m k1234m k12345m k1m"
+    before_change = send(0, SNAPPY, 33, data_k, open_flag=True)
+    after_change = send(0, SNAPPY, 34, data_k, open_flag=True)
+    phase.step(0, hold=(after_change, 0), wait=after_change, after=before_change,
+               lines=[(0x0306, plan.registers[0x0306]), (0x0307, 0 | 1 << 8)])
+    for tag, window in ((before_change, (2, 4)), (after_change, (1, 2))):
+        for digits in range(1, 6):
+            place = data_k.index(b"k" + b"123456"[:digits] + b"m") + digits + 1
+            case.check(lambda view, t=tag, p=place, hit=window[0] <= digits <= window[1]:
+                       view.expect_match(0, t, p, counted.accepts[0], present=hit))
+
+    # engine 0: a snapshot fetched ahead for B is dropped when a protected write clears B's flag while A, in
+    # front of B, is stopped with its records held on m_axis
+    send(0, SNAPPY, 30, b"...x1", open_flag=True)
+    stalled = send(0, SNAPPY, 31, b"#" * 30, open_flag=True, close_flag=True)
+    provisional = send(0, SNAPPY, 30, b"234y")
+    later = send(0, SNAPPY, 32, b"secret . sets", open_flag=True)
+    phase.step(0, hold=(stalled, 0), wait=stalled, freeze=True, release=(later, 0), after=stalled, guard=stalled,
+               lines=[(0x0400 + 191, 0)])
+    status(0, stalled, 0, 30)
+    status(0, provisional, 4, 0)
+    case.check(lambda view: view.expect_match(0, later, 5, positions["secret"]))
 
     phase.configure()
 
@@ -1051,6 +1389,8 @@ def case_streams():
                 view.expect_status(engine, tag, 0)
                 continue
             view.expect_match(engine, tag, offset, positions[text])
+        if len(view.matches(0, stalled)) != 90:
+            raise AssertionError("streams: the stalled unit has %d matches, not 90" % len(view.matches(0, stalled)))
     case.check(verify)
     return case
 
@@ -1058,10 +1398,22 @@ def case_streams():
 # dense
 
 def case_dense():
-    case = Case("dense", 303, "matches on every byte and three accepting positions on one byte")
+    case = Case("dense", 303, "matches on every byte, three accepting positions on one byte, pairs of accepts")
     phase = case.phase()
     rng = case.rng
-    for engine in (0, 1, 3):
+
+    # engine 0: bytes y and z each make exactly two positions accept, one on each side of a
+    # node of the reporter's counting tree (40 to 43 and 44 to 47, 164 and 165 and 166 and 167)
+    pairs = {41: b"y", 45: b"y", 165: b"z", 166: b"z"}
+    for position, members in pairs.items():
+        case.table.column(position, members)
+    plan = phase.plan(0)
+    for position in pairs:
+        plan.position(position, 4 | 8)
+    plan.add("a")
+    plan.add("[a-c]")
+    plan.add("[a-d]")
+    for engine in (1, 3):
         plan = phase.plan(engine)
         plan.add(".")
         plan.add("a")
@@ -1072,16 +1424,20 @@ def case_dense():
     tags = []
     for engine, fmt in ((0, SNAPPY), (1, LZ4), (3, SNAPPY)):
         for count in range(2):
-            data = random_text(rng, 600, b"aaabcdxyz ")
+            data = random_text(rng, 200, b"aaabcdxyz ")
             tags.append((engine, phase.unit(engine, fmt, count, data, open_flag=True), data))
             fmt = LZ4 if fmt == SNAPPY else SNAPPY
-    data = random_text(rng, 900, b"ab")
+    data = random_text(rng, 300, b"ab")
     phase.unit(6, LZ4, 3, data, open_flag=True)
     phase.configure()
 
     def verify(view):
         for engine, tag, data in tags:
-            expected = len(data) + 2 * data.count(b"a") + data.count(b"b") + data.count(b"c")
+            if engine == 0:
+                expected = 3 * data.count(b"a") + 2 * data.count(b"b") + 2 * data.count(b"c") + data.count(b"d")
+                expected += 2 * data.count(b"y") + 2 * data.count(b"z")
+            else:
+                expected = len(data) + 2 * data.count(b"a") + data.count(b"b") + data.count(b"c")
             got = len(view.matches(engine, tag))
             if got != expected:
                 raise AssertionError("dense: engine %d tag %04x has %d matches, counted %d" % (engine, tag, got, expected))
@@ -1100,7 +1456,7 @@ def aligned_lz4_prefix(rng, words, size):
     """LZ4 sequences, each with a match, whose encoding fills whole beats."""
     filler = 0
     while True:
-        text = b"z" * filler + sprinkle(rng, random_text(rng, size), words, 3)
+        text = b"z" * filler + sprinkle(rng, random_text(rng, size, ERRORS_TEXT), words, 3)
         elements = find_elements(text)
         if elements[-1][0] == "lit":
             tail = elements.pop()[1]
@@ -1112,8 +1468,11 @@ def aligned_lz4_prefix(rng, words, size):
         filler += 1
 
 
+ERRORS_TEXT = b"abcdeimnorstuxyz 0123456789"
+
+
 def case_errors():
-    case = Case("errors", 404, "decode, header and framing errors, and a unit broken up by another")
+    case = Case("errors", 404, "decode, header and framing errors, the streams they end, and a unit broken up by another")
     phase = case.phase()
     rng = case.rng
     for engine in range(8):
@@ -1126,7 +1485,7 @@ def case_errors():
 
     def good(engine, stream, fmt=SNAPPY, open_flag=True, close_flag=False, data=None):
         if data is None:
-            data = sprinkle(rng, random_text(rng, 200), words, 3)
+            data = sprinkle(rng, random_text(rng, 120, ERRORS_TEXT), words, 2)
         return phase.unit(engine, fmt, stream, data, open_flag=open_flag, close_flag=close_flag)
 
     def bad(engine, status, scanned, **options):
@@ -1140,7 +1499,7 @@ def case_errors():
     good(0, 1, close_flag=False, data=b"saved sec")
     bad(0, 3, len(prefix), fmt=SNAPPY, stream=1, uncompressed_length=100,
         payload=snappy_encode([("lit", prefix), ("copy", len(prefix) + 1, 8)], 100), note="offset before the unit start")
-    good(0, 1, open_flag=False, data=b"ret")
+    ended = [(0, good(0, 1, open_flag=False, data=b"ret"))]
     bad(0, 3, 4, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=20,
         payload=snappy_encode([("lit", b"abcd"), ("raw", b"\x0a\x00\x00")], 20), note="copy offset zero")
     bad(0, 3, 10, fmt=SNAPPY, stream=2, open_flag=True, uncompressed_length=10,
@@ -1162,11 +1521,26 @@ def case_errors():
         payload=snappy_encode([("lit", b"se"), ("raw", b"\xf0")], 9), note="ends inside a literal length")
     good(0, 3)
 
+    # engine 0: a header error ends every stream of the engine
+    good(0, 5, data=b"stream five sec")
+    good(0, 6, LZ4, data=b"stream six x1")
+    bad(0, 1, 0, fmt=SNAPPY, stream=5, data=b"ret secret", note="bad check code on engine 0",
+        edit=lambda h: h.__setitem__(14, h[14] ^ 0x01))
+    ended += [(0, good(0, 5, open_flag=False, data=b"ret")), (0, good(0, 6, LZ4, open_flag=False, data=b"23y"))]
+    good(0, 7)
+
+    # engine 0: after a header error the scanner is done with the unit while the decoder still drops its words
+    # up to the last beat, which the host holds back, so the engine must not read as idle
+    waiting = bad(0, 1, 0, fmt=SNAPPY, stream=8, open_flag=True, data=b"x" * 100 + b"secret",
+                  note="bad check code, then a tail held back", edit=lambda h: h.__setitem__(15, h[15] ^ 0x01))
+    good(0, 9)
+    phase.step(0, hold=(waiting, -1), wait=waiting, kind=STEP_STATUS, status=(0x1, 0x7))
+
     # decode errors, LZ4 on engine 1
     good(1, 1, LZ4, data=b"saved sec")
     bad(1, 3, len(prefix), fmt=LZ4, stream=1, uncompressed_length=100,
         payload=lz4_encode([("lit", prefix), ("copy", len(prefix) + 1, 8)]), note="offset before the unit start")
-    good(1, 1, LZ4, open_flag=False, data=b"ret")
+    ended.append((1, good(1, 1, LZ4, open_flag=False, data=b"ret")))
     bad(1, 3, 5, fmt=LZ4, stream=2, open_flag=True, uncompressed_length=40,
         payload=lz4_sequence(b"x12y ", 0, 4) + lz4_sequence(b""), note="offset zero")
     bad(1, 3, 12, fmt=LZ4, stream=2, open_flag=True, uncompressed_length=12,
@@ -1210,8 +1584,7 @@ def case_errors():
     beats[0][1] = 0x7FFF
     phase.raw(3, beats, tag, "header beat without every tkeep bit")
     statuses.append((3, tag, 1, 0))
-    resumed = good(3, 1, open_flag=False, data=b"ret")
-    case.check(lambda view, tag=resumed: view.expect_match(3, tag, 2, secret_position))
+    ended.append((3, good(3, 1, open_flag=False, data=b"ret")))
 
     # framing errors on engine 4
     good(4, 1, LZ4, data=b"saved sec")
@@ -1227,7 +1600,7 @@ def case_errors():
 
     payload = lz4_compress(b"ret a secret x1")
     late = bad(4, 2, 15, fmt=LZ4, stream=1, payload=payload + b"!" * 20, uncompressed_length=15,
-               compressed_length=len(payload), note="tlast late, restored and not saved")
+               compressed_length=len(payload), note="tlast late, restored, and ends the stream")
     case.check(lambda view: view.expect_match(4, late, 2, secret_position))
 
     data, body = aligned_lz4_prefix(rng, words, 120)
@@ -1254,22 +1627,21 @@ def case_errors():
     beats.append([1, 0x0000, bytes(16)])
     phase.raw(4, beats, tag, "last beat without tkeep bits")
     statuses.append((4, tag, 2, len(text)))
-    resumed = good(4, 1, LZ4, open_flag=False, data=b"ret")
-    case.check(lambda view, tag=resumed: view.expect_match(4, tag, 2, secret_position))
+    ended.append((4, good(4, 1, LZ4, open_flag=False, data=b"ret")))
 
-    # engine 2: a0 a1 a2 b0 b1 a3 a4, with other streams kept
+    # engine 2: a0 a1 a2 b0 b1 a3 a4, after which every stream of the engine has ended
     good(2, 23, data=b"stream 23 sec")
     good(2, 9, LZ4, data=b"stream 9 x12")
     good(2, 30, data=b"stream 30 se")
     for attempt in range(200):
-        text_a = bytearray(sprinkle(rng, random_text(rng, rng.randint(50, 60)), words, 1))
+        text_a = bytearray(sprinkle(rng, random_text(rng, rng.randint(50, 60), ERRORS_TEXT), words, 1))
         # let the beat taken as a header name stream 23
         text_a[33] = 0x57
         payload_a = snappy_compress(bytes(text_a))
         if len(payload_a) < 49 or len(payload_a) > 64 or payload_a[35] & 0x3F != 23:
             continue
         tail = len(payload_a) - 48
-        text_b = random_text(rng, 200)
+        text_b = random_text(rng, 200, ERRORS_TEXT)
         payload_b = lz4_compress(text_b)[:tail]
         if len(payload_b) < tail:
             continue
@@ -1298,27 +1670,32 @@ def case_errors():
     statuses.append((2, ((order[5][2][9] << 8) | order[5][2][8]), 1, 0))
     after = [good(2, 23, open_flag=False, data=b"ret"), good(2, 9, LZ4, open_flag=False, data=b"345y"),
              good(2, 30, open_flag=False, data=b"cret"), good(2, 31, open_flag=False, data=b"secret")]
-    case.check(lambda view: view.expect_match(2, after[0], 2, secret_position))
-    case.check(lambda view: view.expect_status(2, after[2], 0, 4))
-    case.check(lambda view: view.expect_status(2, after[3], 4, 0))
+    ended += [(2, tag) for tag in after]
 
     # the other engines carry ordinary traffic alongside
     for engine in (5, 6, 7):
-        good(engine, 4, LZ4 if engine % 2 else SNAPPY, data=sprinkle(rng, random_text(rng, 700), words, 6))
+        good(engine, 4, LZ4 if engine % 2 else SNAPPY, data=sprinkle(rng, random_text(rng, 300, ERRORS_TEXT), words, 4))
 
     phase.configure()
 
     def verify(view):
         for engine, tag, status, scanned in statuses:
             view.expect_status(engine, tag, status, scanned)
+        for engine, tag in ended:
+            view.expect_status(engine, tag, 4, 0)
     case.check(verify)
     return case
 
 
+
+
 # noroom
 
+NOROOM_TEXT = b"abcdefgh"
+
+
 def case_noroom():
-    case = Case("noroom", 505, "incompressible units on engines 0 to 6, units compressed about 100:1 on engine 7")
+    case = Case("noroom", 505, "incompressible units on engines 0 to 6, many units compressed about 20:1 on engine 7")
     phase = case.phase()
     rng = case.rng
     for engine in range(8):
@@ -1326,12 +1703,12 @@ def case_noroom():
         plan.add("secret")
         plan.add("[0-9]{3}z")
     for engine in range(7):
-        data = sprinkle(rng, random_bytes(rng, 4096), [b"secret", b"123z"], 8)
+        data = sprinkle(rng, unique_text(rng, 768, NOROOM_TEXT), [b"secret", b"123z"], 4)
         phase.unit(engine, SNAPPY if engine % 2 else LZ4, engine, data, open_flag=True)
     ratios = []
-    for count in range(4):
-        period = bytes(rng.choice(LETTERS) for _ in range(30)) + b"secret"
-        data = (period * (8192 // len(period) + 1))[:8192]
+    for count in range(8):
+        period = bytes(rng.choice(NOROOM_TEXT) for _ in range(30)) + b"secret"
+        data = (period * (512 // len(period) + 1))[:512]
         payload = lz4_compress(data)
         ratios.append(len(data) / len(payload))
         phase.unit(7, LZ4, 40 + count, data, open_flag=True, payload=payload)
@@ -1351,20 +1728,22 @@ def case_ring():
         plan = phase.plan(engine)
         plan.add("secret")
         plan.add(own[engine])
-    case.table.place("m[0-9]+n", base=128)
-    phase.plan(5).add("m[0-9]+n", base=128)
+    case.table.place("m[0-9]+n", base=160)
+    phase.plan(5).add("m[0-9]+n", base=160)
     samples = {}
     for engine in range(8):
         text = b" ".join([b"secret", b"abc", b"b12d", b"cat", b"fet", b"ddde", b"efh", b"fxyzg",
                           b"ghihij", b"hbcai", b"m123n"])
-        data = sprinkle(rng, random_text(rng, 300), [text], 1) + text
+        data = sprinkle(rng, random_text(rng, 120, b"abcdefghij "), [text], 1) + text
         samples[engine] = (phase.unit(engine, SNAPPY if engine % 2 else LZ4, engine, data, open_flag=True), data)
 
     # memory 0 goes to every engine, memory 2 only to engine 5
-    lines = mask_lines(case.table, memories=[0])
-    lines += mask_lines(case.table, node=6, memories=[2])
-    phase.config = lines + register_lines(phase.plans, share=True)
-    phase.config += [(model.NODE_BROADCAST, 0x0000, 1)]
+    phase.configure()
+    if sorted(phase.used) != [0, 2]:
+        raise PatternError("ring: memories %s in use, expected 0 and 2" % sorted(phase.used))
+    lines = mask_lines(case.table, memories=[0], used=phase.used)
+    lines += mask_lines(case.table, node=6, memories=[2], used=phase.used)
+    phase.config = lines + register_lines(phase.plans) + run_lines(range(8))
 
     def verify(view):
         for engine, (tag, data) in samples.items():
@@ -1383,6 +1762,9 @@ def case_ring():
 
 # reset
 
+RESET_TEXT = b"abcdeorstuxy0123456789 "
+
+
 def case_reset():
     case = Case("reset", 707, "traffic cut by a core reset, then the same units resent after reconfiguration")
     rng = case.rng
@@ -1395,9 +1777,9 @@ def case_reset():
             plan.add("x[0-9]{3,5}y")
     for engine in range(8):
         fmt = LZ4 if engine % 2 else SNAPPY
-        first = sprinkle(rng, random_text(rng, 1500, LETTERS + b"0123456789xy"), [b"secret", b"x1234y"], 6) + b"sec"
-        second = b"ret x12" + sprinkle(rng, random_text(rng, 1200), [b"secret"], 3)
-        third = sprinkle(rng, random_text(rng, 800), [b"secret", b"x999y"], 4)
+        first = sprinkle(rng, random_text(rng, 400, RESET_TEXT), [b"secret", b"x1234y"], 3) + b"sec"
+        second = b"ret x12" + sprinkle(rng, random_text(rng, 300, RESET_TEXT), [b"secret"], 2)
+        third = sprinkle(rng, random_text(rng, 250, RESET_TEXT), [b"secret", b"x999y"], 2)
         units[engine] = [(fmt, 2 * engine, first, True, False), (fmt, 2 * engine, second, False, False),
                          (fmt, 2 * engine + 1, third, True, True)]
     resent = {}
@@ -1424,19 +1806,19 @@ def case_reset():
 
 # workload
 
+WORKLOAD_TEXT = b"abcdeghilnorstuy "
+
+
 def case_workload():
     case = Case("workload", 808, "eight engines, mixed compression ratios, sparse matches")
     phase = case.phase()
     rng = case.rng
-    words = [b"secret", b"token=", b"x2718y", b"cat ", b"dogs", b"abbbc", b"id:4242;"]
-    sets = [("secret", "x[0-9]{3,6}y"), ("(cat|dog)s", "ab+c"), ("token=", "id:[0-9]{2,5};"),
-            ("secret", "(cat|dog)s"), ("x[0-9]{3,6}y", "ab+c"), ("token=", "secret"),
-            ("id:[0-9]{2,5};", "(cat|dog)s"), ("ab+c", "x[0-9]{3,6}y")]
+    words = [b"secret", b"x2718y", b"x31415y"]
     for engine in range(8):
         plan = phase.plan(engine)
-        for text in sets[engine]:
+        for text in ("secret", "x[0-9]{3,6}y"):
             plan.add(text)
-    mixes = [(1.0, 8192), (2.0, 8192), (4.0, 8192), (20.0, 4096)]
+    mixes = [(1.0, 1024), (2.0, 1024), (4.0, 1024), (20.0, 1024)]
     case.ratios = []
     for engine in range(8):
         order = mixes[engine % 4:] + mixes[:engine % 4]
@@ -1444,15 +1826,22 @@ def case_workload():
             fmt = LZ4 if ratio >= 20 or (engine + index) % 2 else SNAPPY
             stream = 8 * index + engine
             if ratio == 1.0:
-                data = sprinkle(rng, random_bytes(rng, size), words, 40)
-                payload = compress(fmt, data)
+                data = sprinkle(rng, unique_text(rng, size, WORKLOAD_TEXT), words, 5)
             else:
-                data, payload, _ = text_for_ratio(rng, fmt, size, ratio, words=words, word_rate=0.08)
+                data, payload, _ = text_for_ratio(rng, fmt, size, ratio, words=words, word_rate=0.08,
+                                                  alphabet=WORKLOAD_TEXT)
+            # A match on a unit's last byte gives the reporter two records for one byte, and the next unit
+            # then starts a cycle late, so no unit of the sustained run ends on a pattern's last byte.
+            data = data[:-1] + b" "
+            payload = compress(fmt, data)
             case.ratios.append((engine, ratio, fmt, len(data) / len(payload)))
             phase.unit(engine, fmt, stream, data, open_flag=True, close_flag=index == len(order) - 1, payload=payload)
     phase.configure()
 
     def verify(view):
+        for engine, tag, _, _ in phase.units:
+            if any(offset == view.status(engine, tag)[1] - 1 for offset, _ in view.matches(engine, tag)):
+                raise AssertionError("workload: engine %d tag %04x matches on its last byte" % (engine, tag))
         scanned = sum(view.status(e, t)[1] for e, t, _, _ in phase.units)
         matches = sum(len(view.matches(e, t)) for e, t, _, _ in phase.units)
         case.density = (matches, scanned)
