@@ -49,3 +49,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_engine*.core_rst_n", "u_engine*.ring_rst_n"]
+reason = "each partition synchronizes both resets behind its pins, which the partition's own crossings check holds to the reset scheme"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_chain"]
+modes = ["func"]
+reason = "the core reset pin reaches only the top's two-flop reset synchronizer, for assertion and release alike"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.release_chain"]
+modes = ["func"]
+reason = "the ring reset pin reaches only the top's two-flop reset synchronizer, for assertion and release alike"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed and the reset pins drive the flops directly, under the tester's control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_crossing.ring_request", "u_ring_node.u_crossing.core_busy", "u_ring_node.u_crossing.core_answered", "u_ring_node.u_crossing.core_reset_flag", "u_ring_node.u_crossing.u_core_reset_seen.second_stage"]
+reason = "request, answer state and core-reset flag of node 0's register handshake, each a level held until the other side's synchronized reply"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_write", "u_ring_node.hold_address"]
+to = ["u_ring_node.u_crossing.request_write", "u_ring_node.u_crossing.request_address"]
+reason = "the ring side holds the access from the request's rise until the answer; the core side copies it only when the synchronized request is seen (node 0 has no writable data register, so synthesis leaves no write data)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_crossing.answer_status", "u_ring_node.u_crossing.answer_read_data"]
+to = ["u_ring_node.result_status", "u_ring_node.result_read_data"]
+reason = "the core side holds the answer until the request falls; the ring side takes it only when the synchronized answered state is seen"
