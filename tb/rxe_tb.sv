@@ -1702,22 +1702,33 @@ module rxe_tb;
     // a broadcast mask write that the running engines refuse
     note($sformatf("ring: broadcast mask write with engines %b running", running));
     broadcast_write(ADDR_MASK, 32'h0, running, 8'h00);
-    for (int e = 0; e < ENGINES; e++) begin
-      bit done;
-      logic [2:0] status;
-      logic [31:0] data;
-      fetch(4'(e + 1), done, status, data);
-      if (!done || status != (running[e] ? ACCESS_REFUSED : ACCESS_OK))
-        fail($sformatf("node %0d after the broadcast: done %b status %0d", e + 1, done, status));
+    begin
+      int tickets [ENGINES];
+      logic [63:0] frame;
+      bit lost;
+      for (int e = 0; e < ENGINES; e++)
+        tickets[e] = ring_send(make_frame(CMD_FETCH, 4'(e + 1), 16'h0000, 32'h0));
+      for (int e = 0; e < ENGINES; e++) begin
+        ring_wait(tickets[e], frame, lost);
+        if (lost || !frame[63] || frame[58:56] != (running[e] ? ACCESS_REFUSED : ACCESS_OK))
+          fail($sformatf("node %0d after the broadcast: done %b status %0d", e + 1, frame[63], frame[58:56]));
+      end
     end
 
-    // posts to nodes that do not exist, and frames that no node acts on
+    // posts to nodes that do not exist, and frames that no node acts on, sent in a row
     begin
+      int tickets [4];
       logic [63:0] frame;
-      ring_transfer(make_frame(CMD_POST_READ, 4'd12, ADDR_ID, 32'h1234_5678), frame);
-      ring_transfer(make_frame(CMD_NONE, 4'd1, ADDR_CONTROL, 32'h0000_0000), frame);
-      ring_transfer(make_frame(4'd7, 4'd1, ADDR_CONTROL, 32'h0000_0000), frame);
-      ring_transfer(make_frame(CMD_FETCH, 4'd9, ADDR_ID, 32'hA5A5_5A5A), frame);
+      bit lost;
+      tickets[0] = ring_send(make_frame(CMD_POST_READ, 4'd12, ADDR_ID, 32'h1234_5678));
+      tickets[1] = ring_send(make_frame(CMD_NONE, 4'd1, ADDR_CONTROL, 32'h0000_0000));
+      tickets[2] = ring_send(make_frame(4'd7, 4'd1, ADDR_CONTROL, 32'h0000_0000));
+      tickets[3] = ring_send(make_frame(CMD_FETCH, 4'd9, ADDR_ID, 32'hA5A5_5A5A));
+      foreach (tickets[i]) begin
+        ring_wait(tickets[i], frame, lost);
+        if (lost)
+          fail($sformatf("frame %0d to no node was lost", i));
+      end
       expect_read(4'd2, ADDR_CONTROL, shadow.exists(shadow_key(2, ADDR_CONTROL)) ?
                   shadow[shadow_key(2, ADDR_CONTROL)] : 32'h0, 32'h1, ACCESS_OK);
     end
@@ -1945,7 +1956,7 @@ module rxe_tb;
     check_idle_after_reset(1'b1, 1'b1);
     apply_config(1);
     wait_traffic(1);
-    check_counters(1'b1);
+    check_counters(1'b0);
   endtask
 
   // Progress watchdog and run limit

@@ -1048,20 +1048,29 @@ def by_hand(elements):
 BASIC_TEXT = b"abcdegorstx "
 
 
-def big_snappy_unit(rng, head, count):
-    """A Snappy block longer than 8192 bytes whose first literal is long, then one-byte elements.
+def big_snappy_unit(rng, lead, head, over):
+    """A Snappy block of 8192 + over compressed bytes whose first long literal is longer than over.
 
-    The one-byte elements take five or six compressed bytes each, a literal with a
-    four-byte length or a copy with a four-byte offset, so that the compressed length
-    passes 8192 while the unit stays short."""
-    elements = [("lit", head, 1)]
-    for index in range(count):
+    Lead is a short literal ahead of the long one, which shifts its timing. One-byte
+    elements of five or six compressed bytes each, a literal with a four-byte length or a
+    copy with a four-byte offset, fill the block, so that it passes 8192 compressed bytes
+    while the unit stays short."""
+    elements = ([("lit", lead)] if lead else []) + [("lit", head, 1)]
+    index = 0
+    while True:
+        data = expand(elements)
+        size = len(snappy_encode(elements, len(data)))
+        if size >= 8192 + over - 6:
+            break
         if index % 2:
             elements.append(("copy", rng.randint(1, len(head)), 1, 4))
         else:
             elements.append(("lit", bytes([rng.choice(BASIC_TEXT)]), 4))
-    data = expand(elements)
-    return data, snappy_encode(elements, len(data))
+        index += 1
+    payload = snappy_encode(elements, len(data))
+    if not 8192 < len(payload) < 8192 + len(head):
+        raise PatternError("a Snappy block of %d bytes does not test the length past 8192" % len(payload))
+    return data, payload
 
 
 def case_basic():
@@ -1106,9 +1115,10 @@ def case_basic():
     data_l = pairs + b" dx"
     tag_l = phase.unit(0, SNAPPY, 3, data_l, open_flag=True)
 
-    data_big, payload_big = big_snappy_unit(rng, b"a secret then x12 and more text for a long first literal" * 4,
-                                            1360)
-    tag_big = phase.unit(0, SNAPPY, 4, data_big, open_flag=True, payload=payload_big)
+    bigs = []
+    for lead in (b"", b"x"):
+        data_big, payload_big = big_snappy_unit(rng, lead, b"a secret then x12 and more text " * 2, 40)
+        bigs.append((phase.unit(0, SNAPPY, 4, data_big, open_flag=True, payload=payload_big), data_big))
 
     text = sprinkle(rng, random_text(rng, 400, BASIC_TEXT), [b"secret", b"abbbc", b"cats", b"dogs", b"42x"], 8)
     phase.unit(0, SNAPPY, 2, text, open_flag=True, close_flag=True)
@@ -1183,7 +1193,8 @@ def case_basic():
         view.expect_status(0, tag_b, 0, len(data_b))
         for index, (first, second) in enumerate((a, b) for a in range(4) for b in range(4)):
             view.expect_match(0, tag_l, 3 * index + 1, ladder.accepts[second])
-        view.expect_status(0, tag_big, 0, len(data_big))
+        for tag, data in bigs:
+            view.expect_status(0, tag, 0, len(data))
         view.expect_status(1, tag_c, 0, len(data_c))
         view.expect_status(1, tag_d, 0, len(data_d))
         view.expect_match(1, tag_g, 21 + len(filler_g) + 20, phase.plan(1).accepts("secret")[0])
@@ -1345,14 +1356,18 @@ def case_streams():
         third = send(engine, fmt, 20, b"cret" + body[:200], close_flag=True)
         checks += [(engine, second, 2, "x[0-9]{4,6}y"), (engine, third, 3, "secret")]
 
-    # engine 0: a save that reaches the snapshot memory and returns from it, with state bit 113 set and clear
-    set_end = send(0, SNAPPY, 21, b"...... secr", open_flag=True)
+    # engine 0: a save that reaches the snapshot memory and returns from it, with state bit 113 set and clear.
+    # The next unit's restore is fetched as the unit before it starts, when the save of the unit before that
+    # is still on its way, so three units of other streams stand between the save and the restore.
+    send(0, SNAPPY, 21, b"...... secr", open_flag=True)
     send(0, LZ4, 22, b"33 .. 33", open_flag=True)
     send(0, SNAPPY, 23, b"44 .. 44", open_flag=True)
+    send(0, SNAPPY, 29, b"55 .. 55", open_flag=True)
     set_resume = send(0, SNAPPY, 21, b"et . 12")
     send(0, SNAPPY, 24, b"...... sect", open_flag=True)
     send(0, LZ4, 22, b" 55")
     send(0, SNAPPY, 23, b" 66")
+    send(0, SNAPPY, 29, b" 77")
     clear_resume = send(0, SNAPPY, 24, b"et")
     case.check(lambda view: view.expect_match(0, set_resume, 1, late.accepts[0]))
     case.check(lambda view: view.expect_match(0, clear_resume, 1, late.accepts[0], present=False))
@@ -1410,9 +1425,9 @@ def case_dense():
     plan = phase.plan(0)
     for position in pairs:
         plan.position(position, 4 | 8)
-    plan.add("a")
-    plan.add("[a-c]")
-    plan.add("[a-d]")
+    plan.add("a", base=24)
+    plan.add("[a-c]", base=0)
+    plan.add("[a-d]", base=13)
     for engine in (1, 3):
         plan = phase.plan(engine)
         plan.add(".")
