@@ -239,43 +239,155 @@ set clock_layers(rxe_engine) {M4 M6}
 set signal_layers(rxe_top) {M2 M7}
 set clock_layers(rxe_top) {M4 M7}
 
-# Wire RC from the platform's set-up script
-set layer_rc {}
+# Via resistance from the platform's set-up script, since the extraction
+# rules hold none
 set via_rc {}
-set wire_rc {}
 foreach line [split [read_text [file join $platform setRC.tcl]] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> name r c]} {
-        dict set layer_rc $name [list $r $c]
-    } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name r]} {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name r]} {
         dict set via_rc $name $r
-    } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind r c]} {
-        dict set wire_rc $kind [list $r $c]
     }
 }
-foreach name {M1 M2 M3 M4 M5 M6 M7} {
-    if {![dict exists $layer_rc $name]} {
-        fault "setRC.tcl gives no RC for $name"
-    }
-}
-foreach kind {signal clock} {
-    if {![dict exists $wire_rc $kind]} {
-        fault "setRC.tcl gives no $kind wire RC"
+foreach number {1 2 3 4 5 6 7 8} {
+    if {![dict exists $via_rc V$number]} {
+        fault "setRC.tcl gives no resistance for V$number"
     }
 }
 
-# M8 and M9 carry only supply, and the platform gives them no resistance.
-# Take the minimum-width resistance of the extraction rules.
-set rules [split [read_text [file join $platform rcx_patterns.rules]] \n]
-foreach number {8 9} {
-    set at [lsearch -exact $rules "Metal $number RESOVER 0"]
-    if {$at < 0 || [scan [lindex $rules [expr {$at + 2}]] "%f %f %f %f" a b c resistance] != 4} {
-        fault "no resistance of M$number in the extraction rules"
-        continue
-    }
-    set supply_rc(M$number) $resistance
+# Units of the libraries, in which set_layer_rc and set_wire_rc take values
+set unit_scale {f 1e-15 p 1e-12 "" 1.0 k 1e3}
+set seq_text [read_text [lsearch -inline $lib_files(SS,LVT) *_SEQ_*]]
+if {![regexp -nocase {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*([fp]?)f\s*\)} $seq_text -> value prefix]} {
+    fault "no capacitive_load_unit in the libraries"
+    set capacitance_unit 1e-15
+} else {
+    set capacitance_unit [expr {$value * [dict get $unit_scale [string tolower $prefix]]}]
 }
+if {![regexp -nocase {pulling_resistance_unit\s*:\s*"?([0-9.]+)\s*(k?)ohm"?} $seq_text -> value prefix]} {
+    fault "no pulling_resistance_unit in the libraries"
+    set resistance_unit 1e3
+} else {
+    set resistance_unit [expr {$value * [dict get $unit_scale [string tolower $prefix]]}]
+}
+
+# Extraction rules
+# A table row gives the spacing to the neighbour in um, the coupling and the
+# fringe capacitance of one side in pF/um, and the resistance in kilohm/um.
+set rules [lmap line [split [read_text [file join $platform rcx_patterns.rules]] \n] {string trim $line}]
 if {[regexp -line {^DensityRate\s+(\d+)} [join $rules \n] -> rc_models] && $rc_models != 1} {
     fault "the extraction rules hold $rc_models RC models, and the corners assume one"
+}
+set rules_capacitance [expr {1e-12 / $capacitance_unit}]
+set rules_resistance [expr {1e3 / $resistance_unit}]
+
+proc rules_table {header width} {
+    set at [lsearch -exact $::rules $header]
+    if {$at < 0 || ![regexp {^DIST count (\d+) width (\S+)$} [lindex $::rules [expr {$at + 1}]] -> count table_width] || !$count} {
+        fault "the extraction rules have no table '$header'"
+        return {}
+    }
+    if {abs($table_width - $width) > 1e-6} {
+        fault "'$header' is for width $table_width, and the LEF gives $width"
+    }
+    set rows {}
+    foreach line [lrange $::rules [expr {$at + 2}] [expr {$at + 1 + $count}]] {
+        set row [regexp -all -inline {\S+} $line]
+        if {[llength $row] != 4 || [llength [lmap value $row {expr {[string is double -strict $value] ? $value : [continue]}}]] != 4} {
+            fault "'$header': cannot read '$line'"
+            return {}
+        }
+        lappend rows $row
+    }
+    return $rows
+}
+
+# Capacitance of one side at a spacing, linear between the table's spacings
+# and flat beyond its ends
+proc side_capacitance {rows spacing} {
+    set low {}
+    foreach row $rows {
+        lassign $row distance coupling fringe
+        set value [expr {$coupling + $fringe}]
+        if {$spacing <= $distance + 1e-9} {
+            if {$low eq "" || $distance <= [lindex $low 0]} {
+                return $value
+            }
+            lassign $low low_distance low_value
+            return [expr {$low_value + ($value - $low_value) * ($spacing - $low_distance) / ($distance - $low_distance)}]
+        }
+        set low [list $distance $value]
+    }
+    return [lindex $low 1]
+}
+
+proc rules_resistance {name} {
+    set number [string range $name 1 end]
+    set rows [rules_table "Metal $number RESOVER 0" $::layer_width($name)]
+    set values [lsort -unique -real [lmap row $rows {lindex $row 3}]]
+    if {[llength $values] != 1} {
+        fault "$name: the extraction rules give [llength $values] resistances"
+        return 0.0
+    }
+    return [expr {[lindex $values 0] * $::rules_resistance}]
+}
+
+# Wire RC of each signal layer
+# A wire has the LEF width and lies between the layers below and above it.
+# Its neighbours stand one free track away on each side, the median spacing
+# of the signal wires that the router left on M3 to M6 in run E7. Clock
+# wires, whose rule doubles the spacing, had two free tracks as median on M3
+# to M5.
+set clock_free_tracks 2
+set layer_rc {}
+foreach name [lrange $routing_layers 0 6] {
+    set number [string range $name 1 end]
+    set context [expr {$number == 1 ? "UNDER 2" : "OVER [expr {$number - 1}] UNDER [expr {$number + 1}]"}]
+    set rows [rules_table "Metal $number $context" $layer_width($name)]
+    if {![llength $rows]} {
+        continue
+    }
+    set resistance [rules_resistance $name]
+    foreach {kind free} [list signal 1 clock $clock_free_tracks] {
+        set spacing [expr {($free + 1) * $layer_pitch($name) - $layer_width($name)}]
+        set capacitance [expr {2 * [side_capacitance $rows $spacing] * $rules_capacitance}]
+        dict set layer_rc $name $kind [list $resistance $capacitance]
+    }
+}
+
+# M8 and M9 carry only supply, and the platform gives them no resistance
+foreach name {M8 M9} {
+    set supply_rc($name) [rules_resistance $name]
+}
+
+# Placement estimate
+# Wire in um and cuts of the routed partition in run E7 (final.odb), cuts by
+# their lower layer, weight the layers. Placement draws no vias, so every um
+# of wire also carries the resistance of its share of cuts.
+set usage(signal) {
+    M2 55019 M3 110579 M4 75385 M5 72887 M6 54421
+    V1 174916 V2 221375 V3 75111 V4 33099 V5 17038
+}
+set usage(clock) {
+    M2 2544 M3 6698 M4 7243 M5 10500 M6 7367
+    V1 13458 V2 14258 V3 9331 V4 4731 V5 2360
+}
+set wire_rc {}
+foreach kind {signal clock} {
+    set length 0.0
+    set resistance 0.0
+    set capacitance 0.0
+    dict for {name amount} $usage($kind) {
+        if {[dict exists $layer_rc $name]} {
+            lassign [dict get $layer_rc $name $kind] r c
+            set length [expr {$length + $amount}]
+            set resistance [expr {$resistance + $amount * $r}]
+            set capacitance [expr {$capacitance + $amount * $c}]
+        } elseif {[dict exists $via_rc $name]} {
+            set resistance [expr {$resistance + $amount * [dict get $via_rc $name]}]
+        } else {
+            fault "$kind usage names $name, which has no RC"
+        }
+    }
+    dict set wire_rc $kind [list [expr {$resistance / $length}] [expr {$capacitance / $length}]]
 }
 
 # M7 reservation
@@ -534,20 +646,26 @@ foreach command $track_commands {
 write_file tracks.tcl $text
 
 # Wire RC by stage
-set text "$head\n\n# Global routing: each layer\n"
+proc rc_value {value} {
+    return [format %.5g $value]
+}
+set text "$head\n\n# Global routing: each layer, from the extraction rules\n"
 dict for {name rc} $layer_rc {
-    append text "set_layer_rc -layer $name -resistance [lindex $rc 0] -capacitance [lindex $rc 1]\n"
+    lassign [dict get $rc signal] r c
+    append text "set_layer_rc -layer $name -resistance [rc_value $r] -capacitance [rc_value $c]\n"
 }
 foreach name {M8 M9} {
-    append text "set_layer_rc -layer $name -resistance $supply_rc($name)\n"
+    append text "set_layer_rc -layer $name -resistance [rc_value $supply_rc($name)]\n"
 }
 dict for {name r} $via_rc {
     append text "set_layer_rc -via $name -resistance $r\n"
 }
-append text "\n# Placement: signal wires\n"
-append text "set_wire_rc -signal -resistance [lindex [dict get $wire_rc signal] 0] -capacitance [lindex [dict get $wire_rc signal] 1]\n"
-append text "\n# Clock tree: clock wires\n"
-append text "set_wire_rc -clock -resistance [lindex [dict get $wire_rc clock] 0] -capacitance [lindex [dict get $wire_rc clock] 1]\n"
+append text "\n# Placement: signal wires over the routed partition's layers and cuts\n"
+lassign [dict get $wire_rc signal] r c
+append text "set_wire_rc -signal -resistance [rc_value $r] -capacitance [rc_value $c]\n"
+append text "\n# Clock wires at the tree's doubled spacing\n"
+lassign [dict get $wire_rc clock] r c
+append text "set_wire_rc -clock -resistance [rc_value $r] -capacitance [rc_value $c]\n"
 write_file rc.tcl $text
 
 # Make variables
