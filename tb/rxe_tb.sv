@@ -1596,6 +1596,52 @@ module rxe_tb;
     end
   endfunction
 
+  // Read back the first and the last word of each mask memory that phase 0 configured at a node, with the low
+  // half that the node held when the high half was written
+  task automatic check_mask_readback(logic [3:0] node);
+    logic [31:0] held;
+    bit held_known;
+    logic [63:0] words [int];
+    int first [8];
+    int last [8];
+    held = '0;
+    held_known = 1'b0;
+    for (int m = 0; m < 8; m++) begin
+      first[m] = -1;
+      last[m] = -1;
+    end
+    foreach (config_lines[0][i]) begin
+      logic [51:0] line;
+      line = config_lines[0][i];
+      if ((line[51:48] != node && line[51:48] != NODE_ALL) || line[47:44] != ADDR_MASK[15:12])
+        continue;
+      if (!line[32]) begin
+        held = line[31:0];
+        held_known = 1'b1;
+      end else if (held_known) begin
+        int word;
+        int memory;
+        word = int'(line[47:32]) & 32'hFFFE;
+        memory = (word - int'(ADDR_MASK)) / 512;
+        words[word] = {line[31:0], held};
+        if (first[memory] < 0 || word < first[memory])
+          first[memory] = word;
+        if (word > last[memory])
+          last[memory] = word;
+      end
+    end
+    for (int m = 0; m < 8; m++) begin
+      if (first[m] < 0)
+        continue;
+      for (int k = 0; k < 2; k++) begin
+        int word;
+        word = k == 0 ? first[m] : last[m];
+        expect_read(node, 16'(word), words[word][31:0], 32'hFFFF_FFFF, ACCESS_OK);
+        expect_read(node, 16'(word + 1), words[word][63:32], 32'hFFFF_FFFF, ACCESS_OK);
+      end
+    end
+  endtask
+
   // Engines that the ring run reads in detail; the others take the checks of every node
   localparam logic [RING_NODES-1:0] DETAIL_NODES = 9'b1_0100_1010;
 
@@ -1760,6 +1806,10 @@ module rxe_tb;
     expect_read(4'd6, ADDR_STATUS, 32'h6, 32'h6, ACCESS_OK);
     running[5] = 1'b0;
     broadcast_write(ADDR_MASK, 32'h0, running, 8'h00);
+
+    // the stopped engine gives back both halves of mask words that the configuration wrote
+    note("ring: mask words read back from engine 5");
+    check_mask_readback(4'd6);
 
     // pick a configuration register that must read zero after a reset
     position_key = -1;
