@@ -1963,18 +1963,22 @@ def selftest():
                 found.append(((record >> 40) & 0xFFFF, (record >> 27) & 0x1FFF, (record >> 18) & 0x1FF))
         return compiled, found, block.engines[0].records
 
+    # the first pattern of a table starts at the first placement position
+    base = PLACEMENT[0][0]
     compiled, found, _ = scan(["abc"], [b"xxabcabc"])
-    expect(found == [(0, 4, 2), (0, 7, 2)], "abc: %r" % found)
+    expect(found == [(0, 4, base + 2), (0, 7, base + 2)], "abc: %r" % found)
     compiled, found, _ = scan(["a[0-9]{2,3}b"], [b"a1b a12b a123b a1234b"])
-    expect(found == [(0, 7, 2), (0, 13, 2)], "a[0-9]{2,3}b: %r" % found)
+    expect(found == [(0, 7, base + 2), (0, 13, base + 2)], "a[0-9]{2,3}b: %r" % found)
     compiled, found, _ = scan(["[xy]{3,4}"], [b"xxyxxz"])
-    expect(found == [(0, 2, 1), (0, 3, 1), (0, 4, 1)], "[xy]{3,4}: %r" % found)
+    expect(found == [(0, 2, base + 1), (0, 3, base + 1), (0, 4, base + 1)], "[xy]{3,4}: %r" % found)
     compiled, found, _ = scan(["ab*c", "(cat|dog)s"], [b"ac abbbc dogs cats"])
-    expect(found == [(0, 1, 2), (0, 7, 2), (0, 12, 9), (0, 17, 9)], "ab*c and (cat|dog)s: %r" % found)
+    expect(found == [(0, 1, base + 2), (0, 7, base + 2), (0, 12, base + 9), (0, 17, base + 9)],
+           "ab*c and (cat|dog)s: %r" % found)
     compiled, found, _ = scan(["a", "[a-c]", "."], [b"ab"])
-    expect(found == [(0, 0, 0), (0, 0, 1), (0, 0, 2), (0, 1, 1), (0, 1, 2)], "three on one byte: %r" % found)
+    expect(found == [(0, 0, base), (0, 0, base + 1), (0, 0, base + 2), (0, 1, base + 1), (0, 1, base + 2)],
+           "three on one byte: %r" % found)
     compiled, found, records = scan(["secret"], [b"sec", b"ret", b"ret"], [True, False, True])
-    expect(found == [(1, 2, 5)], "secret across units: %r" % found)
+    expect(found == [(1, 2, base + 5)], "secret across units: %r" % found)
     compiled, found, records = scan(["secret"], [b"sec", b"ret"], [False, True])
     expect(records[0] == (1, model.status_record(3, 0, 0, 4)), "status 4: %r" % records[:1])
 
