@@ -112,15 +112,18 @@ CI run on a clean checkout, whose bench runs all passed.
        each of the 1,120 memory inputs would cost about 5,600 buffers.
      - medium
      - Every memory's pin edge faces the open core or a channel of at least
-       14 um, and the snapshot memories face the automaton. The memories'
-       clock is planned about 60 ps after the flops that drive them in place
-       of hold buffers.
+       14 um, and the snapshot memories face the automaton. The memories are
+       clocked about 60 ps before the flops that drive them, in place of
+       hold buffers (specification, section Floorplan). The plan first had
+       them 60 ps after, which adds 60 ps to each memory input's hold
+       requirement; the second review's case Q4 below found the same.
      - the floorplan check in CI; hold-buffer counts and fast-corner hold in
-       the first routed runs
-     - open: the floorplan check passes in C1; run E3 measured 937 hold
-       cells at the memory inputs with the memories clocked 60 ps after
-       their flops and 173 with them 60 ps before, so the clock tree stage
-       uses the second and this fix needs the same review again
+       the routed runs; the memory clock lead check on the routed partition
+     - closed, E7: run E3 measured 937 hold cells at the memory inputs with
+       the memories clocked 60 ps after their flops and 173 with them 60 ps
+       before; on E7 the memory clock lead check reads the nine memories
+       51 to 71 ps ahead of their flops at SS, with at least 17.7 ps of hold
+       slack on every memory input, and sign-off's slack check passes
    * - R10
      - At ``POSITIONS`` = 320 the eight memories take 10,988 um2, 45.8% of a
        24,000 um2 partition, leaving about 1,000 um2 for cells at 50%
@@ -141,3 +144,74 @@ CI run on a clean checkout, whose bench runs all passed.
      - the ``ir`` check at both levels with the bump sources, and the sum of
        both levels' drops
      - open: no IR run yet
+
+Second review
+-------------
+
+A second review of the plan, again by reading the plan and the
+requirements, gave four more cases. Each was run on the design as it then
+stood; the table keeps the three that held for the design and the one that
+held only for the plan. The covering runs are the bench runs named, which
+run in every sign-off and CI run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 17 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - Q1
+     - Stream 5 holds a snapshot from a file never closed. Unit A reopens it
+       and ends with a decode error, and unit B of stream 5 without the open
+       flag restores the old snapshot and reports matches under status 0.
+       Within one file, a failed unit 2 let unit 3 resume from unit 1's
+       state. The design behaved so: a failed unit left its flag alone.
+     - high
+     - A unit that ends with status 2, 3 or 4 clears its stream's valid
+       flag, and a header error (status 1) clears every flag of the engine,
+       because its stream number can't be trusted. The clear reaches the
+       flag check of a unit that starts in the same cycle.
+     - bench runs ``errors`` and ``streams`` (both fail on the design before
+       the fix)
+     - closed, W2
+   * - Q2
+     - A unit's snapshot is fetched ahead while the previous unit runs, and
+       the host then stops the engine and rewrites the automaton, or the
+       previous unit closes the same stream. The fetched state would be
+       used after its flag was cleared.
+     - high
+     - The flag is checked when the unit's first byte enters the scan
+       stage, after the previous unit's save, close or error, and a
+       protected write needs a stopped engine, so it lands before that
+       check. The design already did this; the specification now says it.
+     - bench run ``streams`` (reconfiguration with a fetched snapshot, and
+       a close followed directly by a unit without the open flag)
+     - closed, W2
+   * - Q3
+     - The handshake outputs were gated straight from the asynchronous reset
+       pin, so ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid``
+       could change inside a host flop's setup window. The design behaved
+       so.
+     - high
+     - Both resets are synchronized through two flops for assertion as well
+       as release, and the outputs are gated by the synchronizer's last
+       stage, one edge before the flops behind them reset.
+     - bench runs ``core_reset``, ``ring`` and ``ring_reset`` (outputs
+       change only after an edge; fail on the design before the fix); the
+       sign-off crossing check (reset scheme)
+     - closed, W2
+   * - Q4
+     - The plan clocked the memories 60 ps after the flops that drive them,
+       which adds 60 ps to the hold requirement of every memory input and
+       takes 60 ps from the mask path. It held for the plan only: the clock
+       tree stage clocked them 60 ps early from run E3 on (R9).
+     - medium
+     - The memories are clocked about 60 ps before their drivers, and the
+       specification budgets the 60 ps that this takes from the address,
+       data and enable paths.
+     - the memory clock lead check on the routed partition
+     - closed, W2
