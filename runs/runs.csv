@@ -13,4 +13,9 @@ C1,2026-12-20,4555b94,rxe_engine,192,global placement,136.0,0.0,-8.7,,,41664,,03
 C1,2026-12-20,4555b94,rxe_top,192,global placement,,,,,,26210,,03-ci-c1.rst
 E7,2026-12-20,6601abe,rxe_engine,192,GDS and views,116.3,0.0,6.4,0,0,,8082.0,04-engine-routing.rst
 T7,2026-12-20,6601abe,rxe_top,192,global route,-474.6,-12303,11.0,0,,,7832.5,04-engine-routing.rst
+P4,2026-12-20,e8a9bd5,rxe_engine,192,global placement,107.9,0.0,,,,,,05-top-closure.rst
+P4,2026-12-20,e8a9bd5,rxe_top,192,global placement on placeholder views,147.9,0.0,-10.1,,,,,05-top-closure.rst
+P4,2026-12-20,e8a9bd5,rxe_top,192,global placement on routed views,159.8,0.0,-8.7,,,,,05-top-closure.rst
+E8,2026-12-20,e8a9bd5,rxe_engine,192,GDS and views,109.8,0.0,11.2,0,0,46999,8136.0,05-top-closure.rst
+T8,2026-12-20,e8a9bd5,rxe_top,192,GDS,206.8,0.0,10.4,0,0,33254,6957.9,05-top-closure.rst
 R1,2026-12-20,d02fa64,rxe_engine,192,global route of E7 re-estimated,114.7,,,,,,,06-rc-correlation.rst

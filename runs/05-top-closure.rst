@@ -1,0 +1,165 @@
+P4, E8 and T8: the top placed, routed and merged
+================================================
+
+These runs rebuilt both levels with ``make`` on four threads, from the RTL of
+commit 02270ec (reset assertion synchronized through two plain flops) and
+the layout of commit e8a9bd5, in scratch folders under ``build/pd5``. P4 is
+the top's placement over the placeholder views of the placed partition, as
+CI builds it, and over the routed partition's views. E8 is the partition to
+GDS and views, T8 the top on those views to GDS. Each level took about five
+minutes from synthesis to GDS. Timing is the flow's own, at SS and FF, with
+placement estimates up to the clock tree and extracted wires after routing.
+
+Causes and fixes
+----------------
+
+The top missed at placement (run P3, -223.6 ps) on two kinds of path. The
+reset pins were timed through the test-mode bypass of every synchronizer to
+every flop, because synthesis had merged the bypass into the reset logic
+and case analysis on ``test_mode`` could no longer close it. That left the
+partition's placeholder model asking about 830 ps of the 1,250 ps bound.
+Synthesis now keeps each synchronizer's logic apart, the bypass closes in
+the functional mode, and each reset pin reaches only its synchronizer's
+first stage, which the placement stands just inside the pin:
+
+.. code-block:: text
+
+   core_rst_n (in)                                 4.09
+   u_core_reset.release_chain[0]$_DFF_P_/D          4.24   data arrival time
+   150.00   max_delay
+   116.43   slack (MET)
+
+The partition's constraints keep 150 ps of the core period and 1 ns of the
+ring period for that, and the top keeps the rest. The other misses were
+scan inputs wired straight to the far partitions' pins. Each top chain now
+starts on two flops by its scan input pin, reaches its partition through top
+flops, links the partition's four chains through a top flop each, and ends
+on two flops by its scan output pin.
+
+``scan_en`` is timed at the shift period in the shift mode, where it is now
+free, and the layout constraints bound its paths by that period. All 105
+failing endpoints of run T7 had started there.
+
+The placeholder model of the placed partition now sets each port arc to the
+partition's share of its budget: 500 ps on the core ports, 60% of the
+period on the scan ports and the reset shares above. The ring ports keep
+their placed delays, because the engines' ring ports meet each other
+directly and two shares of 6 ns would exceed the 10 ns ring period.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, views
+     - func SS setup WNS (ps)
+     - func FF setup WNS (ps)
+     - hold before the tree, SS / FF (ps)
+   * - P3, placeholder
+     - -223.6
+     - -27.7
+     - +38.4 / +13.4
+   * - P4, placeholder
+     - +147.9
+     - +242.1
+     - -5.9 / -10.1
+   * - P4, routed views of E8
+     - +159.8
+     - +325.7
+     - -3.6 / -8.7
+
+The partition placed at +107.9 ps, against +136.0 in P3. Total negative
+setup slack was 0 in every row of P4.
+
+Routing and GDS
+---------------
+
+The floorplan puts the partitions on a 0.432 um grid, the common multiple
+of the site and the M5 pitch, so all 1,384 partition pins meet the top's
+tracks. Of the pitches and west margins on that grid, the narrowest block
+that keeps every partition edge 1 um off the top's M7 straps is taken:
+columns every 193.104 um from 3.456 um, channels of 10.368 um, a block of
+765.504 x 382.860 um. A strap across a partition edge had joined a top M6
+strap and the partition's M6 pin on one crossing with two via arrays 8 nm
+apart, and pdngen had run the M9 straps 9 nm past the die, which gave the
+440 router markers of run T7. The history memories' pins had to be put back
+on the M4 tracks, where a partition outline of 171.18 um had left them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS SS / FF (ps)
+     - hold WNS SS / FF (ps)
+     - TNS
+     - overflow
+     - router DRC
+     - cell area (um2)
+     - hold cells
+   * - E7
+     - +116.3 / -
+     - - / +6.4
+     - 0
+     - 0
+     - 0
+     - 8,082.0
+     - 4,615
+   * - E8
+     - +109.8 / +131.4
+     - +35.8 / +11.2
+     - 0
+     - 0 over all tracks, 4 edges into the reserve
+     - 0
+     - 8,136.0
+     - 1,042
+   * - T7
+     - -474.6 at global route
+     - +26.3 / +11.0
+     - -12,303
+     - 0
+     - 440 (trial)
+     - 7,832.5
+     - 13,544
+   * - T8
+     - +206.8 / +378.8
+     - +32.6 / +10.4
+     - 0
+     - 0 over all tracks, 10 edges into the reserve
+     - 0
+     - 6,957.9
+     - 2,231
+
+E8 holds 46,999 standard cells, 12,396 of them flops, at 52% utilization
+of its 182.736 x 171.180 um core. T8 holds 33,254 standard cells, 13,824 of
+them flops. The chains now keep the flops behind one clock gate together,
+which took the partition's scan hold cells from 4,424 to 224 and the top's
+from 11,497 to 196. The top's final repair on the extracted wires mended a
+hold miss of -8.6 ps and left no router marker. The GDS merge found no M7
+shape of the top or the partition in the chip's 25 reserved bands.
+
+Sign-off's timing checks, ``signoff run --only slack,electrical,clocks`` on
+copies of both configurations with the scratch paths, passed at both levels:
+
+.. code-block:: text
+
+   rxe_engine  PASS  electrical   13 of 13 items passed, 807 s
+               PASS  slack        36 of 36 items passed, 809 s
+               PASS  clocks       16 of 16 items passed, 1726 s
+               figures: period_ns=1.25 setup_slack_ns=0.11525 hold_slack_ns=0.01051
+   rxe_top     PASS  electrical   13 of 13 items passed, 648 s
+               PASS  slack        36 of 36 items passed, 651 s
+               PASS  clocks       16 of 16 items passed, 1136 s
+               figures: period_ns=1.25 setup_slack_ns=0.20763 hold_slack_ns=0.010169
+
+The top is timed there by the partition's views, not flat. The clocks check
+took four times as long as on E7, where the shift mode still held
+``scan_en`` at 1.
+
+Not checked
+-----------
+
+The whole sign-off runs, with DRC, LVS, IR and power, were not run here.
+The dont-use list at placement had broken scan chain 1 in an earlier trial;
+that was not reproduced, since the engine's chains traced and shifted with
+the list applied, on the stitching of both commit 0cc311b and e8a9bd5.
