@@ -124,25 +124,35 @@ module rxe_match_reporter
   logic [3:0]           queue_free;
   logic [2:0]           credits;
   logic                 room;
+  logic                 room_two;
   logic                 send;
 
   logic                 drain_free;
   logic                 drain_load;
   logic                 emit_match;
   logic                 emit_status;
+  logic                 emit_both;
   logic                 push;
-  logic [64:0]          record;
+  logic [1:0]           push_count;
+  logic [2:0]           queue_second;
+  logic [64:0]          match_record;
+  logic [64:0]          status_record;
 
   // An event slot taken by a byte frees when the drain slot can take it,
-  // which depends on registers only, so the automaton's stall does too.
+  // which depends on registers only, so the automaton's stall does too. A
+  // unit's last byte with one match writes its match and status records in
+  // the same cycle, so the next unit starts without a lost cycle.
   assign room = queue_free != 4'd0;
-  assign drain_free = !drain_multiple && !(drain_any && drain_end)
-                   && (room || (!drain_any && !drain_end));
+  assign room_two = queue_free[3:1] != 3'd0;
+  assign drain_free = !drain_multiple
+                   && ((drain_any && drain_end) ? room_two : (room || (!drain_any && !drain_end)));
   assign drain_load = event_held && drain_free;
   assign event_ready = !event_held || drain_free;
   assign emit_match = drain_any && room;
-  assign emit_status = !drain_any && drain_end && room;
+  assign emit_status = drain_end && (drain_any ? (!drain_multiple && room_two) : room);
+  assign emit_both = emit_match && emit_status;
   assign push = emit_match || emit_status;
+  assign push_count = {1'b0, emit_match} + {1'b0, emit_status};
 
   // take one event
   rxe_clock_gate u_event_gate (
@@ -250,29 +260,31 @@ module rxe_match_reporter
     end
   end
 
-  // form the record
-  always_comb begin
-    if (drain_any) begin
-      record = {1'b0, RECORD_MATCH, drain_stream, drain_tag, drain_offset, lowest_index, 18'd0};
-    end else begin
-      record = {1'b1, RECORD_STATUS, drain_stream, drain_tag, drain_bytes, drain_status, drain_cycles};
-    end
-  end
+  // form both records
+  assign match_record = {1'b0, RECORD_MATCH, drain_stream, drain_tag, drain_offset, lowest_index, 18'd0};
+  assign status_record = {1'b1, RECORD_STATUS, drain_stream, drain_tag, drain_bytes, drain_status, drain_cycles};
 
   // record queue
+  // A match record takes the write entry, and a status record written in
+  // the same cycle takes the entry after it.
+  assign queue_second = queue_write + 3'd1;
+
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic entry_clk;
+    logic entry_match;
     logic [64:0] entry;
+
+    assign entry_match = emit_match && queue_write == 3'(i);
 
     rxe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && queue_write == 3'(i)),
+      .enable      ((push && queue_write == 3'(i)) || (emit_both && queue_second == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= record;
+      entry <= entry_match ? match_record : status_record;
     end
 
     assign queue[i] = entry;
@@ -287,9 +299,9 @@ module rxe_match_reporter
       queue_free <= 4'(QUEUE_DEPTH);
       credits <= '0;
     end else begin
-      queue_write <= queue_write + 3'(push);
+      queue_write <= queue_write + 3'(push_count);
       queue_read <= queue_read + 3'(send);
-      queue_free <= queue_free - 4'(push) + 4'(send);
+      queue_free <= queue_free - 4'(push_count) + 4'(send);
       credits <= credits + 3'(record_credit) - 3'(send);
     end
   end
@@ -303,11 +315,12 @@ module rxe_match_reporter
   assign error_pulse = emit_status && drain_status != STATUS_OK;
   assign idle = !event_held && !drain_any && !drain_end && queue_free == 4'(QUEUE_DEPTH);
 
-  // the station never returns more than its four entries
+  // credit, event and room bounds
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (credits <= 3'(STATION_RECORDS));
       assert (!event_valid || event_ready);
+      assert (4'(push_count) <= queue_free);
     end
   end
 
