@@ -9,6 +9,26 @@ bar_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layer_range
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 
+# Take all capacity of the horizontal layers over the partitions. Their
+# abstracts open a strip along the edge that the pins need, and global routes
+# that ran along that strip overflowed its gcells of one track.
+if {$level_kind eq "top"} {
+    set horizontal [lmap name $routing_layers {
+        expr {$layer_direction($name) eq "horizontal" && [lsearch $routing_layers $name] >= [lsearch $routing_layers $min_signal_layer]
+            && [lsearch $routing_layers $name] <= [lsearch $routing_layers $max_signal_layer] ? $name : [continue]}
+    }]
+    foreach inst [insts_matching * BLOCK] {
+        if {[[$inst getMaster] getName] ne $partition_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        set region [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+        foreach layer $horizontal {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+    }
+}
+
 # Gcell edges over the capacity that global routing was given, and over
 # all their tracks
 proc overflow {report} {
