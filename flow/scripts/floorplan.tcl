@@ -55,7 +55,8 @@ proc place_memories {width height} {
     }
 
     # Stack memories on the pitch of their pins' layer, so each pin meets a
-    # track; the first row stands at the core's edge, on that pitch too
+    # track. The outline's height is on that pitch too, so the memories along
+    # the port edge stand flush with it.
     set pin_pitch [layer_pitch $::memory_pin_layer]
 
     # Put the mask memories along the far edge in mirrored pairs
@@ -136,7 +137,7 @@ proc place_memories {width height} {
         set hist_width [to_um [$master getWidth]]
         set hist_height [to_um [$master getHeight]]
         set slot [expr {$index % $per_side}]
-        set y [snap_down [expr {$height - $hist_height}] $pin_pitch]
+        set y [expr {$height - $hist_height}]
         if {$index < $per_side} {
             set side west
             set hx [expr {$slot * ($hist_width + $channel)}]
@@ -331,7 +332,7 @@ if {$level_kind eq "partition"} {
     lassign $plan_outline plan_width plan_height
     set aspect [expr {$plan_width / $plan_height}]
     set width [snap_up [expr {sqrt($core_area * $aspect)}] [expr {4 * $site_width}]]
-    set height [snap_up [expr {$core_area / $width}] [expr {2 * $row_height}]]
+    set height [snap_up [expr {$core_area / $width}] [common_grid [expr {2 * $row_height}] [layer_pitch $memory_pin_layer]]]
     puts [format "cells %.1f um2, memories %.1f um2, outline %.3f x %.3f um, utilization %.1f%%" \
         $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
