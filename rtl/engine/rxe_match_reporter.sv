@@ -125,6 +125,7 @@ module rxe_match_reporter
   logic [2:0]           credits;
   logic                 room;
   logic                 room_two;
+  logic                 queue_any;
   logic                 send;
 
   logic                 drain_free;
@@ -290,7 +291,8 @@ module rxe_match_reporter
     assign queue[i] = entry;
   end
 
-  assign send = queue_free != 4'(QUEUE_DEPTH) && credits != 3'd0;
+  assign queue_any = queue_free != 4'(QUEUE_DEPTH);
+  assign send = queue_any && credits != 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -308,7 +310,8 @@ module rxe_match_reporter
 
   assign record_valid = send;
   assign record_data = queue[queue_read][63:0];
-  assign record_last = queue[queue_read][64];
+  // Entries hold no reset, so the last flag reads 0 while the queue is empty.
+  assign record_last = queue[queue_read][64] && queue_any;
 
   assign match_pulse = emit_match;
   assign status_pulse = emit_status;
