@@ -31,6 +31,7 @@ module rxe_register_crossing
   // ring side, draining while neither flag is set
   logic ring_request;
   logic ring_idle;
+  logic ring_abandoned;
 
   // The core side steps {core_busy, core_answered} through 00, 10, 11, 10
   // and back to 00, one bit at a time, so the ring side never samples a mix.
@@ -48,12 +49,13 @@ module rxe_register_crossing
 
   // core reset into the ring domain
   // A core reset can be shorter than a ring cycle, so the core side holds
-  // its flag until the ring side shows it back. The ring side thus sees
-  // every core reset, and a request that it lost is answered with status 2.
+  // its flag until the ring side shows it back, and until the core side is
+  // back at 00. The ring side thus sees every core reset, and reads status 2
+  // for a request that the reset cut off.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       core_reset_flag <= 1'b1;
-    end else if (core_reset_echo) begin
+    end else if (core_reset_echo && !core_busy) begin
       core_reset_flag <= 1'b0;
     end
   end
@@ -79,18 +81,24 @@ module rxe_register_crossing
   );
 
   // ring side handshake
-  // After a reset or an answer the ring side waits until the core side is
-  // back at 00, so a request can never meet an answer to an older one. The
-  // wait also runs during a ring reset, so the first frame after it is taken.
-  // A 00 seen after the request fell is final only because the core side
-  // reacts to the request within one ring period (8 core cycles in func).
+  // The request falls only once the core side has answered it, since only
+  // an answer proves that the core side took the request. A 00 seen after
+  // the fall is then final at any clock ratio, and a request can never meet
+  // an answer to an older one. A ring reset, or a core reset reported with
+  // status 2, leaves the request up until that answer, and the answer is
+  // dropped. The wait for 00 also runs during a ring reset, so the first
+  // frame after it is taken.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_request <= 1'b0;
-      ring_idle <= core_state_seen == 2'b00;
+      ring_request <= ring_request && !core_state_seen[0];
+      ring_abandoned <= ring_request && !core_state_seen[0];
+      ring_idle <= !ring_request && core_state_seen == 2'b00;
     end else if (ring_request) begin
-      if (core_in_reset || core_state_seen[0]) begin
+      if (core_state_seen[0]) begin
         ring_request <= 1'b0;
+        ring_abandoned <= 1'b0;
+      end else if (core_in_reset) begin
+        ring_abandoned <= 1'b1;
       end
     end else if (ring_idle) begin
       if (ring_start) begin
@@ -105,7 +113,7 @@ module rxe_register_crossing
   assign ring_ready = ring_idle;
 
   // answer, held by the core side until the request falls
-  assign ring_done = ring_request && (core_in_reset || core_state_seen[0]);
+  assign ring_done = ring_request && !ring_abandoned && (core_in_reset || core_state_seen[0]);
   assign ring_status = core_in_reset ? ACCESS_IN_RESET : answer_status;
   assign ring_read_data = core_in_reset ? 32'd0 : answer_read_data;
 
@@ -117,8 +125,9 @@ module rxe_register_crossing
   );
 
   // core side handshake
-  // Reset leaves the core side at 10 until it sees the request low, so a
-  // request posted before the reset is never served after it.
+  // Reset leaves the core side at 10. A request still up there is answered
+  // without being served, and the reset flag stays up until 00, so the ring
+  // side reads that answer as status 2.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       core_busy <= 1'b1;
@@ -144,6 +153,8 @@ module rxe_register_crossing
         end
       end else if (!request_seen) begin
         core_busy <= 1'b0;
+      end else begin
+        core_answered <= 1'b1;
       end
     end
   end
