@@ -21,8 +21,12 @@ set rail_layers {M1 M2}
 set rail_width 0.018
 
 # Placement
+# The placement's repairs take no clock tree inverter. With the weak cells
+# barred they buffered a scan input with CKINVDCx20, which the floorplan
+# check's chain trace does not follow.
 set place_density 0.55
 set place_seed 1
+set placement_dont_use {CKINVDC*}
 
 # Scan flops
 # The scan cell list pairs every flop with its twin. The twin keeps D, CLK
