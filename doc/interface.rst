@@ -644,6 +644,7 @@ and of every engine together.
        whose first byte arrives at the third edge or later is handled
    * - an access in flight at a ring reset
      - completes in the core domain, a write takes effect, and the result is
-       lost; the next post is taken normally
+       lost; until it has completed, the node drops posts (reply bit 1), as
+       for a post while its previous access has not finished
    * - core traffic during a ring reset
      - unchanged

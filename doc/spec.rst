@@ -176,7 +176,10 @@ Record path
 -----------
 
 Each engine's reporter turns the accepting positions of each byte into
-records, at most one record a cycle, through a record queue of 8 entries.
+records, through a record queue of 8 entries, and sends at most one record a
+cycle. A unit's last byte writes its match record and the unit's status
+record into the queue in the same cycle when two entries are free, so a
+single match there costs no scan cycle.
 When a byte makes more than one accepting position active, or when the record
 queue is full, the automaton stalls. No record is ever dropped.
 
