@@ -27,11 +27,8 @@ step() {
 mkdir -p build/ci
 
 # function of both levels
-# Mutants run on the partition, whose draw covers the engine's RTL; at the
-# top they would repeat the same bench over the whole block and take longer
-# than the CI budget allows.
-step engine-function signoff run signoff/rxe_engine.toml -j "${CI_JOBS:-12}" --only "${CI_ENGINE_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_engine
-step top-function signoff run signoff/rxe_top.toml -j "${CI_JOBS:-12}" --only "${CI_TOP_CHECKS:-lock,design,bench}" --out build/signoff/ci_top
+step engine-function signoff run signoff/rxe_engine.toml -j "${CI_JOBS:-12}" --only "${CI_ENGINE_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_engine
+step top-function signoff run signoff/rxe_top.toml -j "${CI_JOBS:-12}" --only "${CI_TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_top
 
 # four-state reset
 step reset-xcheck make check-reset-xcheck
