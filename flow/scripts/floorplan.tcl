@@ -195,13 +195,29 @@ proc place_pins_in_order {ports layer_name edge low high spans} {
     }
     set free {}
     set half [expr {[to_um [$layer getWidth]] / 2.0}]
+
+    # Keep each pin a track beyond the wide-wire spacing off the straps. The
+    # grid builder cuts a strap back from the edge where a pin stands closer
+    # (seen at gaps of 60 and 84 nm, not at 132), and the edge row's rail
+    # then loses its via to that strap and its port buffers their supply
+    set widest 0.0
+    foreach span $spans {
+        lassign $span net span_low span_high
+        set widest [expr {max($widest, $span_high - $span_low)}]
+    }
     set spacing [to_um [$layer getSpacing]]
+    set clearance [expr {2 * $spacing}]
+    if {$widest > 0.0} {
+        set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+        set wide_spacing [to_um [$layer getSpacing [expr {round($widest * $units)}] [expr {round($widest * $units)}]]]
+        set clearance [expr {max($clearance, $wide_spacing + [to_um [$layer getPitch]])}]
+    }
     foreach track $tracks {
         set position [to_um $track]
         if {$position < $low || $position > $high} {
             continue
         }
-        if {[overlaps_any [expr {$position - $half}] [expr {$position + $half}] $spans [expr {2 * $spacing}]]} {
+        if {[overlaps_any [expr {$position - $half}] [expr {$position + $half}] $spans $clearance]} {
             continue
         }
         lappend free $position
