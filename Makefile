@@ -37,12 +37,10 @@ ci:
 	bash checks/ci.sh
 
 # Both levels from synthesis to GDS, the partition and its views first and
-# the top on them, then a whole sign-off run of each level. SIGNOFF_CHECKS
-# takes the project's own checks, which run before the sign-off runs.
-SIGNOFF_CHECKS ?=
-signoff: layout check-power-sources $(SIGNOFF_CHECKS)
-	signoff run signoff/rxe_engine.toml
-	signoff run signoff/rxe_top.toml
+# the top on them, then a whole sign-off run of each level and the project's
+# own checks (checks/signoff.sh)
+signoff: layout check-power-sources
+	bash checks/signoff.sh
 
 help:
 	@echo "make tech            technology set-up in $(TECH_DIR)"

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Sign-off of both levels
+# Runs sign-off on each level and then the project's own checks, each even
+# when an earlier one failed, and counts them on the last line. The layouts
+# must exist: make signoff builds them first.
+cd "$(dirname "$0")/.."
+
+jobs="${SIGNOFF_JOBS:-8}"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  local log="build/signoff-steps/${name}.log"
+  local start=$SECONDS
+  echo "signoff: ${name}: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="${failures} ${name}"
+    echo "signoff: ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|: (PASS|FAIL)' "$log" | sed 's/^/  | /'
+}
+
+mkdir -p build/signoff-steps
+
+# sign-off of each level, partition first, since the top reads its views
+step engine signoff run signoff/rxe_engine.toml -j "$jobs" ${SIGNOFF_RECORD:+--record}
+step top signoff run signoff/rxe_top.toml -j "$jobs" ${SIGNOFF_RECORD:+--record}
+
+# own checks, after sign-off, whose reports give the IR figures
+step layout-checks make --no-print-directory check-own
+step floorplan-checks make --no-print-directory check-floorplan
+step scan-shift make --no-print-directory check-scan-shift
+step reset-xcheck make --no-print-directory check-reset-xcheck
+
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: failed steps:${failures}"
+fi
+echo "signoff: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
