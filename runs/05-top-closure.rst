@@ -1,5 +1,5 @@
-P4, E8 and T8: the top placed, routed and merged
-================================================
+P4 to T10: the top placed, routed and merged
+============================================
 
 These runs rebuilt both levels with ``make`` on four threads, from the RTL of
 commit 02270ec (reset assertion synchronized through two plain flops) and
@@ -156,10 +156,162 @@ The top is timed there by the partition's views, not flat. The clocks check
 took four times as long as on E7, where the shift mode still held
 ``scan_en`` at 1.
 
+Clean checkout
+--------------
+
+E9 and T9 ran ``make layout`` on an export of commit c680a4d, with the match
+reporter of commit 5cfaeee, in 8 minutes 22 seconds on four threads. Two
+fixes came before it. Global routes over the partitions' open edge strips
+overflowed two gcells of one track on commit 5cfaeee, so the route stage now
+takes the horizontal layers' capacity over the partitions. Snapping the
+history memories to the M4 pitch had left them 24 nm off the port edge,
+which the floorplan check fails, so the partition's height is now sized on
+the common multiple of two rows and that pitch (4.32 um): 182.952 x
+172.800 um at 49.6%, and a top of 765.288 x 386.100 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS SS / FF (ps)
+     - hold WNS SS / FF (ps)
+     - TNS
+     - overflow
+     - router DRC
+     - cells (flops)
+     - cell area (um2)
+     - hold cells
+   * - P5, top placed on placeholder views
+     - +56.5 / +224.9
+     - +6.1 / -0.2
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - P5, top placed on E9's views
+     - +95.7 / +260.3
+     - +7.7 / +1.9
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - E9
+     - +111.6 / +129.8
+     - +32.7 / +10.5
+     - 0
+     - 0 over all tracks, 6 edges into the reserve
+     - 0
+     - 47,891 (12,394)
+     - 8,280.6
+     - 947
+   * - T9
+     - +159.8 / +346.0
+     - +19.9 / +8.9
+     - 0
+     - 0
+     - 0
+     - 32,297 (13,822)
+     - 6,891.2
+     - 1,459
+
+Sign-off's timing checks on T9, run as for T8, passed: ``PASS slack 36 of
+36``, ``PASS electrical 13 of 13`` and ``PASS clocks 16 of 16``, with
+``setup_slack_ns=0.15593 hold_slack_ns=0.001665``. Hold there is 7 ps worse
+than the flow's +8.9 ps.
+
+P5 is in func mode from the timing-modes report. Its worst path on the
+placeholder views now starts at ``s_axis_tvalid`` and ends in the input
+stage, 600 ps of input delay and 490 ps of logic and buffers, not at a
+partition. On an export of commit 5cfaeee the engine's placed netlist was
+proved equal to its RTL (``make eqcheck-engine EQ_NETLIST=build/rxe_engine/placed.v``,
+EQUIVALENT), and its five chains traced and shifted. An earlier run of the
+same check on E8's netlist was stopped after 40 minutes without an answer.
+The RTL in the working tree had changed since E8's synthesis, so that run
+compared two designs and is not counted.
+
+Last clean checkout
+-------------------
+
+P6, E10 and T10 ran on an export of commit 77ae68b, which holds the RTL of
+commits efdeadf and be143b7 and the placement fix below, on three threads:
+``make layout timing-modes-top check-power-sources`` in 10 minutes 12
+seconds, then ``make place-top timing-modes-top ENGINE_VIEWS=placeholder``
+into a folder of its own. The floorplan checks of both levels and the
+partition's scan shift passed there, and the bump feed points matched the
+committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS SS / FF (ps)
+     - hold WNS SS / FF (ps)
+     - TNS
+     - overflow
+     - router DRC
+     - cells (flops)
+     - cell area (um2)
+     - hold cells
+   * - P6, top placed on placeholder views
+     - +118.6 / +253.8
+     - +17.8 / +13.7
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - P6, top placed on E10's views
+     - +130.9 / +288.6
+     - +16.9 / +13.1
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - E10
+     - +90.0 / +128.2
+     - +26.7 / +9.3
+     - 0
+     - 0 over all tracks, 2 edges into the reserve
+     - 0
+     - 47,667 (12,395)
+     - 8,205.8
+     - 853
+   * - T10
+     - +197.7 / +369.7
+     - +17.4 / +5.4
+     - 0
+     - 0 over all tracks, 43 edges into the reserve
+     - 0
+     - 33,753 (13,823)
+     - 7,030.7
+     - 2,141
+
+Dont-use list at placement
+--------------------------
+
+Placement now applies the dont-use list, which bars the weak buffers and
+inverters. On E9's placement the repair then buffered ``scan_in[2]`` with a
+``CKINVDCx20``, and the floorplan check failed the chain, since its trace
+follows only cells named BUF, INV or HB:
+
+.. code-block:: text
+
+   FAIL scan-chains  5 chains, one clock each, lengths 3070 3070 0 3070 110:
+        {chain 2 does not reach scan_out[2]} {9320 of 12390 scan flops on the chains, 9320 visits}
+
+The chain itself shifted (``scan_shift: PASS, 5 chains``). This is how the
+list broke a chain in the earlier trial. The placement's repairs now take
+no clock tree inverter, and the same scan database placed at +27.4 ps with
+the check passing.
+
 Not checked
 -----------
 
 The whole sign-off runs, with DRC, LVS, IR and power, were not run here.
-The dont-use list at placement had broken scan chain 1 in an earlier trial;
-that was not reproduced, since the engine's chains traced and shifted with
-the list applied, on the stitching of both commit 0cc311b and e8a9bd5.

@@ -19,3 +19,11 @@ P4,2026-12-20,e8a9bd5,rxe_top,192,global placement on routed views,159.8,0.0,-8.
 E8,2026-12-20,e8a9bd5,rxe_engine,192,GDS and views,109.8,0.0,11.2,0,0,46999,8136.0,05-top-closure.rst
 T8,2026-12-20,e8a9bd5,rxe_top,192,GDS,206.8,0.0,10.4,0,0,33254,6957.9,05-top-closure.rst
 R1,2026-12-20,d02fa64,rxe_engine,192,global route of E7 re-estimated,114.7,,,,,,,06-rc-correlation.rst
+P5,2026-12-20,c680a4d,rxe_top,192,global placement on placeholder views,56.5,0.0,-0.2,,,,,05-top-closure.rst
+P5,2026-12-20,c680a4d,rxe_top,192,global placement on routed views,95.7,0.0,1.9,,,,,05-top-closure.rst
+E9,2026-12-20,c680a4d,rxe_engine,192,GDS and views,111.6,0.0,10.5,0,0,47891,8280.6,05-top-closure.rst
+T9,2026-12-20,c680a4d,rxe_top,192,GDS,159.8,0.0,8.9,0,0,32297,6891.2,05-top-closure.rst
+P6,2026-12-20,77ae68b,rxe_top,192,global placement on placeholder views,118.6,0.0,13.7,,,,,05-top-closure.rst
+P6,2026-12-20,77ae68b,rxe_top,192,global placement on routed views,130.9,0.0,13.1,,,,,05-top-closure.rst
+E10,2026-12-20,77ae68b,rxe_engine,192,GDS and views,90.0,0.0,9.3,0,0,47667,8205.8,05-top-closure.rst
+T10,2026-12-20,77ae68b,rxe_top,192,GDS,197.7,0.0,5.4,0,0,33753,7030.7,05-top-closure.rst
