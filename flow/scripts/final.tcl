@@ -12,7 +12,7 @@ read_spef $level_dir/route.spef
 # changed nets again, since global routes foretold hold less well than setup
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_worst < 0 || $hold_worst < 0} {
+if {$setup_worst < 0 || $hold_worst < $routed_hold_margin} {
     step [format "repairing the extracted wires, worst setup %.1f, worst hold %.1f" $setup_worst $hold_worst]
     global_route -start_incremental
     if {$setup_worst < 0} {

@@ -51,6 +51,11 @@ set bump_pad 16.0
 # so they read as unconstrained endpoints; the top reports them and goes on.
 set stop_on_open_constraints 0
 
+# Hold repair on the extracted wires
+# Sign-off, which reads the partitions' views, found T9's hold 7 ps worse
+# than the final stage did, so the top repairs up to this margin.
+set routed_hold_margin 8
+
 # Scan chains
 set scan_chains {
     0 core_clk
