@@ -1,4 +1,4 @@
-P4 to T10: the top placed, routed and merged
+P4 to T11: the top placed, routed and merged
 ============================================
 
 These runs rebuilt both levels with ``make`` on four threads, from the RTL of
@@ -292,6 +292,72 @@ committed ones.
      - 33,753 (13,823)
      - 7,030.7
      - 2,141
+
+Hold margin at the top
+----------------------
+
+Sign-off read T9's hold 7 ps worse than the final stage, so the final
+repair now runs at the top until hold has 8 ps of margin (commit 9e4fb48).
+P7, E11 and T11 ran ``make layout timing-modes-top check-power-sources`` on
+an export of that commit in 8 minutes 13 seconds on four threads, with the
+partition pins kept off the M5 straps by commit 3d51fa2. The final stage
+repaired a hold of -2.3 ps to +13.9 ps, and sign-off's slack and electrical
+checks passed with the same figure:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 566 s
+   PASS  slack        36 of 36 items passed, 569 s
+   figures: period_ns=1.25 setup_slack_ns=0.18028 hold_slack_ns=0.0138
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS SS / FF (ps)
+     - hold WNS SS / FF (ps)
+     - TNS
+     - overflow
+     - router DRC
+     - cells (flops)
+     - cell area (um2)
+     - hold cells
+   * - P7, top placed on placeholder views
+     - +108.4 / +235.9
+     - +18.3 / +13.9
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - P7, top placed on E11's views
+     - +128.5 / +289.5
+     - +19.1 / +14.4
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - E11
+     - +88.6 / +121.5
+     - +28.9 / +6.5
+     - 0
+     - 0 over all tracks, 8 edges into the reserve
+     - 0
+     - 47,089 (12,395)
+     - 8,100.8
+     - 430
+   * - T11
+     - +190.6 / +366.7
+     - +40.4 / +13.9
+     - 0
+     - 0 over all tracks, 26 edges into the reserve
+     - 0
+     - 32,834 (13,823)
+     - 6,942.3
+     - 1,490
 
 Dont-use list at placement
 --------------------------

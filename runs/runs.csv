@@ -27,3 +27,7 @@ P6,2026-12-20,77ae68b,rxe_top,192,global placement on placeholder views,118.6,0.
 P6,2026-12-20,77ae68b,rxe_top,192,global placement on routed views,130.9,0.0,13.1,,,,,05-top-closure.rst
 E10,2026-12-20,77ae68b,rxe_engine,192,GDS and views,90.0,0.0,9.3,0,0,47667,8205.8,05-top-closure.rst
 T10,2026-12-20,77ae68b,rxe_top,192,GDS,197.7,0.0,5.4,0,0,33753,7030.7,05-top-closure.rst
+P7,2026-12-20,9e4fb48,rxe_top,192,global placement on placeholder views,108.4,0.0,13.9,,,,,05-top-closure.rst
+P7,2026-12-20,9e4fb48,rxe_top,192,global placement on routed views,128.5,0.0,14.4,,,,,05-top-closure.rst
+E11,2026-12-20,9e4fb48,rxe_engine,192,GDS and views,88.6,0.0,6.5,0,0,47089,8100.8,05-top-closure.rst
+T11,2026-12-20,9e4fb48,rxe_top,192,GDS,190.6,0.0,13.9,0,0,32834,6942.3,05-top-closure.rst
