@@ -45,10 +45,10 @@ model = ["sim/fakeram7_64x256.sv"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "rxe_engine/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after placement"
+reason = "scan flops are swapped and stitched after placement, and the partitions' scan inputs are rewired through top flops, which only a shift with scan_en at 1 reads"
 
 # Clock-domain crossings
 [[crossing]]

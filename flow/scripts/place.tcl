@@ -172,10 +172,13 @@ proc branch_order {flops} {
     return $ordered
 }
 
-# Take the flops nearest to a point out of a pool, nearest last
+# Take the flops nearest to a point out of a pool, nearest last. These end
+# on a partition pin or a scan port, where sign-off would read a first
+# synchronizer stage as feeding more than its second stage, so they are
+# never first stages.
 proc take_nearest {pool_name point count} {
     upvar 1 $pool_name pool
-    set keyed [lmap flop $pool {list [distance [location $flop] $point] $flop}]
+    set keyed [lmap flop $pool {expr {[is_first_sync_stage $flop] ? [continue] : [list [distance [location $flop] $point] $flop]}}]
     set nearest [lmap item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$count - 1}]] {lindex $item 1}]
     set pool [lmap flop $pool {expr {$flop in $nearest ? [continue] : $flop}}]
     return [lreverse $nearest]
@@ -292,8 +295,8 @@ proc stitch_through_partitions {chain segments head before links after tail scan
     foreach segment $segments {
         [lindex $segment 0] disconnect
     }
-    set previous [link_flops $scan_in_net [concat $head $before]]
-    set flops [concat $head $before]
+    set flops [end_off_sync_stage $chain [concat $head $before]]
+    set previous [link_flops $scan_in_net $flops]
     foreach segment $segments link [concat [list {}] $links] {
         if {[llength $link]} {
             set previous [link_flops $previous $link]
@@ -311,8 +314,14 @@ proc stitch_through_partitions {chain segments head before links after tail scan
     set last [end_off_sync_stage $chain [concat $after $tail]]
     set previous [link_flops $previous $last]
     set out_net [odb::dbNet_create [block] scan_out_net_$chain]
+    set port_net [$out_bterm getNet]
     $out_bterm disconnect
     $out_bterm connect $out_net
+
+    # The partition's output keeps the net that bore the port's name; give
+    # it a name of its own, or the netlist reads it as a second driver of
+    # the port
+    $port_net rename scan_partition_out_$chain
     drive_scan_out $chain $previous $out_net
     return [concat $flops $last]
 }
