@@ -31,10 +31,9 @@ timing views, and ``make layout-top`` the top's GDS on those views.
    * - constraints
      - ``constraints/rxe_top.func.sdc``, ``constraints/rxe_top.shift.sdc``
 
-Note that these stages are still being brought up. The runs recorded in the
-run table reach global placement at both levels; no routed layout, GDS or
-timing view of this release has passed sign-off, and the block is not signed
-off.
+Both levels reach GDS from a clean checkout (runs E12 and T12 in the run
+table), and each has had a whole sign-off run. The block is not signed off:
+the misses of those runs stand in ``signoff/pending`` and the README.
 
 Clocks and resets
 -----------------

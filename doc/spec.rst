@@ -533,6 +533,12 @@ channel. The partition's constraints therefore set input and output delays
 of 750 ps on its core-domain ports. The ring ports keep the block's 4 ns each
 way, and the scan ports 40% of the period.
 
+Between engines the ring runs straight from one partition's ``ring_out`` to
+the next one's ``ring_in``. Two partition shares of 6 ns would exceed the
+10 ns ring period, so those links rest on the ring ports' registers standing
+at the pins (each node adds one register stage), not on the budgets. The
+top times each link whole, through the partitions' views.
+
 Top level
 ---------
 
@@ -651,3 +657,46 @@ has an inverted output and the engine holds about 12,000 flops.
 estimate. The top synthesized to 26,210 cells, against an estimate of about
 11,000, because the stations, merge tree and dispatch bus hold about 13,800
 flops. The outlines are derived from these areas in the floorplan scripts.
+
+The layout of both levels from a clean checkout (runs E12 and T12 in the run
+table, at commit 8fa1c0a) measured the following. Utilization counts
+standard-cell and memory area over core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - partition
+     - top
+   * - cells at synthesis
+     - 42,329 (12,395 flops)
+     - 26,228 (13,823 flops)
+   * - memories
+     - 9
+     - 72 in eight partitions
+   * - outline
+     - 182.952 x 172.800 um
+     - 765.288 x 386.100 um
+   * - channels between partitions
+     -
+     - 10.152 um
+   * - standard-cell area after routing
+     - 8,100.8 um2
+     - 6,933.3 um2
+   * - setup and hold slack after routing, SS / FF
+     - +88.6 ps / +6.5 ps
+     - +190.7 ps / +10.7 ps
+
+The partition's outline follows from its synthesized area at the 50%
+starting utilization, with its height on the 4.32 um grid that puts the
+history memories' pins on the M4 tracks. The block's outline follows from
+the partitions, placed on a 0.432 um grid (a common multiple of the site
+width and the M5 pitch, so every partition pin meets a top track), with each
+partition edge kept 1 um off the top's M7 straps.
+
+Each top chain *k* < 8 starts on two top flops by ``scan_in[k]``, links the
+four core chains of its partition through one top flop each, and ends on two
+top flops by ``scan_out[k]``, so no scan path crosses the block in one
+cycle. Chain 8 links the eight ring chains through seven top flops.
+``scan_en`` is timed at the shift period in the shift mode.
