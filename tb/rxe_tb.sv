@@ -421,6 +421,11 @@ module rxe_tb;
           fail($sformatf("engine %0d: %s reports fewer cycles than bytes", engine, describe_record(last, record)));
         if (!status0_seen[engine] && 23'(cycles) + 23'd1 < 23'(bytes))
           fail($sformatf("engine %0d: %s reports fewer cycles than bytes", engine, describe_record(last, record)));
+        // the workload keeps the throughput conditions, so every unit after an engine's first scans without a lost
+        // cycle
+        if (test_name == "workload" && status0_seen[engine] && cycles != 22'(bytes))
+          fail($sformatf("engine %0d: %s lost %0d cycles in a run that keeps the throughput conditions", engine,
+                         describe_record(last, record), int'(cycles) - int'(bytes)));
         if (unit_count[engine] > 0) begin
           figure_bytes[engine] += longint'(bytes);
           figure_cycles[engine] += longint'(cycles);
