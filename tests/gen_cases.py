@@ -1845,9 +1845,10 @@ def case_workload():
             else:
                 data, payload, _ = text_for_ratio(rng, fmt, size, ratio, words=words, word_rate=0.08,
                                                   alphabet=WORKLOAD_TEXT)
-            # A match on a unit's last byte gives the reporter two records for one byte, and the next unit
-            # then starts a cycle late, so no unit of the sustained run ends on a pattern's last byte.
-            data = data[:-1] + b" "
+            # End every unit on one match, which the reporter writes in the same cycle as the status record,
+            # so that the next unit still starts at the next byte.
+            word = words[(engine + index) % len(words)]
+            data = data[:-len(word)] + word
             payload = compress(fmt, data)
             case.ratios.append((engine, ratio, fmt, len(data) / len(payload)))
             phase.unit(engine, fmt, stream, data, open_flag=True, close_flag=index == len(order) - 1, payload=payload)
@@ -1855,13 +1856,18 @@ def case_workload():
 
     def verify(view):
         for engine, tag, _, _ in phase.units:
-            if any(offset == view.status(engine, tag)[1] - 1 for offset, _ in view.matches(engine, tag)):
-                raise AssertionError("workload: engine %d tag %04x matches on its last byte" % (engine, tag))
+            status, length = view.status(engine, tag)
+            last = [offset for offset, _ in view.matches(engine, tag) if offset == length - 1]
+            if status != 0 or len(last) != 1:
+                raise AssertionError("workload: engine %d tag %04x ends with status %d and %d matches on its last "
+                                     "byte, not status 0 and one" % (engine, tag, status, len(last)))
+        # the throughput condition: at most one record, match or status, per eight scanned bytes
         scanned = sum(view.status(e, t)[1] for e, t, _, _ in phase.units)
         matches = sum(len(view.matches(e, t)) for e, t, _, _ in phase.units)
         case.density = (matches, scanned)
-        if matches * 32 > scanned:
-            raise AssertionError("workload: %d matches in %d bytes is too dense" % (matches, scanned))
+        if (matches + len(phase.units)) * 8 > scanned:
+            raise AssertionError("workload: %d records in %d bytes is more than one per eight bytes"
+                                 % (matches + len(phase.units), scanned))
     case.check(verify)
     return case
 
