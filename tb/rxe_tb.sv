@@ -1856,9 +1856,38 @@ module rxe_tb;
     check_counters(1'b0);
   endtask
 
+  // The first post to a node after a ring reset may meet the node's cut access still in the core domain, and is
+  // then dropped. It is sent again until the crossing has had time to settle; a drop after that fails.
+  task automatic read_after_ring_reset(logic [3:0] node, logic [15:0] address, logic [31:0] expected,
+                                       realtime settled);
+    logic [63:0] frame;
+    bit done;
+    logic [2:0] status;
+    logic [31:0] data;
+    int drops;
+    drops = 0;
+    forever begin
+      ring_transfer(make_frame(CMD_POST_READ, node, address, 32'h0), frame);
+      if (reply_taken(frame))
+        break;
+      if (frame[57:56] != 2'b10 || $realtime > settled) begin
+        fail($sformatf("node %0d: post after the ring reset not taken %0.1f ns after the crossing settled: reply %h",
+                       node, $realtime - settled, frame[63:56]));
+        return;
+      end
+      drops++;
+    end
+    done = 1'b0;
+    for (int tries = 0; tries < 1000 && !done; tries++)
+      fetch(node, done, status, data);
+    if (!done || status != ACCESS_OK || data != expected)
+      fail($sformatf("node %0d address %04h after the ring reset: done %b status %0d data %08h, expected %08h", node,
+                     address, done, status, data, expected));
+    note($sformatf("ring reset: node %0d dropped %0d posts while its cut access finished", node, drops));
+  endtask
+
   // Ring reset run
   task automatic ring_reset_checks();
-    int ticket_write;
     int ticket_read;
     logic [63:0] frame;
     bit lost;
@@ -1867,19 +1896,41 @@ module rxe_tb;
     logic [31:0] data;
     logic [63:0] ignored;
     logic [63:0] handled;
+    logic [63:0] cut_write;
+    logic [63:0] lost_read;
+    realtime settled;
 
     // wait until the traffic is well under way
     wait (host_beats_sent >= host_beats_total / 3 || run_finished);
-    note("ring reset: a write in flight, then the reset");
-    ticket_write = ring_send(make_frame(CMD_POST_WRITE, 4'd3, ADDR_CONTROL, 32'h0));
-    ticket_read = ring_send(make_frame(CMD_POST_READ, 4'd6, ADDR_STATUS, 32'h0));
-    ring_wait(ticket_write, frame, lost);
-    if (lost || !reply_taken(frame))
-      fail($sformatf("node 3 did not take the write before the ring reset: reply %h", frame[63:56]));
-    #(2.0);
+
+    // Drive a write to node 3 and a read to node 6 by hand, and pull the reset down as the write's reply byte
+    // passes node 3, the third engine node: its post starts the access there, and the reset acts at the next edge,
+    // before the answer can cross back. The read never reaches node 6.
+    note("ring reset: a write to node 3 cut in flight, then the reset");
+    wait (run_finished || (ring_send_queue.size() == 0 && ring_send_index == 0 && ring_flight_frame.size() == 0));
+    ring_driver_paused = 1'b1;
+    @(negedge ring_clk);
+    cut_write = make_frame(CMD_POST_WRITE, 4'd3, ADDR_CONTROL, 32'h1);
+    lost_read = make_frame(CMD_POST_READ, 4'd6, ADDR_STATUS, 32'h0);
+    ticket_read = ring_next_ticket + 1;
+    for (int f = 0; f < 2; f++) begin
+      ring_flight_frame.push_back(f == 0 ? cut_write : lost_read);
+      ring_flight_ticket.push_back(ring_next_ticket);
+      ring_next_ticket++;
+    end
+    for (int i = 0; i < 8; i++) begin
+      ring_in <= cut_write[8 * i +: 8];
+      ring_in_frame <= (i == 0);
+      @(negedge ring_clk);
+    end
+    ring_in <= lost_read[7:0];
+    ring_in_frame <= 1'b1;
+    @(negedge ring_clk);
+    ring_in <= lost_read[15:8];
+    ring_in_frame <= 1'b0;
     ring_rst_n = 1'b0;
     ring_flush();
-    ring_driver_paused = 1'b1;
+    @(negedge ring_clk);
     ring_in <= '0;
     ring_in_frame <= 1'b0;
     repeat (4) @(posedge ring_clk);
@@ -1887,6 +1938,7 @@ module rxe_tb;
     // a frame whose first byte arrives at the first edge after the reset is ignored
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    settled = $realtime + 8.0 * 2.0 * RING_HALF_PERIOD + 16.0 * core_period;
     ignored = make_frame(CMD_POST_READ, 4'd2, ADDR_CONTROL, 32'h0);
     for (int i = 0; i < 8; i++) begin
       ring_in <= ignored[8 * i +: 8];
@@ -1913,9 +1965,9 @@ module rxe_tb;
     if (done || data != 32'h0)
       fail($sformatf("node 2 took a post sent in the first ring cycle after the reset: done %b data %08h", done,
                      data));
-    expect_read(4'd3, ADDR_CONTROL, 32'h0, 32'h1, ACCESS_OK);
-    expect_write(4'd3, ADDR_CONTROL, 32'h1, ACCESS_OK);
-    note("ring reset: engine 2 restarted, second reset");
+    read_after_ring_reset(4'd3, ADDR_CONTROL, 32'h1, settled);
+    expect_write(4'd3, ADDR_CONTROL, 32'h0, ACCESS_OK);
+    note("ring reset: engine 2 stopped again, second reset");
 
     // a frame whose first byte arrives at the third edge after the reset is handled
     repeat (20) @(posedge ring_clk);
