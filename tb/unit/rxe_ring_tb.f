@@ -8,4 +8,5 @@ rtl/common/rxe_register_crossing.sv
 rtl/common/rxe_ring_node.sv
 rtl/engine/rxe_engine_regs.sv
 rtl/top/rxe_top_regs.sv
+tb/unit/clock_gate_cell.sv
 tb/unit/rxe_ring_tb.sv
