@@ -658,8 +658,8 @@ estimate. The top synthesized to 26,210 cells, against an estimate of about
 11,000, because the stations, merge tree and dispatch bus hold about 13,800
 flops. The outlines are derived from these areas in the floorplan scripts.
 
-The layout of both levels from a clean checkout (runs E12 and T12 in the run
-table, at commit 8fa1c0a) measured the following. Utilization counts
+The layout of both levels from a clean checkout (runs E12 at commit 8fa1c0a
+and T12 at commit fd0c38a in the run table) measured the following. Utilization counts
 standard-cell and memory area over core area.
 
 .. list-table::
@@ -683,10 +683,10 @@ standard-cell and memory area over core area.
      - 10.152 um
    * - standard-cell area after routing
      - 8,100.8 um2
-     - 6,933.3 um2
+     - 6,994.1 um2
    * - setup and hold slack after routing, SS / FF
      - +88.6 ps / +6.5 ps
-     - +190.7 ps / +10.7 ps
+     - +199.6 ps / +13.2 ps
 
 The partition's outline follows from its synthesized area at the 50%
 starting utilization, with its height on the 4.32 um grid that puts the

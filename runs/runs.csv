@@ -31,3 +31,9 @@ P7,2026-12-20,9e4fb48,rxe_top,192,global placement on placeholder views,108.4,0.
 P7,2026-12-20,9e4fb48,rxe_top,192,global placement on routed views,128.5,0.0,14.4,,,,,05-top-closure.rst
 E11,2026-12-20,9e4fb48,rxe_engine,192,GDS and views,88.6,0.0,6.5,0,0,47089,8100.8,05-top-closure.rst
 T11,2026-12-20,9e4fb48,rxe_top,192,GDS,190.6,0.0,13.9,0,0,32834,6942.3,05-top-closure.rst
+E12,2026-12-20,8fa1c0a,rxe_engine,192,GDS and views,88.6,0.0,6.5,0,0,42329,8100.8,07-whole-signoff.rst
+T12,2026-12-20,fd0c38a,rxe_top,192,GDS,199.6,0.0,13.2,0,0,26228,6994.1,07-whole-signoff.rst
+W1,2026-12-20,470eb5d,rxe_engine,192,whole sign-off of E7,131.5,,5.8,,,,,07-whole-signoff.rst
+W2,2026-12-20,8eca981,rxe_engine,192,whole sign-off of a layout from 1abb8e3,89.0,,10.8,,,41341,8184.7,07-whole-signoff.rst
+W3,2026-12-20,fd0c38a,rxe_engine,192,whole sign-off of E12,95.4,,5.9,,,42329,8103.7,07-whole-signoff.rst
+W4,2026-12-20,fd0c38a,rxe_top,192,whole sign-off of T12,,,,,,26228,,07-whole-signoff.rst

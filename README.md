@@ -10,86 +10,113 @@ positions, sixteen programmable links and four counting units for bounded
 repetitions. The block is built on ASAP7 at 800 MHz: a top level,
 `rxe_top`, and eight copies of one hardened partition, `rxe_engine`.
 
-![The engine partition after placement, run C1](doc/images/rxe_engine_placed.png)
+![The top level after routing, run T12: eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
 
 The block is **not signed off**. The table gives each target against the
-latest measured figure and the run that gave it (see `runs/`).
+latest measured figure and the run that gave it (`runs/runs.csv`). The
+layout runs E12 (partition) and T12 (top) were built by `make` from a clean
+checkout; W3 and W4 are the whole sign-off runs of them.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func mode | 1.25 ns, setup WNS at placement at least -62 ps | engine +136 ps (C1); top -224 ps (P3, open) | C1, P3 |
-| hold at the fast corner | no negative slack after the clock tree | engine -9.7 ps before the clock tree; not yet measured after it | C1 |
-| port budgets (600, 560 ps; 4 ns ring; 40% scan) | held by the constraints | constraint checks of the early sign-off pass at both levels | C1 |
-| SLVT share | at most 32% of cells | engine 1.4%, top 0.05% at synthesis | C1 |
-| partition starting utilization | 50% | 50.0% (182.52 x 171.18 um) | C1 |
-| block outline | about 2:1 | 760.2 x 382.9 um | C1 |
-| channels between partitions | at most 12 um | 10.04 um | C1 |
-| memories | 72 at 192 positions | 72 (9 a partition) | S1 |
-| cells | about 24,000 a partition, 11,000 at the top | 41,664 and 26,210 (see the pending list) | C1 |
-| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | C1 |
-| bench | every run passes, under 40 s together | 10 of 10 pass; 187 s (open) | C1 |
-| mutants | 85% of 30, 70% of 20 in control | partition: 80% and 80% (open) | C1 |
-| static IR drop | 2% per rail (1.5% top, 0.5% partition) | not run yet | |
-| sign-off | SIGNOFF PASS at both levels | not run whole yet | |
+| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +88.6 ps, top +199.6 ps (flow); sign-off partition +95.4 ps | E12, T12 |
+| hold, fast corner, after routing | no negative slack | partition +6.5 ps, top +13.2 ps (flow) | E12, T12 |
+| placed timing, slow corner | setup WNS at least -62 ps | partition +107.9 ps, top +108.4 ps on placeholder views | P4, P7 |
+| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +88.6 ps, hold +10.6 ps | E12, T12 |
+| clock skew, partitions against the top | balanced | within 28.4 ps | E12, T12 |
+| memory clock lead (review R9, Q4) | memories clocked before their drivers | 46.8 to 77.2 ps ahead, input hold at least 20.5 ps | E12 |
+| SLVT share | at most 32% of cells | partition 2.19%, top 0.27% | E12, T12 |
+| clock-tree cells | LVT buffers and inverters, no SLVT flop | 614 and 1,473 tree cells, all LVT; no SLVT flop | E12, T12 |
+| partition starting utilization | 50% | 50.5% placed, 51.0% routed (182.952 x 172.800 um) | E12 |
+| block outline | about 2:1 | 765.288 x 386.100 um | T12 |
+| channels between partitions | at most 12 um | 10.15 um, no cell or row | T12 |
+| M7 reservation | no top shape in the 25 bands | none of 8,449 top M7 shapes | T12 |
+| memories | 72 at 192 positions | 72 (9 a partition) | E12 |
+| cells | about 24,000 a partition, 11,000 at the top | 42,329 and 26,228 at synthesis (see the pending list) | E12, T12 |
+| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W3 |
+| bench | every run passes, under 40 s together | 9 of 9 pass, 22 to 32 s together | W3, W4 |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20 (W3); top 17 of 30 in a mutants-only run at commit e3928c0 (open) | W3 |
+| coverage | 90% of lines and branches | partition 98.4% of lines, 97.1% of branches; the top's passes too | W3, W4 |
+| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.45% and 0.38%; top about 0.42% and 0.36% | W3, W4 |
+| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | stages within 20.5 ps; M2, M3, M6 and placement capacitance outside 5% (open) | E12 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top open | W3, W4 |
 
-The figures come from the runs named in `runs/runs.csv`: S1 is the first
-synthesis at commit 0f68caa, P3 the placement of both levels at commit
-0cc311b, and C1 the CI run on a clean checkout of commit 4555b94. Each miss
-stands in `signoff/pending` with its figure.
+The figures come from commit 8fa1c0a (E12, and the own checks on it) and
+commit fd0c38a (T12, W3, W4), whose partition is E12 unchanged.
 
 ## Status
 
-Closed: the specification, interface description and review table; the
-reference model and the generated cases; the RTL of both levels at full size
-with 192 positions; the top-level testbench with its ten runs; constraints of
-both modes; synthesis, scan, floorplan, power grid and placement of both
-levels; the floorplan, reset and scan shift checks; equivalence of the placed
-partition with its RTL; CI.
+The partition is signed off at its own level: W3 ended SIGNOFF PASS
+(27 checks passed; setup slack 95.4 ps, hold 5.9 ps, static drop 0.45% and
+0.38% against 0.5%, mutants 29 of 30 and 20 of 20). The top is not: in W4
+the top failed lvs (the merged GDS holds the four mirrored partitions
+elsewhere than the database), routing (42 M5 end-of-line markers at
+partition pins) and gatesim (RTL assertions before reset, see below), and
+its mutant score stands open; its slack, clocks, electrical, crossings,
+equivalence, structure, IR (about 0.42% and 0.36% at the bumps), coverage
+and bench passed. Each miss stands in `signoff/pending` with its figure.
 
-Begun: the partition runs through clock tree, routing, fill, GDS and its
-three timing views, and sign-off's slack, electrical and clocks checks pass
-on it (run E7: setup +131.5 ps, hold +5.8 ps). The top stops at global route.
+Closed: the specification, interface description and review table (R1 to
+R11 and the second review's Q1 to Q4); the reference model and the
+generated cases; the RTL of both levels at full size with 192 positions;
+the top-level testbench with nine runs; constraints of both modes; synthesis,
+scan, floorplan, power grid, placement, clock trees, routing, fill, GDS and
+the partition's timing views at every corner, for both levels from `make`;
+the project's own checks (flat timing, skew, memory clock lead, utilization,
+SLVT share, channels, M7 bands, clock-tree cells, IR sum, correlation, scan
+shift, four-state reset, floorplan and scan targets), each seen to fail on a
+bad input; CI.
 
-Open: the top's placed timing in func mode, the bench's run time, the mutant
-score at the partition, the top's routing, and the whole sign-off runs, IR
-drop and correlation report of both levels. The top-level mutants are
-not run in CI, because they repeat the whole bench over the whole block.
+Open: the top-level mutant score; the correlation report's per-layer
+capacitance; the RTL freeze, which waits for the sign-off runs to pass; the
+scan shift simulation through the top's chains (the partition's five chains
+are shifted, the top's nine are traced by the floorplan check only).
 
 The sign-off command `signoff`, installed on the build machine, is the
 project's sign-off; `signoff/` holds its configurations. Only SIGNOFF PASS at
 both levels signs the block off.
-
 
 ## Known weaknesses
 
 These were found by the benches, probes and reasoning, and stand until a
 change or a test answers them.
 
-- The register crossing assumes that the core domain reacts within one ring
-  period. With the core clock slower than about 1.5 ns (as in shift mode), a
-  fetch can report done with the previous result's data.
-- An assertion in the match reporter is not disabled during reset and can
-  fire before reset from a random start.
+- A ring node copies its result into a passing fetch frame byte by byte, so
+  a fetch that passes while the access completes can show done with data
+  bytes from before the answer. The ring unit bench fails on it at every
+  core period it runs (34 torn fetches at 1.25 ns); the top bench's fetches
+  miss the window. A host that fetches again after done reads the right
+  data.
+- The RTL's assertions are guarded by the synchronized reset, which now
+  starts at a random value for two clock edges, so the top's gate-level runs
+  (which simulate the partitions from RTL) fail at 1 ns from every start.
+- Each top-level mutant sits in one engine instance, and several directed
+  cases (counting units, mask reads, restores through the snapshot memory,
+  decoder corners) run on some engines only, so the top's draw catches 17 of
+  30 where the partition's catches 29 of 30.
+- A byte with two or more matches costs a scan cycle for each record beyond
+  the first, and a last byte with two matches delays the next unit by two
+  cycles, which the throughput conditions allow.
 - Streams made only of one-byte literals or copies of one to three bytes
   decode at about one byte a cycle, below the rate that keeps the scan busy.
-- The bench reaches only one of the two outcomes allowed for an access cut by
-  a core reset, checks a post while busy only loosely, never reads back mask
-  contents, and does not check outputs while their valid is low.
+- The correlation report fits each layer's extracted capacitance over all
+  nets, and on M2 it can't separate wire from vias; its per-layer figures
+  move by up to 15% with the via model. M6, with nothing above it in the
+  partition, reads 13% high. All stages' margins and 97% of the worst
+  paths' delays are within their bars.
+- Between engines the ring links rest on the port registers at the pins, not
+  on the port budgets (specification, section Port budgets across the
+  partition boundary).
+- The bench checks configuration lines through the broadcast fetch's error
+  bit rather than the exact status code (the ring run checks exact codes),
+  and reset rise timing on `s_axis_tready` only.
+- In a four-state simulation from unknown values the ring node's request can
+  stay unknown; the reset check samples outputs only and passes, and the
+  two-state random starts of sign-off resolve it.
+- An assertion guarded by the reset can't help where the reset itself starts
+  unknown.
 - The equivalence job starts from reset, takes an unknown of the RTL as
   either value and leaves glitches and crossings to other checks.
-- The sign-off crossing check has not been run, and the configurations list
-  no crossings yet.
-- The partition's hold at the fast corner reads -9.7 ps before the clock
-  tree; hold is repaired only in the stages after placement.
-- The placement stage does not apply the dont-use list, so its repairs use
-  barred cells (about 5,200 ``INVxp33`` in the partition); the later stages
-  apply it. Applying it in placement broke one scan chain in a trial, which
-  the floorplan check caught, so the change was left out.
-- The review's R9 fix clocks the memories about 60 ps after the flops that
-  drive them. That makes hold at the memory inputs harder: on one placement
-  it took 937 hold cells at the memory inputs, against 173 with the memories
-  clocked 60 ps before their flops, which the clock tree stage now uses. The
-  plan and the review table still state the first direction.
 
 ## Building
 
@@ -101,6 +128,9 @@ and the steps they run.
 | command | what it does |
 |---|---|
 | `make ci` | the integration checks that CI runs (`.ci/run` calls it) |
+| `make layout` | both levels to GDS, the partition and its views first |
+| `make signoff` | both levels to GDS, then sign-off of each level and the project's own checks |
+| `make check-own` | the project's layout checks on the routed levels (`checks/layout/README.rst`) |
 | `make synth-engine`, `make synth-top` | synthesis of each level into `build/` |
 | `make place-engine`, `make place-top` | floorplan, power grid, scan and placement |
 | `make check-floorplan` | the floorplan and scan targets on the placed layouts |
