@@ -688,6 +688,9 @@ standard-cell and memory area over core area.
      - +88.6 ps / +6.5 ps
      - +199.6 ps / +13.2 ps
 
+.. image:: images/rxe_engine_routed.png
+   :alt: The routed partition of run E12, memories along its edges
+
 The partition's outline follows from its synthesized area at the 50%
 starting utilization, with its height on the 4.32 um grid that puts the
 history memories' pins on the M4 tracks. The block's outline follows from

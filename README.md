@@ -41,8 +41,8 @@ checkout; W3 and W4 are the whole sign-off runs of them.
 | correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | stages within 20.5 ps; M2, M3, M6 and placement capacitance outside 5% (open) | E12 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top open | W3, W4 |
 
-The figures come from commit 8fa1c0a (E12, and the own checks on it) and
-commit fd0c38a (T12, W3, W4), whose partition is E12 unchanged.
+E12 was built at commit 8fa1c0a; T12, W3, W4 and the project's own checks
+on E12 and T12 ran at commit fd0c38a, whose partition is E12 unchanged.
 
 ## Status
 
