@@ -4,7 +4,7 @@
 OPENROAD ?= openroad
 LAYOUT_SCRIPTS := flow/scripts
 LAYOUT_SETTINGS := flow/settings
-LAYOUT_STAGES := floorplan power scan placed cts route final
+LAYOUT_STAGES := floorplan power scan placed cts route balance final
 
 # Extraction rules and KLayout technology of the kit, beside its LEFs
 KIT_DIR = $(abspath $(dir $(TECH_LEF))..)
@@ -44,6 +44,11 @@ LAYOUT_COMMON = $(LAYOUT_SCRIPTS)/common.tcl $(LAYOUT_SETTINGS)/common.tcl $(TEC
 # take the extraction rules
 PLACEMENT_ESTIMATE_INPUTS = $(LAYOUT_TOOL_OPTIONS) $(EXTRACTION_RULES)
 
+# The top balances its partitions' clocks on the routed database before
+# the final stage; the partition goes on from its routes
+rxe_engine_ROUTED := route
+rxe_top_ROUTED := balance
+
 # Inputs of each stage, besides the common ones and the level's settings.
 # Every stage from placement on reads the constraints again.
 constraints = $($(1)_SDC) $(wildcard $(dir $($(1)_SDC))$(1).sdc)
@@ -52,11 +57,13 @@ power_INPUTS = $(LAYOUT_SCRIPTS)/power.tcl $(LAYOUT_SCRIPTS)/power_top.tcl $($(1
 scan_INPUTS = $(LAYOUT_SCRIPTS)/scan.tcl $($(1)_DIR)/power.odb
 placed_INPUTS = $(LAYOUT_SCRIPTS)/place.tcl $($(1)_DIR)/scan.odb $(call constraints,$(1)) $(PLACEMENT_ESTIMATE_INPUTS)
 placed_SCRIPT := place
-cts_INPUTS = $(LAYOUT_SCRIPTS)/cts.tcl $($(1)_DIR)/placed.odb $(call constraints,$(1)) $(PLACEMENT_ESTIMATE_INPUTS) \
+cts_INPUTS = $(LAYOUT_SCRIPTS)/cts.tcl $(LAYOUT_SCRIPTS)/partition_clock.tcl $($(1)_DIR)/placed.odb $(call constraints,$(1)) $(PLACEMENT_ESTIMATE_INPUTS) \
     $(addprefix $(CELL_LIST_DIR)/,clock_tree.txt hold.txt dont_use.txt)
-route_INPUTS = $(LAYOUT_SCRIPTS)/route.tcl $($(1)_DIR)/cts.odb $(call constraints,$(1)) $(LAYOUT_TOOL_OPTIONS) \
+route_INPUTS = $(LAYOUT_SCRIPTS)/route.tcl $(LAYOUT_SCRIPTS)/partition_clock.tcl $($(1)_DIR)/cts.odb $(call constraints,$(1)) $(LAYOUT_TOOL_OPTIONS) \
     $(EXTRACTION_RULES) $(addprefix $(CELL_LIST_DIR)/,hold.txt dont_use.txt)
-final_INPUTS = $(LAYOUT_SCRIPTS)/final.tcl $($(1)_DIR)/route.odb $(call constraints,$(1)) $(EXTRACTION_RULES) \
+balance_INPUTS = $(LAYOUT_SCRIPTS)/balance.tcl $(LAYOUT_SCRIPTS)/clock_offsets.tcl $(LAYOUT_SCRIPTS)/partition_clock.tcl \
+    $($(1)_DIR)/route.odb $(call constraints,$(1)) $(EXTRACTION_RULES) $(addprefix $(CELL_LIST_DIR)/,dont_use.txt)
+final_INPUTS = $(LAYOUT_SCRIPTS)/final.tcl $($(1)_DIR)/$($(1)_ROUTED).odb $(call constraints,$(1)) $(EXTRACTION_RULES) \
     $(addprefix $(CELL_LIST_DIR)/,fill.txt tap.txt)
 
 # Environment of a stage
@@ -64,7 +71,7 @@ layout_env = LEVEL=$(1) LEVEL_DIR=$($(1)_DIR) SETTINGS_DIR=$(LAYOUT_SETTINGS) \
     NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) THREADS=$(THREADS) \
     BLOCK_LEFS="$(filter %.lef,$($(1)_BLOCK_INPUTS))" BLOCK_LIBS="$(filter %.lib,$($(1)_BLOCK_INPUTS))" \
     BLOCK_DATA="$(filter %/memories.tcl,$($(1)_BLOCK_INPUTS))" BLOCK_CLOCKS="$(filter %_clocks.tcl,$($(1)_BLOCK_INPUTS))" \
-    EXTRACTION_RULES=$(EXTRACTION_RULES) \
+    EXTRACTION_RULES=$(EXTRACTION_RULES) ROUTED_STAGE=$($(1)_ROUTED) PNR="$(PNR)" \
     LAYOUT_TOOL_OPTIONS=$(LAYOUT_TOOL_OPTIONS)
 
 # Lines of a stage's log that make shows
@@ -175,11 +182,11 @@ floorplan_check_run = $(call layout_env,$(1)) DEF=$($(1)_DIR)/$(2).def CHECK_STA
     $(OPENROAD) -no_init -exit $(FLOORPLAN_CHECK) 2>&1 | grep -E '^(check|PASS|FAIL|Error)'
 
 .PHONY: FORCE layout layout-engine layout-top images check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-bad \
-    $(foreach stage,floorplan power scan place cts route final gds,$(stage)-engine $(stage)-top) views-engine
+    $(foreach stage,floorplan power scan place cts route balance final gds,$(stage)-engine $(stage)-top) views-engine
 FORCE:
 
 $(foreach stage,floorplan power scan cts route final,$(eval $(stage)-engine: $(rxe_engine_DIR)/$(stage).odb))
-$(foreach stage,floorplan power scan cts route final,$(eval $(stage)-top: $(rxe_top_DIR)/$(stage).odb))
+$(foreach stage,floorplan power scan cts route balance final,$(eval $(stage)-top: $(rxe_top_DIR)/$(stage).odb))
 place-engine: $(rxe_engine_DIR)/placed.odb
 place-top: $(rxe_top_DIR)/placed.odb
 gds-engine: $(rxe_engine_DIR)/final.gds

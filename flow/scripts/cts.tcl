@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] partition_clock.tcl]
 
 open_stage placed $timing_corners
 use_placement_estimate
@@ -13,10 +14,6 @@ proc instance_name {pin} {
 
 proc late_arrival {pin} {
     return [get_property $pin arrival_max_rise]
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # Put one buffer at every port, since a reset-gated handshake output or a
@@ -63,6 +60,24 @@ foreach memory [insts_matching *] {
 }
 puts "  [llength $memory_clocks] memory clock pins taken off"
 
+# Take the partitions' pins of the clocks that get a distribution of their
+# own off too. The tree builder balances each pin against the partition's
+# last register on the placement estimate, which drifted by up to 39 ps from
+# extraction (T26).
+set partition_clocks {}
+if {$level_kind eq "top"} {
+    step "taking the partitions off the clock"
+    read_partition_latency
+    foreach port $partition_tree_ports {
+        foreach pin [partition_clock_pins $port] {
+            set iterm [[[block] findInst [lindex $pin 0]] findITerm $port]
+            lappend partition_clocks [list [lindex $pin 0] $port [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+    puts "  [llength $partition_clocks] partition clock pins taken off"
+}
+
 step "building the clock trees"
 set clock_cells [concat {*}[read_cell_list clock_tree]]
 clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell {*}$cts_tool_options
@@ -100,17 +115,13 @@ proc distance {x1 y1 x2 y2} {
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Free-running nets of the tree under each clock port, as {net arrival
 # points}, with the late arrival at the driver and the places of the driver
 # and the loads
 proc tree_taps {} {
     set taps [dict create]
     foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] ni $::clock_cells} {
+        if {[[$inst getMaster] getName] ni $::clock_cells || [string match *_tree_* [$inst getName]]} {
             continue
         }
         set output [$inst findITerm Y]
@@ -135,16 +146,14 @@ proc tree_taps {} {
 # Drive a pin from a net through clock buffers at the given places. A net
 # must not share its instance's name, or a SPEF node of the net reads as a
 # pin of the instance.
-proc build_chain {iterm net points} {
-    set master [[ord::get_db] findMaster $::memory_clock_cell]
+proc build_chain {iterm net points {master ""} {prefix memory_clock}} {
+    if {$master eq ""} {
+        set master $::memory_clock_cell
+    }
     set cells {}
     foreach point $points {
-        set name memory_clock_[incr ::memory_clock_count]
-        set cell [odb::dbInst_create [block] $master $name]
-        $cell setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
-        $cell setPlacementStatus PLACED
-        set output [odb::dbNet_create [block] ${name}_net]
-        $output setSigType CLOCK
+        set cell [new_clock_buffer ${prefix}_[incr ::memory_clock_count] $master {*}$point]
+        set output [new_clock_net [$cell getName]_net]
         [$cell findITerm A] connect $net
         [$cell findITerm Y] connect $output
         set net $output
@@ -197,6 +206,7 @@ proc hang_memory_clock {name pin_name clock_net taps} {
     }
 
     set candidates {}
+    set nearest {}
     foreach tap [dict get $taps $clock_net] {
         lassign $tap net arrival points
         set gap inf
@@ -249,29 +259,164 @@ proc hang_memory_clock {name pin_name clock_net taps} {
     return [list $name [$net getName] [llength $launch] [llength $cells] $target $arrival $early]
 }
 
-# Delay each partition's clock pin until the mean clock at its registers,
-# the pin's arrival plus the partition's own mean latency, meets the mean at
-# the top's registers at the slow corner. The tree balances a partition's
-# last register instead, which leaves its mean 20 to 50 ps early. One buffer
-# adds about 35 ps, so a partition within the tolerance stays as built.
-proc register_clock_mean {clock} {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
-            continue
-        }
-        lappend arrivals [late_arrival $pin]
+# Drive a child's input from a net over repeaters spaced evenly on the way
+proc drive_child {port net x y child} {
+    lassign $child child_x child_y child_inst
+    set length [distance $x $y $child_x $child_y]
+    set repeaters [expr {max(0, int(ceil($length / $::partition_tree_spacing)) - 1)}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set share [expr {double($index) / ($repeaters + 1)}]
+        set repeater [new_clock_buffer ${port}_tree_repeater_[incr ::partition_tree_count] $::partition_tree_cell \
+            [expr {$x + ($child_x - $x) * $share}] [expr {$y + ($child_y - $y) * $share}]]
+        [$repeater findITerm A] connect $net
+        set net [new_clock_net [$repeater getName]_net]
+        [$repeater findITerm Y] connect $net
     }
-    return [mean $arrivals]
+    [$child_inst findITerm A] connect $net
 }
 
-proc balance_partition_clock {name pin_name target} {
+# Join two subtrees under a buffer halfway between them
+proc join_subtrees {port first second} {
+    set x [expr {([lindex $first 0] + [lindex $second 0]) / 2.0}]
+    set y [expr {([lindex $first 1] + [lindex $second 1]) / 2.0}]
+    set node [new_clock_buffer ${port}_tree_node_[incr ::partition_tree_count] $::partition_tree_cell $x $y]
+    set net [new_clock_net [$node getName]_net]
+    [$node findITerm Y] connect $net
+    foreach child [list $first $second] {
+        drive_child $port $net $x $y $child
+    }
+    return [list $x $y $node]
+}
+
+# Build the distribution of one clock port: a driver of the cell that the
+# partition's constraints assume stands beside every pin, on the side that
+# faces the spine, and drivers are joined in pairs, first across the spine
+# and then along it. The partitions stand in equally spaced columns, so every
+# pin's path has the same cells and the same wire length.
+proc build_partition_tree {port} {
+    set subtrees {}
+    foreach pin [partition_clock_pins $port] {
+        lassign $pin name pin_name x y
+        set box [[[block] findInst $name] getBBox]
+        set gap [expr {$::partition_halo + $::partition_driver_gap}]
+        if {abs($y - [to_um [$box yMax]]) < abs($y - [to_um [$box yMin]])} {
+            set driver_y [expr {$y + $gap}]
+        } else {
+            set driver_y [expr {$y - $gap - [to_um [[[ord::get_db] findMaster $::partition_clock_cell] getHeight]]}]
+        }
+        set driver [new_clock_buffer ${port}_tree_driver_$name $::partition_clock_cell $x $driver_y]
+        set net [new_clock_net ${port}_tree_${name}_pin]
+        [$driver findITerm Y] connect $net
+        [[[block] findInst $name] findITerm $pin_name] connect $net
+        lappend subtrees [list $x $driver_y $driver]
+    }
+    while {[llength $subtrees] > 1} {
+        set subtrees [lsort -real -index 0 [lsort -real -index 1 $subtrees]]
+        set joined {}
+        foreach {first second} $subtrees {
+            lappend joined [expr {$second eq "" ? $first : [join_subtrees $port $first $second]}]
+        }
+        set subtrees $joined
+    }
+    return [lindex $subtrees 0]
+}
+
+# Path length and cells from the root to each pin, which must match
+proc report_partition_tree {port root} {
+    set lengths {}
+    foreach pin [partition_clock_pins $port] {
+        set name [lindex $pin 0]
+        set iterm [[[block] findInst $name] findITerm $port]
+        set cells 0
+        set length 0.0
+        while {1} {
+            set net [$iterm getNet]
+            set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            if {$driver eq ""} {
+                break
+            }
+            lassign [centre [[$iterm getInst] getBBox]] x1 y1
+            lassign [centre [[$driver getInst] getBBox]] x2 y2
+            set length [expr {$length + [to_um [distance $x1 $y1 $x2 $y2]]}]
+            incr cells
+            if {[$driver getInst] eq [lindex $root 2]} {
+                break
+            }
+            set iterm [[$driver getInst] findITerm A]
+        }
+        lappend lengths $length
+        puts [format "  %s/%s: %d cells, %.1f um from the root" $name $port $cells $length]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    if {$spread > $::partition_tree_mismatch} {
+        error [format "the %s paths to the partitions differ by %.1f um" $port $spread]
+    }
+}
+
+# Mean offset of the partitions' registers from the top's at the slow corner
+proc mean_partition_offset {port slow} {
+    return [mean [lmap entry [partition_clock_offsets $port $slow] {lindex $entry 2}]]
+}
+
+# Feed the root from the register tree's first net over buffers spaced at
+# most the repeater spacing apart, and delay the rest of the register tree
+# behind buffers at its root until the partitions' mean register clock
+# lands at the aim. The partitions' path holds the distribution and their
+# own tree, some 480 ps at the slow corner, where the register tree alone
+# takes some 360 ps. The aim is a few ps early, since the balance stage
+# after routing can add delay but not take it away.
+proc feed_partition_tree {port root taps clock_net slow} {
+    lassign $root root_x root_y root_inst
+    set first [lindex [lsort -real -index 1 [dict get $taps $clock_net]] 0]
+    lassign $first net arrival points
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    lassign [lmap value [centre [[$driver getInst] getBBox]] {to_um $value}] x y
+    set count [expr {max(1, int(ceil([distance $x $y $root_x $root_y] / $::partition_tree_spacing)))}]
+    set points {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        lappend points [list [expr {$x + ($root_x - $x) * $share}] [expr {$y + ($root_y - $y) * $share}]]
+    }
+    set feed [build_chain [$root_inst findITerm A] $net $points $::partition_tree_cell ${port}_tree_feed]
+    estimate_parasitics -placement
+    set offset [mean_partition_offset $port $slow]
+    puts [format "  %s: fed from %s over %d buffers, partitions %+.1f ps from the top's registers" \
+        $port [$net getName] $count $offset]
+
+    set pads 0
+    while {$offset > $::partition_clock_aim + $::partition_tree_cell_delay / 2.0 && $pads < $::partition_tree_max_pads} {
+        set pad [new_clock_buffer ${port}_tree_pad_[incr pads] $::partition_tree_cell $x $y]
+        set padded [new_clock_net [$pad getName]_net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [$iterm getInst] ne [lindex $feed 0]} {
+                $iterm disconnect
+                $iterm connect $padded
+            }
+        }
+        [$pad findITerm A] connect $net
+        [$pad findITerm Y] connect $padded
+        set net $padded
+        estimate_parasitics -placement
+        set offset [mean_partition_offset $port $slow]
+        puts [format "  %s: register tree behind %d buffers, partitions %+.1f ps from the top's registers" \
+            $port $pads $offset]
+    }
+    if {$offset > $::partition_clock_aim + $::partition_tree_cell_delay / 2.0} {
+        error [format "%s: the partitions stay %.1f ps late after %d buffers at the register tree's root" \
+            $port $offset $pads]
+    }
+}
+
+# Delay a partition's clock pin on the register tree until the mean clock at
+# its registers, the pin's arrival plus the partition's own mean latency,
+# meets the mean at the top's registers at the slow corner. One buffer adds
+# about 35 ps, so a partition within the tolerance stays as built.
+proc delay_partition_clock {name pin_name target} {
     set pin [get_pins $name/$pin_name]
     set count 0
     set offset [expr {[late_arrival $pin] - $target}]
-    while {$offset < -$::partition_clock_tolerance && $count < $::partition_clock_max_cells} {
-        insert_buffer -buffer_cell $::partition_clock_cell -load_pins $pin \
+    while {$offset < -$::partition_delay_tolerance && $count < $::partition_delay_max_cells} {
+        insert_buffer -buffer_cell $::partition_delay_cell -load_pins $pin \
             -buffer_name ${name}_${pin_name}_delay -net_name ${name}_${pin_name}_delayed
         estimate_parasitics -placement
         incr count
@@ -280,37 +425,51 @@ proc balance_partition_clock {name pin_name target} {
     return [list $count $offset]
 }
 
+# Route the distribution's nets with a wider rule, all but those into the
+# pins, whose shapes take only a wire of the layer's own width
+proc assign_partition_tree_rule {port} {
+    foreach inst [partition_tree_cells $port] {
+        set net [[$inst findITerm Y] getNet]
+        if {![string match *_pin [$net getName]]} {
+            assign_ndr -ndr $::partition_tree_rule -net [$net getName]
+        }
+    }
+}
+
 if {$level_kind eq "top"} {
-    step "balancing the partitions' clocks against the top's registers"
+    step "building the partitions' clock distribution"
     set slow [lindex $corners [lsearch -exact [lmap name $corners {set corner_role($name)}] slow]]
-    foreach file $::env(BLOCK_CLOCKS) {
-        source $file
+    estimate_parasitics -placement
+    set taps [tree_taps]
+    set partition_tree_count 0
+    create_ndr -name $partition_tree_rule -width *2 -spacing *2
+    foreach port $partition_tree_ports {
+        set root [build_partition_tree $port]
+        report_partition_tree $port $root
+        set clock_net [lindex [lsearch -index 1 -inline -exact $partition_clocks $port] 2]
+        feed_partition_tree $port $root $taps $clock_net $slow
+        set_dont_touch [lmap inst [partition_tree_cells $port] {$inst getName}]
+        assign_partition_tree_rule $port
     }
-    if {![array exists partition_clock_latency]} {
-        puts "  the partition views give no mean clock latency; the tree stays as built"
-    } else {
-        set clock_of_port [dict create]
-        foreach clock [all_clocks] {
-            dict set clock_of_port [get_name [get_property $clock sources]] $clock
+
+    # The other clock ports stay on the register tree
+    foreach port [partition_clock_ports] {
+        if {$port in $partition_tree_ports} {
+            continue
         }
-        foreach inst [insts_matching *] {
-            if {[[$inst getMaster] getName] ne $partition_master} {
-                continue
-            }
-            set name [$inst getName]
-            foreach key [lsort [array names partition_clock_latency *,$slow]] {
-                set port [lindex [split $key ,] 0]
-                set clock [dict get $clock_of_port $port]
-                set target [expr {[register_clock_mean $clock] - $partition_clock_latency($key)}]
-                set before [expr {[late_arrival [get_pins $name/$port]] - $target}]
-                lassign [balance_partition_clock $name $port $target] count offset
-                puts [format "  %s/%s: registers %.1f ps from the top's mean, %.1f after %d buffers" \
-                    $name $port $before $offset $count]
-            }
+        set clock [lindex [lmap clock [all_clocks] {expr {[get_name [get_property $clock sources]] eq $port ? $clock : [continue]}}] 0]
+        foreach pin [partition_clock_pins $port] {
+            set name [lindex $pin 0]
+            set target [expr {[register_clock_mean $clock] - $partition_clock_latency($port,$slow)}]
+            set before [expr {[late_arrival [get_pins $name/$port]] - $target}]
+            lassign [delay_partition_clock $name $port $target] count offset
+            puts [format "  %s/%s: registers %.1f ps from the top's mean, %.1f after %d buffers" \
+                $name $port $before $offset $count]
         }
-        detailed_placement
-        estimate_parasitics -placement
     }
+    detailed_placement
+    estimate_parasitics -placement
+    report_partition_offsets tree $slow
 }
 
 step "hanging the memory clocks on the register tree"

@@ -3,10 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set clock_tree_built 1
-open_stage route $timing_corners
+open_stage $::env(ROUTED_STAGE) $timing_corners
 bar_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_layer_range
-read_spef $level_dir/route.spef
+read_spef $level_dir/$::env(ROUTED_STAGE).spef
 
 # Repair setup and hold that the extracted wires miss, and route the
 # changed nets again, since global routes foretold hold less well than setup

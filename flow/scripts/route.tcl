@@ -1,6 +1,7 @@
 # Global and detailed routing
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] partition_clock.tcl]
 
 # Time the ports against the built tree from the first reading of the SDC
 set clock_tree_built 1
@@ -67,6 +68,12 @@ detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
+
+# Foretell the partitions' clock offsets on the global routes
+if {$level_kind eq "top"} {
+    read_partition_latency
+    report_partition_offsets groute [lindex $timing_corners [lsearch -exact [lmap name $timing_corners {set corner_role($name)}] slow]]
+}
 
 # Check antennas on the global routes, and bridge what the rules find
 step "checking antennas"

@@ -22,13 +22,41 @@ set die_area_max 299000.0
 set feed_reach_step 0.25
 
 # Partition clocks
-# Buffers that delay a partition's clock pin until its registers' mean clock
-# meets the top's. The tree stage reads the partitions' core registers 12 to
-# 20 ps later against the top's than extraction does after routing (T21),
-# so a partition more than 12 ps early takes a buffer of about 25 ps.
-set partition_clock_cell BUFx4_ASAP7_75t_L
-set partition_clock_tolerance 12
-set partition_clock_max_cells 4
+# The core clock of the partitions gets a tree of its own: a driver of the
+# cell that the partition's constraints assume beside every pin, joined in
+# pairs by the cell of the register tree's upper levels, with repeaters at
+# most the spacing apart. The register tree waits behind buffers at its root
+# until the partitions' mean register clock lands this many ps before the
+# top's, since the balance stage after routing can add delay but not take it
+# away.
+set partition_tree_ports {core_clk}
+set partition_clock_cell BUFx8_ASAP7_75t_L
+set partition_tree_cell BUFx24_ASAP7_75t_L
+set partition_tree_spacing 100.0
+set partition_tree_cell_delay 35
+set partition_tree_max_pads 10
+set partition_tree_mismatch 2.0
+set partition_tree_rule partition_clock
+set partition_driver_gap 1.0
+set partition_clock_aim -8
+
+# The ring clock's partition pins stay on the register tree, each delayed
+# by buffers of about 25 ps while it is more than the tolerance early.
+set partition_delay_cell BUFx4_ASAP7_75t_L
+set partition_delay_tolerance 12
+set partition_delay_max_cells 4
+
+# Balance after routing
+# The stage sizes the distribution's cells, one at a time, until each
+# partition's mean register clock lies within the window of the top's at
+# both corners, or a round gains nothing.
+set balance_window 10
+set balance_rounds 4
+set balance_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set balance_delay_cell BUFx4_ASAP7_75t_L
+set balance_max_edits 24
+set balance_min_gain 0.5
 
 # Rows
 # Row pieces in the plain channels go, so no cell lands there.
