@@ -532,10 +532,13 @@ foreach name $hold {
     }
 }
 
-# Tie cells: cell and output pin
+# Tie cells: cell and output pin, never barred
 foreach row $tie {
     if {[llength $row] != 2} {
         fault "tie: '$row' wants a cell and its pin"
+    }
+    if {[lindex $row 0] in $dont_use} {
+        fault "tie: [lindex $row 0] is barred"
     }
 }
 
