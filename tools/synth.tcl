@@ -18,17 +18,39 @@ read_lef $tech_lef
 read_lef {*}$cell_lefs {*}$macro_lefs
 source $rc_tcl
 
-# Bar the cells of the dont-use list
-set barred {}
-set channel [open [file join $cell_list_dir dont_use.txt]]
-foreach line [split [read $channel] \n] {
-    if {[string trim $line] ne "" && ![string match #* $line]} {
-        lappend barred [string trim $line]
+# Rows of a cell list of the set-up
+proc cell_list {name} {
+    set rows {}
+    set channel [open [file join $::cell_list_dir $name.txt]]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne "" && ![string match #* $line]} {
+            lappend rows [string trim $line]
+        }
     }
+    close $channel
+    return $rows
 }
-close $channel
+
+# Bar the cells of the dont-use list
+set barred [cell_list dont_use]
 set_dont_use $barred
 puts "synth: [llength $barred] cells barred"
+
+# Take the tie cells of the tie list
+foreach row [cell_list tie] {
+    lassign $row cell pin
+    if {[string match TIEHI* $cell]} {
+        set tie_high [list $cell $pin]
+    } elseif {[string match TIELO* $cell]} {
+        set tie_low [list $cell $pin]
+    }
+}
+if {![info exists tie_high] || ![info exists tie_low]} {
+    puts "synth: ERROR: the tie list names no TIEHI or no TIELO cell"
+    exit 1
+}
+set_tie_cells -high $tie_high -low $tie_low
+puts "synth: tie cells $tie_high and $tie_low"
 
 # Keep every register of the text, in its own polarity
 set_register_policy keep
