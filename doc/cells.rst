@@ -36,7 +36,7 @@ below. The counts on this page are those of ``make tech`` at commit 8e20e0f.
      - delay for hold
    * - ``tie``
      - 2
-     - no stage
+     - synthesis
      - constant drivers
    * - ``tap``
      - 1
@@ -97,10 +97,9 @@ Cells kept out
      - no flop may be SLVT, a target of the requirements that the clock cell
        check holds
 
-The list's own comment says that the scan step places lockup latches. No
-stage of the flow does. The reason for barring SLVT flops is not written
-down. The likely one is hold, because an SLVT flop has the shortest
-clock-to-output delay of the kit.
+The reason for barring SLVT flops is not written down. The likely one is
+hold, because an SLVT flop has the shortest clock-to-output delay of the
+kit.
 
 ``make tech`` also checks the list against the flops. It stops if an SLVT
 flop, a scan flop or a clock gate is free for mapping, or if a free plain
@@ -159,14 +158,15 @@ reports its hold cells by where their chain starts or ends in
 Tie cells
 ---------
 
-The list names ``TIEHIx1_ASAP7_75t_R`` (pin ``H``) and
-``TIELOx1_ASAP7_75t_R`` (pin ``L``). ``make tech`` checks both against the
-kit, but no stage reads the list. Synthesis takes tie cells from the logic
-list, and at commit 8e20e0f it places ``TIEHIx1_ASAP7_75t_L`` and
-``TIELOx1_ASAP7_75t_L`` (one of each at the top, one ``TIELOx1`` in the
-partition). The list therefore does not decide the Vt of the tie cells. The
-placement's scan stitch removes the tie cell that held a scan output before
-the chain drives that output.
+The list names ``TIEHIx1_ASAP7_75t_L`` (pin ``H``) and
+``TIELOx1_ASAP7_75t_L`` (pin ``L``), and synthesis ties every constant pin
+to these two cells. ``make tech`` checks both against the kit and stops if
+the dont-use list bars either, because synthesis would pass over a barred tie
+cell without a message. Synthesis stops if the list lacks a ``TIEHI`` or a
+``TIELO`` cell. At commit b234524 it places one ``TIELOx1`` in the partition
+and one of each at the top, and placement repair then adds tie cells of the
+same two kinds beside their loads. The placement's scan stitch removes the
+tie cell that held a scan output before the chain drives that output.
 
 Physical cells
 --------------

@@ -152,9 +152,6 @@ change or a test answers them.
   abstract shows below M7; 1,813 um of M5 did so on T21. Keeping M1 to M6
   free over the partitions crowded the south pins' nets at the channel's
   mouth (T23), so the top keeps that freedom.
-- No stage reads the tie cell list, which names RVT tie cells; synthesis
-  places the LVT `TIEHIx1` and `TIELOx1`. The kept-out list's note on
-  lockup latches names a step that no script takes (Cell lists).
 - Between engines the ring links rest on the port registers at the pins, not
   on the port budgets (specification, section Port budgets across the
   partition boundary).
