@@ -57,8 +57,8 @@ $(TOP_VIEW_SDC): $(rxe_top_SDC) $(wildcard constraints/rxe_top.sdc)
 	for file in $^; do sed -e '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	! grep -q set_driving_cell $(@D)/*.sdc
 
-$(TOP_VIEW_DIR)/views.inputs: FORCE $(LAYOUT_SCRIPTS)/views.tcl $(rxe_top_DIR)/final.odb $(TOP_VIEW_SDC) $(rxe_top_BLOCK_INPUTS) \
-    $(LAYOUT_COMMON) $(LAYOUT_SETTINGS)/rxe_top.tcl $(LAYOUT_TOOL_OPTIONS)
+$(TOP_VIEW_DIR)/views.inputs: FORCE $(LAYOUT_SCRIPTS)/views.tcl $(LAYOUT_SCRIPTS)/rectangles.tcl $(rxe_top_DIR)/final.odb \
+    $(TOP_VIEW_SDC) $(rxe_top_BLOCK_INPUTS) $(LAYOUT_COMMON) $(LAYOUT_SETTINGS)/rxe_top.tcl $(LAYOUT_TOOL_OPTIONS)
 	$(content_stamp)
 
 $(TOP_VIEW_DIR)/rxe_top.lef $(TOP_VIEW_LIBS) $(rxe_top_VIEW_CLOCKS) &: $(TOP_VIEW_DIR)/views.inputs
@@ -80,7 +80,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rxe_top/rxe_top_$(corner).lib
 # the chip's M7 bands open
 handoff_session_outputs = $(HANDOFF_DIR)/$(1)/$(1).physical.v $(if $(filter rxe_top,$(1)),$(HANDOFF_DIR)/$(1)/$(1).lef)
 define handoff_session
-$(call handoff_session_outputs,$(1)) &: $(LAYOUT_SCRIPTS)/handoff.tcl $$($(1)_DIR)/final.odb $(if $(filter rxe_top,$(1)),$(TOP_VIEW_DIR)/rxe_top.lef)
+$(call handoff_session_outputs,$(1)) &: $(LAYOUT_SCRIPTS)/handoff.tcl $(LAYOUT_SCRIPTS)/rectangles.tcl \
+    $$($(1)_DIR)/final.odb $(if $(filter rxe_top,$(1)),$(TOP_VIEW_DIR)/rxe_top.lef)
 	@echo "handoff: $(1) netlist$(if $(filter rxe_top,$(1)), and abstract)"
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(call layout_env,$(1)) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(if $(filter rxe_top,$(1)),ABSTRACT=$(TOP_VIEW_DIR)/rxe_top.lef) \

@@ -127,8 +127,8 @@ $(ENGINE_VIEW_SDC): $(rxe_engine_SDC) $(wildcard constraints/rxe_engine.sdc)
 	for file in $^; do sed -e '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	! grep -q set_driving_cell $(@D)/*.sdc
 
-$(ENGINE_VIEW_DIR)/views.inputs: FORCE $(LAYOUT_SCRIPTS)/views.tcl $(rxe_engine_DIR)/final.odb $(ENGINE_VIEW_SDC) \
-    $(LAYOUT_COMMON) $(LAYOUT_SETTINGS)/rxe_engine.tcl $(LAYOUT_TOOL_OPTIONS)
+$(ENGINE_VIEW_DIR)/views.inputs: FORCE $(LAYOUT_SCRIPTS)/views.tcl $(LAYOUT_SCRIPTS)/rectangles.tcl $(rxe_engine_DIR)/final.odb \
+    $(ENGINE_VIEW_SDC) $(LAYOUT_COMMON) $(LAYOUT_SETTINGS)/rxe_engine.tcl $(LAYOUT_TOOL_OPTIONS)
 	$(content_stamp)
 
 $(ENGINE_VIEW_DIR)/rxe_engine.lef $(ENGINE_VIEW_LIBS) $(ENGINE_VIEW_CLOCKS) &: $(ENGINE_VIEW_DIR)/views.inputs

@@ -1,6 +1,7 @@
 # Abstract and timing model of a partition at one corner
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] rectangles.tcl]
 
 # Load this corner alone, so that the model takes its own clock-to-output
 # delays rather than those of another corner
@@ -44,34 +45,6 @@ proc touches {a b} {
     lassign $a ax1 ay1 ax2 ay2
     lassign $b bx1 by1 bx2 by2
     return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
-}
-
-proc overlaps {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
-}
-
-# The parts of a rectangle outside a window
-proc subtract {rect window} {
-    lassign $rect x1 y1 x2 y2
-    lassign $window wx1 wy1 wx2 wy2
-    set parts {}
-    if {$y1 < $wy1} {
-        lappend parts [list $x1 $y1 $x2 $wy1]
-    }
-    if {$y2 > $wy2} {
-        lappend parts [list $x1 $wy2 $x2 $y2]
-    }
-    set low [expr {max($y1, $wy1)}]
-    set high [expr {min($y2, $wy2)}]
-    if {$x1 < $wx1} {
-        lappend parts [list $x1 $low $wx1 $high]
-    }
-    if {$x2 > $wx2} {
-        lappend parts [list $wx2 $low $x2 $high]
-    }
-    return $parts
 }
 
 # Hand each signal pin the obstruction metal that touches it, which is the
