@@ -212,10 +212,16 @@ driving each clock pin and carry 35 ps of setup and 10 ps of hold
 uncertainty, which must cover your clock's jitter, with a 5% derate on
 every cell and net.
 
-The block builds its own trees. Each partition's mean register clock stands
-within 30 ps of the top's registers; T25 has every partition within
-24.1 ps, but T26, laid out again with the narrower M9 straps, has four
-partitions up to 51.6 ps early at FF, which is open.
+The block builds its own trees. The partitions' ``core_clk`` pins hang on a
+tree of their own, with a driver beside each pin and the same five cells and
+wire on every path, and the register tree waits behind buffers at its root
+until the partitions' mean register clock meets the top's; a balance stage
+after routing trims the rest (specification, section Clock trees). Each
+partition's mean register clock stands within 30 ps of the top's registers:
+on T27 the core clock is within 6.9 ps and the ring clock within 17.9 ps, at
+both corners. The core clock's insertion is about 600 ps at SS and 370 ps at
+FF from the pin to the registers, and the 35 ps of setup uncertainty must
+cover your clock's jitter alone.
 
 Resets
 ------

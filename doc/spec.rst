@@ -386,6 +386,105 @@ Both resets from unknown values
   register file a write (to 0x5aa5 and 0x5aa4) at 19.375 ns. The target
   passes only when both results hold.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition's registers must see ``core_clk`` and ``ring_clk`` on average
+within 30 ps of the top's own registers, at the slow and at the fast corner.
+A partition's view gives the mean latency from its clock pin to its
+registers: 249.7 ps at SS and 155.7 ps at FF for ``core_clk``, and 119.7 ps
+and 84.0 ps for ``ring_clk`` (E30). The top's 13,733 core registers lie in
+the spine and the channels, and the eight partitions' core clock pins stand
+at the same place on each port edge, in four columns 194.4 um apart, two
+pins to a column on either side of the 40.5 um spine.
+
+The partitions' ``core_clk`` pins have a tree of their own, which is built
+after the register tree:
+
+* a ``BUFx8_ASAP7_75t_L`` driver stands beside each pin, just outside the
+  partition's halo, which is the drive that the partition's constraints
+  assume
+* the two drivers of a column are fed from a ``BUFx24_ASAP7_75t_L`` node at
+  the middle of the spine, two columns from a node halfway between them, and
+  the two halves from a root at the middle of the spine, with one repeater
+  on each 194.4 um half
+* every pin's path therefore holds five cells and the same wire, and these
+  nets are routed at twice the layer's width and spacing, except the short
+  net into each pin
+* a chain of ``BUFx24_ASAP7_75t_L`` buffers feeds the root from the first
+  net of the register tree, by the root buffer at the ``core_clk`` pin
+
+The tree builder alone balanced each partition's pin against the
+partition's last register, on the placement estimate. That estimate read 1
+to 39 ps off extraction, by partition and by layout, because each pin hung
+on a different leaf of the register tree, with its own wire and up to two
+delay buffers. With a matched tree, any error of the estimate is the same for
+every partition, so one correction after routing serves all eight.
+
+The partitions' path from the clock pin is long: the feed, the five cells of
+their tree and their own 250 ps of tree reach about 600 ps at SS, where the
+register tree alone reaches about 360 ps. The register tree therefore waits
+behind ``BUFx24_ASAP7_75t_L`` buffers at its root, nine on T27, added one at
+a time until the partitions' mean register clock lands within half a
+buffer of 8 ps early. It is aimed early because the balance stage after
+routing can add delay but cannot remove it.
+
+The skew at FF was larger than at SS on T26 because cell delays fall by about
+a third from SS to FF while wire delays do not. A pin whose branch held more
+cells and less wire than the top's tree arrived relatively earlier at FF: the
+pins' arrival at FF was 0.59 to 0.68 of that at SS, so partitions that were
+30 ps apart at SS were up to 50 ps apart at FF. In the matched tree every
+partition's path has the same cells and wire, and the tree uses the cell of
+the register tree's upper levels, so the ratio is the same for all eight
+(0.66 on T27) and close to that of the top's registers (0.62).
+
+The balance stage after routing trims what remains. It times the routed
+top at each corner in a session that loads that corner alone, as the skew
+check does, and asks for each partition the change at SS that centres it
+between its two corners' offsets, with the FF change taken at the pin's own
+ratio of arrivals. It then sizes one cell of the tree at a time between
+``BUFx4`` and ``BUFx24`` (a few ps each), or adds a ``BUFx4`` in front of a
+driver (about 25 ps), taking the change that lowers the foretold worst
+offset most, until none gains 0.5 ps. The changed cells alone are legalized,
+their nets are routed again and the top is extracted again. Rounds repeat
+until every partition is within 10 ps at both corners, four rounds at most.
+
+``ring_clk`` has 90 registers in the top and 113 in each partition. Its
+partition pins stay on the register tree, and a pin more than 12 ps early
+at the tree stage gets ``BUFx4`` delay buffers. On T27 it lands within
+17.9 ps.
+
+The estimates of the partitions' core offsets on T27, in ps from the top's
+mean, are below. The tree, global route and balance figures come from the
+partition views and the pin arrival. The last row is the skew check, which
+times both levels flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - stage
+     - SS
+     - FF
+   * - tree stage, placement estimate
+     - -23.3 to -19.2
+     -
+   * - global routes
+     - -6.7 to -1.0
+     -
+   * - extracted, before the balance
+     - -13.2 to -10.4
+     - +4.8 to +7.4
+   * - extracted, after one round of the balance
+     - -8.0 to -6.5
+     - -1.3 to +7.5
+   * - skew check, flat
+     - -6.0 to -4.5
+     - -1.9 to +6.9
+   * - T26, skew check, flat (tree builder alone)
+     - -34.2 to +14.3
+     - -51.6 to +4.4
+
 Engine partition
 ----------------
 
