@@ -83,3 +83,6 @@ W12,2026-12-20,d470106,rxe_engine,192,release sign-off of E30 (SIGNOFF PASS with
 W13,2026-12-20,d470106,rxe_top,192,release sign-off of T25 (SIGNOFF FAIL on drc alone: 60 M9.W.5 markers; 29 checks pass),199.2,,12.3,,,26259,6915.4,15-release.rst
 T26,2026-12-20,791ab9b,rxe_top,192,GDS on E30 with four 2.0 um M9 straps a bump column (skew: partitions up to 51.6 ps early at FF),177.0,0.0,13.7,0,0,26259,6940.6,15-release.rst
 W15,2026-12-20,791ab9b,rxe_top,192,release sign-off of T26 from a clean checkout with W12's partition result (SIGNOFF PASS; 30 checks; drop 0.35% and 0.38%),178.8,,13.9,,,26259,6940.6,15-release.rst
+T27,2026-12-21,c41a516,rxe_top,192,GDS on E30 from a clean checkout (matched partition core clock tree and the balance stage; partitions within 6.9 ps core and 17.9 ps ring),187.2,0.0,13.3,0,0,26259,6859.1,17-partition-clocks.rst
+T28,2026-12-21,e3967e5,rxe_top,192,global route with M1 to M6 closed over the partitions (stopped: 13 edges over all tracks at the south stream pins),174.6,,,13,,26259,,17-partition-clocks.rst
+T29,2026-12-21,3144180,rxe_top,192,GDS on E30 with T25's 5.0 um M9 pairs under the matched tree (partitions within 6.6 ps core and 23.8 ps ring),180.4,0.0,13.3,0,0,26259,6889.5,17-partition-clocks.rst
