@@ -86,3 +86,4 @@ W15,2026-12-20,791ab9b,rxe_top,192,release sign-off of T26 from a clean checkout
 T27,2026-12-21,c41a516,rxe_top,192,GDS on E30 from a clean checkout (matched partition core clock tree and the balance stage; partitions within 6.9 ps core and 17.9 ps ring),187.2,0.0,13.3,0,0,26259,6859.1,17-partition-clocks.rst
 T28,2026-12-21,e3967e5,rxe_top,192,global route with M1 to M6 closed over the partitions (stopped: 13 edges over all tracks at the south stream pins),174.6,,,13,,26259,,17-partition-clocks.rst
 T29,2026-12-21,3144180,rxe_top,192,GDS on E30 with T25's 5.0 um M9 pairs under the matched tree (partitions within 6.6 ps core and 23.8 ps ring),180.4,0.0,13.3,0,0,26259,6889.5,17-partition-clocks.rst
+E31,2026-12-21,1285eca,rxe_engine,192,GDS with the rec_data registers by their pins (not kept; correlation: rec_data paths within 2.1%; fails on M3 -5.5% and M6 +5.7% and two short paths; sign-off timing fails one TT clock slew of 60.008 ps),82.6,0.0,3.8,0,0,41694,8100.6,16-correlation-ports.rst
