@@ -296,3 +296,36 @@ through and kept five findings.
        bump grid's origin.
      - the ``ir`` check, which judges each rail
      - closed
+
+Clock review
+------------
+
+The release run of commit d470106 and the relayout T26 were read against the
+partition clock window of the specification (section Clock trees). The
+finding below was shown by the project's skew check on T26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 17 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - K1
+     - T26 changed only the top's M9 straps from T25, yet its partitions'
+       core registers moved from within 24.1 ps of the top's to 51.6 ps
+       early at FF (window 30 ps). The tree stage hung each partition pin on
+       its own leaf of the register tree and balanced it with 35 ps buffers
+       against a placement estimate that read 1 to 39 ps off extraction, by
+       partition and by layout, and branches of different cell and wire
+       share scaled differently from SS to FF.
+     - high
+     - The partitions' core clock pins get a tree of their own, with a
+       driver beside each pin and the same five cells and wire on every
+       path. The register tree waits behind buffers at its root, and a
+       balance stage after routing sizes the tree's cells at both corners.
+     - the skew check on T27 and on T29, which keeps T25's M9 grid
+     - closed, T27 and T29
