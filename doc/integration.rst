@@ -133,6 +133,21 @@ M7 straps cross the partitions' M6 pins to ``partition_sources.toml``.
 ``make signoff`` stops if the committed points differ from the floorplan's
 (``check-power-sources``).
 
+The partition's configuration takes the column whose pins reach farthest
+from a feed. To analyse another column, copy ``signoff/rxe_engine.toml``
+into a folder of its own, keeping its name, and write that column's points
+into the copy from the routed top, where column 0 is the westmost:
+
+.. code-block:: text
+
+   python3 flow/scripts/power_sources.py --layout build/rxe_top/final.def \
+       --abstract build/rxe_engine/views/rxe_engine.lef --column 1 --config COPY.toml
+
+The script takes a point wherever an M6 to M7 via of the rail stands on one
+of the partition's M6 pins of that rail, and stops if the two partitions of
+the column differ. It prints every column's feed count and reach, which
+must equal those that the power stage printed.
+
 From the bumps the current runs down M9 and M8 to the top's M7 straps,
 which stand between the bands, and from M7 into the partitions' M6 pins and
 the top's own M6 and M5 straps and rails.
