@@ -9,8 +9,8 @@ or run that covers it. A finding stays open until that test or run exists and
 passes. The states name the run in the run table that closed them; C1 is the
 CI run on a clean checkout, whose bench runs all passed. Every bench run
 named below passed again in the release runs W12 (partition) and W13 (top)
-at commit d470106. Of all the rows, P2 of the power grid review stays
-open.
+at commit d470106. P2 of the power grid review was closed later by the
+drop analyses D2 to D5, and no row is open.
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +267,9 @@ through and kept five findings.
      - medium
      - The columns are placed so that their reaches lie within 0.6 um of
        each other (5.6 to 6.8 um), so no column has a long unfed end.
-     - the reaches printed by the top's power stage
-     - open: only the farthest-reaching column is analysed; the other three
-       are not
+     - the partition's drop analysis fed at each column's points (D2 to D5)
+     - closed, D2 to D5: all four columns within 0.40% on both rails, the
+       signed-off column the worst
    * - P3
      - Nothing fed the top's own cells in the spine and channels, and their
        drop was not estimated.

@@ -87,3 +87,7 @@ T27,2026-12-21,c41a516,rxe_top,192,GDS on E30 from a clean checkout (matched par
 T28,2026-12-21,e3967e5,rxe_top,192,global route with M1 to M6 closed over the partitions (stopped: 13 edges over all tracks at the south stream pins),174.6,,,13,,26259,,17-partition-clocks.rst
 T29,2026-12-21,3144180,rxe_top,192,GDS on E30 with T25's 5.0 um M9 pairs under the matched tree (partitions within 6.6 ps core and 23.8 ps ring),180.4,0.0,13.3,0,0,26259,6889.5,17-partition-clocks.rst
 E31,2026-12-21,1285eca,rxe_engine,192,GDS with the rec_data registers by their pins (not kept; correlation: rec_data paths within 2.1%; fails on M3 -5.5% and M6 +5.7% and two short paths; sign-off timing fails one TT clock slew of 60.008 ps),82.6,0.0,3.8,0,0,41694,8100.6,16-correlation-ports.rst
+D2,2026-12-21,e94c9f9,rxe_engine,192,drop analysis of E30 fed at column 0's points (u_engine0 and u_engine4: 0.3557% VDD and 0.3710% VSS),,,,,,,,18-review-p2.rst
+D3,2026-12-21,e94c9f9,rxe_engine,192,drop analysis of E30 fed at column 1's points (u_engine1 and u_engine5: 0.3419% VDD and 0.3689% VSS),,,,,,,,18-review-p2.rst
+D4,2026-12-21,e94c9f9,rxe_engine,192,drop analysis of E30 fed at column 2's points as signed off (u_engine2 and u_engine6: 0.3833% VDD and 0.3971% VSS),,,,,,,,18-review-p2.rst
+D5,2026-12-21,e94c9f9,rxe_engine,192,drop analysis of E30 fed at column 3's points (u_engine3 and u_engine7: 0.3619% VDD and 0.3765% VSS),,,,,,,,18-review-p2.rst
