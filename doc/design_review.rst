@@ -8,9 +8,9 @@ This table keeps each finding, the fix now in the specification, and the test
 or run that covers it. A finding stays open until that test or run exists and
 passes. The states name the run in the run table that closed them; C1 is the
 CI run on a clean checkout, whose bench runs all passed. Every bench run
-named below passed again in the release runs W12 (partition) and W13 (top)
-at commit d470106. P2 of the power grid review was closed later by the
-drop analyses D2 to D5, and no row is open.
+named below passed again in the release runs W16 (partition) and W17 (top)
+at commit 1316c76. P2 of the power grid review was closed by the drop
+analyses D2 to D5, and no row is open.
 
 .. list-table::
    :header-rows: 1
@@ -327,5 +327,6 @@ finding below was shown by the project's skew check on T26.
        driver beside each pin and the same five cells and wire on every
        path. The register tree waits behind buffers at its root, and a
        balance stage after routing sizes the tree's cells at both corners.
-     - the skew check on T27 and on T29, which keeps T25's M9 grid
-     - closed, T27 and T29
+     - the skew check on T27 and on T29, which keeps T25's M9 grid, and in
+       the release run on T30
+     - closed, T27, T29 and T30

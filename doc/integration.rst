@@ -3,14 +3,14 @@ Integration notes
 
 Durance-RXE is delivered as one hard block, ``rxe_top``, with its eight
 engine partitions inside. The block is 771.336 x 386.100 um (297,813 um2,
-release 1.0 at commit d470106, layout T25). You place it whole, feed its two
+release 1.1 at commit 1316c76, layout T30). You place it whole, feed its two
 clocks and two resets, connect the two streams and the register ring, keep
 your wires to the M7 bands that it leaves free, and feed its power grid from
 bumps above it.
 
-The release run signed off the partition (W12, SIGNOFF PASS). The top
-failed there on the M9 width rule alone (W13), and with the 2.0 um M9 straps
-of commit 791ab9b it passed the release bars (W15, layout T26). The README's
+The release run of release 1.1 signed off both levels, the partition (W16)
+and the top (W17), each SIGNOFF PASS with the release bars. Release 1.0
+(commit d470106) had failed the top's DRC on the M9 width rule. The README's
 table gives the verdicts and figures, and ``signoff/pending`` each open item
 with its cause.
 
@@ -68,7 +68,7 @@ Pins
      - M7
      - ``core_clk``, ``s_axis_*``, ``m_axis_*`` (229 pins)
      - a 128 um window at the middle of the edge, x = 321.7 to 449.7 um on
-       T24's outline, on M7 tracks outside the bands and the top's M7
+       T30's outline, on M7 tracks outside the bands and the top's M7
        straps
    * - west
      - M4
@@ -87,9 +87,9 @@ M7 bands and routing over the block
 -----------------------------------
 
 The block keeps the chip's M7 bands free: vertical bands 10.24 um wide on a
-30.72 um pitch from the block's west edge, 26 bands over T24's width, one
+30.72 um pitch from the block's west edge, 26 bands over T30's width, one
 third of the M7 tracks. The top has no M7 wire, via, pin or strap in them
-(none of 27,903 M7 shapes in T24), and the GDS merge stops on any shape
+(none of 27,532 M7 shapes in T30), and the GDS merge stops on any shape
 there. You may route your own wires in those bands. Outside them the block
 uses M7 for signals and straps, and M8 and M9 over its whole area for
 supply, so route nothing else over it. The partitions route on M1 to M6
@@ -109,7 +109,7 @@ from those bumps.
    * - rail
      - first bump (um)
      - pitch (um)
-     - bumps on T24's outline
+     - bumps on T30's outline
    * - VDD
      - 25, 25
      - 50 in x and y
@@ -197,7 +197,7 @@ The grid joins M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to
 M9, and the partitions from M6 to M7. Inside a partition the grid has the
 same M5 straps, M6 straps of 0.544 um every 6.48 um a rail, and its supply
 pins on M6. The partitions' columns are placed where their M6 pins reach
-least far from an M7 feed of either rail, 7.0 um on T24.
+least far from an M7 feed of either rail, 7.0 um on T30.
 
 Clocks
 ------
@@ -349,7 +349,7 @@ driver, and every output for a 10 fF load.
      - asynchronous
 
 In functional mode ``test_mode`` and ``scan_en`` are held at 0. The budgets
-are the top's sign-off limits, and W13's timing and clock checks passed on
+are the top's sign-off limits, and W17's timing and clock checks passed on
 them. Inside the block the partitions keep budgets of their own
 (specification, section Port budgets across the partition boundary).
 
@@ -407,8 +407,8 @@ The reset synchronizers' flops, four in each level, are on no chain. Clock
 gates have their test enable on ``scan_en``. Every scan flop has an inverted
 output only, so each chain inverts by the parity of its flops and
 inverters. The scan shift check writes each chain's traced length and
-polarity, and shifted a pattern end to end through every chain of E30 and
-T25. Of the top's own flops, chains 0 to 7 hold 1,716 or 1,717 each and
+polarity, and shifted a pattern end to end through every chain of E32 and
+T30. Of the top's own flops, chains 0 to 7 hold 1,716 or 1,717 each and
 the ring chain 88, besides the partitions' chains that each passes.
 
 What the chip provides
@@ -470,28 +470,28 @@ rest on those models and are estimates.
      - run
    * - partition slack after routing, setup at SS and hold at FF
      - +109.0 ps and +11.5 ps in sign-off
-     - W12, commit d470106
+     - W16, commit 1316c76
    * - top slack after routing, through the partition's views
-     - +199.2 ps and +12.3 ps in sign-off
-     - W13, commit d470106
+     - +188.1 ps and +12.7 ps in sign-off
+     - W17, commit 1316c76
    * - flat timing across the hierarchy
      - setup +116.6 ps and hold +11.8 ps
-     - T25 (the layout of T24)
+     - T30 (the layout of T27)
    * - memory clock lead and memory input hold
      - 48.4 to 74.3 ps ahead, hold at least 20.6 ps
-     - E30 (the layout of E29)
+     - E32 (the layout of E29 and E30)
    * - power
-     - 39.7 mW a partition, 320.7 mW the block, each memory counted at a
+     - 39.7 mW a partition, 320.6 mW the block, each memory counted at a
        set 1.5 mW
-     - W12, W13
+     - W16, W17
    * - static drop
-     - 0.38% and 0.40% in the partition, 0.32% and 0.28% at the top
-     - W12, W13
+     - 0.38% and 0.40% in the partition, 0.39% and 0.41% at the top
+     - W16, W17
    * - outline and utilization
      - 182.952 x 172.800 um a partition, 771.336 x 386.100 um the block,
        from the memories' abstract size
-     - E30, T25
+     - E32, T30
 
 DRC and LVS do not see inside the memories, which are empty in the GDS.
-The throughput of 6.4 GB/s (W12, W13) comes from the bench with behavioural
+The throughput of 6.4 GB/s (W16, W17) comes from the bench with behavioural
 memory models and does not depend on their timing.

@@ -880,9 +880,14 @@ With the 0.288 um M6 straps, the partition fed at these points dropped
 turn, M6 with its cuts held 0.23% of that, M5 0.15% and M4 0.16%. The
 0.544 um straps bring it to 0.42% and 0.40% (VDD and VSS, a drop analysis
 of that layout with W9's cell powers). The top's grid above gave 0.26% and
-0.24% in the same way on the earlier partition. In the release runs the
-partition drops 0.38% of VDD and 0.40% of VSS and the top 0.32% and 0.28%
-(W12, W13), 0.70% and 0.68% in all against 2%.
+0.24% in the same way on the earlier partition. In the release runs of
+release 1.0 the partition dropped 0.38% of VDD and 0.40% of VSS and the top
+0.32% and 0.28% (W12, W13). At release 1.1 the top drops 0.39% and 0.41%
+(W17), at the nine clock buffers that delay its register tree, which stand
+together by the clock root, and the two levels drop 0.77% and 0.80% in all
+against 2%. Fed at each of the four partition columns' points in turn, the
+partition drops 0.34% to 0.38% of VDD and 0.37% to 0.40% of VSS, the
+signed-off column being the worst (D2 to D5).
 
 Test
 ----
@@ -944,8 +949,9 @@ holds each level's cell count to 1.5 times its plan size. The same limits set
 a goal on the die area: at most 32,000 um2 for the partition and 299,000 um2
 for the top, the outlines that a starting utilization of 50% gives.
 
-The layouts of release 1.0 (runs E29 and T24 at commit cda4ecc, rebuilt
-unchanged by the release run from a clean checkout) measured the following.
+The layouts of release 1.1 (runs E32 and T30 at commit 1316c76, from a
+clean checkout by the release run, with the DEFs of E30 and T27) measured
+the following.
 Utilization counts standard-cell and memory area over core area, and at the
 top the partitions count as blocks. Timing and power rest on the memories'
 typical-only models and are estimates.
@@ -971,13 +977,16 @@ typical-only models and are estimates.
      - 11.448 um
    * - utilization, placed and routed
      - 50.50% and 51.28%
-     - 87.14% and 87.25%
+     - 87.14% and 87.23%
    * - standard-cell area after routing
      - 8,180.8 um2
-     - 6,912.2 um2
+     - 6,859.1 um2
    * - setup and hold slack after routing, SS / FF
      - +108.7 ps / +11.8 ps
-     - +196.1 ps / +13.2 ps
+     - +187.2 ps / +13.3 ps
+   * - partitions' mean register clock from the top's, core / ring
+     -
+     - within 6.9 ps / 17.9 ps
 
 The eight partitions take 252,913 um2, 84.9% of the block, so the block's
 area follows from the partition's outline at the 50% starting utilization,
@@ -985,7 +994,7 @@ and the spine, which holds the top's logic between the two rows, adds the
 rest.
 
 .. image:: images/rxe_engine_routed.png
-   :alt: The routed partition of run E29, memories along its edges
+   :alt: The routed partition of run E29 (the layout of E30 and E32), memories along its edges
 
 The partition's outline follows from its synthesized area at the 50%
 starting utilization, with its height on the 4.32 um grid that puts the

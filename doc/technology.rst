@@ -256,8 +256,8 @@ between the bands (specification, section Power grid), a strap within 1 um
 of a partition's side edge is left out, and the south pins avoid bands and
 straps. The final stage lists the bands as keep-outs, the GDS merge stops on
 any shape in them, and ``make check-m7-bands`` reads the top's DEF for M7
-wires, vias, pins and straps in a band. T25 (release 1.0, commit d470106)
-has 26 bands and none of its 27,511 M7 shapes lies in one. The partitions
+wires, vias, pins and straps in a band. T30 (release 1.1, commit 1316c76)
+has 26 bands and none of its 27,532 M7 shapes lies in one. The partitions
 route nothing on M7.
 
 To move or resize the bands, change the three values in the generator and
@@ -270,7 +270,7 @@ SLVT cap
 At most 32% of the cells of each level may be SLVT (``slvt_max_share``
 0.32, cells that match ``slvt_pattern``, ``*_ASAP7_75t_SL``). Synthesis
 stops when its netlist exceeds the cap, and ``make check-slvt-share``
-measures each routed level. E30 has 0.68% and T25 0.23% (commit d470106).
+measures each routed level. E32 has 0.68% and T30 0.24% (commit 1316c76).
 The cap is a target of the requirements and is never relaxed. You can
 tighten it in the generator. SLVT flops are barred outright (Cell lists,
 section Cells kept out).
@@ -349,7 +349,7 @@ the single placement values above, the layers and cuts of E7 with the
 capacitance scaled by 1.092, stand only for a flow without it. Clock wires,
 whose rule doubles the spacing, take two free tracks.
 
-On E30, the release layout, every layer of M2 to M6 lies within 5% of
+On E32, the release layout (that of E30), every layer of M2 to M6 lies within 5% of
 extraction, and every stage's margin within 3% of the period; six of the
 1,000 worst paths, all from a port register to its pin, read more than 10%
 slower with the placement estimate than extracted (Wire estimates against

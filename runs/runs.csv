@@ -91,3 +91,7 @@ D2,2026-12-21,e94c9f9,rxe_engine,192,drop analysis of E30 fed at column 0's poin
 D3,2026-12-21,e94c9f9,rxe_engine,192,drop analysis of E30 fed at column 1's points (u_engine1 and u_engine5: 0.3419% VDD and 0.3689% VSS),,,,,,,,18-review-p2.rst
 D4,2026-12-21,e94c9f9,rxe_engine,192,drop analysis of E30 fed at column 2's points as signed off (u_engine2 and u_engine6: 0.3833% VDD and 0.3971% VSS),,,,,,,,18-review-p2.rst
 D5,2026-12-21,e94c9f9,rxe_engine,192,drop analysis of E30 fed at column 3's points (u_engine3 and u_engine7: 0.3619% VDD and 0.3765% VSS),,,,,,,,18-review-p2.rst
+E32,2026-12-21,1316c76,rxe_engine,192,GDS and views from a clean checkout by make signoff (the DEF of E30 byte for byte),108.7,0.0,11.8,0,0,41694,8180.8,19-release-1.1.rst
+T30,2026-12-21,1316c76,rxe_top,192,GDS on E32 from a clean checkout by make signoff (the DEF of T27 byte for byte),187.2,0.0,13.3,0,0,26259,6859.1,19-release-1.1.rst
+W16,2026-12-21,1316c76,rxe_engine,192,release sign-off of E32 (SIGNOFF PASS with the release bars; 29 checks),109.0,,11.5,,,41694,8183.6,19-release-1.1.rst
+W17,2026-12-21,1316c76,rxe_top,192,release sign-off of T30 (SIGNOFF PASS with the release bars; 30 checks; drop 0.39% and 0.41%; own checks pass but correlation),188.1,,12.7,,,26259,6862.3,19-release-1.1.rst

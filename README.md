@@ -10,89 +10,82 @@ positions, sixteen programmable links and four counting units for bounded
 repetitions. The block is built on ASAP7 at 800 MHz: a top level,
 `rxe_top`, and eight copies of one hardened partition, `rxe_engine`.
 
-![The top level of release 1.0 after routing (run T25, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
+![The top level of release 1.1 after routing (run T30, the layout of T27, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
 
-Release 1.0 is commit d470106. `make signoff` with `SIGNOFF_RELEASE=1` on a
-clean checkout of that commit built both levels (E30 and T25, the same
-layouts as E29 and T24) and ran the sign-off command with its release bars
-on each, W12 on the partition and W13 on the top, then the project's own
-checks. The partition ended SIGNOFF PASS. The top ended SIGNOFF FAIL on one
-DRC rule alone, M9.W.5, since its 5.0 um M9 straps exceed the deck's 2 um;
-every other check passed. The block is therefore **not signed off** at
-release 1.0. Commit 791ab9b lays M9 as 2.0 um straps, and W15 ran the top's
-release bars on that layout (T26); the Status section gives its verdict.
+Release 1.1 is commit 1316c76. `make signoff` with `SIGNOFF_RELEASE=1` on a
+clean checkout of that commit built both levels (E32 and T30, the layouts of
+E30 and T27) and ran the sign-off command with its release bars on each, W16
+on the partition and W17 on the top, then the project's own checks. Both
+levels ended SIGNOFF PASS, so the block is **signed off** at release 1.1.
+Every own check passed except the correlation report, which keeps six port
+paths of the partition beyond its 10% bound (row `correlation`). Release
+1.0, commit d470106, failed the top's DRC on the M9 width rule (M9.W.5).
 Timing and power rest on the memories' typical-only models and are
 estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +109.0 ps, top +199.2 ps in sign-off (+108.7 and +196.1 ps in the flow) | W12, W13 |
-| hold, fast corner, after routing | no negative slack | partition +11.5 ps, top +12.3 ps in sign-off | W12, W13 |
-| placed timing, slow corner | setup WNS at least -62 ps | partition -18.6 ps, top +84.4 ps | E30, T25 |
-| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +116.6 ps, hold +11.8 ps | T25 |
-| clock skew, partitions against the top | within 30 ps of the top's mean | within 24.1 ps | T25 |
-| memory clock lead (review R9, Q4) | memories clocked before their drivers | 48.4 to 74.3 ps ahead, input hold at least 20.6 ps | E30 |
-| SLVT share | at most 32% of cells | partition 0.68%, top 0.23% | E30, T25 |
-| clock-tree cells | LVT buffers and inverters, no SLVT flop | 557 and 1,317 tree cells, all LVT; no SLVT flop | E30, T25 |
-| partition starting utilization | 50% | 50.50% placed, 51.28% routed | E30 |
-| block outline and die area | about 2:1; at most 32,000 um2 a partition, 299,000 um2 at the top | 182.952 x 172.800 um (31,614 um2); 771.336 x 386.100 um (297,813 um2) | E30, T25 |
-| channels between partitions | at most 12 um | 11.45 um, no cell or row | T25 |
-| M7 reservation | no top shape in the 26 bands | none of 27,511 top M7 shapes | T25 |
-| memories | 72 at 192 positions | 72 (9 a partition) | E30 |
-| cells | plan 42,000 a partition and 26,500 at the top, at most 1.5 times (estimates of the requirements: about 24,000 and 11,000) | 41,694 and 26,259 at synthesis | W12, W13 |
-| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W12, W13 |
-| bench | every run passes, under 40 s together | every run passes at both levels | W12, W13 |
-| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | W12, W13 |
-| coverage | 90% of lines and branches | partition 98.5% of lines and 97.5% of branches, top 98.7% and 97.8% | W12, W13 |
-| power | for the drop and the hand-off | 39.7 mW a partition, 320.7 mW the block, at SS on the workload | W12, W13 |
-| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.38% and 0.40%, fed where the top feeds it; top 0.32% and 0.28%; 0.70% and 0.67% in all | W12, W13 |
-| scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E30, T25 |
-| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M6 +1.8%); 6 of 1,000 paths beyond 10% (open) | E30 |
-| DRC and LVS | no class of error beyond a stock block's, connections traced | partition clean; top LVS clean, 60 M9 width markers (M9.W.5) and none of W8's V4 markers; top clean with the 2.0 um M9 straps | W12, W13, W15 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on drc alone at release 1.0, SIGNOFF PASS with the 2.0 um M9 straps (commit 791ab9b) | W12, W13, W15 |
+| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +109.0 ps, top +188.1 ps in sign-off (+108.7 and +187.2 ps in the flow) | W16, W17 |
+| hold, fast corner, after routing | no negative slack | partition +11.5 ps, top +12.7 ps in sign-off | W16, W17 |
+| placed timing, slow corner | setup WNS at least -62 ps | partition -18.6 ps, top +119.6 ps | E32, T30 |
+| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +116.6 ps, hold +11.8 ps | T30 |
+| clock skew, partitions against the top | within 30 ps of the top's mean | core within 6.9 ps, ring within 17.9 ps | T30 |
+| memory clock lead (review R9, Q4) | memories clocked before their drivers | 48.4 to 74.3 ps ahead, input hold at least 20.6 ps | E32 |
+| SLVT share | at most 32% of cells | partition 0.68%, top 0.24% | E32, T30 |
+| clock-tree cells | LVT buffers and inverters, no SLVT flop | 557 and 1,247 tree cells, all LVT; no SLVT flop | E32, T30 |
+| partition starting utilization | 50% | 50.50% placed, 51.28% routed | E32 |
+| block outline and die area | about 2:1; at most 32,000 um2 a partition, 299,000 um2 at the top | 182.952 x 172.800 um (31,614 um2); 771.336 x 386.100 um (297,813 um2) | W16, W17 |
+| channels between partitions | at most 12 um | 11.45 um, no cell or row | T30 |
+| M7 reservation | no top shape in the 26 bands | none of 27,532 top M7 shapes | T30 |
+| memories | 72 at 192 positions | 72 (9 a partition) | E32 |
+| cells | plan 42,000 a partition and 26,500 at the top, at most 1.5 times (estimates of the requirements: about 24,000 and 11,000) | 41,694 and 26,259 at synthesis | W16, W17 |
+| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W16, W17 |
+| bench | every run passes, under 40 s together | every run passes at both levels | W16, W17 |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | W16, W17 |
+| coverage | 90% of lines and branches | partition 98.5% of lines and 97.5% of branches, top 98.7% and 97.8% | W16, W17 |
+| power | for the drop and the hand-off | 39.7 mW a partition, 320.6 mW the block, at SS on the workload | W16, W17 |
+| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.38% and 0.40%, fed where the top feeds it (0.34% to 0.38% and 0.37% to 0.40% over the four columns, D2 to D5); top 0.39% and 0.41%; 0.77% and 0.80% in all | W16, W17 |
+| scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E32, T30 |
+| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M6 +1.8%); 6 of 1,000 paths beyond 10% (open) | E32 |
+| DRC and LVS | no class of error beyond a stock block's, connections traced | both levels clean | W16, W17 |
+| hand-off views | every view reads back | 16 sessions pass | E32, T30 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one run | W16, W17 |
 
 ## Status
 
-Release 1.0 (commit d470106): W12 ended SIGNOFF PASS on the partition, and
-W13 ended SIGNOFF FAIL on the top on the M9 width rule alone (60 markers of
-M9.W.5), with every other check passed. The project's own checks of the same
-run passed but for the correlation report, which keeps six port paths
-beyond its 10% bound (row `correlation` of `signoff/pending`, record 13).
+Release 1.1 (commit 1316c76): W16 and W17 ended SIGNOFF PASS on the
+partition and the top with the release bars, in one `make signoff` run from
+a clean checkout, and the project's own checks of the same run on E32 and
+T30 passed but for the correlation report (record 19). The block is signed
+off.
 
-W15, the top's release bars on T26 (commit 791ab9b, from a clean checkout,
-with the partition's release result W12 on the same partition GDS), ended
-SIGNOFF PASS: setup +178.8 ps, hold +13.9 ps, drop 0.35% and 0.38%, DRC
-clean, 30 checks. Both levels have therefore passed the release bars, the
-partition at d470106 and the top at 791ab9b, but not in one `make signoff`
-run, and T26 misses the project's own skew check, so the block is not yet
-signed off as one release.
-
-T26's partitions stand up to 51.6 ps before the top's registers at FF
-against the skew check's 30 ps (row `clock-skew`): the tree stage's
-estimate of that balance drifts from extraction by layout, and the balance
-is to move after routing as an ECO.
+The partitions' core clock pins now hang on a matched tree of their own,
+and a balance stage after routing trims them at both corners
+(specification, section Clock trees). The partitions' core registers stand
+within 6.9 ps of the top's on the release layout and within 6.6 ps on a
+second layout with the M9 grid of release 1.0, where the tree stage alone
+had left them up to 51.6 ps early (record 17, review K1).
 
 The RTL is frozen at commit 294aa02 (specification, section RTL freeze).
 
 Closed: the specification, interface description and review tables (R1 to
-R11, Q1 to Q4, S1, and P1 and P3 to P5 of the power grid review); the
-reference model and the generated cases; the RTL of both levels at full size
-with 192 positions; the top-level testbench with nine runs and the directed
-cases that reach the top's mutant survivors; constraints of both modes;
-synthesis, scan, floorplan, power grid, placement, clock trees, routing,
-fill, GDS and the views of both levels from `make`; the hand-off views and
-their read-back check; the technology set-up, cell lists, correlation
-report and integration notes in `doc/`; the project's own checks (flat
-timing, skew, memory clock lead, utilization, SLVT share, channels, M7
-bands, clock-tree cells, IR sum, correlation, hand-off views, scan shift at
-both levels, four-state reset, ring reset from every start value and at
-power-up, floorplan and scan targets), each seen to fail on a bad input; CI.
+R11, Q1 to Q4, S1, P1 to P5 and K1); the reference model and the generated
+cases; the RTL of both levels at full size with 192 positions; the
+top-level testbench with nine runs and the directed cases that reach the
+top's mutant survivors; constraints of both modes; synthesis, scan,
+floorplan, power grid, placement, clock trees, routing, the clock balance
+after routing, fill, GDS and the views of both levels from `make`; the
+hand-off views and their read-back check; the technology set-up, cell
+lists, correlation report and integration notes in `doc/`; the project's
+own checks (flat timing, skew, memory clock lead, utilization, SLVT share,
+channels, M7 bands, clock-tree cells, IR sum, correlation, hand-off views,
+scan shift at both levels, four-state reset, ring reset from every start
+value and at power-up, floorplan and scan targets), each seen to fail on a
+bad input; CI.
 
-Open: the partitions' clock balance on T26 (up to 51.6 ps early against
-30 ps); six of the correlation report's 1,000 worst paths beyond 10% on the
-release layout (worst +12.7% with the placement estimate); review P2, the
-partition's drop with the other three columns' feeds; one `make signoff`
-run that passes both levels on a single commit.
+Open: six of the correlation report's 1,000 worst paths beyond 10% on the
+release layout (worst +12.7% with the placement estimate), after four
+attempts (records 6, 9, 13 and 16).
 
 The block relies on the chip's reset order at power-up. `core_rst_n` must
 stay low until `ring_rst_n` has been low for at least four `ring_clk` edges
@@ -127,31 +120,34 @@ change or a test answers them.
 - Streams made only of one-byte literals or copies of one to three bytes
   decode at about one byte a cycle, below the rate that keeps the scan busy.
 - The correlation report misses the 10% bound on six of the 1,000 worst
-  paths of E29 (worst +12.7% with the placement estimate, +26.0% with the
-  global routes), every one from a `rec_data` port register to its pin and
-  estimated slower than extracted. E24, with the narrower M6 straps, passed
-  (record 13, pending row `correlation`).
-- The ring clock's tree reaches the partitions through wire and the top's
-  own ring registers through a deep chain of cells, so the two drift apart
-  by about 12 ps between SS and FF. The tree stage also reads the
-  partitions' core registers 1 to 39 ps later against the top's than
-  extraction does, by partition and by layout, and the top balances them
-  with a clock buffer where a partition is more than 12 ps early there. T25
-  stands within 24.1 ps (limit 30 ps), T26 up to 51.6 ps early at FF
-  (pending row `clock-skew`); the balance belongs after routing.
-- The partition's drop analysis takes the feed points of the column whose
-  pins reach farthest from a top M7 feed. The other three columns' feed
-  sets are not analysed (review P2), though their reaches lie within 0.6 um
-  of it.
+  paths of E30 (worst +12.7% with the placement estimate, +26.0% with the
+  global routes), every one from a `rec_data` port register through one long
+  wire to its pin and estimated slower than extracted. E31 placed those
+  registers by their pins and took every `rec_data` path within 2.1%, but
+  missed on M3 (-5.5%), M6 (+5.7%) and two other one-wire paths and lost
+  hold margin, so it was not kept (record 16, pending row `correlation`).
+- The ring clock's partition pins stay on the register tree, balanced at the
+  tree stage with 25 ps buffers against the placement estimate. They land
+  within 17.9 ps of the top's ring registers on T27 and 23.8 ps on T29
+  (limit 30 ps); only the core clock has the matched tree and the balance
+  after routing.
+- The register tree of `core_clk` waits behind nine `BUFx24` buffers at its
+  root, about 250 ps at SS, so that the top's registers meet the partitions'
+  long path. They stand together by the clock's root buffer, where the top's
+  worst drop now lies (0.39% and 0.41% in W17, against 0.32% and 0.28% in
+  W13), and all of them lie outside the path that the top's registers share
+  with the partitions, so derating counts them on the partition crossings.
 - The analysis of the top draws a partition's current at the centre of
   each rectangle of its supply pins, so the partition's abstract repeats a
   short pin rectangle every 2 um along each M6 pin. The top's figure rests
   on that spread, and the partition's own run counts the drop along M6
   between the top's feeds.
 - The top's wires may run over a partition in the free tracks that the
-  abstract shows below M7; 1,813 um of M5 did so on T21. Keeping M1 to M6
-  free over the partitions crowded the south pins' nets at the channel's
-  mouth (T23), so the top keeps that freedom.
+  abstract shows below M7: T27 holds 4,439 um of M2 to M6 inside the
+  partitions' outlines (`checks/layout/over_partitions.py`), which couples
+  into partition nets that neither level's extraction sees. Closing M1 to M6
+  over the partitions (T28) left 13 gcell edges over all tracks at the south
+  stream pins, so the top keeps that freedom (record 17).
 - Between engines the ring links rest on the port registers at the pins, not
   on the port budgets (specification, section Port budgets across the
   partition boundary).
