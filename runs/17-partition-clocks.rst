@@ -115,6 +115,55 @@ levels flat.
      - -6.0 / -1.9
      - -9.9 / -5.9
 
+Before the change, on T26, the tree stage's estimate and extraction
+disagreed by partition. The tree column is the stage's own report after its
+delay buffers; the extracted column is T26's final database read through
+the partition views in the same way as the balance stage reads T27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, T26
+     - tree SS (delay buffers)
+     - extracted SS
+     - check SS / FF
+   * - u_engine0
+     - +4.9 (1)
+     - -39.1
+     - -34.2 / -51.6
+   * - u_engine1
+     - +10.5 (1)
+     - -32.7
+     - -27.9 / -45.5
+   * - u_engine2
+     - -4.7 (1)
+     - -16.4
+     - -11.6 / -10.7
+   * - u_engine3
+     - +2.8 (1)
+     - -14.7
+     - -9.9 / -6.0
+   * - u_engine4
+     - +10.7 (2)
+     - -13.4
+     - -8.6 / -36.7
+   * - u_engine5
+     - -8.5 (1)
+     - -32.6
+     - -27.8 / -45.4
+   * - u_engine6
+     - +13.0 (2)
+     - +9.4
+     - +14.3 / +4.4
+   * - u_engine7
+     - -11.2 (1)
+     - -14.6
+     - -9.9 / -5.9
+
+On T26 the step from the tree stage to extraction ranged from -3.4 to
+-44.0 ps, and the views read 4.8 ps earlier than the flat check at SS,
+because the pins' edges there were 58 ps slow.
+
 The estimates still move between stages, by 8 to 12 ps from the tree stage
 to extraction, but they move together: after extraction the eight
 partitions lie within 2.8 ps of each other at SS and 2.6 ps at FF, where T26
