@@ -38,6 +38,8 @@ Fix
   driver, one change at a time, routes the changed nets again and extracts,
   until every partition is within 10 ps at both corners.
 * ``ring_clk`` stays on the register tree, as before.
+* The tree's nets are not routed ahead of the signal nets; the global and
+  detailed router take them with the rest, at the wider rule.
 
 Results
 -------
