@@ -412,7 +412,7 @@ after the register tree:
   nets are routed at twice the layer's width and spacing, except the short
   net into each pin. They are routed together with the signal nets, not
   ahead of them, and on T27 and T29, whose M9 grids differ, the eight paths
-  still land within 2.8 ps of each other after extraction.
+  still land within 2.8 and 4.1 ps of each other after extraction.
 * a chain of ``BUFx24_ASAP7_75t_L`` buffers feeds the root from the first
   net of the register tree, by the root buffer at the ``core_clk`` pin
 
