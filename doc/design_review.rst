@@ -269,7 +269,7 @@ through and kept five findings.
        each other (5.6 to 6.8 um), so no column has a long unfed end.
      - the partition's drop analysis fed at each column's points (D2 to D5)
      - closed, D2 to D5: all four columns within 0.40% on both rails, the
-       signed-off column the worst
+       column that sign-off analyses the worst
    * - P3
      - Nothing fed the top's own cells in the spine and channels, and their
        drop was not estimated.

@@ -8,8 +8,10 @@ clocks and two resets, connect the two streams and the register ring, keep
 your wires to the M7 bands that it leaves free, and feed its power grid from
 bumps above it.
 
-The release run of release 1.1 signed off both levels, the partition (W16)
-and the top (W17), each SIGNOFF PASS with the release bars. Release 1.0
+In the release run of release 1.1 both levels, the partition (W16) and the
+top (W17), ended SIGNOFF PASS with the release bars, but the project's own
+correlation report failed in the same run, so the block is not signed off at
+release 1.1 (README, section Status). Release 1.0
 (commit d470106) had failed the top's DRC on the M9 width rule. The README's
 table gives the verdicts and figures, and ``signoff/pending`` each open item
 with its cause.

@@ -889,7 +889,7 @@ release 1.0 the partition dropped 0.38% of VDD and 0.40% of VSS and the top
 together by the clock root, and the two levels drop 0.77% and 0.80% in all
 against 2%. Fed at each of the four partition columns' points in turn, the
 partition drops 0.34% to 0.38% of VDD and 0.37% to 0.40% of VSS, the
-signed-off column being the worst (D2 to D5).
+column that sign-off analyses being the worst (D2 to D5).
 
 Test
 ----

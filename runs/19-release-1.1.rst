@@ -73,7 +73,8 @@ Result
 ------
 
 Both levels end SIGNOFF PASS with the release bars in one run of one commit,
-so the block is signed off at release 1.1. The project's own correlation
-report still misses its 10% bound on six port paths of the partition, which
-bears on how far the layout's early estimates can be trusted and not on the
-signed-off layout.
+but the project's own correlation report misses its 10% bound on six port
+paths of the partition, and the run ends ``signoff: 8 passed, 1 failed``
+with make's exit status 2. The block is signed off only when the sign-off
+command passes at every level and every own check passes in the same run,
+so it is not signed off at release 1.1.

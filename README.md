@@ -16,9 +16,10 @@ Release 1.1 is commit 1316c76. `make signoff` with `SIGNOFF_RELEASE=1` on a
 clean checkout of that commit built both levels (E32 and T30, the layouts of
 E30 and T27) and ran the sign-off command with its release bars on each, W16
 on the partition and W17 on the top, then the project's own checks. Both
-levels ended SIGNOFF PASS, so the block is **signed off** at release 1.1.
-Every own check passed except the correlation report, which keeps six port
-paths of the partition beyond its 10% bound (row `correlation`). Release
+levels ended SIGNOFF PASS, but the same run ended `signoff: 8 passed, 1
+failed`: the project's correlation report keeps six port paths of the
+partition beyond its 10% bound (row `correlation`). The block is therefore
+**not signed off** at release 1.1 (Status gives the definition). Release
 1.0, commit d470106, failed the top's DRC on the M9 width rule (M9.W.5).
 Timing and power rest on the memories' typical-only models and are
 estimates.
@@ -49,15 +50,20 @@ estimates.
 | correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M6 +1.8%); 6 of 1,000 paths beyond 10% (open) | E32 |
 | DRC and LVS | no class of error beyond a stock block's, connections traced | both levels clean | W16, W17 |
 | hand-off views | every view reads back | 16 sessions pass | E32, T30 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one run | W16, W17 |
+| sign-off | SIGNOFF PASS at both levels and every own check passing, in one run | SIGNOFF PASS at both levels, 8 of 9 own check steps pass (correlation fails): not signed off | W16, W17 |
 
 ## Status
+
+The block is signed off when one `make signoff` run on a clean checkout
+gives SIGNOFF PASS at every level and every one of the project's own checks
+passes in the same run.
 
 Release 1.1 (commit 1316c76): W16 and W17 ended SIGNOFF PASS on the
 partition and the top with the release bars, in one `make signoff` run from
 a clean checkout, and the project's own checks of the same run on E32 and
-T30 passed but for the correlation report (record 19). The block is signed
-off.
+T30 passed but for the correlation report, so the run ended `signoff: 8
+passed, 1 failed` with make's exit status 2 (record 19). The block is not
+signed off at release 1.1.
 
 The partitions' core clock pins now hang on a matched tree of their own,
 and a balance stage after routing trims them at both corners
@@ -94,8 +100,9 @@ its register file one unasked write, which the early core case of `make
 check-ring-reset-power-up` shows.
 
 The sign-off command `signoff`, installed on the build machine, is the
-project's sign-off; `signoff/` holds its configurations. Only SIGNOFF PASS at
-both levels signs the block off.
+project's sign-off; `signoff/` holds its configurations. SIGNOFF PASS at
+both levels is needed, and is not enough without the own checks, for the
+block to be signed off.
 
 ## Known weaknesses
 
