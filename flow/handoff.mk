@@ -4,16 +4,39 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := $(VIEW_CORNERS)
 HANDOFF_SDC_SCRIPT := $(LAYOUT_SCRIPTS)/handoff_sdc.tcl
+HANDOFF_CLOCK_SCRIPT := $(LAYOUT_SCRIPTS)/handoff_clocks.tcl
+HANDOFF_CLOCK_DIR := $(HANDOFF_DIR)/clocks
 
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc))
 handoff_views = $(1).gds $(1).lef $(1).v $(1).physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+    $(call handoff_sdcs,$(1))
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/,$(call handoff_views,$(level))))
 
-# The hand-off constraints quote the mean register clock arrival of each
-# corner from the views
 TOP_VIEW_DIR := $(HANDOFF_DIR)/views/rxe_top
-rxe_engine_VIEW_CLOCKS := $(ENGINE_VIEW_CLOCKS)
 rxe_top_VIEW_CLOCKS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/rxe_top_$(corner)_clocks.tcl)
+
+# Constraints of each mode and corner. The port budgets count from the mean
+# register clock arrival, measured in a session of each mode and corner on
+# the final database with the mode's constraints and port drivers. The views'
+# own figures leave out the clock port's driver.
+define handoff_constraints
+$(HANDOFF_CLOCK_DIR)/$(1).$(2).$(3).tcl: $(HANDOFF_CLOCK_SCRIPT) $(LAYOUT_COMMON) $$($(1)_DIR)/final.odb \
+    constraints/$(1).$(2).sdc constraints/$(1).sdc $$(filter %.lib,$$($(1)_BLOCK_INPUTS))
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	@echo "handoff: $(1) register clock arrival in $(2) mode at $(3)"
+	@$(call layout_env,$(1)) SDC=constraints/$(1).$(2).sdc MODE=$(2) VIEW_CORNER=$(3) OUT=$$@ \
+	    $(PNR) $(HANDOFF_CLOCK_SCRIPT) > $(HANDOFF_DIR)/logs/clocks_$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/clocks_$(1)_$(2)_$(3).log; exit 1; }
+	@grep -E '^  [a-z]+ \(' $(HANDOFF_DIR)/logs/clocks_$(1)_$(2)_$(3).log
+	@test -s $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_SDC_SCRIPT) constraints/$(1).$(2).sdc constraints/$(1).sdc \
+    $(HANDOFF_CLOCK_DIR)/$(1).$(2).$(3).tcl
+	@mkdir -p $$(@D)
+	tclsh $(HANDOFF_SDC_SCRIPT) $(1) $(2) $(3) constraints $$@ $(HANDOFF_CLOCK_DIR)/$(1).$(2).$(3).tcl
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
 
 # Views that the layout already wrote, copied under their hand-off names.
 # The kit's extraction rules hold one RC model, so the routed database's
@@ -31,10 +54,6 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef): $(
 	@mkdir -p $$(@D)
 	cp $$($(1)_DIR)/final.spef $$@
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc): $(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_SDC_SCRIPT) \
-    constraints/$(1).%.sdc constraints/$(1).sdc $$($(1)_VIEW_CLOCKS)
-	@mkdir -p $$(@D)
-	tclsh $(HANDOFF_SDC_SCRIPT) $(1) $$* constraints $$@ $$($(1)_VIEW_CLOCKS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_copies,$(level))))
 
