@@ -274,13 +274,15 @@ check-correlation-bad:
 
 # Hand-off views read back, one session for each level and corner: the
 # abstract and timing model, the netlist with its SPEF and the constraints of
-# each mode, and the netlist with physical cells. Every session runs, and the
-# report judges them together with the GDS.
+# each mode, and the netlist with physical cells. The netlist sessions fail
+# on a negative slack or an unconstrained endpoint, in func at every corner
+# and in shift at the check corners. Every session runs, and the report
+# judges them together with the GDS.
 HANDOFF_CHECK_DIR := $(LAYOUT_CHECKS_DIR)/handoff
 HANDOFF_SLOW := $(firstword $(HANDOFF_CORNERS))
 HANDOFF_CHECK_SESSIONS := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),views-$(level)-$(corner)-func \
-    netlist-$(level)-$(corner)-func) $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),netlist-$(level)-$(HANDOFF_SLOW)-$(mode)) \
-    physical-$(level)-$(HANDOFF_SLOW)-func)
+    netlist-$(level)-$(corner)-func) $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(foreach corner,$(CHECK_CORNERS),\
+    netlist-$(level)-$(corner)-$(mode))) physical-$(level)-$(HANDOFF_SLOW)-func)
 
 # Sessions and report on a hand-off: views folder, results folder
 define handoff_check_sessions
@@ -302,7 +304,8 @@ check-handoff: handoff
 	@grep -q '^handoff: PASS' $(LAYOUT_CHECKS_DIR)/handoff.log
 
 # The same on spoilt copies of the views. The M7 obstruction lies in the
-# fourth band.
+# fourth band. The top's func constraints at FF lose the latency of the core
+# port clock, so the inputs' hold must show that latency as negative slack.
 HANDOFF_BAD_DIR := $(BAD_DIR)/handoff
 HANDOFF_BAD_M7_RECT := 93.0 10.0 94.0 20.0
 check-handoff-bad: handoff
@@ -313,11 +316,14 @@ check-handoff-bad: handoff
 	$(call handoff_check_report,$(HANDOFF_BAD_DIR)/views,$(HANDOFF_BAD_DIR)/results) > $(HANDOFF_BAD_DIR)/handoff.log; test $$? -eq 1
 	cat $(HANDOFF_BAD_DIR)/handoff.log
 	grep -q '^handoff: FAIL, ' $(HANDOFF_BAD_DIR)/handoff.log
-	grep -q "^handoff: miss: rxe_top has no rxe_top.shift.sdc" $(HANDOFF_BAD_DIR)/handoff.log
+	grep -q "^handoff: miss: rxe_top has no rxe_top.shift.SS.sdc" $(HANDOFF_BAD_DIR)/handoff.log
 	grep -Eq "^handoff: miss: rxe_engine FF model's latest output .* no earlier than TT's" $(HANDOFF_BAD_DIR)/handoff.log
-	grep -q '^handoff: miss: rxe_engine.func.sdc matches nothing with get_ports [a-z_]*_spoilt' $(HANDOFF_BAD_DIR)/results/netlist-rxe_engine-SS-func.log
-	grep -q '^handoff: miss: rxe_engine.shift.sdc gives no reason for: set_false_path' $(HANDOFF_BAD_DIR)/results/netlist-rxe_engine-SS-shift.log
-	grep -q '^handoff: miss: rxe_top.func.sdc does not stand alone: source ' $(HANDOFF_BAD_DIR)/results/netlist-rxe_top-SS-func.log
+	grep -q '^handoff: miss: rxe_engine.func.SS.sdc matches nothing with get_ports [a-z_]*_spoilt' $(HANDOFF_BAD_DIR)/results/netlist-rxe_engine-SS-func.log
+	grep -q '^handoff: miss: rxe_engine.shift.SS.sdc gives no reason for: set_false_path' $(HANDOFF_BAD_DIR)/results/netlist-rxe_engine-SS-shift.log
+	grep -q '^handoff: miss: rxe_top.func.SS.sdc does not stand alone: source ' $(HANDOFF_BAD_DIR)/results/netlist-rxe_top-SS-func.log
+	grep -Eq '^handoff: miss: rxe_top FF func: input hold slack -[0-9.]+ ps from ' $(HANDOFF_BAD_DIR)/results/netlist-rxe_top-FF-func.log
+	grep -E '^(Startpoint|Endpoint)|slack \(|clock (network|source) latency|input external' \
+	    $(HANDOFF_BAD_DIR)/results/netlist-rxe_top-FF-func.input_hold.rpt
 	grep -q '^handoff: miss: rxe_engine_TT.spef leaves 1 loaded drivers unannotated' $(HANDOFF_BAD_DIR)/results/netlist-rxe_engine-TT-func.log
 	grep -q '^handoff: miss: obstruction on M7 at x 93.000 to 94.000 um lies in the band' $(HANDOFF_BAD_DIR)/results/views-rxe_top-SS-func.log
 	@echo "handoff: fails on each spoilt view, as it must"

@@ -37,7 +37,7 @@ def expected_views(level, corners, modes):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.physical.v"]
     names += [f"{level}_{corner}.lib" for corner in corners]
     names += [f"{level}_{corner}.spef" for corner in corners]
-    names += [f"{level}.{mode}.sdc" for mode in modes]
+    names += [f"{level}.{mode}.{corner}.sdc" for mode in modes for corner in corners]
     return names
 
 
@@ -136,6 +136,19 @@ def main():
         tables[session] = rows
         say(f"session {session}: PASS")
 
+    # Worst slacks of each level, corner and mode on its own netlist, SPEF
+    # and constraints, which the sessions judged
+    columns = ["setup", "hold", "input_setup", "input_hold", "output_setup", "output_hold"]
+    timed = [session for session in arguments.sessions if session.startswith("netlist-") and session in tables]
+    if timed:
+        say("worst slack in ps: level corner mode " + " ".join(columns))
+    for session in timed:
+        values = [number(tables[session], column, session) for column in columns]
+        if None in values:
+            continue
+        kind, level, corner, mode = session.split("-")
+        say(f"slack {level} {corner} {mode} " + " ".join(f"{value:+.1f}" for value in values))
+
     # A faster corner's model gives earlier outputs, so no corner's model
     # holds another's delays
     for level in arguments.levels:
@@ -186,7 +199,7 @@ def main():
         print(f"{CHECK}: FAIL, {count} {'miss' if count == 1 else 'misses'}: {'; '.join(misses[:5])}")
         sys.exit(1)
     print(f"{CHECK}: PASS, {len(arguments.levels)} levels, {len(arguments.sessions)} sessions,"
-          f" every view read back")
+          f" every view read back, {len(timed)} netlists timed on their own constraints without a negative slack")
 
 
 if __name__ == "__main__":

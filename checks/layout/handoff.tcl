@@ -141,7 +141,7 @@ if {$session eq "views"} {
     set lef $dir/$level.lef
     set lib $dir/${level}_$corner.lib
     set netlist $dir/$level.v
-    set sdc $dir/$level.func.sdc
+    set sdc $dir/$level.func.$corner.sdc
     need $lef $lib $netlist $sdc
     say "$level $corner: reading [file tail $lef] and [file tail $lib]"
     read_lef $tech_lef
@@ -336,7 +336,7 @@ if {$session eq "netlist"} {
     # Netlist, parasitics and constraints of one corner and mode
     set netlist $dir/$level.v
     set spef $dir/${level}_$corner.spef
-    set sdc $dir/$level.$mode.sdc
+    set sdc $dir/$level.$mode.$corner.sdc
     need $netlist $spef $sdc
     say "$level $corner $mode: reading [file tail $netlist], [file tail $spef] and [file tail $sdc]"
     set start [clock seconds]
@@ -405,17 +405,88 @@ if {$session eq "netlist"} {
     }
     say "$level $corner $mode: [file tail $spef] read, [llength $unannotated] unannotated and $partial partly annotated drivers, $unloaded drivers without a load"
 
-    set setup [worst_slack max]
-    set hold [worst_slack min]
-    if {$setup eq "" || $hold eq ""} {
-        miss "$level times no path in $mode at $corner"
+    # Every endpoint is timed. An endpoint that only a reset port reaches has
+    # no clocked arrival, so check_setup lists it, and its one check is the
+    # set_max_delay from that port.
+    with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
+    set open_endpoints {}
+    set bounded 0
+    set heading ""
+    foreach line [split $setup_text \n] {
+        if {[regexp {^Warning: (.*)$} $line -> heading] || [string trim $line] eq ""} {
+            continue
+        }
+
+        # Skip the timer's notes on the partition models
+        if {[regexp {^\[(WARNING|INFO) STA-\d+\]} $line]} {
+            continue
+        }
+        if {![regexp {^\s+(\S+)$} $line -> item] || ![string match "*unconstrained endpoints*" $heading]} {
+            stop "check_setup gave a line that this check can't read: $line"
+        }
+        set pin [get_pins -quiet $item]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $item]
+        }
+        set paths {}
+        if {[llength $pin] == 1} {
+            set paths [find_timing_paths -from [all_inputs] -to $pin -path_delay max -sort_by_slack]
+        }
+        if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e30} {
+            incr bounded
+        } else {
+            lappend open_endpoints $item
+        }
+    }
+    row unconstrained [llength $open_endpoints]
+    row bounded_from_ports $bounded
+    if {[llength $open_endpoints]} {
+        miss "$level $corner $mode: [llength $open_endpoints] unconstrained endpoints: [join [lrange $open_endpoints 0 4] {, }]"
+    }
+
+    # Worst slack over all paths and over the port paths, which rest on the
+    # port clocks' latency; a negative slack is a miss
+    set figures {}
+    foreach {name delay from to} [list setup max {} {} hold min {} {} \
+        input_setup max [all_inputs] {} input_hold min [all_inputs] {} \
+        output_setup max {} [all_outputs] output_hold min {} [all_outputs]] {
+        set ends {}
+        if {$from ne ""} {
+            lappend ends -from $from
+        }
+        if {$to ne ""} {
+            lappend ends -to $to
+        }
+        set paths [find_timing_paths -path_delay $delay -sort_by_slack {*}$ends]
+        if {![llength $paths]} {
+            miss "$level times no [string map {_ " "} $name] path in $mode at $corner"
+            continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set startpoint [get_full_name [get_property $path startpoint]]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        row $name $slack $startpoint $endpoint
+        dict set figures $name $slack
+        say [format "%s %s %s: worst %s slack %.1f ps, %s to %s" $level $corner $mode [string map {_ " "} $name] \
+            $slack $startpoint $endpoint]
+
+        # Keep the path of a miss for the reader
+        if {$slack < 0} {
+            miss [format "%s %s %s: %s slack %.1f ps from %s to %s" $level $corner $mode [string map {_ " "} $name] \
+                $slack $startpoint $endpoint]
+            with_output_to_variable report {report_checks -path_delay $delay {*}$ends -format full_clock_expanded -digits 1}
+            set channel [open [file rootname $out].$name.rpt w]
+            puts $channel $report
+            close $channel
+        }
+    }
+    if {![dict exists $figures setup] || ![dict exists $figures hold]} {
         finish ""
     }
-    row setup $setup
-    row hold $hold
-    say [format "%s %s %s: worst setup %.1f ps and hold %.1f ps with the budgets at the clock ports (not judged), in %d s" \
-        $level $corner $mode $setup $hold [expr {[clock seconds] - $start}]]
-    finish "[file tail $spef] fully annotated and [file tail $sdc] matched on [file tail $netlist]"
+    say [format "%s %s %s: worst setup %.1f ps and hold %.1f ps, %d endpoints bounded from reset ports alone, in %d s" \
+        $level $corner $mode [dict get $figures setup] [dict get $figures hold] $bounded [expr {[clock seconds] - $start}]]
+    finish "[file tail $spef] fully annotated, [file tail $sdc] matched on [file tail $netlist], no negative slack"
 }
 
 if {$session eq "physical"} {

@@ -48,6 +48,11 @@ def not_alone(text):
     return "source /opt/signoff/sdc.tcl\n" + text
 
 
+def no_port_latency(text):
+    """Drop the source latency of the core port clock, so that its budgets count from the clock port again."""
+    return re.sub(r"^set_clock_latency -source .*\[get_clocks core_ports\]\n", "", text, flags=re.M)
+
+
 def drop_net(text):
     """Leave out the first net of two or more connections."""
     for match in re.finditer(r"^\*D_NET .*?^\*END\n", text, re.S | re.M):
@@ -71,12 +76,15 @@ def main():
     engine = os.path.join(arguments.folder, arguments.engine)
     top = os.path.join(arguments.folder, arguments.top)
 
-    rewrite(engine, f"{arguments.engine}.func.sdc", unmatched_port)
-    print(f"spoil_handoff: {arguments.engine}.func.sdc names a port that the netlist lacks")
-    rewrite(engine, f"{arguments.engine}.shift.sdc", exception_reasons)
-    print(f"spoil_handoff: {arguments.engine}.shift.sdc gives a false path no reason")
-    rewrite(top, f"{arguments.top}.func.sdc", not_alone)
-    print(f"spoil_handoff: {arguments.top}.func.sdc sources the sign-off command's procedures and names a reference pin")
+    slow, fast = arguments.slow, arguments.fast
+    rewrite(engine, f"{arguments.engine}.func.{slow}.sdc", unmatched_port)
+    print(f"spoil_handoff: {arguments.engine}.func.{slow}.sdc names a port that the netlist lacks")
+    rewrite(engine, f"{arguments.engine}.shift.{slow}.sdc", exception_reasons)
+    print(f"spoil_handoff: {arguments.engine}.shift.{slow}.sdc gives a false path no reason")
+    rewrite(top, f"{arguments.top}.func.{slow}.sdc", not_alone)
+    print(f"spoil_handoff: {arguments.top}.func.{slow}.sdc sources the sign-off command's procedures and names a reference pin")
+    rewrite(top, f"{arguments.top}.func.{fast}.sdc", no_port_latency)
+    print(f"spoil_handoff: {arguments.top}.func.{fast}.sdc leaves the core port clock without its latency")
     rewrite(engine, f"{arguments.engine}_{arguments.middle}.spef", drop_net)
     print(f"spoil_handoff: {arguments.engine}_{arguments.middle}.spef leaves out one net")
 
@@ -102,8 +110,8 @@ def main():
         "  OBS\n", f"  OBS\n    LAYER M7 ;\n     RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;\n", 1))
     print(f"spoil_handoff: {arguments.top}.lef closes M7 from x {x1:.3f} to {x2:.3f} um")
 
-    os.remove(os.path.join(top, f"{arguments.top}.shift.sdc"))
-    print(f"spoil_handoff: {arguments.top}.shift.sdc left out")
+    os.remove(os.path.join(top, f"{arguments.top}.shift.{slow}.sdc"))
+    print(f"spoil_handoff: {arguments.top}.shift.{slow}.sdc left out")
 
 
 if __name__ == "__main__":
