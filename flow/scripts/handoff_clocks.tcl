@@ -25,7 +25,8 @@ foreach clock [all_clocks] {
     set count 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if {[get_name $lib_cell] in $macros || [get_property $cell is_macro] || [get_property $lib_cell is_clock_gate]} {
             continue
         }
         set early [expr {$early + [get_property $pin arrival_min_rise]}]
