@@ -40,18 +40,236 @@ top's netlist with its partitions.
    * - parasitics
      - ``rxe_top_SS.spef``, ``rxe_top_TT.spef``, ``rxe_top_FF.spef``
    * - constraints
-     - ``rxe_top.func.sdc``, ``rxe_top.shift.sdc``
+     - ``rxe_top.func.SS.sdc``, ``rxe_top.func.TT.sdc``,
+       ``rxe_top.func.FF.sdc``, and the same three of ``shift``
 
 The partition's folder holds the same views of ``rxe_engine``. The abstract
 leaves M7 open over the chip's bands and gives VDD and VSS every M9 strap as
 a pin. The kit's extraction rules hold one RC model, so the parasitics are
-the same at every corner. The constraints stand alone and give each port
-budget against its clock port. The block's own sign-off counts the budgets
-from the mean clock arrival at its registers, which the head of each file
-quotes at every corner.
+the same at every corner. ``SHA256SUMS`` in ``build/handoff`` lists every
+file of both levels.
 
-The block is not signed off: the misses of its sign-off runs stand in
-``signoff/pending`` and the README.
+Constraints
+~~~~~~~~~~~
+
+Each constraints file holds one mode at one corner and stands alone: it
+sources nothing and names no register of the block. Time a level at a
+corner with that corner's file, its netlist, its SPEF and the corner's
+Liberty, with the partition's timing model of the same corner below the
+top.
+
+The port budgets (section Port budgets) count from the mean clock arrival
+at the block's registers, which differs from corner to corner. Each file
+therefore defines a virtual clock for each clock port, ``core_ports`` and
+``ring_ports``, with the period and uncertainty of ``core`` and ``ring`` and
+with that mean as its source latency, early and late. Every input and
+output delay stands against the virtual clock of its port, and every
+exception between ``core`` and ``ring`` covers the virtual clocks as well.
+The block's own clocks propagate through its built trees. The means are
+taken over the registers that sign-off counts, without the memories, the
+partitions and the clock gates, in a session of each mode and corner on the
+final database with the port drivers of the constraints. The head of each
+file quotes them.
+
+.. list-table:: Mean register clock arrival, early and late, in ps, on E32 and T30
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``rxe_engine`` ``core``
+     - 226.9, 269.2
+     - 170.1, 200.2
+     - 138.7, 162.3
+   * - ``rxe_engine`` ``ring``
+     - 121.6, 140.5
+     - 94.1, 108.6
+     - 78.9, 91.0
+   * - ``rxe_top`` ``core``
+     - 518.7, 596.4
+     - 394.2, 452.0
+     - 323.9, 370.7
+   * - ``rxe_top`` ``ring``
+     - 373.4, 426.9
+     - 291.5, 332.8
+     - 244.1, 278.3
+
+Both modes gave the same means on E32 and T30. A file of another corner shifts every port path by
+the difference of the means, up to 226 ps at the top's core clock between
+SS and FF, so always pair a file with its own corner.
+
+Timing on the hand-off files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` times each level in this way, in func mode at SS, TT
+and FF and in shift mode at SS and FF, and fails on a negative setup or hold
+slack or an unconstrained endpoint. The first stages of the reset
+synchronizers, which only a reset pin reaches, count as constrained by the
+``set_max_delay`` from that pin. On the release layouts E32 and T30 (commit
+b83bf6f) every session passed with these worst slacks, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 14 14 14 14
+
+   * - level, mode
+     - corner
+     - setup
+     - hold
+     - input hold
+     - output setup
+     - output hold
+   * - ``rxe_engine``, func
+     - SS
+     - +108.7
+     - +37.3
+     - +48.7
+     - +140.0
+     - +127.4
+   * - ``rxe_engine``, func
+     - TT
+     - +122.4
+     - +22.8
+     - +33.7
+     - +249.4
+     - +78.7
+   * - ``rxe_engine``, func
+     - FF
+     - +129.5
+     - +11.8
+     - +25.7
+     - +309.7
+     - +50.0
+   * - ``rxe_engine``, shift
+     - SS
+     - +3640.0
+     - +37.3
+     - +48.7
+     - +3640.0
+     - +127.4
+   * - ``rxe_engine``, shift
+     - FF
+     - +3809.7
+     - +11.8
+     - +25.7
+     - +3809.7
+     - +50.0
+   * - ``rxe_top``, func
+     - SS
+     - +188.3
+     - +33.7
+     - +33.7
+     - +194.6
+     - +130.3
+   * - ``rxe_top``, func
+     - TT
+     - +303.7
+     - +26.5
+     - +26.5
+     - +322.1
+     - +77.9
+   * - ``rxe_top``, func
+     - FF
+     - +362.9
+     - +13.3
+     - +15.3
+     - +386.9
+     - +47.6
+   * - ``rxe_top``, shift
+     - SS
+     - +2929.8
+     - +33.7
+     - +33.7
+     - +4399.4
+     - +130.3
+   * - ``rxe_top``, shift
+     - FF
+     - +4453.6
+     - +13.3
+     - +15.3
+     - +4805.0
+     - +47.6
+
+The worst setup path of each level in func mode starts at a port, as in
+sign-off: at the partition the bound from ``core_rst_n`` to its first
+synchronizer stage, at the top ``s_axis_tdest[1]`` into the input room
+counters. The worst hold path at FF lies inside each level.
+
+Comparison with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's sign-off gave setup +109.0 ps and hold +11.5 ps at the
+partition (W16) and setup +188.1 ps and hold +12.7 ps at the top (W17). The
+hand-off files give +108.7, +11.8, +188.3 and +13.3 ps. Three effects make
+the differences, which the table below splits on the top at SS (W17's
+reports against the hand-off netlist and SPEF timed in the layout program
+with the project's constraints and with the hand-off file).
+
+.. list-table:: Worst port slacks of ``rxe_top``, func mode at SS, in ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - timing
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - sign-off (W17)
+     - +188.1
+     - +41.6
+     - +272.5
+     - +195.0
+   * - project's constraints (sign-off's reference register), hand-off
+       netlist and SPEF
+     - +187.2
+     - +33.1
+     - +236.7
+     - +164.4
+   * - hand-off file, netlist and SPEF
+     - +188.3
+     - +33.7
+     - +194.6
+     - +130.3
+   * - hand-off file of release 1.1, budgets at the clock port
+     - +487.3
+     - -485.0
+     - -324.1
+     - +573.9
+
+Inputs agree within 3 ps. Sign-off counts the budgets from the register
+nearest the mean arrival, and the hand-off files from the mean itself. At FF
+the top's input setup is +362.9 ps on its file against +360.2 ps on the
+project's constraints, and input hold +15.3 ps against +17.2 ps.
+
+Outputs have less slack on the hand-off files: 42.1 ps in setup and 34.1 ps
+in hold at the top at SS, 23.8 and 19.5 ps at FF, and up to 10.1 ps at the
+partition.
+Sign-off's reference register shares the root of the clock tree with every
+launching register, and the timer gives back the early and late spread of
+that shared part (clock reconvergence pessimism, 42.8 ps on
+``m_axis_tdata[41]``). A virtual clock shares no part of the tree, and
+neither does the register on your side of the port, so the hand-off figure
+is the one that holds in the chip.
+
+The rest is the timing environment. Sign-off extracts its own parasitics
+and times the layout in a session of its own, while the hand-off carries the
+layout's SPEF. The release flow gave setup +108.7 and +187.2 ps against
+sign-off's +109.0 and +188.1 ps (E32, T30, W16, W17), and the layout
+program reads the top's input hold at SS 8.5 ps lower than sign-off. Sign-off
+also sees each register's clock later, by 1.5 to 7.6 ps on the top's
+``core`` registers and 8.6 to 9.3 ps on its ``ring`` registers at SS. That
+moves the reference register and the capturing registers together, so it
+changes the port slacks far less. Its cause was not traced.
+
+The release 1.1 hand-off gave each budget against the clock port itself,
+so a level timed alone on it showed the clock latency at its ports: hold
+down to -485.0 ps at the inputs and setup down to -324.1 ps at the outputs
+of the top at SS. Those files are replaced by the ones above.
+
+The views come from the layouts as they stand. Those of release 1.1 come
+from E32 and T30, which W16 and W17 signed off.
 
 Pins
 ----

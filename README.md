@@ -48,7 +48,7 @@ estimates.
 | scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E32, T30 |
 | correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M6 +1.8%); 6 of 1,000 paths beyond 10% (open) | E32 |
 | DRC and LVS | no class of error beyond a stock block's, connections traced | both levels clean | W16, W17 |
-| hand-off views | every view reads back | 16 sessions pass | E32, T30 |
+| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 18 sessions pass, func setup +108.7 and +188.3 ps, hold +11.8 and +13.3 ps at FF, at the partition and the top | E32, T30 (commit b83bf6f) |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one run | W16, W17 |
 
 ## Status
@@ -212,7 +212,7 @@ committed.
 | timing models at SS, TT and FF | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | one session a corner |
 | netlist without and with physical cells | `LEVEL.v`, `LEVEL.physical.v` | the final netlist, and the final database with supply pins |
 | parasitics at SS, TT and FF | `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | the extraction of the routed database |
-| constraints of func and shift mode | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | the project's constraints of the mode |
+| constraints of func and shift mode at SS, TT and FF | `LEVEL.func.SS.sdc` to `LEVEL.shift.FF.sdc` | the project's constraints of the mode, and the mean register clock arrival of the corner |
 
 The top's timing models are written as the partition's are, one corner in
 each session and from constraints without `set_driving_cell`, because with
@@ -224,16 +224,20 @@ a pin, where the bumps land.
 
 The kit gives no metal fill rules, so the GDS holds no metal fill. Its
 extraction rules hold one RC model, so the SPEF of every corner is the same
-extraction. Each SDC stands alone. It sources nothing and gives the port
-budgets as numbers against the clock ports, with every exception and its
-reason as the project's constraints write them. Sign-off counts the
-same budgets from the mean clock arrival at the registers, which each SDC
-quotes for every corner in its head. Timed alone on these constraints, a
-level therefore shows its clock latency as negative slack at its ports, in
-hold most of all.
+extraction. Each SDC stands alone and holds one mode at one corner. It
+sources nothing, and gives every exception with its reason as the project's
+constraints write them. Sign-off counts the port budgets from the mean clock
+arrival at the registers, so each SDC gives them against a virtual clock of
+each clock port whose source latency, early and late, is that mean at its
+corner. Timed alone on its own SDC, netlist and SPEF, each level shows no
+negative slack in func mode at SS, TT and FF and in shift mode at SS and FF.
+The integration notes (section Views) compare its port slacks with
+sign-off's.
 
-`make check-handoff` reads every view back and is one of `make check-own`'s
-checks (`checks/layout/README.rst`). The views are those of the layout as it
+`make check-handoff` reads every view back, times each level alone on its
+hand-off files in func and shift mode and fails on a negative slack or an
+unconstrained endpoint. It is one of `make check-own`'s checks
+(`checks/layout/README.rst`). The views are those of the layout as it
 stands; the Status section says how far that layout is signed off. Both
 abstracts list the block's own cuts within 0.1 um of a signal pin as
 obstructions, so that the next router keeps its vias a cut spacing away.
