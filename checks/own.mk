@@ -276,13 +276,16 @@ check-correlation-bad:
 # abstract and timing model, the netlist with its SPEF and the constraints of
 # each mode, and the netlist with physical cells. The netlist sessions fail
 # on a negative slack or an unconstrained endpoint, in func at every corner
-# and in shift at the check corners. Every session runs, and the report
-# judges them together with the GDS.
+# and in shift at the check corners. The reference sessions time the same
+# netlists on the project's own constraints, whose port slacks the report
+# sets beside the hand-off's. Every session runs, and the report judges them
+# together with the GDS.
 HANDOFF_CHECK_DIR := $(LAYOUT_CHECKS_DIR)/handoff
 HANDOFF_SLOW := $(firstword $(HANDOFF_CORNERS))
 HANDOFF_CHECK_SESSIONS := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),views-$(level)-$(corner)-func \
     netlist-$(level)-$(corner)-func) $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(foreach corner,$(CHECK_CORNERS),\
-    netlist-$(level)-$(corner)-$(mode))) physical-$(level)-$(HANDOFF_SLOW)-func)
+    netlist-$(level)-$(corner)-$(mode))) $(foreach corner,$(CHECK_CORNERS),reference-$(level)-$(corner)-func) \
+    physical-$(level)-$(HANDOFF_SLOW)-func)
 
 # Sessions and report on a hand-off: views folder, results folder
 define handoff_check_sessions

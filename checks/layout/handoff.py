@@ -149,6 +149,24 @@ def main():
         kind, level, corner, mode = session.split("-")
         say(f"slack {level} {corner} {mode} " + " ".join(f"{value:+.1f}" for value in values))
 
+    # The port slacks on the hand-off files less those on the project's own
+    # constraints, with the same netlist and SPEF, for the reader alone
+    ports = columns[2:]
+    for session in arguments.sessions:
+        if not session.startswith("reference-") or session not in tables:
+            continue
+        own = "netlist-" + session.split("-", 1)[1]
+        if own not in tables:
+            miss(f"{session} has no hand-off session {own} to compare with")
+            continue
+        kind, level, corner, mode = session.split("-")
+        pairs = [(number(tables[own], column, own), number(tables[session], column, session)) for column in ports]
+        if any(None in pair for pair in pairs):
+            continue
+        say(f"hand-off against own constraints {level} {corner} {mode}, not judged: "
+            + ", ".join(f"{column.replace('_', ' ')} {handoff:+.1f} against {reference:+.1f} ps"
+                        for column, (handoff, reference) in zip(ports, pairs)))
+
     # A faster corner's model gives earlier outputs, so no corner's model
     # holds another's delays
     for level in arguments.levels:

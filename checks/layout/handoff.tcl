@@ -489,6 +489,59 @@ if {$session eq "netlist"} {
     finish "[file tail $spef] fully annotated, [file tail $sdc] matched on [file tail $netlist], no negative slack"
 }
 
+if {$session eq "reference"} {
+    # The same netlist and SPEF on the project's own constraints, whose port
+    # budgets count from the register nearest the mean clock arrival, as
+    # sign-off's do. The port slacks are figures to compare, not judged.
+    set netlist $dir/$level.v
+    set spef $dir/${level}_$corner.spef
+    set sdc [env_value CONSTRAINTS_DIR]/$level.$mode.sdc
+    need $netlist $spef $sdc
+    say "$level $corner $mode: reading [file tail $netlist] and [file tail $spef] with constraints/[file tail $sdc]"
+    set start [clock seconds]
+    read_corner $corner
+    if {$level eq "rxe_top"} {
+        read_partition_views $corner
+    }
+    read_verilog $netlist
+    if {[catch {link_design $level} message]} {
+        stop "[file tail $netlist] does not link: $message"
+    }
+
+    # Read the SPEF again after the constraints, because the reference
+    # register is chosen on the arrivals that the constraints first ask for
+    # and the loads they set reach the timer only through a new SPEF
+    read_spef $spef
+    set clock_tree_built 1
+    if {[catch {read_sdc $sdc} message]} {
+        stop "constraints/[file tail $sdc] does not apply: $message"
+    }
+    foreach clock [all_clocks] {
+        if {![$clock is_virtual]} {
+            set_propagated_clock $clock
+        }
+    }
+    read_spef $spef
+
+    foreach {name delay from to} [list input_setup max [all_inputs] {} input_hold min [all_inputs] {} \
+        output_setup max {} [all_outputs] output_hold min {} [all_outputs]] {
+        set ends [expr {$from ne "" ? [list -from $from] : [list -to $to]}]
+        set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack {*}$ends] 0]
+        if {$path eq ""} {
+            miss "$level times no [string map {_ " "} $name] path on its own constraints in $mode at $corner"
+            continue
+        }
+        set slack [get_property $path slack]
+        set startpoint [get_full_name [get_property $path startpoint]]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        row $name $slack $startpoint $endpoint
+        say [format "%s %s %s: worst %s slack %.1f ps on its own constraints, %s to %s" $level $corner $mode \
+            [string map {_ " "} $name] $slack $startpoint $endpoint]
+    }
+    say "$level $corner $mode: timed on its own constraints in [expr {[clock seconds] - $start}] s"
+    finish "[file tail $netlist] timed on constraints/[file tail $sdc] for comparison"
+}
+
 if {$session eq "physical"} {
     # Netlist with physical cells, linked to every LEF
     set netlist $dir/$level.physical.v
