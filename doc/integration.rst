@@ -107,8 +107,8 @@ Timing on the hand-off files
 and FF and in shift mode at SS and FF, and fails on a negative setup or hold
 slack or an unconstrained endpoint. The first stages of the reset
 synchronizers, which only a reset pin reaches, count as constrained by the
-``set_max_delay`` from that pin. On the release layouts E32 and T30 (commit
-b83bf6f) every session passed with these worst slacks, in ps.
+``set_max_delay`` from that pin. On the release layouts E32 and T30, at
+commit 3d51da5, every session passed with these worst slacks, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +202,15 @@ Comparison with sign-off
 
 Release 1.1's sign-off gave setup +109.0 ps and hold +11.5 ps at the
 partition (W16) and setup +188.1 ps and hold +12.7 ps at the top (W17). The
-hand-off files give +108.7, +11.8, +188.3 and +13.3 ps. Three effects make
-the differences, which the table below splits on the top at SS (W17's
-reports against the hand-off netlist and SPEF timed in the layout program
-with the project's constraints and with the hand-off file).
+hand-off files give +108.7, +11.8, +188.3 and +13.3 ps. The check also times
+the same netlists and SPEF on the project's own constraints, whose budgets
+count from the register nearest the mean, as sign-off's do, and sets those
+port slacks beside the hand-off's. The table splits the differences on the
+top at SS.
 
 .. list-table:: Worst port slacks of ``rxe_top``, func mode at SS, in ps
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 36 16 16 16 16
 
    * - timing
      - input setup
@@ -221,47 +222,47 @@ with the project's constraints and with the hand-off file).
      - +41.6
      - +272.5
      - +195.0
-   * - project's constraints (sign-off's reference register), hand-off
-       netlist and SPEF
-     - +187.2
-     - +33.1
-     - +236.7
-     - +164.4
+   * - project's constraints on the hand-off netlist and SPEF
+     - +188.8
+     - +34.2
+     - +237.8
+     - +166.0
    * - hand-off file, netlist and SPEF
      - +188.3
      - +33.7
      - +194.6
      - +130.3
-   * - hand-off file of release 1.1, budgets at the clock port
+   * - hand-off file of release 1.1, budgets at the clock port (timed
+       by hand in the layout program on the same netlist and SPEF)
      - +487.3
      - -485.0
      - -324.1
      - +573.9
 
-Inputs agree within 3 ps. Sign-off counts the budgets from the register
-nearest the mean arrival, and the hand-off files from the mean itself. At FF
-the top's input setup is +362.9 ps on its file against +360.2 ps on the
-project's constraints, and input hold +15.3 ps against +17.2 ps.
+Inputs agree with the project's constraints within 0.5 ps at both levels,
+at SS and at FF. The hand-off files count from the mean itself, and sign-off
+from the register nearest it.
 
-Outputs have less slack on the hand-off files: 42.1 ps in setup and 34.1 ps
-in hold at the top at SS, 23.8 and 19.5 ps at FF, and up to 10.1 ps at the
-partition.
-Sign-off's reference register shares the root of the clock tree with every
-launching register, and the timer gives back the early and late spread of
-that shared part (clock reconvergence pessimism, 42.8 ps on
-``m_axis_tdata[41]``). A virtual clock shares no part of the tree, and
-neither does the register on your side of the port, so the hand-off figure
-is the one that holds in the chip.
+Outputs have less slack on the hand-off files: 43.2 ps in setup and 35.7 ps
+in hold at the top at SS, 22.4 ps in both at FF, and 6.2 to 8.8 ps at the
+partition. Sign-off's reference register shares the root of the clock tree
+with every launching register, and the timer gives back the early and late
+spread of that shared part (clock reconvergence pessimism, 42.8 ps in setup
+on ``m_axis_tdata[41]`` and 35.2 ps in hold on ``scan_out[0]`` at the top at
+SS). A virtual clock shares no part of the tree, and neither does the
+register on your side of the port, so the hand-off figure is the one that
+holds in the chip.
 
 The rest is the timing environment. Sign-off extracts its own parasitics
 and times the layout in a session of its own, while the hand-off carries the
 layout's SPEF. The release flow gave setup +108.7 and +187.2 ps against
 sign-off's +109.0 and +188.1 ps (E32, T30, W16, W17), and the layout
-program reads the top's input hold at SS 8.5 ps lower than sign-off. Sign-off
-also sees each register's clock later, by 1.5 to 7.6 ps on the top's
-``core`` registers and 8.6 to 9.3 ps on its ``ring`` registers at SS. That
-moves the reference register and the capturing registers together, so it
-changes the port slacks far less. Its cause was not traced.
+program reads the top's input hold at SS 7.4 ps lower than sign-off on the
+same constraints. Sign-off also sees each register's clock later, by 1.5 to
+7.6 ps on the top's ``core`` registers and 8.6 to 9.3 ps on its ``ring``
+registers at SS. That moves the reference register and the capturing
+registers together, so it changes the port slacks far less. Its cause was
+not traced.
 
 The release 1.1 hand-off gave each budget against the clock port itself,
 so a level timed alone on it showed the clock latency at its ports: hold

@@ -48,7 +48,7 @@ estimates.
 | scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E32, T30 |
 | correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M6 +1.8%); 6 of 1,000 paths beyond 10% (open) | E32 |
 | DRC and LVS | no class of error beyond a stock block's, connections traced | both levels clean | W16, W17 |
-| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 18 sessions pass, func setup +108.7 and +188.3 ps, hold +11.8 and +13.3 ps at FF, at the partition and the top | E32, T30 (commit b83bf6f) |
+| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 22 sessions pass, func setup +108.7 and +188.3 ps, hold +11.8 and +13.3 ps at FF, at the partition and the top | E32, T30 (commit 3d51da5) |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one run | W16, W17 |
 
 ## Status
