@@ -37,7 +37,7 @@ def expected_views(level, corners, modes):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.physical.v"]
     names += [f"{level}_{corner}.lib" for corner in corners]
     names += [f"{level}_{corner}.spef" for corner in corners]
-    names += [f"{level}.{mode}.sdc" for mode in modes]
+    names += [f"{level}.{mode}.{corner}.sdc" for mode in modes for corner in corners]
     return names
 
 
@@ -136,6 +136,37 @@ def main():
         tables[session] = rows
         say(f"session {session}: PASS")
 
+    # Worst slacks of each level, corner and mode on its own netlist, SPEF
+    # and constraints, which the sessions judged
+    columns = ["setup", "hold", "input_setup", "input_hold", "output_setup", "output_hold"]
+    timed = [session for session in arguments.sessions if session.startswith("netlist-") and session in tables]
+    if timed:
+        say("worst slack in ps: level corner mode " + " ".join(columns))
+    for session in timed:
+        values = [number(tables[session], column, session) for column in columns]
+        if None in values:
+            continue
+        kind, level, corner, mode = session.split("-")
+        say(f"slack {level} {corner} {mode} " + " ".join(f"{value:+.1f}" for value in values))
+
+    # The port slacks on the hand-off files less those on the project's own
+    # constraints, with the same netlist and SPEF, for the reader alone
+    ports = columns[2:]
+    for session in arguments.sessions:
+        if not session.startswith("reference-") or session not in tables:
+            continue
+        own = "netlist-" + session.split("-", 1)[1]
+        if own not in tables:
+            miss(f"{session} has no hand-off session {own} to compare with")
+            continue
+        kind, level, corner, mode = session.split("-")
+        pairs = [(number(tables[own], column, own), number(tables[session], column, session)) for column in ports]
+        if any(None in pair for pair in pairs):
+            continue
+        say(f"hand-off against own constraints {level} {corner} {mode}, not judged: "
+            + ", ".join(f"{column.replace('_', ' ')} {handoff:+.1f} against {reference:+.1f} ps"
+                        for column, (handoff, reference) in zip(ports, pairs)))
+
     # A faster corner's model gives earlier outputs, so no corner's model
     # holds another's delays
     for level in arguments.levels:
@@ -186,7 +217,7 @@ def main():
         print(f"{CHECK}: FAIL, {count} {'miss' if count == 1 else 'misses'}: {'; '.join(misses[:5])}")
         sys.exit(1)
     print(f"{CHECK}: PASS, {len(arguments.levels)} levels, {len(arguments.sessions)} sessions,"
-          f" every view read back")
+          f" every view read back, {len(timed)} netlists timed on their own constraints without a negative slack")
 
 
 if __name__ == "__main__":
