@@ -60,14 +60,19 @@ foreach memory [insts_matching *] {
 }
 puts "  [llength $memory_clocks] memory clock pins taken off"
 
-# Take the partitions' pins of the clocks that get a distribution of their
-# own off too. The tree builder balances each pin against the partition's
-# last register on the placement estimate, which drifted by up to 39 ps from
-# extraction (T26).
+# Take the partitions' clock pins off too, since each clock gets a
+# distribution of its own. The tree builder balances each pin against the
+# partition's last register on the placement estimate, which drifted by up
+# to 39 ps from extraction (T26).
 set partition_clocks {}
 if {$level_kind eq "top"} {
     step "taking the partitions off the clock"
     read_partition_latency
+    foreach port [partition_clock_ports] {
+        if {$port ni $partition_tree_ports} {
+            error "partition clock $port has no distribution of its own: add it to partition_tree_ports"
+        }
+    }
     foreach port $partition_tree_ports {
         foreach pin [partition_clock_pins $port] {
             set iterm [[[block] findInst [lindex $pin 0]] findITerm $port]
@@ -361,11 +366,14 @@ proc mean_partition_offset {port slow} {
 # Feed the root from the register tree's first net over buffers spaced at
 # most the repeater spacing apart, and delay the rest of the register tree
 # behind buffers at its root until the partitions' mean register clock
-# lands at the aim. The partitions' path holds the distribution and their
-# own tree, some 480 ps at the slow corner, where the register tree alone
-# takes some 360 ps. The aim is a few ps early, since the balance stage
-# after routing can add delay but not take it away.
+# lands at or before the aim. The partitions' path holds the feed, the
+# distribution and their own tree, and is longer than the register tree
+# alone for both clocks. The partitions are left early, since the balance
+# stage after routing can add delay but not take it away. The wider rule
+# goes on each net before the offset is read, since it speeds the ring
+# clock's 830 um of feed and tree by some 29 ps in the estimate.
 proc feed_partition_tree {port root taps clock_net slow} {
+    set max_pads [dict get $::partition_tree_max_pads $port]
     lassign $root root_x root_y root_inst
     set first [lindex [lsort -real -index 1 [dict get $taps $clock_net]] 0]
     lassign $first net arrival points
@@ -378,13 +386,14 @@ proc feed_partition_tree {port root taps clock_net slow} {
         lappend points [list [expr {$x + ($root_x - $x) * $share}] [expr {$y + ($root_y - $y) * $share}]]
     }
     set feed [build_chain [$root_inst findITerm A] $net $points $::partition_tree_cell ${port}_tree_feed]
+    assign_partition_tree_rule $port
     estimate_parasitics -placement
     set offset [mean_partition_offset $port $slow]
     puts [format "  %s: fed from %s over %d buffers, partitions %+.1f ps from the top's registers" \
         $port [$net getName] $count $offset]
 
     set pads 0
-    while {$offset > $::partition_clock_aim + $::partition_tree_cell_delay / 2.0 && $pads < $::partition_tree_max_pads} {
+    while {$offset > $::partition_clock_aim && $pads < $max_pads} {
         set pad [new_clock_buffer ${port}_tree_pad_[incr pads] $::partition_tree_cell $x $y]
         set padded [new_clock_net [$pad getName]_net]
         foreach iterm [$net getITerms] {
@@ -396,33 +405,16 @@ proc feed_partition_tree {port root taps clock_net slow} {
         [$pad findITerm A] connect $net
         [$pad findITerm Y] connect $padded
         set net $padded
+        assign_ndr -ndr $::partition_tree_rule -net [$net getName]
         estimate_parasitics -placement
         set offset [mean_partition_offset $port $slow]
         puts [format "  %s: register tree behind %d buffers, partitions %+.1f ps from the top's registers" \
             $port $pads $offset]
     }
-    if {$offset > $::partition_clock_aim + $::partition_tree_cell_delay / 2.0} {
+    if {$offset > $::partition_clock_aim} {
         error [format "%s: the partitions stay %.1f ps late after %d buffers at the register tree's root" \
             $port $offset $pads]
     }
-}
-
-# Delay a partition's clock pin on the register tree until the mean clock at
-# its registers, the pin's arrival plus the partition's own mean latency,
-# meets the mean at the top's registers at the slow corner. One buffer adds
-# about 35 ps, so a partition within the tolerance stays as built.
-proc delay_partition_clock {name pin_name target} {
-    set pin [get_pins $name/$pin_name]
-    set count 0
-    set offset [expr {[late_arrival $pin] - $target}]
-    while {$offset < -$::partition_delay_tolerance && $count < $::partition_delay_max_cells} {
-        insert_buffer -buffer_cell $::partition_delay_cell -load_pins $pin \
-            -buffer_name ${name}_${pin_name}_delay -net_name ${name}_${pin_name}_delayed
-        estimate_parasitics -placement
-        incr count
-        set offset [expr {[late_arrival $pin] - $target}]
-    }
-    return [list $count $offset]
 }
 
 # Route the distribution's nets with a wider rule, all but those into the
@@ -449,24 +441,8 @@ if {$level_kind eq "top"} {
         set clock_net [lindex [lsearch -index 1 -inline -exact $partition_clocks $port] 2]
         feed_partition_tree $port $root $taps $clock_net $slow
         set_dont_touch [lmap inst [partition_tree_cells $port] {$inst getName}]
-        assign_partition_tree_rule $port
     }
 
-    # The other clock ports stay on the register tree
-    foreach port [partition_clock_ports] {
-        if {$port in $partition_tree_ports} {
-            continue
-        }
-        set clock [lindex [lmap clock [all_clocks] {expr {[get_name [get_property $clock sources]] eq $port ? $clock : [continue]}}] 0]
-        foreach pin [partition_clock_pins $port] {
-            set name [lindex $pin 0]
-            set target [expr {[register_clock_mean $clock] - $partition_clock_latency($port,$slow)}]
-            set before [expr {[late_arrival [get_pins $name/$port]] - $target}]
-            lassign [delay_partition_clock $name $port $target] count offset
-            puts [format "  %s/%s: registers %.1f ps from the top's mean, %.1f after %d buffers" \
-                $name $port $before $offset $count]
-        }
-    }
     detailed_placement
     estimate_parasitics -placement
     report_partition_offsets tree $slow

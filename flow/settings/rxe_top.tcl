@@ -22,29 +22,25 @@ set die_area_max 299000.0
 set feed_reach_step 0.25
 
 # Partition clocks
-# The core clock of the partitions gets a tree of its own: a driver of the
-# cell that the partition's constraints assume beside every pin, joined in
-# pairs by the cell of the register tree's upper levels, with repeaters at
-# most the spacing apart. The register tree waits behind buffers at its root
-# until the partitions' mean register clock lands this many ps before the
-# top's, since the balance stage after routing can add delay but not take it
-# away.
-set partition_tree_ports {core_clk}
+# Each clock of the partitions gets a tree of its own: a driver of the cell
+# that the partition's constraints assume beside every pin, joined in pairs
+# by the cell of the register tree's upper levels, with repeaters at most
+# the spacing apart. The clock's register tree waits behind buffers of that
+# cell at its root, about 25 ps each at SS, until the partitions' mean
+# register clock lands at least the aim (ps) before the top's, since the
+# balance stage after routing can add delay but not take it away. The ring
+# clock's 90 registers take some 85 ps of tree at SS against over 500 ps
+# for its partitions' path, which begins with a feed of four buffers from
+# the west edge, so that register tree waits behind 17 buffers.
+set partition_tree_ports {core_clk ring_clk}
 set partition_clock_cell BUFx8_ASAP7_75t_L
 set partition_tree_cell BUFx24_ASAP7_75t_L
 set partition_tree_spacing 100.0
-set partition_tree_cell_delay 35
-set partition_tree_max_pads 10
+set partition_tree_max_pads {core_clk 10 ring_clk 20}
 set partition_tree_mismatch 2.0
 set partition_tree_rule partition_clock
 set partition_driver_gap 1.0
 set partition_clock_aim -8
-
-# The ring clock's partition pins stay on the register tree, each delayed
-# by buffers of about 25 ps while it is more than the tolerance early.
-set partition_delay_cell BUFx4_ASAP7_75t_L
-set partition_delay_tolerance 12
-set partition_delay_max_cells 4
 
 # Balance after routing
 # The stage sizes the distribution's cells, one at a time, until each
