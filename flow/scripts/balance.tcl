@@ -146,7 +146,9 @@ proc balance_port {port rows} {
     for {set move 0} {$move < $::balance_max_edits} {incr move} {
         set edits {}
         foreach inst [partition_tree_cells $port] {
-            if {[string match *_pad_* [$inst getName]] || [string match *_delay_* [$inst getName]]} {
+            # The feed also clocks the register tree, so only the cells
+            # beyond the root move the partitions against the top
+            if {![regexp {_tree_(node|repeater|driver)_} [$inst getName]] || [string match *_delay_* [$inst getName]]} {
                 continue
             }
             foreach master $::balance_sizes {

@@ -364,19 +364,22 @@ proc mean_partition_offset {port slow} {
 }
 
 # Feed the root from the register tree's first net over buffers spaced at
-# most the repeater spacing apart, and delay the rest of the register tree
-# behind buffers at its root until the partitions' mean register clock
-# lands at or before the aim. The partitions' path holds the feed, the
-# distribution and their own tree, and is longer than the register tree
-# alone for both clocks. The partitions are left early, since the balance
-# stage after routing can add delay but not take it away. The wider rule
-# goes on each net before the offset is read, since it speeds the ring
-# clock's 830 um of feed and tree by some 29 ps in the estimate.
+# most the repeater spacing apart, and hang the register tree on a chain
+# that runs back along the feed's points from the feed's end, so that both
+# share the feed. The register tree then waits behind buffers at its root
+# until the partitions' mean register clock lands at or before the aim, and
+# the partitions are left early, since the balance stage after routing can
+# add delay but not take it away. The chain back gives the register tree's
+# path wire as well as cells: on T41, whose ring register tree waited
+# behind 17 buffers alone, the partitions' ring clock read 27 ps later
+# against the top's at FF than at SS. The wider rule goes on each net
+# before the offset is read, since it speeds the ring clock's 830 um of
+# feed and tree by some 29 ps in the estimate.
 proc feed_partition_tree {port root taps clock_net slow} {
-    set max_pads [dict get $::partition_tree_max_pads $port]
     lassign $root root_x root_y root_inst
     set first [lindex [lsort -real -index 1 [dict get $taps $clock_net]] 0]
     lassign $first net arrival points
+    set first_net $net
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     lassign [lmap value [centre [[$driver getInst] getBBox]] {to_um $value}] x y
     set count [expr {max(1, int(ceil([distance $x $y $root_x $root_y] / $::partition_tree_spacing)))}]
@@ -386,18 +389,35 @@ proc feed_partition_tree {port root taps clock_net slow} {
         lappend points [list [expr {$x + ($root_x - $x) * $share}] [expr {$y + ($root_y - $y) * $share}]]
     }
     set feed [build_chain [$root_inst findITerm A] $net $points $::partition_tree_cell ${port}_tree_feed]
+
+    # Move the register tree to the end of the chain back
+    set loads [lmap iterm [$net getITerms] {
+        expr {![$iterm isOutputSignal] && [$iterm getInst] ne [lindex $feed 0] ? $iterm : [continue]}
+    }]
+    set net [[[lindex $feed end] findITerm Y] getNet]
+    set index 0
+    foreach point [lreverse $points] {
+        set cell [new_clock_buffer ${port}_tree_return_[incr index] $::partition_tree_cell {*}$point]
+        [$cell findITerm A] connect $net
+        set net [new_clock_net [$cell getName]_net]
+        [$cell findITerm Y] connect $net
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
     assign_partition_tree_rule $port
     estimate_parasitics -placement
     set offset [mean_partition_offset $port $slow]
-    puts [format "  %s: fed from %s over %d buffers, partitions %+.1f ps from the top's registers" \
-        $port [$net getName] $count $offset]
+    puts [format "  %s: fed from %s over %d buffers and back, partitions %+.1f ps from the top's registers" \
+        $port [$first_net getName] $count $offset]
 
     set pads 0
-    while {$offset > $::partition_clock_aim && $pads < $max_pads} {
+    while {$offset > $::partition_clock_aim && $pads < $::partition_tree_max_pads} {
         set pad [new_clock_buffer ${port}_tree_pad_[incr pads] $::partition_tree_cell $x $y]
         set padded [new_clock_net [$pad getName]_net]
         foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal] && [$iterm getInst] ne [lindex $feed 0]} {
+            if {![$iterm isOutputSignal]} {
                 $iterm disconnect
                 $iterm connect $padded
             }

@@ -25,18 +25,17 @@ set feed_reach_step 0.25
 # Each clock of the partitions gets a tree of its own: a driver of the cell
 # that the partition's constraints assume beside every pin, joined in pairs
 # by the cell of the register tree's upper levels, with repeaters at most
-# the spacing apart. The clock's register tree waits behind buffers of that
-# cell at its root, about 25 ps each at SS, until the partitions' mean
-# register clock lands at least the aim (ps) before the top's, since the
-# balance stage after routing can add delay but not take it away. The ring
-# clock's 90 registers take some 85 ps of tree at SS against over 500 ps
-# for its partitions' path, which begins with a feed of four buffers from
-# the west edge, so that register tree waits behind 17 buffers.
+# the spacing apart. The clock's register tree hangs on a chain back from
+# the end of the tree's feed and waits behind buffers of that cell at its
+# root, about 25 ps each at SS, until the partitions' mean register clock
+# lands at least the aim (ps) before the top's, since the balance stage
+# after routing can add delay but not take it away. Both clocks took seven
+# buffers on T43.
 set partition_tree_ports {core_clk ring_clk}
 set partition_clock_cell BUFx8_ASAP7_75t_L
 set partition_tree_cell BUFx24_ASAP7_75t_L
 set partition_tree_spacing 100.0
-set partition_tree_max_pads {core_clk 10 ring_clk 20}
+set partition_tree_max_pads 10
 set partition_tree_mismatch 2.0
 set partition_tree_rule partition_clock
 set partition_driver_gap 1.0
