@@ -394,12 +394,14 @@ within 30 ps of the top's own registers, at the slow and at the fast corner.
 A partition's view gives the mean latency from its clock pin to its
 registers: 249.7 ps at SS and 155.7 ps at FF for ``core_clk``, and 119.7 ps
 and 84.0 ps for ``ring_clk`` (E30). The top's 13,733 core registers lie in
-the spine and the channels, and the eight partitions' core clock pins stand
-at the same place on each port edge, in four columns 194.4 um apart, two
-pins to a column on either side of the 40.5 um spine.
+the spine and the channels, and its 90 ring registers at the west end of
+the spine, by the ring ports. The eight partitions' clock pins stand at the same place
+on each port edge, in four columns 194.4 um apart, two pins to a column on
+either side of the 40.5 um spine. Each ``ring_clk`` pin stands 31.1 um west
+of the ``core_clk`` pin.
 
-The partitions' ``core_clk`` pins have a tree of their own, which is built
-after the register tree:
+Each clock has a tree of its own for the partitions' pins, which is built
+after the register trees:
 
 * a ``BUFx8_ASAP7_75t_L`` driver stands beside each pin, just outside the
   partition's halo, which is the drive that the partition's constraints
@@ -408,84 +410,129 @@ after the register tree:
   the middle of the spine, two columns from a node halfway between them, and
   the two halves from a root at the middle of the spine, with one repeater
   on each 194.4 um half
-* every pin's path therefore holds five cells and the same wire, and these
-  nets are routed at twice the layer's width and spacing, except the short
-  net into each pin. They are routed together with the signal nets, not
-  ahead of them, and on T27 and T29, whose M9 grids differ, the eight paths
-  still land within 2.8 and 4.1 ps of each other after extraction.
-* a chain of ``BUFx24_ASAP7_75t_L`` buffers feeds the root from the first
-  net of the register tree, by the root buffer at the ``core_clk`` pin
+* every pin's path therefore holds five cells and the same wire (400.2 um
+  for ``core_clk`` and 428.3 um for ``ring_clk`` on T43), and these nets are
+  routed at twice the layer's width and spacing, except the short net into
+  each pin. They are routed together with the signal nets, not ahead of
+  them.
+* a chain of ``BUFx24_ASAP7_75t_L`` buffers, at most 100 um apart, feeds the
+  root from the first net of the clock's register tree, by the root buffer
+  at the clock port: one buffer for ``core_clk`` and four for ``ring_clk``,
+  whose port is on the west edge
+* the register tree itself hangs on a chain of as many
+  ``BUFx24_ASAP7_75t_L`` buffers that runs back from the end of the feed
+  along the same points, so the top's registers share the feed with the
+  partitions
 
 The tree builder alone balanced each partition's pin against the
 partition's last register, on the placement estimate. That estimate read 1
 to 39 ps off extraction, by partition and by layout, because each pin hung
 on a different leaf of the register tree, with its own wire and up to two
 delay buffers. With a matched tree, any error of the estimate is the same for
-every partition, so one correction after routing serves all eight.
+every partition, so one correction after routing serves all eight: after
+extraction the eight paths land within 3.0 ps of each other for
+``core_clk`` and 4.0 ps for ``ring_clk`` on T43.
 
-The partitions' path from the clock pin is long: the feed, the five cells of
-their tree and their own 250 ps of tree reach about 600 ps at SS, where the
-register tree alone reaches about 360 ps. The register tree therefore waits
-behind ``BUFx24_ASAP7_75t_L`` buffers at its root, nine on T27, added one at
-a time until the partitions' mean register clock lands within half a
-buffer of 8 ps early. It is aimed early because the balance stage after
-routing can add delay but cannot remove it.
+The partitions' path from the clock port is long: the feed, the five cells
+of their tree and their own tree reach about 600 ps at SS for ``core_clk``
+and 550 ps for ``ring_clk``, where the register tree alone reaches about
+360 ps and 85 ps. Each register tree therefore waits behind
+``BUFx24_ASAP7_75t_L`` buffers at its root, added one at a time after the
+chain back until the partitions' mean register clock lies at least 8 ps
+before the top's, seven for either clock on T43. The partitions are left
+early because the balance stage after routing can add delay but cannot
+remove it. The wider rule is set on the tree's nets before each reading,
+since it speeds the estimate of the ring clock's 830 um of feed and tree by
+29 ps.
 
-The skew at FF was larger than at SS on T26 because cell delays fall by about
-a third from SS to FF while wire delays do not. A pin whose branch held more
-cells and less wire than the top's tree arrived relatively earlier at FF: the
-pins' arrival at FF was 0.59 to 0.68 of that at SS, so partitions that were
-30 ps apart at SS were up to 50 ps apart at FF. In the matched tree every
-partition's path has the same cells and wire, and the tree uses the cell of
-the register tree's upper levels, so the ratio is the same for all eight
-(0.66 on T27) and close to that of the top's registers (0.62).
+Cell delays fall by about a third from SS to FF while wire delays do not,
+so a partition whose path holds more wire than the top's registers' path
+arrives relatively later at FF. On T26 the core pins hung on branches with
+different shares of cells and wire, and partitions that were 30 ps apart at
+SS were up to 50 ps apart at FF. In the matched tree every partition's path
+has the same cells and wire, so the ratio is the same for all eight. The
+chain back serves the same end between the partitions and the top's
+registers. Without it (T41), the ring register tree waited behind 17
+buffers alone, whose delay falls to 0.615 of itself at FF, while the
+partitions' path falls to 0.67 and their own ring tree to 0.70. The
+partitions' ring registers then stood 25 ps later against the top's at FF
+than at SS, and resizing the tree's cells cannot remove a gap between the
+corners. With the chain back, the gap before the balance was 20 ps on T43.
 
 The balance stage after routing trims what remains. It times the routed
 top at each corner in a session that loads that corner alone, as the skew
 check does, and asks for each partition the change at SS that centres it
 between its two corners' offsets, with the FF change taken at the pin's own
-ratio of arrivals. It then sizes one cell of the tree at a time between
-``BUFx4`` and ``BUFx24`` (a few ps each), or adds a ``BUFx4`` in front of a
-driver (about 25 ps), taking the change that lowers the foretold worst
-offset most, until none gains 0.5 ps. The changed cells alone are legalized,
-their nets are routed again and the top is extracted again. Rounds repeat
-until every partition is within 10 ps at both corners, four rounds at most.
+ratio of arrivals. It then sizes one node, repeater or driver of a clock's
+tree at a time between ``BUFx4`` and ``BUFx24`` (a few ps each), or adds a
+``BUFx4`` in front of a driver (about 25 ps), taking the change that lowers
+the foretold worst offset most, until none gains 0.5 ps. The feed and the
+chain back are left alone, since they clock both sides. The changed cells
+alone are legalized, their nets are routed again and the top is extracted
+again. Rounds repeat until every partition is within 10 ps at both
+corners, four rounds at most.
 
-``ring_clk`` has 90 registers in the top and 113 in each partition. Its
-partition pins stay on the register tree, and a pin more than 12 ps early
-at the tree stage gets ``BUFx4`` delay buffers. On T27 it lands within
-17.9 ps.
+``ring_clk`` has 90 registers in the top and 113 in each partition. Until
+T41 its partition pins hung on the register tree, with ``BUFx4`` delay
+buffers at the tree stage, and landed within 17.9 ps on T27 and 23.8 ps on
+T29.
 
-The estimates of the partitions' core offsets on T27, in ps from the top's
-mean, are below. The tree, global route and balance figures come from the
-partition views and the pin arrival. The last row is the skew check, which
-times both levels flat.
+The estimates of the partitions' offsets on T43, in ps from the top's mean,
+are below. The tree, global route and balance figures come from the
+partition views and the pin arrival. The skew check times both levels
+flat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 16 16 17 17
 
    * - stage
-     - SS
-     - FF
+     - core SS
+     - core FF
+     - ring SS
+     - ring FF
    * - tree stage, placement estimate
-     - -23.3 to -19.2
+     - -33.5 to -29.4
+     -
+     - -26.2 to -24.8
      -
    * - global routes
-     - -6.7 to -1.0
+     - -19.8 to -13.4
+     -
+     - -17.0 to -13.9
      -
    * - extracted, before the balance
-     - -13.2 to -10.4
-     - +4.8 to +7.4
+     - -27.1 to -24.1
+     - -7.2 to -4.5
+     - -21.4 to -17.4
+     - -1.4 to +2.2
    * - extracted, after one round of the balance
-     - -8.0 to -6.5
-     - -1.3 to +7.5
+     - -8.4 to -2.5
+     - -4.2 to -2.0
+     - -5.6 to -1.7
+     - -1.7 to +2.3
    * - skew check, flat
+     - -6.4 to -0.5
+     - -4.9 to -2.6
+     - -3.2 to +0.8
+     - -2.2 to +1.9
+   * - T30, skew check, flat (ring on the register tree)
      - -6.0 to -4.5
      - -1.9 to +6.9
+     - -3.4 to +17.9
+     - +8.6 to +16.2
    * - T26, skew check, flat (tree builder alone)
      - -34.2 to +14.3
      - -51.6 to +4.4
+     -
+     -
+
+T44 repeats T43 with the M9 grid of release 1.0. Both register trees took
+eight buffers, one round of the balance sufficed, and the skew check read
+the ring registers within 8.5 ps, where T29 had read 23.8 ps, and the core
+registers within 8.5 ps at FF, where T29 had read 6.6 ps. The balance stops
+once every partition is inside its 10 ps window by the views, and on T44
+the core's two resized nodes left 7.8 ps there against a foretold 5.5 ps.
 
 Engine partition
 ----------------

@@ -59,12 +59,15 @@ a clean checkout, and the project's own checks of the same run on E32 and
 T30 passed but for the correlation report (record 19). The block is signed
 off.
 
-The partitions' core clock pins now hang on a matched tree of their own,
-and a balance stage after routing trims them at both corners
-(specification, section Clock trees). The partitions' core registers stand
-within 6.9 ps of the top's on the release layout and within 6.6 ps on a
-second layout with the M9 grid of release 1.0, where the tree stage alone
-had left them up to 51.6 ps early (record 17, review K1).
+The partitions' core and ring clock pins now hang on matched trees of their
+own, and a balance stage after routing trims them at both corners
+(specification, section Clock trees). On the release layout the core
+registers of release 1.1 stood within 6.9 ps of the top's, where the tree
+stage alone had left them up to 51.6 ps early (record 17, review K1), and
+its ring registers within 17.9 ps. After the same change for the ring
+clock, T43 puts every partition within 6.4 ps for either clock, and T44,
+with the M9 grid of release 1.0, within 8.5 ps (record 20). T43 and T44
+have not been through sign-off.
 
 The RTL is frozen at commit 294aa02 (specification, section RTL freeze).
 
@@ -126,17 +129,20 @@ change or a test answers them.
   registers by their pins and took every `rec_data` path within 2.1%, but
   missed on M3 (-5.5%), M6 (+5.7%) and two other one-wire paths and lost
   hold margin, so it was not kept (record 16, pending row `correlation`).
-- The ring clock's partition pins stay on the register tree, balanced at the
-  tree stage with 25 ps buffers against the placement estimate. They land
-  within 17.9 ps of the top's ring registers on T27 and 23.8 ps on T29
-  (limit 30 ps); only the core clock has the matched tree and the balance
-  after routing.
-- The register tree of `core_clk` waits behind nine `BUFx24` buffers at its
-  root, about 250 ps at SS, so that the top's registers meet the partitions'
-  long path. They stand together by the clock's root buffer, where the top's
-  worst drop now lies (0.39% and 0.41% in W17, against 0.32% and 0.28% in
-  W13), and all of them lie outside the path that the top's registers share
-  with the partitions, so derating counts them on the partition crossings.
+- With the M9 grid of release 1.0 (T44), the partitions' core registers
+  stand up to 8.5 ps early at FF, 1.9 ps further than on T29, because the
+  balance stops once every partition lies inside its 10 ps window by the
+  views. A 5 ps window (T46) brought that to 7.2 ps but spread the core
+  partitions over 11.1 ps at SS, and was not kept (record 20).
+- The final stage of T43 counts 958 hold buffers, against 779 on T30, and
+  the grid of release 1.0 takes about 1,550; the cause was not analysed.
+- Each register tree waits behind `BUFx24` buffers at its root, seven for
+  either clock on T43, so that the top's registers meet the partitions'
+  long path. They stand together by each clock's root buffer, where the
+  top's worst drop lay in W17 (0.39% and 0.41%, against 0.32% and 0.28% in
+  W13). The top's registers share the feed of the partitions' tree, but the
+  buffers and the partitions' own tree lie outside the shared path, so
+  derating counts them on the partition crossings.
 - The analysis of the top draws a partition's current at the centre of
   each rectangle of its supply pins, so the partition's abstract repeats a
   short pin rectangle every 2 um along each M6 pin. The top's figure rests
