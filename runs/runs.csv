@@ -95,3 +95,9 @@ E32,2026-12-21,1316c76,rxe_engine,192,GDS and views from a clean checkout by mak
 T30,2026-12-21,1316c76,rxe_top,192,GDS on E32 from a clean checkout by make signoff (the DEF of T27 byte for byte),187.2,0.0,13.3,0,0,26259,6859.1,19-release-1.1.rst
 W16,2026-12-21,1316c76,rxe_engine,192,release sign-off of E32 (SIGNOFF PASS with the release bars; 29 checks),109.0,,11.5,,,41694,8183.6,19-release-1.1.rst
 W17,2026-12-21,1316c76,rxe_top,192,release sign-off of T30 (SIGNOFF PASS with the release bars; 30 checks; drop 0.39% and 0.41%; own checks pass but correlation),188.1,,12.7,,,26259,6862.3,19-release-1.1.rst
+T41,2026-12-21,67fc5e1,rxe_top,192,GDS on E32 with a matched partition tree for both clocks (ring register tree behind 17 buffers alone; partitions within 6.9 ps core and 15.8 ps ring),184.7,0.0,13.3,0,0,26259,6893.8,20-ring-tree.rst
+T42,2026-12-21,67fc5e1,rxe_top,192,GDS on E32 as T41 with T25's 5.0 um M9 pairs in a scratch copy (partitions within 6.3 ps core and 14.9 ps ring),173.0,0.0,13.4,0,0,26259,6911.1,20-ring-tree.rst
+T43,2026-12-21,4d149b8,rxe_top,192,GDS on E32 with the register trees on a chain back along the partition feed (partitions within 6.4 ps core and 3.2 ps ring),188.4,0.0,14.3,0,0,26259,6873.0,20-ring-tree.rst
+T44,2026-12-21,4d149b8,rxe_top,192,GDS on E32 as T43 with T25's 5.0 um M9 pairs in a scratch copy (partitions within 8.5 ps core and 8.5 ps ring),186.6,0.0,13.4,0,0,26259,6933.3,20-ring-tree.rst
+T45,2026-12-21,4d149b8,rxe_top,192,GDS on E32 as T43 with a balance window of 5 ps (not kept: partitions within 6.4 ps core and 3.6 ps ring),188.4,0.0,14.3,0,0,26259,6872.7,20-ring-tree.rst
+T46,2026-12-21,4d149b8,rxe_top,192,GDS on E32 as T44 with a balance window of 5 ps (not kept: partitions within 7.2 ps core and 7.0 ps ring),186.5,0.0,13.4,0,0,26259,6933.4,20-ring-tree.rst
