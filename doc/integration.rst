@@ -227,16 +227,17 @@ driving each clock pin and carry 35 ps of setup and 10 ps of hold
 uncertainty, which must cover your clock's jitter, with a 5% derate on
 every cell and net.
 
-The block builds its own trees. The partitions' ``core_clk`` pins hang on a
+The block builds its own trees. The partitions' pins of each clock hang on a
 tree of their own, with a driver beside each pin and the same five cells and
-wire on every path, and the register tree waits behind buffers at its root
+wire on every path, and each register tree waits behind buffers at its root
 until the partitions' mean register clock meets the top's; a balance stage
 after routing trims the rest (specification, section Clock trees). Each
 partition's mean register clock stands within 30 ps of the top's registers:
-on T27 the core clock is within 6.9 ps and the ring clock within 17.9 ps, at
-both corners. The core clock's insertion is about 600 ps at SS and 370 ps at
-FF from the pin to the registers, and the 35 ps of setup uncertainty must
-cover your clock's jitter alone.
+on T43 the core clock is within 6.4 ps and the ring clock within 3.2 ps, at
+both corners. The insertion from the pin to the registers is about 610 ps
+at SS and 380 ps at FF for the core clock, and 550 ps and 350 ps for the
+ring clock, and the 35 ps of setup uncertainty must cover your clock's
+jitter alone.
 
 Resets
 ------
