@@ -393,13 +393,25 @@ Timing and area
 
 On T43 the project's flat timing check passed in both modes at both
 corners (setup +116.6 ps, hold +11.8 ps) and the clock cell check passed
-with 1,257 tree cells at the top, every one LVT.
+with 1,257 tree cells at the top, every one LVT. A sign-off run of T43
+limited to its slack, clocks and electrical checks passed them all:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 492 s
+   PASS  slack        36 of 36 items passed, 493 s
+   PASS  clocks       16 of 16 items passed, 932 s
+   figures: period_ns=1.25 setup_slack_ns=0.18919 hold_slack_ns=0.013874
+
+Its clock figures were a skew of 20.8 ps, port registers within 12.5 ps of
+their clock's mean and a clock slew of 52.5 ps.
 
 Not checked
 -----------
 
-* Sign-off was not run on T43 or T44, so the top's drop, DRC and the
-  sign-off command's own clock checks are open for this change.
+* No whole sign-off run was made on T43 or T44. T43 passed the slack,
+  clocks and electrical checks alone, and the top's drop, DRC, LVS and the
+  rest are open for this change; T44 had none.
 * The hold buffers of the final stage rose from 779 (T30) to 958 (T43), and
   the grid of release 1.0 takes about 1,550 with either commit. Why was not
   analysed.

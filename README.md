@@ -66,8 +66,9 @@ registers of release 1.1 stood within 6.9 ps of the top's, where the tree
 stage alone had left them up to 51.6 ps early (record 17, review K1), and
 its ring registers within 17.9 ps. After the same change for the ring
 clock, T43 puts every partition within 6.4 ps for either clock, and T44,
-with the M9 grid of release 1.0, within 8.5 ps (record 20). T43 and T44
-have not been through sign-off.
+with the M9 grid of release 1.0, within 8.5 ps (record 20). T43 passed
+sign-off's slack, clocks and electrical checks in a run limited to them;
+neither layout has had a whole sign-off run.
 
 The RTL is frozen at commit 294aa02 (specification, section RTL freeze).
 
