@@ -404,7 +404,8 @@ limited to its slack, clocks and electrical checks passed them all:
    figures: period_ns=1.25 setup_slack_ns=0.18919 hold_slack_ns=0.013874
 
 Its clock figures were a skew of 20.8 ps, port registers within 12.5 ps of
-their clock's mean and a clock slew of 52.5 ps.
+their clock's mean and a clock slew of 52.5 ps. The project's channel, M7
+band, SLVT share and utilization checks passed on T43 as well.
 
 Not checked
 -----------
@@ -413,8 +414,13 @@ Not checked
   clocks and electrical checks alone, and the top's drop, DRC, LVS and the
   rest are open for this change; T44 had none.
 * The hold buffers of the final stage rose from 779 (T30) to 958 (T43), and
-  the grid of release 1.0 takes about 1,550 with either commit. Why was not
-  analysed.
+  the grid of release 1.0 takes about 1,550 with either commit. Traced
+  through the final DEFs, every chain of T30 and T43 ends at a top
+  register's D or SI pin. Chains fed from the partitions' ``rec_data`` and
+  ``rec_last`` pins rose from 133 to 206 cells, where the partitions' core
+  registers now stand earlier against the top's at FF (T30 -1.9 to
+  +6.9 ps, T43 -4.9 to -2.6 ps), and chains fed from the top's own cells
+  from 646 to 752; those were not traced further.
 * T44's core registers miss T29's 6.6 ps by 1.9 ps, as above.
 * The partition was not laid out again (E32 stands), and T42, T44 and T46
   ran in a scratch copy that is not part of the branch.

@@ -136,7 +136,10 @@ change or a test answers them.
   views. A 5 ps window (T46) brought that to 7.2 ps but spread the core
   partitions over 11.1 ps at SS, and was not kept (record 20).
 - The final stage of T43 counts 958 hold buffers, against 779 on T30, and
-  the grid of release 1.0 takes about 1,550; the cause was not analysed.
+  the grid of release 1.0 takes about 1,550. 73 of the extra cells sit on
+  paths from the partitions' record pins, whose core registers now stand
+  earlier at FF; the other 106, on paths from the top's own cells, were
+  not traced (record 20).
 - Each register tree waits behind `BUFx24` buffers at its root, seven for
   either clock on T43, so that the top's registers meet the partitions'
   long path. They stand together by each clock's root buffer, where the
