@@ -395,10 +395,10 @@ A partition's view gives the mean latency from its clock pin to its
 registers: 249.7 ps at SS and 155.7 ps at FF for ``core_clk``, and 119.7 ps
 and 84.0 ps for ``ring_clk`` (E30). The top's 13,733 core registers lie in
 the spine and the channels, and its 90 ring registers at the west end of
-the spine, by the ring ports. The eight partitions' clock pins stand at the same place
-on each port edge, in four columns 194.4 um apart, two pins to a column on
-either side of the 40.5 um spine. Each ``ring_clk`` pin stands 31.1 um west
-of the ``core_clk`` pin.
+the spine, by the ring ports. The eight partitions' clock pins stand at the
+same place on each port edge, in four columns 194.4 um apart, two pins to a
+column on either side of the 40.5 um spine. Each ``ring_clk`` pin stands
+31.1 um west of the ``core_clk`` pin.
 
 Each clock has a tree of its own for the partitions' pins, which is built
 after the register trees:
@@ -417,8 +417,8 @@ after the register trees:
   them.
 * a chain of ``BUFx24_ASAP7_75t_L`` buffers, at most 100 um apart, feeds the
   root from the first net of the clock's register tree, by the root buffer
-  at the clock port: one buffer for ``core_clk`` and four for ``ring_clk``,
-  whose port is on the west edge
+  at the clock port: one buffer for ``core_clk`` and four for ``ring_clk``
+  on T43, whose port is on the west edge
 * the register tree itself hangs on a chain of as many
   ``BUFx24_ASAP7_75t_L`` buffers that runs back from the end of the feed
   along the same points, so the top's registers share the feed with the
@@ -454,10 +454,11 @@ has the same cells and wire, so the ratio is the same for all eight. The
 chain back serves the same end between the partitions and the top's
 registers. Without it (T41), the ring register tree waited behind 17
 buffers alone, whose delay falls to 0.615 of itself at FF, while the
-partitions' path falls to 0.67 and their own ring tree to 0.70. The
-partitions' ring registers then stood 25 ps later against the top's at FF
-than at SS, and resizing the tree's cells cannot remove a gap between the
-corners. With the chain back, the gap before the balance was 20 ps on T43.
+partitions' path to the pin falls to 0.656 and their own ring tree to 0.70.
+The partitions' ring registers then stood 25 ps later against the top's at
+FF than at SS, and resizing the tree's cells cannot remove a gap between
+the corners. With the chain back, the gap before the balance was 20 ps on
+T43.
 
 The balance stage after routing trims what remains. It times the routed
 top at each corner in a session that loads that corner alone, as the skew
