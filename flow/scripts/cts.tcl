@@ -371,7 +371,7 @@ proc mean_partition_offset {port slow} {
 # the partitions are left early, since the balance stage after routing can
 # add delay but not take it away. The chain back gives the register tree's
 # path wire as well as cells: on T41, whose ring register tree waited
-# behind 17 buffers alone, the partitions' ring clock read 27 ps later
+# behind 17 buffers alone, the partitions' ring clock read 25 ps later
 # against the top's at FF than at SS. The wider rule goes on each net
 # before the offset is read, since it speeds the ring clock's 830 um of
 # feed and tree by some 29 ps in the estimate.

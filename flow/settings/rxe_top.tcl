@@ -42,9 +42,9 @@ set partition_driver_gap 1.0
 set partition_clock_aim -8
 
 # Balance after routing
-# The stage sizes the distribution's cells, one at a time, until each
-# partition's mean register clock lies within the window of the top's at
-# both corners, or a round gains nothing.
+# The stage sizes the tree's cells beyond the feed, one at a time, until
+# each partition's mean register clock lies within the window of the top's
+# at both corners, or a round gains nothing.
 set balance_window 10
 set balance_rounds 4
 set balance_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
