@@ -122,7 +122,8 @@ Commit 4d149b8:
 
 The partition's layout stage of the clock tree was not run again. Both
 commits change only the top's branches of that script, so E32's database
-stands.
+stands. Commit 28eb90e changes only comments in the top's scripts and
+settings, and a rebuild with it gave T43's final DEF byte for byte.
 
 Results
 -------
