@@ -60,14 +60,19 @@ foreach memory [insts_matching *] {
 }
 puts "  [llength $memory_clocks] memory clock pins taken off"
 
-# Take the partitions' pins of the clocks that get a distribution of their
-# own off too. The tree builder balances each pin against the partition's
-# last register on the placement estimate, which drifted by up to 39 ps from
-# extraction (T26).
+# Take the partitions' clock pins off too, since each clock gets a
+# distribution of its own. The tree builder balances each pin against the
+# partition's last register on the placement estimate, which drifted by up
+# to 39 ps from extraction (T26).
 set partition_clocks {}
 if {$level_kind eq "top"} {
     step "taking the partitions off the clock"
     read_partition_latency
+    foreach port [partition_clock_ports] {
+        if {$port ni $partition_tree_ports} {
+            error "partition clock $port has no distribution of its own: add it to partition_tree_ports"
+        }
+    }
     foreach port $partition_tree_ports {
         foreach pin [partition_clock_pins $port] {
             set iterm [[[block] findInst [lindex $pin 0]] findITerm $port]
@@ -359,16 +364,22 @@ proc mean_partition_offset {port slow} {
 }
 
 # Feed the root from the register tree's first net over buffers spaced at
-# most the repeater spacing apart, and delay the rest of the register tree
-# behind buffers at its root until the partitions' mean register clock
-# lands at the aim. The partitions' path holds the distribution and their
-# own tree, some 480 ps at the slow corner, where the register tree alone
-# takes some 360 ps. The aim is a few ps early, since the balance stage
-# after routing can add delay but not take it away.
+# most the repeater spacing apart, and hang the register tree on a chain
+# that runs back along the feed's points from the feed's end, so that both
+# share the feed. The register tree then waits behind buffers at its root
+# until the partitions' mean register clock lands at or before the aim, and
+# the partitions are left early, since the balance stage after routing can
+# add delay but not take it away. The chain back gives the register tree's
+# path wire as well as cells: on T41, whose ring register tree waited
+# behind 17 buffers alone, the partitions' ring clock read 25 ps later
+# against the top's at FF than at SS. The wider rule goes on each net
+# before the offset is read, since it speeds the ring clock's 830 um of
+# feed and tree by some 29 ps in the estimate.
 proc feed_partition_tree {port root taps clock_net slow} {
     lassign $root root_x root_y root_inst
     set first [lindex [lsort -real -index 1 [dict get $taps $clock_net]] 0]
     lassign $first net arrival points
+    set first_net $net
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     lassign [lmap value [centre [[$driver getInst] getBBox]] {to_um $value}] x y
     set count [expr {max(1, int(ceil([distance $x $y $root_x $root_y] / $::partition_tree_spacing)))}]
@@ -378,17 +389,35 @@ proc feed_partition_tree {port root taps clock_net slow} {
         lappend points [list [expr {$x + ($root_x - $x) * $share}] [expr {$y + ($root_y - $y) * $share}]]
     }
     set feed [build_chain [$root_inst findITerm A] $net $points $::partition_tree_cell ${port}_tree_feed]
+
+    # Move the register tree to the end of the chain back
+    set loads [lmap iterm [$net getITerms] {
+        expr {![$iterm isOutputSignal] && [$iterm getInst] ne [lindex $feed 0] ? $iterm : [continue]}
+    }]
+    set net [[[lindex $feed end] findITerm Y] getNet]
+    set index 0
+    foreach point [lreverse $points] {
+        set cell [new_clock_buffer ${port}_tree_return_[incr index] $::partition_tree_cell {*}$point]
+        [$cell findITerm A] connect $net
+        set net [new_clock_net [$cell getName]_net]
+        [$cell findITerm Y] connect $net
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    assign_partition_tree_rule $port
     estimate_parasitics -placement
     set offset [mean_partition_offset $port $slow]
-    puts [format "  %s: fed from %s over %d buffers, partitions %+.1f ps from the top's registers" \
-        $port [$net getName] $count $offset]
+    puts [format "  %s: fed from %s over %d buffers and back, partitions %+.1f ps from the top's registers" \
+        $port [$first_net getName] $count $offset]
 
     set pads 0
-    while {$offset > $::partition_clock_aim + $::partition_tree_cell_delay / 2.0 && $pads < $::partition_tree_max_pads} {
+    while {$offset > $::partition_clock_aim && $pads < $::partition_tree_max_pads} {
         set pad [new_clock_buffer ${port}_tree_pad_[incr pads] $::partition_tree_cell $x $y]
         set padded [new_clock_net [$pad getName]_net]
         foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal] && [$iterm getInst] ne [lindex $feed 0]} {
+            if {![$iterm isOutputSignal]} {
                 $iterm disconnect
                 $iterm connect $padded
             }
@@ -396,33 +425,16 @@ proc feed_partition_tree {port root taps clock_net slow} {
         [$pad findITerm A] connect $net
         [$pad findITerm Y] connect $padded
         set net $padded
+        assign_ndr -ndr $::partition_tree_rule -net [$net getName]
         estimate_parasitics -placement
         set offset [mean_partition_offset $port $slow]
         puts [format "  %s: register tree behind %d buffers, partitions %+.1f ps from the top's registers" \
             $port $pads $offset]
     }
-    if {$offset > $::partition_clock_aim + $::partition_tree_cell_delay / 2.0} {
+    if {$offset > $::partition_clock_aim} {
         error [format "%s: the partitions stay %.1f ps late after %d buffers at the register tree's root" \
             $port $offset $pads]
     }
-}
-
-# Delay a partition's clock pin on the register tree until the mean clock at
-# its registers, the pin's arrival plus the partition's own mean latency,
-# meets the mean at the top's registers at the slow corner. One buffer adds
-# about 35 ps, so a partition within the tolerance stays as built.
-proc delay_partition_clock {name pin_name target} {
-    set pin [get_pins $name/$pin_name]
-    set count 0
-    set offset [expr {[late_arrival $pin] - $target}]
-    while {$offset < -$::partition_delay_tolerance && $count < $::partition_delay_max_cells} {
-        insert_buffer -buffer_cell $::partition_delay_cell -load_pins $pin \
-            -buffer_name ${name}_${pin_name}_delay -net_name ${name}_${pin_name}_delayed
-        estimate_parasitics -placement
-        incr count
-        set offset [expr {[late_arrival $pin] - $target}]
-    }
-    return [list $count $offset]
 }
 
 # Route the distribution's nets with a wider rule, all but those into the
@@ -449,24 +461,8 @@ if {$level_kind eq "top"} {
         set clock_net [lindex [lsearch -index 1 -inline -exact $partition_clocks $port] 2]
         feed_partition_tree $port $root $taps $clock_net $slow
         set_dont_touch [lmap inst [partition_tree_cells $port] {$inst getName}]
-        assign_partition_tree_rule $port
     }
 
-    # The other clock ports stay on the register tree
-    foreach port [partition_clock_ports] {
-        if {$port in $partition_tree_ports} {
-            continue
-        }
-        set clock [lindex [lmap clock [all_clocks] {expr {[get_name [get_property $clock sources]] eq $port ? $clock : [continue]}}] 0]
-        foreach pin [partition_clock_pins $port] {
-            set name [lindex $pin 0]
-            set target [expr {[register_clock_mean $clock] - $partition_clock_latency($port,$slow)}]
-            set before [expr {[late_arrival [get_pins $name/$port]] - $target}]
-            lassign [delay_partition_clock $name $port $target] count offset
-            puts [format "  %s/%s: registers %.1f ps from the top's mean, %.1f after %d buffers" \
-                $name $port $before $offset $count]
-        }
-    }
     detailed_placement
     estimate_parasitics -placement
     report_partition_offsets tree $slow
