@@ -327,6 +327,104 @@ proc stitch_through_partitions {chain segments head before links after tail scan
     return [concat $flops $last]
 }
 
+# The register that drives a net, through buffers and inverters
+proc register_before {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Stand the registers of the listed outputs in the rows just inside their
+# pins, each as near its pin as the rows allow, in every other row so that
+# their inverters and the tree's buffers find room between. Left to the
+# placer they stood 20 to 67 um from their pins (E30), and that one wire
+# set a path of about 120 ps that the placement and global route estimates
+# read up to 26% slower than extraction. They stay put through both
+# placements and are legalized with the rest.
+set edge_registers {}
+if {[info exists edge_register_ports]} {
+    step "placing the output registers by their pins"
+    set pinned {}
+    foreach bterm [[block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "OUTPUT" || ![llength [lmap pattern $edge_register_ports {
+                expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+            continue
+        }
+        set register [register_before [$bterm getNet]]
+        if {$register eq ""} {
+            error "$name is driven by no register through buffers and inverters"
+        }
+        lappend pinned [list [lindex [term_location $bterm] 0] $register $bterm]
+    }
+    if {![llength $pinned]} {
+        error "no output matches $edge_register_ports"
+    }
+
+    # Rows below the inset, from the top down, every other one
+    set limit [expr {[$core yMax] - [to_dbu $edge_register_inset]}]
+    set bottoms [lsort -integer -decreasing -unique [lmap row [[block] getRows] {
+        expr {[[$row getBBox] yMax] <= $limit ? [[$row getBBox] yMin] : [continue]}
+    }]]
+    set bottoms [lmap {bottom skipped} $bottoms {set bottom}]
+    set cursor [dict create]
+    set worst 0
+    foreach item [lsort -integer -index 0 $pinned] {
+        lassign $item pin_x register bterm
+        set width [[$register getMaster] getWidth]
+        set placed 0
+        foreach bottom $bottoms {
+            foreach row [[block] getRows] {
+                set box [$row getBBox]
+                if {[$box yMin] != $bottom} {
+                    continue
+                }
+                set site [[$row getSite] getWidth]
+                set x [expr {[$box xMin] + round(double($pin_x - $width / 2 - [$box xMin]) / $site) * $site}]
+                set free [expr {[dict exists $cursor $row] ? [dict get $cursor $row] : [$box xMin]}]
+                if {$x < $free || $x + $width > [$box xMax]} {
+                    continue
+                }
+                $register setOrient [$row getOrient]
+                $register setLocation $x $bottom
+                $register setPlacementStatus FIRM
+                dict set cursor $row [expr {$x + $width}]
+                set placed 1
+                break
+            }
+            if {$placed} {
+                break
+            }
+        }
+        if {!$placed} {
+            error "no row near its pin takes [$register getName]"
+        }
+        set worst [expr {max($worst, [distance [location $register] [term_location $bterm]])}]
+        lappend edge_registers $register
+    }
+    puts [format "  %d registers of %s, each within %.1f um of its pin" [llength $edge_registers] \
+        [join $edge_register_ports ", "] [to_um $worst]]
+}
+
 # First placement, to order the chains by location
 step "placing for the scan order"
 global_placement -density $place_density -random_seed $place_seed -skip_io
@@ -544,7 +642,7 @@ foreach port $reset_ports {
 step "timing-driven placement"
 estimate_parasitics -placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_initial_place
-foreach inst $reset_synchronizers {
+foreach inst [concat $reset_synchronizers $edge_registers] {
     $inst setPlacementStatus PLACED
 }
 

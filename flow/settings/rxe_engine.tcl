@@ -54,6 +54,10 @@ set memory_grid_halo 0.1
 
 # Placement
 set stop_on_open_constraints 1
+# The registers of these outputs are placed from this far inside their pins,
+# which leaves the top rows to the port buffers
+set edge_register_ports {rec_data*}
+set edge_register_inset 0.54
 
 # Placeholder timing model
 # The partition's own share of each port path, in ps, from the variables of
