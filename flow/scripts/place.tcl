@@ -330,21 +330,15 @@ proc stitch_through_partitions {chain segments head before links after tail scan
 # The register that drives a net, through buffers and inverters
 proc register_before {net} {
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-                break
-            }
-        }
-        if {$driver eq "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
             return ""
         }
         set inst [$driver getInst]
         if {[[$inst getMaster] isSequential]} {
             return $inst
         }
-        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        set inputs [signal_inputs $inst]
         if {[llength $inputs] != 1} {
             return ""
         }
@@ -353,31 +347,178 @@ proc register_before {net} {
     return ""
 }
 
-# Stand the registers of the listed outputs in the rows just inside their
-# pins, each as near its pin as the rows allow, in every other row so that
-# their inverters and the tree's buffers find room between. Left to the
-# placer they stood 20 to 67 um from their pins (E30), and that one wire
-# set a path of about 120 ps that the placement and global route estimates
-# read up to 26% slower than extraction. They stay put through both
-# placements and are legalized with the rest.
-set edge_registers {}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc signal_inputs {inst} {
+    return [lmap term [$inst getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+}
+
+# The cells of an output's path, from the port back to its register, through
+# buffers, inverters and at most one gate, as {register gates enables}: the
+# gate's other inputs are enables. Empty where the path is longer.
+proc output_path {net} {
+    set gates {}
+    set enables {}
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return [list $inst $gates $enables]
+        }
+        set inputs [signal_inputs $inst]
+        lappend gates $inst
+        if {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+            continue
+        }
+        if {[llength $enables]} {
+            return {}
+        }
+        set follow ""
+        foreach term $inputs {
+            if {$follow eq "" && [register_before [$term getNet]] ne ""} {
+                set follow $term
+            } else {
+                lappend enables [$term getNet]
+            }
+        }
+        if {$follow eq ""} {
+            return {}
+        }
+        set net [$follow getNet]
+    }
+    return {}
+}
+
+# The cells of an input's path, from the port to its register, through
+# buffers, inverters and at most one gate, as {register gates}. Empty where
+# the path is longer or reaches no single register.
+proc input_path {net} {
+    set gates {}
+    set gated 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set loads [lmap term [$net getITerms] {
+            expr {[$term isInputSignal] && [[[$term getInst] getMaster] getType] ne "BLOCK" ? $term : [continue]}
+        }]
+        set registers [lmap term $loads {expr {[[[$term getInst] getMaster] isSequential] ? [$term getInst] : [continue]}}]
+        if {[llength $registers] == 1} {
+            return [list [lindex $registers 0] $gates]
+        }
+        if {[llength $loads] != 1} {
+            return {}
+        }
+        set inst [[lindex $loads 0] getInst]
+        set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+        if {[llength $outputs] != 1} {
+            return {}
+        }
+        if {[llength [signal_inputs $inst]] > 1} {
+            if {$gated} {
+                return {}
+            }
+            set gated 1
+        }
+        lappend gates $inst
+        set net [[lindex $outputs 0] getNet]
+    }
+    return {}
+}
+
+# The cells behind an enable, back to registers and ports, at most a few
+proc enable_cone {net limit} {
+    set cells {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set driver [net_driver $net]
+            if {$driver eq "" || [$driver getInst] in $cells} {
+                continue
+            }
+            set inst [$driver getInst]
+            lappend cells $inst
+            if {[llength $cells] > $limit} {
+                return {}
+            }
+            if {![[$inst getMaster] isSequential]} {
+                lappend next {*}[lmap term [signal_inputs $inst] {$term getNet}]
+            }
+        }
+        set nets $next
+    }
+    return $cells
+}
+
+# Stand the register of every listed port, with the buffers, inverters and
+# the gate between it and the pin, in the rows just inside its pin, as near
+# the pin as the rows allow, in every other row so that the tree's buffers
+# find room between. Left to the placer, the registers stood 20 to 67 um
+# from their pins (E30), and that one wire set a path of about 120 ps that
+# the placement and global route estimates read up to 26% slower than
+# extraction. An input register 26 um from its pin left the port's delay
+# cell driving that wire alone, and the estimates read the path up to 15%
+# off (E33). A gate's enable goes beside the gates that it feeds, with the
+# cells behind it back to its register and ports: on the partition this is
+# the core port enable, whose gate also takes core_rst_n, so its input path
+# stays short too. The cells stay put through both placements and are
+# legalized with the rest.
+set edge_cells {}
 if {[info exists edge_register_ports]} {
-    step "placing the output registers by their pins"
-    set pinned {}
+    step "placing the port registers by their pins"
+    set groups {}
+    set enable_users [dict create]
     foreach bterm [[block] getBTerms] {
         set name [$bterm getName]
         if {[$bterm getIoType] ne "OUTPUT" || ![llength [lmap pattern $edge_register_ports {
                 expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
             continue
         }
-        set register [register_before [$bterm getNet]]
-        if {$register eq ""} {
-            error "$name is driven by no register through buffers and inverters"
+        set path [output_path [$bterm getNet]]
+        if {![llength $path]} {
+            error "$name is driven by no register through buffers, inverters and one gate"
         }
-        lappend pinned [list [lindex [term_location $bterm] 0] $register $bterm]
+        lassign $path register gates enables
+        set pin_x [lindex [term_location $bterm] 0]
+        lappend groups [list $pin_x [concat $register [lreverse $gates]] $bterm]
+        foreach enable $enables {
+            dict lappend enable_users $enable $pin_x
+        }
     }
-    if {![llength $pinned]} {
-        error "no output matches $edge_register_ports"
+    foreach bterm [[block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || ![llength [lmap pattern $edge_register_ports {
+                expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+            continue
+        }
+        set path [input_path [$bterm getNet]]
+        if {![llength $path]} {
+            error "$name drives no register through buffers, inverters and one gate"
+        }
+        lassign $path register gates
+        lappend groups [list [lindex [term_location $bterm] 0] [concat $gates $register] $bterm]
+    }
+    if {![llength $groups]} {
+        error "no port matches $edge_register_ports"
+    }
+    dict for {enable users} $enable_users {
+        set cone [enable_cone $enable $edge_enable_cells]
+        if {![llength $cone]} {
+            error "the enable [$enable getName] has more than $edge_enable_cells cells behind it"
+        }
+        set pin_x [expr {round([tcl::mathop::+ {*}$users] / double([llength $users]))}]
+        lappend groups [list $pin_x [lreverse $cone] ""]
+        puts [format "  enable %s: %s beside %d gates at x %.1f um" [$enable getName] \
+            [join [lmap inst $cone {$inst getName}] ", "] [llength $users] [to_um $pin_x]]
     }
 
     # Rows below the inset, from the top down, every other one
@@ -388,9 +529,13 @@ if {[info exists edge_register_ports]} {
     set bottoms [lmap {bottom skipped} $bottoms {set bottom}]
     set cursor [dict create]
     set worst 0
-    foreach item [lsort -integer -index 0 $pinned] {
-        lassign $item pin_x register bterm
-        set width [[$register getMaster] getWidth]
+    set registers 0
+    foreach group [lsort -integer -index 0 $groups] {
+        lassign $group pin_x cells bterm
+        set width 0
+        foreach inst $cells {
+            incr width [[$inst getMaster] getWidth]
+        }
         set placed 0
         foreach bottom $bottoms {
             foreach row [[block] getRows] {
@@ -404,10 +549,13 @@ if {[info exists edge_register_ports]} {
                 if {$x < $free || $x + $width > [$box xMax]} {
                     continue
                 }
-                $register setOrient [$row getOrient]
-                $register setLocation $x $bottom
-                $register setPlacementStatus FIRM
-                dict set cursor $row [expr {$x + $width}]
+                foreach inst $cells {
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x $bottom
+                    $inst setPlacementStatus FIRM
+                    incr x [[$inst getMaster] getWidth]
+                }
+                dict set cursor $row $x
                 set placed 1
                 break
             }
@@ -416,13 +564,16 @@ if {[info exists edge_register_ports]} {
             }
         }
         if {!$placed} {
-            error "no row near its pin takes [$register getName]"
+            error "no row near its pin takes [join [lmap inst $cells {$inst getName}] {, }]"
         }
-        set worst [expr {max($worst, [distance [location $register] [term_location $bterm]])}]
-        lappend edge_registers $register
+        if {$bterm ne ""} {
+            set worst [expr {max($worst, [distance [location [lindex $cells 0]] [term_location $bterm]])}]
+            incr registers
+        }
+        lappend edge_cells {*}$cells
     }
-    puts [format "  %d registers of %s, each within %.1f um of its pin" [llength $edge_registers] \
-        [join $edge_register_ports ", "] [to_um $worst]]
+    puts [format "  %d registers of %s, each within %.1f um of its pin, %d cells in all" $registers \
+        [join $edge_register_ports ", "] [to_um $worst] [llength $edge_cells]]
 }
 
 # First placement, to order the chains by location
@@ -463,7 +614,10 @@ dict for {port chains} $chains_of_clock {
 
     # Set aside the flops by the scan pins of the chains through partitions
     # and those that link one partition chain to the next, and take the
-    # chains in the order of the partitions' first pins
+    # chains in the order of the partitions' first pins. A chain of the
+    # level's own flops starts on the flops nearest its scan input, never on
+    # a first synchronizer stage. E31's ring chain started on a first stage
+    # 130 um from its pin, and that scan input path kept 3.8 ps of hold at FF.
     set keyed {}
     foreach chain $chains {
         set in_bterm [[block] findBTerm "$scan_in_port\[$chain\]"]
@@ -473,6 +627,7 @@ dict for {port chains} $chains_of_clock {
         set tail($chain) {}
         set links($chain) {}
         if {![llength $segments($chain)]} {
+            set head($chain) [lreverse [take_nearest pool [term_location $in_bterm] $scan_end_flops]]
             lappend keyed [list $chain $chain]
             continue
         }
@@ -506,7 +661,7 @@ dict for {port chains} $chains_of_clock {
             set members [stitch_through_partitions $chain $segments($chain) $head($chain) $before $links($chain) \
                 $after $tail($chain) $in_net $out_port]
         } else {
-            set members [stitch_chain $chain $members $in_net $out_port]
+            set members [stitch_chain $chain [concat $head($chain) $members] $in_net $out_port]
         }
         puts $report [format "%d %s %d %s %s" $chain $port [llength $members] \
             [[lindex $members 0] getName] [[lindex $members end] getName]]
@@ -642,7 +797,7 @@ foreach port $reset_ports {
 step "timing-driven placement"
 estimate_parasitics -placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_initial_place
-foreach inst [concat $reset_synchronizers $edge_registers] {
+foreach inst [concat $reset_synchronizers $edge_cells] {
     $inst setPlacementStatus PLACED
 }
 

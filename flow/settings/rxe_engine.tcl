@@ -54,10 +54,18 @@ set memory_grid_halo 0.1
 
 # Placement
 set stop_on_open_constraints 1
-# The registers of these outputs are placed from this far inside their pins,
-# which leaves the top rows to the port buffers
-set edge_register_ports {rec_data*}
+# The registers of these ports, with the gate between each and its pin,
+# are placed from this far inside their pins, which leaves the top rows to
+# the port buffers. The scan outputs are left out, since their registers
+# are the chains' last flops, which stitching picks after placement, and
+# the ring inputs, which pass through logic before their registers.
+set edge_register_ports {
+    rec_valid rec_last rec_data* in_credit ring_out*
+    in_valid in_last in_error* in_data* rec_credit
+}
 set edge_register_inset 0.54
+# Cells that an enable of such a gate may have behind it
+set edge_enable_cells 4
 
 # Placeholder timing model
 # The partition's own share of each port path, in ps, from the variables of
