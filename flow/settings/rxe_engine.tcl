@@ -67,6 +67,12 @@ set edge_register_inset 0.54
 # Cells that an enable of such a gate may have behind it
 set edge_enable_cells 4
 
+# Clock tree
+# The tree builder's slew bound. At the common 80 ps, E31 read 60.008 ps at
+# one clock pin at TT, over sign-off's 60 ps, and 50 ps leaves that bar a
+# margin.
+set clock_max_slew 50
+
 # Placeholder timing model
 # The partition's own share of each port path, in ps, from the variables of
 # its constraints: the period less the delay outside. The first pattern that
