@@ -73,6 +73,12 @@ set edge_enable_cells 4
 # margin.
 set clock_max_slew 50
 
+# Hold repair on the extracted wires
+# The final stage repairs hold below this margin at both corners. E30 kept
+# +11.5 ps at FF in sign-off by chance of its layout, and E34 left +10.7 ps
+# in the flow on a shift path between two leaves of the tree.
+set routed_hold_margin 12
+
 # Placeholder timing model
 # The partition's own share of each port path, in ps, from the variables of
 # its constraints: the period less the delay outside. The first pattern that
