@@ -298,23 +298,23 @@ uses the kit's extraction rules and replaces all of these.
    * - M2
      - 29.71
      - 0.2067
-     - fit
+     - mean fit of E18 to E23
    * - M3
      - 31.29
-     - 0.1716
-     - fit
+     - 0.1770
+     - mean fit of E24, E29 and E31
    * - M4
      - 18.04
-     - 0.1678
-     - fit
+     - 0.1645
+     - mean fit of E24, E29 and E31
    * - M5
      - 18.99
      - 0.1522
-     - fit
+     - mean fit of E18 to E23
    * - M6
      - 11.88
-     - 0.1353
-     - fit of E28
+     - 0.1305
+     - mean fit of E29 and E31
    * - M7
      - 12.51
      - 0.1639
@@ -339,9 +339,14 @@ and 6.3 ohm for V8.
 Each layer's resistance is the rules' value at the LEF width. The
 capacitance of M2 to M6 is the correlation report's fit to extraction over
 every net of the routed partition, with a term of its own for the cuts of
-each via layer, so that each value is the wire's alone (record 9): the mean
-fit of E18 to E23, and for M6 the fit of E28, whose 0.544 um supply straps
-stand closer to the signal wires beside them. M1 and M7 keep the rules'
+each via layer, so that each value is the wire's alone (record 9). A value
+that lay beyond the fits of every routed layout was moved to their mean
+(record 20). M3 had read 1.1%, 2.5% and 5.5% below its fit on E24, E29 and
+E31, and M4 1.6 to 2.2% above, so both take the mean fit of those three. M6
+takes the mean fit of E29 and E31, the layouts with the 0.544 um supply
+straps, which stand closer to the signal wires beside them than E24's. M2
+and M5 keep the mean fit of E18 to E23, which lies within the fits of E24,
+E29 and E31. M1 and M7 keep the rules'
 value for a wire between the layers below and above with a neighbour one
 free track away on each side. Placement and the clock tree stage take the
 layout program's own estimate from the extraction rules (``tools/``), and

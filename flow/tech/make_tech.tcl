@@ -393,15 +393,16 @@ foreach kind {signal clock} {
 # Calibration to extraction
 # The correlation report fits extraction's capacitance of every net of the
 # routed partition against its wire on each layer and its cuts on each via
-# layer, so each value below is a layer's wire alone, in fF/um, the mean of
-# the fits of runs E18 to E23, which lie within 4.4% of it. The cuts of V1
-# to V3 fit to no capacitance of their own, so M2's value is that of its pin
-# access wire, which runs close to its neighbours. The estimate leaves out
-# the cuts of V4 and V5, 3 to 6% of the total, and the global routes' estimate
-# still comes within 1% of extraction's signal capacitance (E21 to E25).
-# M6 takes the fit of E27, whose 0.544 um supply straps stand closer to the
-# signal wires beside them than the 0.288 um straps of E18 to E23 (0.1244).
-set fitted_capacitance {M2 0.2067 M3 0.1716 M4 0.1678 M5 0.1522 M6 0.1353}
+# layer, so each value below is a layer's wire alone, in fF/um. The cuts of
+# V1 to V3 fit to no capacitance of their own, so M2's value is that of its
+# pin access wire, which runs close to its neighbours. The estimate leaves
+# out the cuts of V4 and V5, 3 to 6% of the total. M2 and M5 keep the mean
+# of the fits of runs E18 to E23, which lies inside the spread of E24, E29
+# and E31. M3 and M4 take the mean of those three fits, since the older
+# values lay beyond all three (M3 0.1716, 1.1 to 5.5% low). M6 takes the
+# mean of the fits of E29 and E31, the layouts with the 0.544 um supply
+# straps (the older value, 0.1353 from E27, lay 1.8 and 5.7% above them).
+set fitted_capacitance {M2 0.2067 M3 0.1770 M4 0.1645 M5 0.1522 M6 0.1305}
 dict for {name value} $fitted_capacitance {
     lassign [dict get $layer_rc $name signal] r c
     dict set layer_rc $name signal [list $r [expr {$value * 1e-15 / $capacitance_unit}]]
