@@ -751,6 +751,43 @@ with pins toward the decoder, which lies near the input pins. Every memory's
 pin edge faces the open core or a channel of at least 14 um, and macros sit
 flush with the core edge.
 
+A port that meets its register through at most one gate, buffers and
+inverters aside, has that register and the cells between placed in the rows
+just inside its pin before the first placement, and held there until
+legalization. Left to the placer, a ``rec_data`` register stood 20 to 67 um
+from its pin on E30, and the one wire between them set a path of 98 to 155
+ps, which the placement and global route estimates read up to 26% slower
+than extraction. An ``in_data`` register 26 um from its pin on E33 left the
+port's delay cell driving that wire alone, and the estimates read that path
+up to 15% off. At the pin such a path is set by its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - ports
+     - cells placed by the pin
+   * - ``rec_data``, ``rec_last``, ``ring_out``, ``ring_out_frame``
+     - the port register and its inverter
+   * - ``rec_valid``, ``in_credit``
+     - the port register, its inverter and the AND gate with the core port
+       enable
+   * - ``in_data``, ``in_last``, ``in_error``
+     - the port register
+   * - ``in_valid``, ``rec_credit``
+     - the AND gate with the core reset and the port register
+
+The core port enable feeds both AND gates. Its gate, which selects
+``core_rst_n`` in test mode and the second core reset synchronizer stage
+otherwise, stands between them with that stage and its NOR gate, so the
+enable's path to either pin stays short. The ``core_rst_n`` pin lies within
+a few um, so the reset input's path to the gate stays short as well. The
+scan outputs are not held this way, because their registers are the chains'
+last flops, which the stitching picks after placement, and the ring inputs
+pass through logic before their registers. Each partition chain starts on
+the flops nearest its scan input instead, and never on a first synchronizer
+stage.
+
 The memories are clocked about 60 ps before the flops that drive their
 inputs, in place of hold buffers on each of their 1,120 inputs a partition.
 With a driving flop clocked at 0 ps, a memory hold time *H* and 10 ps of hold
