@@ -247,12 +247,12 @@ CORRELATION_DOC := doc/correlation.rst
 .PHONY: correlation-doc
 correlation-doc:
 	@test -n "$(CORRELATION_RUN)" -a -n "$(CORRELATION_COMMIT)" -a -n "$(CORRELATION_SECOND_RUN)" \
-	    -a -n "$(CORRELATION_SECOND_REPORT)" -a -n "$(CORRELATION_SECOND_NOTE)" \
+	    -a -n "$(CORRELATION_SECOND_REPORT)" -a -n "$(CORRELATION_SECOND_NOTE)" -a -n "$(CORRELATION_FITTED)" \
 	    || { echo "correlation-doc: set CORRELATION_RUN, CORRELATION_COMMIT, CORRELATION_SECOND_RUN," \
-	        "CORRELATION_SECOND_REPORT and CORRELATION_SECOND_NOTE"; exit 1; }
+	        "CORRELATION_SECOND_REPORT, CORRELATION_SECOND_NOTE and CORRELATION_FITTED"; exit 1; }
 	python3 $(LAYOUT_CHECKS)/correlation_doc.py --report $(LAYOUT_CHECKS_DIR)/correlation.log --run $(CORRELATION_RUN) \
 	    --commit $(CORRELATION_COMMIT) --second-report $(CORRELATION_SECOND_REPORT) --second-run $(CORRELATION_SECOND_RUN) \
-	    --second-note "$(CORRELATION_SECOND_NOTE)" --rc $(RC_TCL) --out $(CORRELATION_DOC)
+	    --second-note "$(CORRELATION_SECOND_NOTE)" --fitted "$(CORRELATION_FITTED)" --rc $(RC_TCL) --out $(CORRELATION_DOC)
 
 # The same with every capacitance of the set-up halved, and without the
 # layout program's options, so that every stage estimates by the halved

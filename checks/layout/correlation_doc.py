@@ -107,7 +107,8 @@ def main():
     parser.add_argument("--second-report", required=True, help="correlation log of the second layout")
     parser.add_argument("--second-run", required=True)
     parser.add_argument("--second-note", required=True, help="what the second layout differs in")
-    parser.add_argument("--rc", required=True, help="the set-up's rc.tcl of both runs")
+    parser.add_argument("--fitted", required=True, help="the runs whose fits gave the set-up's layer values")
+    parser.add_argument("--rc", required=True, help="the set-up's rc.tcl")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -153,11 +154,14 @@ def main():
         f"Extraction keeps no place for its nodes, so each layer's capacitance comes out of a least squares fit "
         f"of every net's extracted total against its routed wire on each layer and its cuts on each via layer, "
         f"over {int(nets):,} nets of run {args.run} (R2 {r2_capacitance}). Each set-up value must lie within 5% "
-        f"of its layer's fit."))
+        f"of its layer's fit. The set-up's values come from the fits of runs {args.fitted} (technology set-up, "
+        f"section Wire RC), so {args.run}, a layout that they were not fitted on, holds them to extraction. "
+        f"The columns of {args.second_run} hold the same values to that layout's fit."))
     rows = []
     for layer in ("M2", "M3", "M4", "M5", "M6"):
         length, estimate, fit, error, difference = main_report["layers"][layer][:5]
-        other_fit, _, other_difference = second["layers"][layer][2:5]
+        other_fit = second["layers"][layer][2]
+        other_difference = (float(estimate) / float(other_fit) - 1) * 100
         rows.append([layer, f"{int(length):,}", estimate, f"{fit} +- {error}", signed(difference),
                      other_fit, signed(other_difference)])
     text.append(table(["layer", "wire (um)", "set-up (fF/um)", f"fit {args.run}", "off",
@@ -187,9 +191,9 @@ def main():
     text.append(paragraph(
         "The 1,000 worst setup paths of the routed partition, one to an endpoint, are timed again on the routed "
         "netlist with each stage's estimate, so that only the wires differ. Each data delay must lie within 10% "
-        "of its extracted delay. The paths between the ports and their registers differ most, because the wire "
-        "between a port register and its buffer at the edge runs 15 to 65 um (run E18), and its layers and neighbours "
-        "are known only once it is routed."))
+        "of its extracted delay. The paths between the ports and their registers differed most while a register "
+        "stood 15 to 65 um from its pin (run E18), since the layers and neighbours of that one wire are known only "
+        "once it is routed. The registers now stand by their pins (specification, section Floorplan)."))
     rows = []
     for stage in ("placed", "cts", "groute"):
         count, low, high, mean, beyond, _, start, end = main_report["paths"][stage]
