@@ -41,9 +41,12 @@ set partition_driver_gap 1.0
 set partition_clock_aim -8
 
 # The ring clock's partition pins stay on the register tree, each delayed
-# by buffers of about 25 ps while it is more than the tolerance early.
+# by buffers while it is more than the tolerance early. One buffer adds 31
+# to 46 ps at the pin (T30, T31), so the tolerance is about half of that:
+# at 12 ps, T31 delayed a pin 13.0 ps early, and its registers landed 30.7
+# ps late in flat timing, over the 30 ps limit.
 set partition_delay_cell BUFx4_ASAP7_75t_L
-set partition_delay_tolerance 12
+set partition_delay_tolerance 20
 set partition_delay_max_cells 4
 
 # Balance after routing
