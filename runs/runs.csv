@@ -95,3 +95,8 @@ E32,2026-12-21,1316c76,rxe_engine,192,GDS and views from a clean checkout by mak
 T30,2026-12-21,1316c76,rxe_top,192,GDS on E32 from a clean checkout by make signoff (the DEF of T27 byte for byte),187.2,0.0,13.3,0,0,26259,6859.1,19-release-1.1.rst
 W16,2026-12-21,1316c76,rxe_engine,192,release sign-off of E32 (SIGNOFF PASS with the release bars; 29 checks),109.0,,11.5,,,41694,8183.6,19-release-1.1.rst
 W17,2026-12-21,1316c76,rxe_top,192,release sign-off of T30 (SIGNOFF PASS with the release bars; 30 checks; drop 0.39% and 0.41%; own checks pass but correlation),188.1,,12.7,,,26259,6862.3,19-release-1.1.rst
+E33,2026-12-21,working tree,rxe_engine,192,GDS with the output registers and their gates by their pins and the new M3 M4 M6 values (correlation fails on in_data[9] at -15.4% and in_data[28] at +12.1%),78.3,0.0,10.4,0,0,41694,8131.3,20-correlation-fifth.rst
+E34,2026-12-21,working tree,rxe_engine,192,GDS with the input registers by their pins too (correlation passes; hold +10.7 ps at FF),50.2,0.0,10.7,0,0,41694,8213.6,20-correlation-fifth.rst
+E35,2026-12-21,cd84be7,rxe_engine,192,GDS of E34 with hold repaired below 12 ps on the extracted wires (correlation passes with paths -2.8% to +6.0%; sign-off timing passes with +64.6 and +16.3 ps and a TT clock slew of 36.2 ps),50.2,0.0,16.8,0,0,41694,8238.5,20-correlation-fifth.rst
+T31,2026-12-21,cd84be7,rxe_top,192,GDS on E35 (ring registers of u_engine3 and u_engine7 +30.7 and +30.8 ps from the top's; clock skew check fails),195.1,0.0,13.8,0,0,26259,6871.5,20-correlation-fifth.rst
+T32,2026-12-21,34f1023,rxe_top,192,GDS on E35 with the ring pin delay tolerance at 20 ps (partitions within 18.1 ps; flat timing and clock skew pass),193.9,0.0,13.9,0,0,26259,6878.6,20-correlation-fifth.rst
