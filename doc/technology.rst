@@ -354,11 +354,10 @@ the single placement values above, the layers and cuts of E7 with the
 capacitance scaled by 1.092, stand only for a flow without it. Clock wires,
 whose rule doubles the spacing, take two free tracks.
 
-On E32, the release layout (that of E30), every layer of M2 to M6 lies within 5% of
-extraction, and every stage's margin within 3% of the period; six of the
-1,000 worst paths, all from a port register to its pin, read more than 10%
-slower with the placement estimate than extracted (Wire estimates against
-extraction, section Result; row ``correlation`` of the pending list).
+On E35, a layout that none of the values was fitted on, every layer of M2
+to M6 lies within 3.7% of its fit, every stage's margin within 3% of the
+period, and the 1,000 worst paths within -2.8% to +6.0% of their extracted
+delay (Wire estimates against extraction, section Result).
 
 To recalibrate, run ``make check-correlation`` on a routed partition, then
 change ``fitted_capacitance``, ``placement_capacitance_scale``, the

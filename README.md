@@ -83,9 +83,15 @@ scan shift at both levels, four-state reset, ring reset from every start
 value and at power-up, floorplan and scan targets), each seen to fail on a
 bad input; CI.
 
-Open: six of the correlation report's 1,000 worst paths beyond 10% on the
-release layout (worst +12.7% with the placement estimate), after four
-attempts (records 6, 9, 13 and 16).
+The correlation report, which failed on the release layout with six of its
+1,000 worst paths beyond 10% (worst +12.7% with the placement estimate),
+passes on E35 (record 20). There every port register and the gate after it
+stand by their pins, the set-up's M3, M4 and M6 capacitances are the mean
+of their fits on earlier layouts, and the 1,000 worst paths lie within
+-2.8% to +6.0% of extraction. Sign-off timing of E35 passes (+64.6 ps of
+setup and +16.3 ps of hold), and the top laid on it (T32) meets setup and
+hold in its final stage. Neither level has had a whole sign-off run on
+these layouts yet.
 
 The block relies on the chip's reset order at power-up. `core_rst_n` must
 stay low until `ring_rst_n` has been low for at least four `ring_clk` edges
@@ -119,18 +125,18 @@ change or a test answers them.
   cycles, which the throughput conditions allow.
 - Streams made only of one-byte literals or copies of one to three bytes
   decode at about one byte a cycle, below the rate that keeps the scan busy.
-- The correlation report misses the 10% bound on six of the 1,000 worst
-  paths of E30 (worst +12.7% with the placement estimate, +26.0% with the
-  global routes), every one from a `rec_data` port register through one long
-  wire to its pin and estimated slower than extracted. E31 placed those
-  registers by their pins and took every `rec_data` path within 2.1%, but
-  missed on M3 (-5.5%), M6 (+5.7%) and two other one-wire paths and lost
-  hold margin, so it was not kept (record 16, pending row `correlation`).
-- The ring clock's partition pins stay on the register tree, balanced at the
-  tree stage with 25 ps buffers against the placement estimate. They land
-  within 17.9 ps of the top's ring registers on T27 and 23.8 ps on T29
-  (limit 30 ps); only the core clock has the matched tree and the balance
-  after routing.
+- On E35 the partition's setup after routing is +50.2 ps in the flow and
+  +64.6 ps in sign-off timing, against +108.7 and +109.0 ps on the release
+  layout, on decoder paths that the port placement did not touch. The
+  top's register hold cells doubled (1,199 on T32 against 560 on T30),
+  likely on the paths from the partitions' output registers, which now
+  stand at the pins; where they stand was not measured (record 20).
+- The ring clock's partition pins stay on the register tree, delayed at the
+  tree stage by buffers of 31 to 46 ps against the placement estimate. They
+  land within 17.9 ps of the top's ring registers on T27, 23.8 ps on T29
+  and 18.1 ps on T32 (limit 30 ps), but 30.8 ps on T31, whose pins were
+  all delayed with the former 12 ps tolerance; only the core clock has the
+  matched tree and the balance after routing.
 - The register tree of `core_clk` waits behind nine `BUFx24` buffers at its
   root, about 250 ps at SS, so that the top's registers meet the partitions'
   long path. They stand together by the clock's root buffer, where the top's
