@@ -220,6 +220,25 @@ on T32, against 560). The partitions' output registers now stand at their
 pins, so their paths to the top's registers are likely shorter and in need
 of hold delay; where the new cells stand was not measured.
 
+The project's own checks on E35 and T32:
+
+.. code-block:: text
+
+   flat_timing: PASS, flat worst setup 50.2 ps and hold 13.9 ps; the views were up to 1222.1 ps optimistic at a pin, 33.9 ps near failing
+   clock_skew: PASS, every partition's registers within 18.1 ps of the top's (worst u_engine7 ring at FF)
+   utilization: PASS, rxe_engine from 50.51% placed to 51.46% routed, rxe_top from 87.14% placed to 87.23% routed
+   slvt_share: PASS, SLVT cells rxe_engine 1.23%, rxe_top 0.24%, at most 32% each
+   channels: PASS, 6 channels of 11.45 to 11.45 um, at most 12.0, with no cell or row
+   clock_cells: PASS, rxe_engine 889 tree cells, rxe_top 882 tree cells, every one an LVT buffer or inverter, and no SLVT flop
+   memory_clock: PASS, 9 memories lead their flops by 56.6 to 70.0 ps at SS, hold slack at their inputs 27.4 ps or more
+   m7_bands: PASS, 27557 top M7 shapes, none in the 26 bands
+   scan_shift: PASS, 5 chains
+   scan_shift: PASS, 9 chains (the top through the partitions)
+
+The floorplan check passes at both levels. The partition's tree has 889
+cells against 557 on E32, the cost of the lower slew bound, and the top's
+882 against 1,247 on T30, a change that was not looked into.
+
 Misses and what was not run
 ---------------------------
 
@@ -245,11 +264,10 @@ Misses and what was not run
 - M3's fit moved again: 0.1767 fF/um on E33 and 0.1707 on E35. Over E24,
   E29, E31, E33 and E35 it spans 0.1706 to 0.1815, and the new value,
   0.1770, lies inside that spread.
-- Of the project's own checks, the correlation report, the floorplan check
-  (both levels pass), flat timing and clock skew ran. The scan shift
-  benches, whose chains changed order, the hand-off views, the
-  utilization, SLVT, channel, M7 band, clock cell, memory clock and drop
-  checks, equivalence and the bad-input runs of the checks were not run.
+- Of the project's own checks, the hand-off views, the drop sum (which
+  reads a whole sign-off run's reports), the four-state reset and ring
+  reset benches, equivalence and the bad-input runs of the checks were not
+  run.
 - One comment of the placement script was reworded after E35. The placement
   stage ran again on the reworded script and wrote both levels' placed
   databases byte for byte as before.
