@@ -6,14 +6,16 @@ same synthesis, byte for byte) with the port registers and the gates after
 them placed by their pins, new layer capacitances in the technology set-up,
 a lower slew bound for the partition's clock tree and, on E35, hold repair
 on the extracted wires. T31 and T32 are the top laid out on E35. On E35 the
-correlation report passes for the first time since E24, and sign-off
-timing of the partition passes with its clock checks. T32 meets setup and hold in its final stage, and the top's flat timing and clock skew checks pass on it, so the change is kept.
+correlation report passes for the first time since E24, and sign-off timing
+of the partition passes with its clock checks. T32 meets setup and hold in
+its final stage, and the top's flat timing and clock skew checks pass on it,
+so the change is kept.
 
 Cause
 -----
 
 E31 placed the ``rec_data`` registers by their pins and took those paths
-within 2.1%, but it missed on five other items, each a cause of its own:
+within 2.1%, but it missed on six other items, which have four causes:
 
 - ``rec_last``, ``rec_valid`` and ``in_credit`` leave their registers through
   an inverter and, for the last two, an AND gate with the core port enable.
@@ -86,15 +88,15 @@ Results
 
    E30  correlation: placed estimate of 1000 worst paths: -4.1% to +12.7%, mean +1.2%, 6 beyond 10%, worst rec_data_port[42]$_DFF_P_/QN to rec_data[42]
    E30  correlation: groute estimate of 1000 worst paths: -4.8% to +26.0%, mean +2.2%, 5 beyond 10%, worst rec_data_port[11]$_DFF_P_/QN to rec_data[11]
-   E31  correlation: FAIL, 5 misses: M3 capacitance estimated -5.5% off extraction; M6 capacitance estimated +5.7% off extraction; 1 of 1000 paths at placed beyond 10% ...
+   E31  correlation: FAIL, 5 misses: M3 capacitance estimated -5.5% off extraction; M6 capacitance estimated +5.7% off extraction; 1 of 1000 paths at placed beyond 10% of their extracted delay; 1 of 1000 paths at cts beyond 10% of their extracted delay; 1 of 1000 paths at groute beyond 10% of their extracted delay
    E33  correlation: placed estimate of 1000 worst paths: -11.7% to +12.1%, mean +1.3%, 2 beyond 10%, worst in_data[28] to in_data_port[28]$_DFF_P_/D
    E33  correlation: groute estimate of 1000 worst paths: -15.4% to +11.8%, mean +1.5%, 2 beyond 10%, worst in_data[9] to in_data_port[9]$_DFF_P_/D
    E35  correlation: placed estimate of 1000 worst paths: -2.8% to +6.0%, mean +0.5%, 0 beyond 10%, worst u_scanner.u_automaton.state[1]$_DFFE_PP_/QN to u_scanner.u_automaton.state[75]$_DFFE_PP_/D
    E35  correlation: groute estimate of 1000 worst paths: -2.5% to +3.0%, mean +0.8%, 0 beyond 10%, worst u_scanner.u_automaton.state[108]$_DFFE_PP_/QN to u_scanner.u_automaton.state[50]$_DFFE_PP_/D
    E35  correlation: PASS, capacitance within 5% on M2 to M6, delays within 10%, every stage within 37.5 ps of extraction
 
-E34 is E35 before its final hold repair, and its report passes with the same
-figures but for the global routes' range (-2.5% to +3.4%).
+E34 is E35 before its final hold repair, and its report passes with nearly
+the same figures (global routes -2.5% to +3.4%, M3 +3.8%).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +177,7 @@ with its own ``--out`` folder:
    PASS  clocks       16 of 16 items passed, 1706 s
    PASS  sdc          21 of 21 items passed, 1707 s
    figures: period_ns=1.25 setup_slack_ns=0.06462 hold_slack_ns=0.016307 timed_endpoints=64406 exceptions=10 excepted_endpoints=6010 max_delays_ns=12.4
-   SIGNOFF PARTIAL rxe_engine (not signed off): 8 passed; not run: lock, design, bench, ...
+   SIGNOFF PARTIAL rxe_engine (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 
 The worst clock slew at TT is 36.229 ps, at
 ``u_scanner.u_snapshot.saved_value[414]$_DFF_P_/CLK``, and the core port
