@@ -101,3 +101,8 @@ T43,2026-12-21,4d149b8,rxe_top,192,GDS on E32 with the register trees on a chain
 T44,2026-12-21,4d149b8,rxe_top,192,GDS on E32 as T43 with T25's 5.0 um M9 pairs in a scratch copy (partitions within 8.5 ps core and 8.5 ps ring),186.6,0.0,13.4,0,0,26259,6933.3,20-ring-tree.rst
 T45,2026-12-21,4d149b8,rxe_top,192,GDS on E32 as T43 with a balance window of 5 ps (not kept: partitions within 6.4 ps core and 3.6 ps ring),188.4,0.0,14.3,0,0,26259,6872.7,20-ring-tree.rst
 T46,2026-12-21,4d149b8,rxe_top,192,GDS on E32 as T44 with a balance window of 5 ps (not kept: partitions within 7.2 ps core and 7.0 ps ring),186.5,0.0,13.4,0,0,26259,6933.4,20-ring-tree.rst
+E33,2026-12-21,working tree,rxe_engine,192,GDS with the output registers and their gates by their pins and the new M3 M4 M6 values (correlation fails on in_data[9] at -15.4% and in_data[28] at +12.1%),78.3,0.0,10.4,0,0,41694,8131.3,21-correlation-fifth.rst
+E34,2026-12-21,working tree,rxe_engine,192,GDS with the input registers by their pins too (correlation passes; hold +10.7 ps at FF),50.2,0.0,10.7,0,0,41694,8213.6,21-correlation-fifth.rst
+E35,2026-12-21,cd84be7,rxe_engine,192,GDS of E34 with hold repaired below 12 ps on the extracted wires (correlation passes with paths -2.8% to +6.0%; sign-off timing passes with +64.6 and +16.3 ps and a TT clock slew of 36.2 ps),50.2,0.0,16.8,0,0,41694,8238.5,21-correlation-fifth.rst
+T31,2026-12-21,cd84be7,rxe_top,192,GDS on E35 (ring registers of u_engine3 and u_engine7 +30.7 and +30.8 ps from the top's; clock skew check fails),195.1,0.0,13.8,0,0,26259,6871.5,21-correlation-fifth.rst
+T32,2026-12-21,34f1023,rxe_top,192,GDS on E35 with the ring pin delay tolerance at 20 ps (partitions within 18.1 ps; flat timing and clock skew pass),193.9,0.0,13.9,0,0,26259,6878.6,21-correlation-fifth.rst

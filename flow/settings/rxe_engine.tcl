@@ -54,6 +54,30 @@ set memory_grid_halo 0.1
 
 # Placement
 set stop_on_open_constraints 1
+# The registers of these ports, with the gate between each and its pin,
+# are placed from this far inside their pins, which leaves the top rows to
+# the port buffers. The scan outputs are left out, since their registers
+# are the chains' last flops, which stitching picks after placement, and
+# the ring inputs, which pass through logic before their registers.
+set edge_register_ports {
+    rec_valid rec_last rec_data* in_credit ring_out*
+    in_valid in_last in_error* in_data* rec_credit
+}
+set edge_register_inset 0.54
+# Cells that an enable of such a gate may have behind it
+set edge_enable_cells 4
+
+# Clock tree
+# The tree builder's slew bound. At the common 80 ps, E31 read 60.008 ps at
+# one clock pin at TT, over sign-off's 60 ps, and 50 ps leaves that bar a
+# margin.
+set clock_max_slew 50
+
+# Hold repair on the extracted wires
+# The final stage repairs hold below this margin at both corners. E30 kept
+# +11.5 ps at FF in sign-off by chance of its layout, and E34 left +10.7 ps
+# in the flow on a shift path between two leaves of the tree.
+set routed_hold_margin 12
 
 # Placeholder timing model
 # The partition's own share of each port path, in ps, from the variables of
