@@ -76,8 +76,11 @@ one ``BUFx4`` whenever it was more than 12 ps early. One buffer adds 31 to
 46 ps (T30, T31). On T31, laid out on E35, all eight pins were 13.0 to 23.3
 ps early and each took a buffer, and the ring registers of ``u_engine3`` and
 ``u_engine7`` landed 30.7 and 30.8 ps after the top's in flat timing, over
-the 30 ps limit of ``make check-clock-skew``. The tolerance is now 20 ps,
-about half a buffer, and T32 delays no pin.
+the 30 ps limit of ``make check-clock-skew``. The tolerance was raised to
+20 ps, about half a buffer, and T32 delays no pin. That step was not kept
+on main: the partitions' ring clock pins left the register tree for a
+matched tree with the balance after routing (record 20), which has no
+delay step, so the release lays its top on E35's partition without it.
 
 Results
 -------
