@@ -29,6 +29,12 @@ rxe_top_DIR ?= $(BUILD)/rxe_top
 # shift or flow (functional clocks, scan_en and test_mode free)
 MODES := func shift flow
 
+# A release compares its figures with the committed record, and the sign-off
+# command refuses to renew the record in the same run, so stop before layout
+ifneq ($(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),)
+$(error SIGNOFF_RELEASE and SIGNOFF_RECORD can't be set together: renew runs/signoff.csv in a run of its own, commit it, then run the release)
+endif
+
 .PHONY: all tech synth synth-engine synth-top equivalence-engine help ci signoff
 all: synth
 

@@ -205,7 +205,7 @@ and the steps they run.
 | `make ci` | the integration checks that CI runs (`.ci/run` calls it) |
 | `make layout` | both levels to GDS, the partition and its views first |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (below) |
-| `make signoff` | both levels to GDS, then sign-off of each level and the project's own checks; `SIGNOFF_RELEASE=1` applies the release bars, and `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, which a release compares with |
+| `make signoff` | both levels to GDS, then sign-off of each level and the project's own checks; `SIGNOFF_RELEASE=1` applies the release bars and compares the figures with `runs/signoff.csv`; `SIGNOFF_RECORD=1` renews that file, in a run without the release bars, since the sign-off command refuses both at once |
 | `make power-sources` | the top's bump feeds and the partition's feeds at the top's M7 crossings into the sign-off configurations |
 | `make check-own` | the project's layout checks on the routed levels (`checks/layout/README.rst`) |
 | `make synth-engine`, `make synth-top` | synthesis of each level into `build/` |
