@@ -327,6 +327,10 @@ finding below was shown by the project's skew check on T26.
        driver beside each pin and the same five cells and wire on every
        path. The register tree waits behind buffers at its root, and a
        balance stage after routing sizes the tree's cells at both corners.
+       The partitions' ring clock pins, which had stayed on the register
+       tree and reached 23.8 ps on T29, get the same tree, and each register
+       tree hangs on a chain back along the partitions' feed (record 20).
      - the skew check on T27 and on T29, which keeps T25's M9 grid, and in
-       the release run on T30
-     - closed, T27, T29 and T30
+       the release run on T30; for both clocks on T43, on T44 with T25's M9
+       grid, and in the release run of release 1.2
+     - closed, T27, T29 and T30; both clocks T43, T44 and T47

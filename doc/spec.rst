@@ -535,6 +535,13 @@ registers within 8.5 ps at FF, where T29 had read 6.6 ps. The balance stops
 once every partition is inside its 10 ps window by the views, and on T44
 the core's two resized nodes left 7.8 ps there against a foretold 5.5 ps.
 
+The release layout of release 1.2 (T48, the top of T47 on the partition of
+E35, whose port registers stand by their pins) took two rounds of the
+balance, the first on the core tree and the second on the ring tree. Its
+skew check reads the core registers at -5.7 to -2.3 ps at SS and +5.2 to
++8.2 ps at FF, and the ring registers at -3.3 to +3.5 ps and -3.5 to
++6.5 ps.
+
 Engine partition
 ----------------
 
@@ -1036,8 +1043,8 @@ holds each level's cell count to 1.5 times its plan size. The same limits set
 a goal on the die area: at most 32,000 um2 for the partition and 299,000 um2
 for the top, the outlines that a starting utilization of 50% gives.
 
-The layouts of release 1.1 (runs E32 and T30 at commit 1316c76, from a
-clean checkout by the release run, with the DEFs of E30 and T27) measured
+The layouts of release 1.2 (runs E37 and T48 at commit c0301e1, from a
+clean checkout by the release run, with the DEFs of E35 and T47) measured
 the following.
 Utilization counts standard-cell and memory area over core area, and at the
 top the partitions count as blocks. Timing and power rest on the memories'
@@ -1063,17 +1070,17 @@ typical-only models and are estimates.
      -
      - 11.448 um
    * - utilization, placed and routed
-     - 50.50% and 51.28%
-     - 87.14% and 87.23%
+     - 50.51% and 51.46%
+     - 87.14% and 87.24%
    * - standard-cell area after routing
-     - 8,180.8 um2
-     - 6,859.1 um2
+     - 8,238.5 um2
+     - 6,896.6 um2
    * - setup and hold slack after routing, SS / FF
-     - +108.7 ps / +11.8 ps
-     - +187.2 ps / +13.3 ps
+     - +50.2 ps / +16.8 ps
+     - +189.5 ps / +13.9 ps
    * - partitions' mean register clock from the top's, core / ring
      -
-     - within 6.9 ps / 17.9 ps
+     - within 8.2 ps / 6.5 ps
 
 The eight partitions take 252,913 um2, 84.9% of the block, so the block's
 area follows from the partition's outline at the 50% starting utilization,
@@ -1081,7 +1088,7 @@ and the spine, which holds the top's logic between the two rows, adds the
 rest.
 
 .. image:: images/rxe_engine_routed.png
-   :alt: The routed partition of run E29 (the layout of E30 and E32), memories along its edges
+   :alt: The routed partition of release 1.2 (run E37, the layout of E35), memories along its edges and the port registers in the top rows
 
 The partition's outline follows from its synthesized area at the 50%
 starting utilization, with its height on the 4.32 um grid that puts the

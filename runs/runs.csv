@@ -106,3 +106,6 @@ E34,2026-12-21,working tree,rxe_engine,192,GDS with the input registers by their
 E35,2026-12-21,cd84be7,rxe_engine,192,GDS of E34 with hold repaired below 12 ps on the extracted wires (correlation passes with paths -2.8% to +6.0%; sign-off timing passes with +64.6 and +16.3 ps and a TT clock slew of 36.2 ps),50.2,0.0,16.8,0,0,41694,8238.5,21-correlation-fifth.rst
 T31,2026-12-21,cd84be7,rxe_top,192,GDS on E35 (ring registers of u_engine3 and u_engine7 +30.7 and +30.8 ps from the top's; clock skew check fails),195.1,0.0,13.8,0,0,26259,6871.5,21-correlation-fifth.rst
 T32,2026-12-21,34f1023,rxe_top,192,GDS on E35 with the ring pin delay tolerance at 20 ps (partitions within 18.1 ps; flat timing and clock skew pass),193.9,0.0,13.9,0,0,26259,6878.6,21-correlation-fifth.rst
+E36,2026-12-21,d2249dd,rxe_engine,192,GDS from a clean checkout of main with the ring tree and the port registers by their pins (the DEF of E35 byte for byte; own checks pass but the drop sum that needs sign-off reports),50.2,0.0,16.8,0,0,41694,8238.5,22-release-1.2.rst
+T47,2026-12-21,d2249dd,rxe_top,192,GDS on E36 with both partition clocks on matched trees (partitions within 8.2 ps; flat timing +50.2 and +13.9 ps; hand-off timed in 22 sessions),189.5,0.0,13.9,0,0,26259,6896.6,22-release-1.2.rst
+W18,2026-12-21,d2249dd,rxe_engine,192,sign-off record of E36 (--record --only bench size placement routing power slack exceptions; 7 checks pass),64.6,,16.3,,,41694,8241.4,22-release-1.2.rst

@@ -10,7 +10,7 @@ positions, sixteen programmable links and four counting units for bounded
 repetitions. The block is built on ASAP7 at 800 MHz: a top level,
 `rxe_top`, and eight copies of one hardened partition, `rxe_engine`.
 
-![The top level of release 1.1 after routing (run T27, whose DEF the release layout T30 repeats, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
+![The top level of release 1.2 after routing (run T48, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
 
 Release 1.1 is commit 1316c76. `make signoff` with `SIGNOFF_RELEASE=1` on a
 clean checkout of that commit built both levels (E32 and T30, the layouts of
