@@ -3,18 +3,16 @@ Integration notes
 
 Durance-RXE is delivered as one hard block, ``rxe_top``, with its eight
 engine partitions inside. The block is 771.336 x 386.100 um (297,813 um2,
-release 1.1 at commit 1316c76, layout T30). You place it whole, feed its two
+release 1.2 at commit c0301e1, layout T48). You place it whole, feed its two
 clocks and two resets, connect the two streams and the register ring, keep
 your wires to the M7 bands that it leaves free, and feed its power grid from
 bumps above it.
 
-In the release run of release 1.1 both levels, the partition (W16) and the
-top (W17), ended SIGNOFF PASS with the release bars, but the project's own
-correlation report failed in the same run, so the block is not signed off at
-release 1.1 (README, section Status). Release 1.0
-(commit d470106) had failed the top's DRC on the M9 width rule. The README's
-table gives the verdicts and figures, and ``signoff/pending`` each open item
-with its cause.
+Release 1.2's partition run W19 ended SIGNOFF PASS with the release bars, and the top's run W20 was still running its routing and DRC checks when these notes were written (README, section Status). Release 1.1 (commit 1316c76) had
+passed the sign-off command at both levels but failed the project's
+correlation report, and release 1.0 (commit d470106) the top's DRC on the
+M9 width rule. The README's table gives the verdicts and figures, and
+``signoff/pending`` each open item with its cause.
 
 Views
 -----
@@ -73,7 +71,7 @@ partitions and the clock gates, in a session of each mode and corner on the
 final database with the port drivers of the constraints. The head of each
 file quotes them.
 
-.. list-table:: Mean register clock arrival, early and late, in ps, on E32 and T30
+.. list-table:: Mean register clock arrival, early and late, in ps, on E37 and T48
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -82,25 +80,26 @@ file quotes them.
      - TT
      - FF
    * - ``rxe_engine`` ``core``
-     - 226.9, 269.2
-     - 170.1, 200.2
-     - 138.7, 162.3
+     - 236.5, 279.0
+     - 178.7, 209.4
+     - 146.7, 171.1
    * - ``rxe_engine`` ``ring``
-     - 121.6, 140.5
-     - 94.1, 108.6
-     - 78.9, 91.0
+     - 145.8, 166.6
+     - 111.5, 127.6
+     - 92.0, 105.3
    * - ``rxe_top`` ``core``
-     - 518.7, 596.4
-     - 394.2, 452.0
-     - 323.9, 370.7
+     - 516.2, 595.6
+     - 393.6, 453.1
+     - 324.8, 373.2
    * - ``rxe_top`` ``ring``
-     - 373.4, 426.9
-     - 291.5, 332.8
-     - 244.1, 278.3
+     - 480.3, 544.1
+     - 370.6, 419.9
+     - 308.3, 349.4
 
-Both modes gave the same means on E32 and T30. A file of another corner shifts every port path by
-the difference of the means, up to 226 ps at the top's core clock between
-SS and FF, so always pair a file with its own corner.
+Both modes gave the same means on E37 and T48. A file of another corner
+shifts every port path by the difference of the means, up to 222 ps at the
+top's core clock between SS and FF, so always pair a file with its own
+corner.
 
 Timing on the hand-off files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,8 +108,8 @@ Timing on the hand-off files
 and FF and in shift mode at SS and FF, and fails on a negative setup or hold
 slack or an unconstrained endpoint. The first stages of the reset
 synchronizers, which only a reset pin reaches, count as constrained by the
-``set_max_delay`` from that pin. On the release layouts E32 and T30, at
-commit 3d51da5, every session passed with these worst slacks, in ps.
+``set_max_delay`` from that pin. On the release layouts E37 and T48 every
+session passed with these worst slacks, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -125,90 +124,90 @@ commit 3d51da5, every session passed with these worst slacks, in ps.
      - output hold
    * - ``rxe_engine``, func
      - SS
-     - +108.7
-     - +37.3
-     - +48.7
-     - +140.0
-     - +127.4
+     - +50.2
+     - +44.6
+     - +69.3
+     - +89.4
+     - +93.0
    * - ``rxe_engine``, func
      - TT
-     - +122.4
-     - +22.8
-     - +33.7
-     - +249.4
-     - +78.7
+     - +125.3
+     - +28.6
+     - +42.6
+     - +198.2
+     - +60.7
    * - ``rxe_engine``, func
      - FF
-     - +129.5
-     - +11.8
-     - +25.7
-     - +309.7
-     - +50.0
+     - +132.3
+     - +16.8
+     - +28.0
+     - +260.7
+     - +41.7
    * - ``rxe_engine``, shift
      - SS
-     - +3640.0
-     - +37.3
-     - +48.7
-     - +3640.0
-     - +127.4
+     - +3673.5
+     - +44.6
+     - +69.3
+     - +3706.2
+     - +93.0
    * - ``rxe_engine``, shift
      - FF
-     - +3809.7
-     - +11.8
-     - +25.7
-     - +3809.7
-     - +50.0
+     - +3832.4
+     - +16.8
+     - +28.0
+     - +3836.3
+     - +41.7
    * - ``rxe_top``, func
      - SS
-     - +188.3
-     - +33.7
-     - +33.7
-     - +194.6
-     - +130.3
+     - +191.3
+     - +22.5
+     - +22.5
+     - +209.3
+     - +109.7
    * - ``rxe_top``, func
      - TT
-     - +303.7
-     - +26.5
-     - +26.5
-     - +322.1
-     - +77.9
+     - +303.0
+     - +21.9
+     - +21.9
+     - +326.6
+     - +66.9
    * - ``rxe_top``, func
      - FF
-     - +362.9
-     - +13.3
-     - +15.3
-     - +386.9
-     - +47.6
+     - +363.2
+     - +13.9
+     - +14.3
+     - +388.9
+     - +41.7
    * - ``rxe_top``, shift
      - SS
-     - +2929.8
-     - +33.7
-     - +33.7
-     - +4399.4
-     - +130.3
+     - +2685.4
+     - +22.5
+     - +22.5
+     - +4506.0
+     - +109.7
    * - ``rxe_top``, shift
      - FF
-     - +4453.6
-     - +13.3
-     - +15.3
-     - +4805.0
-     - +47.6
+     - +4347.8
+     - +13.9
+     - +14.3
+     - +4846.5
+     - +41.7
 
-The worst setup path of each level in func mode starts at a port, as in
-sign-off: at the partition the bound from ``core_rst_n`` to its first
-synchronizer stage, at the top ``s_axis_tdest[1]`` into the input room
-counters. The worst hold path at FF lies inside each level.
+The partition's worst setup path in func mode lies inside it, in the
+decoder, and its worst input path keeps +112.0 ps. The top's worst setup
+path starts at an input port, as in sign-off. The worst hold path at FF
+lies inside each level.
 
 Comparison with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's sign-off gave setup +109.0 ps and hold +11.5 ps at the
-partition (W16) and setup +188.1 ps and hold +12.7 ps at the top (W17). The
-hand-off files give +108.7, +11.8, +188.3 and +13.3 ps. The check also times
-the same netlists and SPEF on the project's own constraints, whose budgets
-count from the register nearest the mean, as sign-off's do, and sets those
-port slacks beside the hand-off's. The table splits the differences on the
-top at SS.
+Release 1.2's sign-off gave setup +64.6 ps and hold +16.3 ps at the
+partition (W19) and setup +191.9 ps and hold +13.8 ps at the top
+(W20). The hand-off files give +50.2, +16.8, +191.3 and +13.9 ps. The check
+also times the same netlists and SPEF on the project's own constraints,
+whose budgets count from the register nearest the mean, as sign-off's do,
+and sets those port slacks beside the hand-off's. The table splits the
+differences on the top at SS.
 
 .. list-table:: Worst port slacks of ``rxe_top``, func mode at SS, in ps
    :header-rows: 1
@@ -219,60 +218,51 @@ top at SS.
      - input hold
      - output setup
      - output hold
-   * - sign-off (W17)
-     - +188.1
-     - +41.6
-     - +272.5
-     - +195.0
+   * - sign-off (W20)
+     - +191.9
+     - +24.7
+     - not read yet
+     - not read yet
    * - project's constraints on the hand-off netlist and SPEF
-     - +188.8
-     - +34.2
-     - +237.8
-     - +166.0
+     - +193.2
+     - +24.5
+     - +251.2
+     - +150.5
    * - hand-off file, netlist and SPEF
-     - +188.3
-     - +33.7
-     - +194.6
-     - +130.3
-   * - hand-off file of release 1.1, budgets at the clock port (timed
-       by hand in the layout program on the same netlist and SPEF)
-     - +487.3
-     - -485.0
-     - -324.1
-     - +573.9
+     - +191.3
+     - +22.5
+     - +209.3
+     - +109.7
 
-Inputs agree with the project's constraints within 0.5 ps at both levels,
-at SS and at FF. The hand-off files count from the mean itself, and sign-off
+Sign-off's input figures are the worst input paths of its SS reports.
+Inputs agree with the project's constraints within 2 ps at both levels, at
+SS and at FF. The hand-off files count from the mean itself, and sign-off
 from the register nearest it.
 
-Outputs have less slack on the hand-off files: 43.2 ps in setup and 35.7 ps
-in hold at the top at SS, 22.4 ps in both at FF, and 6.2 to 8.8 ps at the
+Outputs have less slack on the hand-off files: 41.9 ps in setup and 40.8 ps
+in hold at the top at SS, 25.1 ps in both at FF, and 6.3 to 29.0 ps at the
 partition. Sign-off's reference register shares the root of the clock tree
 with every launching register, and the timer gives back the early and late
-spread of that shared part (clock reconvergence pessimism, 42.8 ps in setup
-on ``m_axis_tdata[41]`` and 35.2 ps in hold on ``scan_out[0]`` at the top at
-SS). A virtual clock shares no part of the tree, and neither does the
-register on your side of the port, so the hand-off figure is the one that
-holds in the chip.
+spread of that shared part (clock reconvergence pessimism). A virtual clock
+shares no part of the tree, and neither does the register on your side of
+the port, so the hand-off figure is the one that holds in the chip.
 
 The rest is the timing environment. Sign-off extracts its own parasitics
 and times the layout in a session of its own, while the hand-off carries the
-layout's SPEF. The release flow gave setup +108.7 and +187.2 ps against
-sign-off's +109.0 and +188.1 ps (E32, T30, W16, W17), and the layout
-program reads the top's input hold at SS 7.4 ps lower than sign-off on the
-same constraints. Sign-off also sees each register's clock later, by 1.5 to
-7.6 ps on the top's ``core`` registers and 8.6 to 9.3 ps on its ``ring``
-registers at SS. That moves the reference register and the capturing
-registers together, so it changes the port slacks far less. Its cause was
-not traced.
+layout's SPEF. The release flow gave setup +50.2 and +189.5 ps against
+sign-off's +64.6 and +191.9 ps (E37, T48, W19, W20). On release 1.1's
+layouts sign-off also saw each register's clock later than the layout
+program, by 1.5 to 9.3 ps. That moves the reference register and the
+capturing registers together, so it changes the port slacks far less. Its
+cause was not traced.
 
 The release 1.1 hand-off gave each budget against the clock port itself,
 so a level timed alone on it showed the clock latency at its ports: hold
 down to -485.0 ps at the inputs and setup down to -324.1 ps at the outputs
 of the top at SS. Those files are replaced by the ones above.
 
-The views come from the layouts as they stand. Those of release 1.1 come
-from E32 and T30, which W16 and W17 signed off.
+The views come from the layouts as they stand. Those of release 1.2 come
+from E37 and T48, on which W19 and W20 ran.
 
 Pins
 ----
@@ -289,7 +279,7 @@ Pins
      - M7
      - ``core_clk``, ``s_axis_*``, ``m_axis_*`` (229 pins)
      - a 128 um window at the middle of the edge, x = 321.7 to 449.7 um on
-       T30's outline, on M7 tracks outside the bands and the top's M7
+       T48's outline, on M7 tracks outside the bands and the top's M7
        straps
    * - west
      - M4
@@ -308,9 +298,9 @@ M7 bands and routing over the block
 -----------------------------------
 
 The block keeps the chip's M7 bands free: vertical bands 10.24 um wide on a
-30.72 um pitch from the block's west edge, 26 bands over T30's width, one
+30.72 um pitch from the block's west edge, 26 bands over T48's width, one
 third of the M7 tracks. The top has no M7 wire, via, pin or strap in them
-(none of 27,532 M7 shapes in T30), and the GDS merge stops on any shape
+(none of 28,082 M7 shapes in T48), and the GDS merge stops on any shape
 there. You may route your own wires in those bands. Outside them the block
 uses M7 for signals and straps, and M8 and M9 over its whole area for
 supply, so route nothing else over it. The partitions route on M1 to M6
@@ -330,7 +320,7 @@ from those bumps.
    * - rail
      - first bump (um)
      - pitch (um)
-     - bumps on T30's outline
+     - bumps on T48's outline
    * - VDD
      - 25, 25
      - 50 in x and y
@@ -418,7 +408,7 @@ The grid joins M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to
 M9, and the partitions from M6 to M7. Inside a partition the grid has the
 same M5 straps, M6 straps of 0.544 um every 6.48 um a rail, and its supply
 pins on M6. The partitions' columns are placed where their M6 pins reach
-least far from an M7 feed of either rail, 7.0 um on T30.
+least far from an M7 feed of either rail, 7.0 um on T48.
 
 Clocks
 ------
@@ -454,9 +444,9 @@ wire on every path, and each register tree waits behind buffers at its root
 until the partitions' mean register clock meets the top's; a balance stage
 after routing trims the rest (specification, section Clock trees). Each
 partition's mean register clock stands within 30 ps of the top's registers:
-on T43 the core clock is within 6.4 ps and the ring clock within 3.2 ps, at
-both corners. The insertion from the pin to the registers is about 610 ps
-at SS and 380 ps at FF for the core clock, and 550 ps and 350 ps for the
+on T48 the core clock is within 8.2 ps and the ring clock within 6.5 ps, at
+both corners. The insertion from the pin to the registers is about 590 ps
+at SS and 380 ps at FF for the core clock, and 545 ps and 350 ps for the
 ring clock, and the 35 ps of setup uncertainty must cover your clock's
 jitter alone.
 
@@ -571,7 +561,7 @@ driver, and every output for a 10 fF load.
      - asynchronous
 
 In functional mode ``test_mode`` and ``scan_en`` are held at 0. The budgets
-are the top's sign-off limits, and W17's timing and clock checks passed on
+are the top's sign-off limits, and W20's timing and clock checks passed on
 them. Inside the block the partitions keep budgets of their own
 (specification, section Port budgets across the partition boundary).
 
@@ -629,8 +619,8 @@ The reset synchronizers' flops, four in each level, are on no chain. Clock
 gates have their test enable on ``scan_en``. Every scan flop has an inverted
 output only, so each chain inverts by the parity of its flops and
 inverters. The scan shift check writes each chain's traced length and
-polarity, and shifted a pattern end to end through every chain of E32 and
-T30. Of the top's own flops, chains 0 to 7 hold 1,716 or 1,717 each and
+polarity, and shifted a pattern end to end through every chain of E37 and
+T48. Of the top's own flops, chains 0 to 7 hold 1,716 or 1,717 each and
 the ring chain 88, besides the partitions' chains that each passes.
 
 What the chip provides
@@ -691,29 +681,29 @@ rest on those models and are estimates.
      - value
      - run
    * - partition slack after routing, setup at SS and hold at FF
-     - +109.0 ps and +11.5 ps in sign-off
-     - W16, commit 1316c76
+     - +64.6 ps and +16.3 ps in sign-off
+     - W19, commit c0301e1
    * - top slack after routing, through the partition's views
-     - +188.1 ps and +12.7 ps in sign-off
-     - W17, commit 1316c76
+     - +191.9 ps and +13.8 ps in sign-off
+     - W20, commit c0301e1
    * - flat timing across the hierarchy
-     - setup +116.6 ps and hold +11.8 ps
-     - T30 (the layout of T27)
+     - setup +50.2 ps and hold +13.9 ps
+     - T48
    * - memory clock lead and memory input hold
-     - 48.4 to 74.3 ps ahead, hold at least 20.6 ps
-     - E32 (the layout of E29 and E30)
+     - 56.6 to 70.0 ps ahead, hold at least 27.4 ps
+     - E37
    * - power
-     - 39.7 mW a partition, 320.6 mW the block, each memory counted at a
-       set 1.5 mW
-     - W16, W17
+     - 40.05 mW a partition, about 323.6 mW the block, each memory counted
+       at a set 1.5 mW
+     - W19, W20
    * - static drop
-     - 0.38% and 0.40% in the partition, 0.39% and 0.41% at the top
-     - W16, W17
+     - 0.38% and 0.40% in the partition, 0.30% and 0.28% at the top
+     - W19, W20
    * - outline and utilization
      - 182.952 x 172.800 um a partition, 771.336 x 386.100 um the block,
        from the memories' abstract size
-     - E32, T30
+     - E37, T48
 
 DRC and LVS do not see inside the memories, which are empty in the GDS.
-The throughput of 6.4 GB/s (W16, W17) comes from the bench with behavioural
+The throughput of 6.4 GB/s (W19, W20) comes from the bench with behavioural
 memory models and does not depend on their timing.

@@ -979,7 +979,8 @@ release 1.0 the partition dropped 0.38% of VDD and 0.40% of VSS and the top
 0.32% and 0.28% (W12, W13). At release 1.1 the top drops 0.39% and 0.41%
 (W17), at the nine clock buffers that delay its register tree, which stand
 together by the clock root, and the two levels drop 0.77% and 0.80% in all
-against 2%. Fed at each of the four partition columns' points in turn, the
+against 2%. At release 1.2 the partition drops 0.383% and 0.397% (W19) and
+the top 0.30% and 0.28% (W20), by the voltage maps of W20, whose run had not ended when this was written. Fed at each of the four partition columns' points in turn, the
 partition drops 0.34% to 0.38% of VDD and 0.37% to 0.40% of VSS, the
 column that sign-off analyses being the worst (D2 to D5).
 

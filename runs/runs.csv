@@ -109,3 +109,6 @@ T32,2026-12-21,34f1023,rxe_top,192,GDS on E35 with the ring pin delay tolerance 
 E36,2026-12-21,d2249dd,rxe_engine,192,GDS from a clean checkout of main with the ring tree and the port registers by their pins (the DEF of E35 byte for byte; own checks pass but the drop sum that needs sign-off reports),50.2,0.0,16.8,0,0,41694,8238.5,22-release-1.2.rst
 T47,2026-12-21,d2249dd,rxe_top,192,GDS on E36 with both partition clocks on matched trees (partitions within 8.2 ps; flat timing +50.2 and +13.9 ps; hand-off timed in 22 sessions),189.5,0.0,13.9,0,0,26259,6896.6,22-release-1.2.rst
 W18,2026-12-21,d2249dd,rxe_engine,192,sign-off record of E36 (--record --only bench size placement routing power slack exceptions; 7 checks pass),64.6,,16.3,,,41694,8241.4,22-release-1.2.rst
+E37,2026-12-21,c0301e1,rxe_engine,192,GDS from a clean checkout by the release run (the DEF of E36 and E35 byte for byte),50.2,0.0,16.8,0,0,41694,8238.5,22-release-1.2.rst
+T48,2026-12-21,c0301e1,rxe_top,192,GDS on E37 from a clean checkout by the release run (the DEF of T47 byte for byte),189.5,0.0,13.9,0,0,26259,6896.6,22-release-1.2.rst
+W19,2026-12-21,c0301e1,rxe_engine,192,release sign-off of E37 (SIGNOFF PASS with the release bars; 29 checks; drop 0.383% and 0.397%),64.6,,16.3,,,41694,8241.4,22-release-1.2.rst

@@ -12,45 +12,43 @@ repetitions. The block is built on ASAP7 at 800 MHz: a top level,
 
 ![The top level of release 1.2 after routing (run T48, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
 
-Release 1.1 is commit 1316c76. `make signoff` with `SIGNOFF_RELEASE=1` on a
-clean checkout of that commit built both levels (E32 and T30, the layouts of
-E30 and T27) and ran the sign-off command with its release bars on each, W16
-on the partition and W17 on the top, then the project's own checks. Both
-levels ended SIGNOFF PASS, but the same run ended `signoff: 8 passed, 1
-failed`: the project's correlation report keeps six port paths of the
-partition beyond its 10% bound (row `correlation`). The block is therefore
-**not signed off** at release 1.1 (Status gives the definition). Release
-1.0, commit d470106, failed the top's DRC on the M9 width rule (M9.W.5).
-Timing and power rest on the memories' typical-only models and are
+Release 1.2 is commit c0301e1. `make signoff` with `SIGNOFF_RELEASE=1` on a
+clean checkout of that commit built both levels (E37 and T48), ran the
+sign-off command with its release bars on each, W19 on the partition and
+W20 on the top, then the project's own checks. W19 ended SIGNOFF PASS on the partition. When this README was written, W20 on the top had passed every check but routing and DRC, which were still running, and the project's own checks of the run had not started, so the block is not yet signed off at release 1.2 (Status gives the definition).
+Release 1.1, commit 1316c76, passed the sign-off command at both levels but
+failed the project's correlation report, and release 1.0, commit d470106,
+failed the top's DRC on the M9 width rule (M9.W.5), so neither was signed
+off. Timing and power rest on the memories' typical-only models and are
 estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +109.0 ps, top +188.1 ps in sign-off (+108.7 and +187.2 ps in the flow) | W16, W17 |
-| hold, fast corner, after routing | no negative slack | partition +11.5 ps, top +12.7 ps in sign-off | W16, W17 |
-| placed timing, slow corner | setup WNS at least -62 ps | partition -18.6 ps, top +119.6 ps | E32, T30 |
-| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +116.6 ps, hold +11.8 ps | T30 |
-| clock skew, partitions against the top | within 30 ps of the top's mean | core within 6.9 ps, ring within 17.9 ps | T30 |
-| memory clock lead (review R9, Q4) | memories clocked before their drivers | 48.4 to 74.3 ps ahead, input hold at least 20.6 ps | E32 |
-| SLVT share | at most 32% of cells | partition 0.68%, top 0.24% | E32, T30 |
-| clock-tree cells | LVT buffers and inverters, no SLVT flop | 557 and 1,247 tree cells, all LVT; no SLVT flop | E32, T30 |
-| partition starting utilization | 50% | 50.50% placed, 51.28% routed | E32 |
-| block outline and die area | about 2:1; at most 32,000 um2 a partition, 299,000 um2 at the top | 182.952 x 172.800 um (31,614 um2); 771.336 x 386.100 um (297,813 um2) | W16, W17 |
-| channels between partitions | at most 12 um | 11.45 um, no cell or row | T30 |
-| M7 reservation | no top shape in the 26 bands | none of 27,532 top M7 shapes | T30 |
-| memories | 72 at 192 positions | 72 (9 a partition) | E32 |
-| cells | plan 42,000 a partition and 26,500 at the top, at most 1.5 times (estimates of the requirements: about 24,000 and 11,000) | 41,694 and 26,259 at synthesis | W16, W17 |
-| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W16, W17 |
-| bench | every run passes, under 40 s together | every run passes at both levels | W16, W17 |
-| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | W16, W17 |
-| coverage | 90% of lines and branches | partition 98.5% of lines and 97.5% of branches, top 98.7% and 97.8% | W16, W17 |
-| power | for the drop and the hand-off | 39.7 mW a partition, 320.6 mW the block, at SS on the workload | W16, W17 |
-| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.38% and 0.40%, fed where the top feeds it (0.34% to 0.38% and 0.37% to 0.40% over the four columns, D2 to D5); top 0.39% and 0.41%; 0.77% and 0.80% in all | W16, W17 |
-| scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E32, T30 |
-| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M6 +1.8%); 6 of 1,000 paths beyond 10% (open) | E32 |
-| DRC and LVS | no class of error beyond a stock block's, connections traced | both levels clean | W16, W17 |
-| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 22 sessions pass, func setup +108.7 and +188.3 ps, hold +11.8 and +13.3 ps at FF, at the partition and the top | E32, T30 (commit 3d51da5) |
-| sign-off | SIGNOFF PASS at both levels and every own check passing, in one run | SIGNOFF PASS at both levels, 8 of 9 own check steps pass (correlation fails): not signed off | W16, W17 |
+| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +64.6 ps, top +191.9 ps in sign-off (+50.2 and +189.5 ps in the flow) | W19, W20 |
+| hold, fast corner, after routing | no negative slack | partition +16.3 ps, top +13.8 ps in sign-off | W19, W20 |
+| placed timing, slow corner | setup WNS at least -62 ps | partition +57.1 ps, top +77.4 ps | E37, T48 |
+| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +50.2 ps, hold +13.9 ps | T48 |
+| clock skew, partitions against the top | within 30 ps of the top's mean | core within 8.2 ps, ring within 6.5 ps | T48 |
+| memory clock lead (review R9, Q4) | memories clocked before their drivers | 56.6 to 70.0 ps ahead, input hold at least 27.4 ps | E37 |
+| SLVT share | at most 32% of cells | partition 1.23%, top 0.22% | E37, T48 |
+| clock-tree cells | LVT buffers and inverters, no SLVT flop | 889 and 892 tree cells, all LVT; no SLVT flop | E37, T48 |
+| partition starting utilization | 50% | 50.51% placed, 51.46% routed | E37 |
+| block outline and die area | about 2:1; at most 32,000 um2 a partition, 299,000 um2 at the top | 182.952 x 172.800 um (31,614 um2); 771.336 x 386.100 um (297,813 um2) | W19, W20 |
+| channels between partitions | at most 12 um | 11.45 um, no cell or row | T48 |
+| M7 reservation | no top shape in the 26 bands | none of 28,082 top M7 shapes | T48 |
+| memories | 72 at 192 positions | 72 (9 a partition) | E37 |
+| cells | plan 42,000 a partition and 26,500 at the top, at most 1.5 times (estimates of the requirements: about 24,000 and 11,000) | 41,694 and 26,259 at synthesis | W19, W20 |
+| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W19, W20 |
+| bench | every run passes, under 40 s together | every run passes at both levels | W19, W20 |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | W19, W20 |
+| coverage | 90% of lines and branches | partition 98.5% of lines and 97.5% of branches; the top's check passed, its figures come with the end of W20 | W19, W20 |
+| power | for the drop and the hand-off | 40.05 mW a partition, about 323.6 mW the block (the partitions' 320.4 mW and the top's own cells' 3.2 mW from W20's power run), at SS on the workload | W19, W20 |
+| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.383% and 0.397%; top 0.30% and 0.28% by W20's voltage maps, at the spine's east half (539.2, 193.1 um) | W19, W20 |
+| scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E37, T48 |
+| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M3 +3.7%); none of the 1,000 worst paths beyond 10% (-2.8% to +6.0% placed, -2.5% to +3.0% on the global routes) | E37 |
+| DRC and LVS | no class of error beyond a stock block's, connections traced | both LVS traces clean; partition DRC clean; the top's DRC was still running | W19, W20 |
+| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 22 sessions pass, func setup +50.2 and +191.3 ps at SS, hold +16.8 and +13.9 ps at FF, at the partition and the top | E37, T48 |
+| sign-off | SIGNOFF PASS at both levels and every own check passing, in one run | W19 SIGNOFF PASS; W20 still running (routing and DRC) and the own checks not started when this was written | W19, W20 |
 
 ## Status
 
@@ -58,23 +56,27 @@ The block is signed off when one `make signoff` run on a clean checkout
 gives SIGNOFF PASS at every level and every one of the project's own checks
 passes in the same run.
 
-Release 1.1 (commit 1316c76): W16 and W17 ended SIGNOFF PASS on the
-partition and the top with the release bars, in one `make signoff` run from
-a clean checkout, and the project's own checks of the same run on E32 and
-T30 passed but for the correlation report, so the run ended `signoff: 8
-passed, 1 failed` with make's exit status 2 (record 19). The block is not
-signed off at release 1.1.
+Release 1.2 (commit c0301e1): W19 ended SIGNOFF PASS on the partition with the release bars. W20 on the top had passed 28 checks, with routing and DRC still running, and the own checks of the same run had not started when this was written, so the block is not yet signed off at release 1.2 (record 22).
 
-The partitions' core and ring clock pins now hang on matched trees of their
-own, and a balance stage after routing trims them at both corners
-(specification, section Clock trees). On the release layout the core
-registers of release 1.1 stood within 6.9 ps of the top's, where the tree
-stage alone had left them up to 51.6 ps early (record 17, review K1), and
-its ring registers within 17.9 ps. After the same change for the ring
-clock, T43 puts every partition within 6.4 ps for either clock, and T44,
-with the M9 grid of release 1.0, within 8.5 ps (record 20). T43 passed
-sign-off's slack, clocks and electrical checks in a run limited to them;
-neither layout has had a whole sign-off run.
+Release 1.1 (commit 1316c76): W16 and W17 ended SIGNOFF PASS on the
+partition and the top with the release bars, but the project's correlation
+report failed in the same run, which ended `signoff: 8 passed, 1 failed`
+(record 19). It was not signed off. Release 1.0 (commit d470106) failed the
+top's DRC on 60 M9.W.5 markers (record 15).
+
+Release 1.2 carries three changes. The partition's port registers, and the
+one gate that some have before their pin, stand by their pins, and the
+layout's M3, M4 and M6 capacitance is the mean of the routed partitions'
+fits, so the correlation report passes (record 21). Both partition clocks
+hang on matched trees of their own, each register tree hangs on a chain
+back along the partitions' feed, and a balance stage after routing trims
+them at both corners (specification, section Clock trees; record 20). On
+the release layout every partition's registers stand within 8.2 ps of the
+top's for either clock, where release 1.1 had the ring clock within
+17.9 ps. The hand-off constraints give every port budget against a virtual
+clock that carries the corner's mean register clock arrival, one file a
+mode and corner, and each level timed alone on its own files shows no
+negative slack (integration notes, section Views).
 
 The RTL is frozen at commit 294aa02 (specification, section RTL freeze).
 
@@ -93,15 +95,7 @@ scan shift at both levels, four-state reset, ring reset from every start
 value and at power-up, floorplan and scan targets), each seen to fail on a
 bad input; CI.
 
-The correlation report, which failed on the release layout with six of its
-1,000 worst paths beyond 10% (worst +12.7% with the placement estimate),
-passes on E35 (record 21). There every port register and the gate after it
-stand by their pins, the set-up's M3, M4 and M6 capacitances are the mean
-of their fits on earlier layouts, and the 1,000 worst paths lie within
--2.8% to +6.0% of extraction. Sign-off timing of E35 passes (+64.6 ps of
-setup and +16.3 ps of hold), and the top laid on it (T32) meets setup and
-hold in its final stage. Neither level has had a whole sign-off run on
-these layouts yet.
+Open: the end of W20 (its routing and DRC checks) and the project's own checks of the release run. `signoff/pending` holds no row.
 
 The block relies on the chip's reset order at power-up. `core_rst_n` must
 stay low until `ring_rst_n` has been low for at least four `ring_clk` edges
@@ -136,38 +130,39 @@ change or a test answers them.
   cycles, which the throughput conditions allow.
 - Streams made only of one-byte literals or copies of one to three bytes
   decode at about one byte a cycle, below the rate that keeps the scan busy.
-- On E35 the partition's setup after routing is +50.2 ps in the flow and
-  +64.6 ps in sign-off timing, against +108.7 and +109.0 ps on the release
-  layout, on decoder paths that the port placement did not touch. The
-  top's register hold cells doubled (1,199 on T32 against 560 on T30),
-  likely on the paths from the partitions' output registers, which now
-  stand at the pins; where they stand was not measured (record 21).
+- The partition's setup after routing is +50.2 ps in the flow and
+  +64.6 ps in sign-off on E37, against +108.7 and +109.0 ps on release
+  1.1, on decoder paths that the port placement did not touch. Holding the
+  input registers by their pins cost it 28 ps (E33 +78.3 ps, E34 +50.2 ps);
+  why the decoder paths lost it was not traced (record 21).
+- The top's final stage counts 1,981 hold cells on T48 (283 on scan paths
+  and 1,698 between registers), against 779 on T30 and 958 on T43 with the
+  release 1.1 partition. Some of them sit on paths from the partitions'
+  port registers, which now stand at their pins and, at FF, earlier; the
+  rest were not traced (records 20 and 21).
 - With the M9 grid of release 1.0 (T44), the partitions' core registers
-  stand up to 8.5 ps early at FF, 1.9 ps further than on T29, because the
-  balance stops once every partition lies inside its 10 ps window by the
-  views. A 5 ps window (T46) brought that to 7.2 ps but spread the core
-  partitions over 11.1 ps at SS, and was not kept (record 20).
-- The final stage of T43 counts 958 hold buffers, against 779 on T30, and
-  the grid of release 1.0 takes about 1,550. 73 of the extra cells sit on
-  paths from the partitions' record pins, whose core registers now stand
-  earlier at FF; the other 106, on paths from the top's own cells, were
-  not traced (record 20).
-- Each register tree waits behind `BUFx24` buffers at its root, seven for
-  either clock on T43, so that the top's registers meet the partitions'
-  long path. They stand together by each clock's root buffer, where the
-  top's worst drop lay in W17 (0.39% and 0.41%, against 0.32% and 0.28% in
-  W13). The top's registers share the feed of the partitions' tree, but the
-  buffers and the partitions' own tree lie outside the shared path, so
-  derating counts them on the partition crossings.
+  stood up to 8.5 ps early at FF, because the balance stops once every
+  partition lies inside its 10 ps window by the views. A 5 ps window (T46)
+  brought that to 7.2 ps but spread the core partitions over 11.1 ps at SS,
+  and was not kept (record 20).
+- Each register tree waits behind `BUFx24` buffers at its root, six for
+  `core_clk` and nine for `ring_clk` on T48, so that the top's registers
+  meet the partitions' long path. They stand together by each clock's root
+  buffer, where the top's worst drop lay in W17 (0.39% and 0.41%, against
+  0.32% and 0.28% in W13); W20's maps put the top's worst drop at 0.30% and 0.28% in the spine's east half. The top's registers share the feed of
+  the partitions' tree, but the buffers and the partitions' own tree lie
+  outside the shared path, so derating counts them on the partition
+  crossings.
 - The analysis of the top draws a partition's current at the centre of
   each rectangle of its supply pins, so the partition's abstract repeats a
   short pin rectangle every 2 um along each M6 pin. The top's figure rests
   on that spread, and the partition's own run counts the drop along M6
   between the top's feeds.
 - The top's wires may run over a partition in the free tracks that the
-  abstract shows below M7: T27 holds 4,439 um of M2 to M6 inside the
-  partitions' outlines (`checks/layout/over_partitions.py`), which couples
-  into partition nets that neither level's extraction sees. Closing M1 to M6
+  abstract shows below M7: T48 holds 5,453 um of M2 to M6 inside the
+  partitions' outlines (T27: 4,439 um, both measured by
+  `checks/layout/over_partitions.py`). That wire couples into partition
+  nets that neither level's extraction sees. Closing M1 to M6
   over the partitions (T28) left 13 gcell edges over all tracks at the south
   stream pins, so the top keeps that freedom (record 17).
 - Between engines the ring links rest on the port registers at the pins, not
