@@ -89,7 +89,7 @@ reads the sign-off reports:
    handoff: PASS, 2 levels, 22 sessions, every view read back, 10 netlists timed on their own constraints without a negative slack
 
 The scan shift through every chain of both levels, the four-state reset and
-the ring reset checks passed in the same run.
+the ring reset checks passed in that run.
 
 Result
 ------
