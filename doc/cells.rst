@@ -131,8 +131,8 @@ Clock tree
 The requirements ask for LVT buffers and inverters in the clock trees, and
 ``make tech`` stops on any other cell in this list. ``make
 check-clock-cells`` holds every cell that drives a clock net, clock gates
-aside, to the same rule on the routed levels: E37 has 889 tree cells and
-T48 892, all LVT (commit c0301e1). Why the drives start at x4 is not
+aside, to the same rule on the routed levels: E38 has 889 tree cells and
+T49 892, all LVT (commit da8c17a). Why the drives start at x4 is not
 written down. The likely reason is the trees' slew bound
 (``clock_max_slew``, 80 ps at the top and 50 ps in the partition).
 

@@ -3,12 +3,15 @@ Integration notes
 
 Durance-RXE is delivered as one hard block, ``rxe_top``, with its eight
 engine partitions inside. The block is 771.336 x 386.100 um (297,813 um2,
-release 1.2 at commit c0301e1, layout T48). You place it whole, feed its two
+release 1.2 at commit da8c17a, layout T49). You place it whole, feed its two
 clocks and two resets, connect the two streams and the register ring, keep
 your wires to the M7 bands that it leaves free, and feed its power grid from
 bumps above it.
 
-Release 1.2's partition run W19 ended SIGNOFF PASS with the release bars, and the top's run W20 was still running its routing and DRC checks when these notes were written (README, section Status). Release 1.1 (commit 1316c76) had
+Release 1.2's release run gave SIGNOFF PASS with the release bars at the
+partition (W21) and at the top (W22), and every one of the project's own
+checks passed in the same run, so the block is signed off at release 1.2 by
+the project's definition (README, section Status). Release 1.1 (commit 1316c76) had
 passed the sign-off command at both levels but failed the project's
 correlation report, and release 1.0 (commit d470106) the top's DRC on the
 M9 width rule. The README's table gives the verdicts and figures, and
@@ -71,7 +74,7 @@ partitions and the clock gates, in a session of each mode and corner on the
 final database with the port drivers of the constraints. The head of each
 file quotes them.
 
-.. list-table:: Mean register clock arrival, early and late, in ps, on E37 and T48
+.. list-table:: Mean register clock arrival, early and late, in ps, on E38 and T49
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -96,7 +99,7 @@ file quotes them.
      - 370.6, 419.9
      - 308.3, 349.4
 
-Both modes gave the same means on E37 and T48. A file of another corner
+Both modes gave the same means on E38 and T49. A file of another corner
 shifts every port path by the difference of the means, up to 222 ps at the
 top's core clock between SS and FF, so always pair a file with its own
 corner.
@@ -108,7 +111,7 @@ Timing on the hand-off files
 and FF and in shift mode at SS and FF, and fails on a negative setup or hold
 slack or an unconstrained endpoint. The first stages of the reset
 synchronizers, which only a reset pin reaches, count as constrained by the
-``set_max_delay`` from that pin. On the release layouts E37 and T48 every
+``set_max_delay`` from that pin. On the release layouts E38 and T49 every
 session passed with these worst slacks, in ps.
 
 .. list-table::
@@ -202,8 +205,8 @@ Comparison with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2's sign-off gave setup +64.6 ps and hold +16.3 ps at the
-partition (W19) and setup +191.9 ps and hold +13.8 ps at the top
-(W20). The hand-off files give +50.2, +16.8, +191.3 and +13.9 ps. The check
+partition (W21) and setup +191.9 ps and hold +13.8 ps at the top
+(W22). The hand-off files give +50.2, +16.8, +191.3 and +13.9 ps. The check
 also times the same netlists and SPEF on the project's own constraints,
 whose budgets count from the register nearest the mean, as sign-off's do,
 and sets those port slacks beside the hand-off's. The table splits the
@@ -218,11 +221,11 @@ differences on the top at SS.
      - input hold
      - output setup
      - output hold
-   * - sign-off (W20)
+   * - sign-off (W22)
      - +191.9
      - +24.7
-     - not read yet
-     - not read yet
+     - +287.1
+     - +184.4
    * - project's constraints on the hand-off netlist and SPEF
      - +193.2
      - +24.5
@@ -234,10 +237,14 @@ differences on the top at SS.
      - +209.3
      - +109.7
 
-Sign-off's input figures are the worst input paths of its SS reports.
-Inputs agree with the project's constraints within 2 ps at both levels, at
-SS and at FF. The hand-off files count from the mean itself, and sign-off
-from the register nearest it.
+Sign-off's figures are the worst input and output paths of its SS
+reports. Inputs agree with the project's constraints within 2 ps at both
+levels, at SS and at FF. The hand-off files count from the mean itself, and
+sign-off from the register nearest it. Sign-off's outputs read 35.9 ps
+(setup, at ``s_axis_room[4]``) and 33.9 ps (hold, at ``scan_out[6]``) more
+than the project's constraints on the same netlist, whose worst output
+setup path ends at ``m_axis_tdata[45]``. The two were not compared path by
+path, so that difference has no traced cause.
 
 Outputs have less slack on the hand-off files: 41.9 ps in setup and 40.8 ps
 in hold at the top at SS, 25.1 ps in both at FF, and 6.3 to 29.0 ps at the
@@ -250,7 +257,7 @@ the port, so the hand-off figure is the one that holds in the chip.
 The rest is the timing environment. Sign-off extracts its own parasitics
 and times the layout in a session of its own, while the hand-off carries the
 layout's SPEF. The release flow gave setup +50.2 and +189.5 ps against
-sign-off's +64.6 and +191.9 ps (E37, T48, W19, W20). On release 1.1's
+sign-off's +64.6 and +191.9 ps (E38, T49, W21, W22). On release 1.1's
 layouts sign-off also saw each register's clock later than the layout
 program, by 1.5 to 9.3 ps. That moves the reference register and the
 capturing registers together, so it changes the port slacks far less. Its
@@ -262,7 +269,7 @@ down to -485.0 ps at the inputs and setup down to -324.1 ps at the outputs
 of the top at SS. Those files are replaced by the ones above.
 
 The views come from the layouts as they stand. Those of release 1.2 come
-from E37 and T48, on which W19 and W20 ran.
+from E38 and T49, on which W21 and W22 ran.
 
 Pins
 ----
@@ -279,7 +286,7 @@ Pins
      - M7
      - ``core_clk``, ``s_axis_*``, ``m_axis_*`` (229 pins)
      - a 128 um window at the middle of the edge, x = 321.7 to 449.7 um on
-       T48's outline, on M7 tracks outside the bands and the top's M7
+       T49's outline, on M7 tracks outside the bands and the top's M7
        straps
    * - west
      - M4
@@ -298,9 +305,9 @@ M7 bands and routing over the block
 -----------------------------------
 
 The block keeps the chip's M7 bands free: vertical bands 10.24 um wide on a
-30.72 um pitch from the block's west edge, 26 bands over T48's width, one
+30.72 um pitch from the block's west edge, 26 bands over T49's width, one
 third of the M7 tracks. The top has no M7 wire, via, pin or strap in them
-(none of 28,082 M7 shapes in T48), and the GDS merge stops on any shape
+(none of 28,082 M7 shapes in T49), and the GDS merge stops on any shape
 there. You may route your own wires in those bands. Outside them the block
 uses M7 for signals and straps, and M8 and M9 over its whole area for
 supply, so route nothing else over it. The partitions route on M1 to M6
@@ -320,7 +327,7 @@ from those bumps.
    * - rail
      - first bump (um)
      - pitch (um)
-     - bumps on T48's outline
+     - bumps on T49's outline
    * - VDD
      - 25, 25
      - 50 in x and y
@@ -408,7 +415,7 @@ The grid joins M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to
 M9, and the partitions from M6 to M7. Inside a partition the grid has the
 same M5 straps, M6 straps of 0.544 um every 6.48 um a rail, and its supply
 pins on M6. The partitions' columns are placed where their M6 pins reach
-least far from an M7 feed of either rail, 7.0 um on T48.
+least far from an M7 feed of either rail, 7.0 um on T49.
 
 Clocks
 ------
@@ -444,7 +451,7 @@ wire on every path, and each register tree waits behind buffers at its root
 until the partitions' mean register clock meets the top's; a balance stage
 after routing trims the rest (specification, section Clock trees). Each
 partition's mean register clock stands within 30 ps of the top's registers:
-on T48 the core clock is within 8.2 ps and the ring clock within 6.5 ps, at
+on T49 the core clock is within 8.2 ps and the ring clock within 6.5 ps, at
 both corners. The insertion from the pin to the registers is about 590 ps
 at SS and 380 ps at FF for the core clock, and 545 ps and 350 ps for the
 ring clock, and the 35 ps of setup uncertainty must cover your clock's
@@ -561,7 +568,7 @@ driver, and every output for a 10 fF load.
      - asynchronous
 
 In functional mode ``test_mode`` and ``scan_en`` are held at 0. The budgets
-are the top's sign-off limits, and W20's timing and clock checks passed on
+are the top's sign-off limits, and W22's timing and clock checks passed on
 them. Inside the block the partitions keep budgets of their own
 (specification, section Port budgets across the partition boundary).
 
@@ -619,8 +626,8 @@ The reset synchronizers' flops, four in each level, are on no chain. Clock
 gates have their test enable on ``scan_en``. Every scan flop has an inverted
 output only, so each chain inverts by the parity of its flops and
 inverters. The scan shift check writes each chain's traced length and
-polarity, and shifted a pattern end to end through every chain of E37 and
-T48. Of the top's own flops, chains 0 to 7 hold 1,716 or 1,717 each and
+polarity, and shifted a pattern end to end through every chain of E38 and
+T49. Of the top's own flops, chains 0 to 7 hold 1,716 or 1,717 each and
 the ring chain 88, besides the partitions' chains that each passes.
 
 What the chip provides
@@ -682,28 +689,28 @@ rest on those models and are estimates.
      - run
    * - partition slack after routing, setup at SS and hold at FF
      - +64.6 ps and +16.3 ps in sign-off
-     - W19, commit c0301e1
+     - W21, commit da8c17a
    * - top slack after routing, through the partition's views
      - +191.9 ps and +13.8 ps in sign-off
-     - W20, commit c0301e1
+     - W22, commit da8c17a
    * - flat timing across the hierarchy
      - setup +50.2 ps and hold +13.9 ps
-     - T48
+     - T49
    * - memory clock lead and memory input hold
      - 56.6 to 70.0 ps ahead, hold at least 27.4 ps
-     - E37
+     - E38
    * - power
-     - 40.05 mW a partition, about 323.6 mW the block, each memory counted
+     - 40.05 mW a partition, 323.6 mW the block, each memory counted
        at a set 1.5 mW
-     - W19, W20
+     - W21, W22
    * - static drop
      - 0.38% and 0.40% in the partition, 0.30% and 0.28% at the top
-     - W19, W20
+     - W21, W22
    * - outline and utilization
      - 182.952 x 172.800 um a partition, 771.336 x 386.100 um the block,
        from the memories' abstract size
-     - E37, T48
+     - E38, T49
 
 DRC and LVS do not see inside the memories, which are empty in the GDS.
-The throughput of 6.4 GB/s (W19, W20) comes from the bench with behavioural
+The throughput of 6.4 GB/s (W21, W22) comes from the bench with behavioural
 memory models and does not depend on their timing.

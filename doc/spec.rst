@@ -535,8 +535,8 @@ registers within 8.5 ps at FF, where T29 had read 6.6 ps. The balance stops
 once every partition is inside its 10 ps window by the views, and on T44
 the core's two resized nodes left 7.8 ps there against a foretold 5.5 ps.
 
-The release layout of release 1.2 (T48, the top of T47 on the partition of
-E35, whose port registers stand by their pins) took two rounds of the
+The release layout of release 1.2 (T49, on the partition of E38, whose
+port registers stand by their pins) took two rounds of the
 balance, the first on the core tree and the second on the ring tree. Its
 skew check reads the core registers at -5.7 to -2.3 ps at SS and +5.2 to
 +8.2 ps at FF, and the ring registers at -3.3 to +3.5 ps and -3.5 to
@@ -979,8 +979,10 @@ release 1.0 the partition dropped 0.38% of VDD and 0.40% of VSS and the top
 0.32% and 0.28% (W12, W13). At release 1.1 the top drops 0.39% and 0.41%
 (W17), at the nine clock buffers that delay its register tree, which stand
 together by the clock root, and the two levels drop 0.77% and 0.80% in all
-against 2%. At release 1.2 the partition drops 0.383% and 0.397% (W19) and
-the top 0.30% and 0.28% (W20), by the voltage maps of W20, whose run had not ended when this was written. Fed at each of the four partition columns' points in turn, the
+against 2%. At release 1.2 the partition drops 0.383% and 0.397% (W21) and
+the top 0.300% and 0.279% (W22), at a core clock leaf buffer in the
+spine's east half, 0.684% and 0.676% for both levels together. Fed at each
+of the four partition columns' points in turn, the
 partition drops 0.34% to 0.38% of VDD and 0.37% to 0.40% of VSS, the
 column that sign-off analyses being the worst (D2 to D5).
 
@@ -1044,8 +1046,8 @@ holds each level's cell count to 1.5 times its plan size. The same limits set
 a goal on the die area: at most 32,000 um2 for the partition and 299,000 um2
 for the top, the outlines that a starting utilization of 50% gives.
 
-The layouts of release 1.2 (runs E37 and T48 at commit c0301e1, from a
-clean checkout by the release run, with the DEFs of E35 and T47) measured
+The layouts of release 1.2 (runs E38 and T49 at commit da8c17a, from a
+clean checkout by the release run) measured
 the following.
 Utilization counts standard-cell and memory area over core area, and at the
 top the partitions count as blocks. Timing and power rest on the memories'
@@ -1089,7 +1091,7 @@ and the spine, which holds the top's logic between the two rows, adds the
 rest.
 
 .. image:: images/rxe_engine_routed.png
-   :alt: The routed partition of release 1.2 (run E37, the layout of E35), memories along its edges and the port registers in the top rows
+   :alt: The routed partition of release 1.2 (run E38), memories along its edges and the port registers in the top rows
 
 The partition's outline follows from its synthesized area at the 50%
 starting utilization, with its height on the 4.32 um grid that puts the

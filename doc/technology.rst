@@ -256,7 +256,7 @@ between the bands (specification, section Power grid), a strap within 1 um
 of a partition's side edge is left out, and the south pins avoid bands and
 straps. The final stage lists the bands as keep-outs, the GDS merge stops on
 any shape in them, and ``make check-m7-bands`` reads the top's DEF for M7
-wires, vias, pins and straps in a band. T48 (release 1.2, commit c0301e1)
+wires, vias, pins and straps in a band. T49 (release 1.2, commit da8c17a)
 has 26 bands and none of its 28,082 M7 shapes lies in one. The partitions
 route nothing on M7.
 
@@ -270,7 +270,7 @@ SLVT cap
 At most 32% of the cells of each level may be SLVT (``slvt_max_share``
 0.32, cells that match ``slvt_pattern``, ``*_ASAP7_75t_SL``). Synthesis
 stops when its netlist exceeds the cap, and ``make check-slvt-share``
-measures each routed level. E37 has 1.23% and T48 0.22% (commit c0301e1).
+measures each routed level. E38 has 1.23% and T49 0.22% (commit da8c17a).
 The cap is a target of the requirements and is never relaxed. You can
 tighten it in the generator. SLVT flops are barred outright (Cell lists,
 section Cells kept out).

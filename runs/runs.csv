@@ -112,3 +112,8 @@ W18,2026-12-21,d2249dd,rxe_engine,192,sign-off record of E36 (--record --only be
 E37,2026-12-21,c0301e1,rxe_engine,192,GDS from a clean checkout by the release run (the DEF of E36 and E35 byte for byte),50.2,0.0,16.8,0,0,41694,8238.5,22-release-1.2.rst
 T48,2026-12-21,c0301e1,rxe_top,192,GDS on E37 from a clean checkout by the release run (the DEF of T47 byte for byte),189.5,0.0,13.9,0,0,26259,6896.6,22-release-1.2.rst
 W19,2026-12-21,c0301e1,rxe_engine,192,release sign-off of E37 (SIGNOFF PASS with the release bars; 29 checks; drop 0.383% and 0.397%),64.6,,16.3,,,41694,8241.4,22-release-1.2.rst
+W20,2026-12-21,c0301e1,rxe_top,192,release sign-off of T48 (every check but DRC passed; DRC at 423 of 609 windows when the build machine was shut down; no verdict and no own checks),191.9,,13.8,,,26259,,22-release-1.2.rst
+E38,2026-12-21,da8c17a,rxe_engine,192,GDS from a clean checkout by the release run on the replaced machine (the flow figures of E37),50.2,0.0,16.8,0,0,41694,8238.5,22-release-1.2.rst
+T49,2026-12-21,da8c17a,rxe_top,192,GDS on E38 from a clean checkout by the release run (the flow figures of T48),189.5,0.0,13.9,0,0,26259,6896.6,22-release-1.2.rst
+W21,2026-12-21,da8c17a,rxe_engine,192,release sign-off of E38 (SIGNOFF PASS with the release bars; 29 checks; drop 0.383% and 0.397%),64.6,,16.3,,,41694,8241.4,22-release-1.2.rst
+W22,2026-12-21,da8c17a,rxe_top,192,release sign-off of T49 (SIGNOFF PASS with the release bars; 30 checks; drop 0.300% and 0.279%; the run's own checks all pass: signoff 9 passed 0 failed),191.9,,13.8,,,26259,6899.7,22-release-1.2.rst

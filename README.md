@@ -10,12 +10,15 @@ positions, sixteen programmable links and four counting units for bounded
 repetitions. The block is built on ASAP7 at 800 MHz: a top level,
 `rxe_top`, and eight copies of one hardened partition, `rxe_engine`.
 
-![The top level of release 1.2 after routing (run T48, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
+![The top level of release 1.2 after routing (run T49, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
 
-Release 1.2 is commit c0301e1. `make signoff` with `SIGNOFF_RELEASE=1` on a
-clean checkout of that commit built both levels (E37 and T48), ran the
-sign-off command with its release bars on each, W19 on the partition and
-W20 on the top, then the project's own checks. W19 ended SIGNOFF PASS on the partition. When this README was written, W20 on the top had passed every check but routing and DRC, which were still running, and the project's own checks of the run had not started, so the block is not yet signed off at release 1.2 (Status gives the definition).
+Release 1.2 is commit da8c17a. `make signoff` with `SIGNOFF_RELEASE=1` on a
+clean checkout of that commit built both levels (E38 and T49), ran the
+sign-off command with its release bars on each, W21 on the partition and
+W22 on the top, then the project's own checks, in 3 h 9 min with no
+other run on the machine. W21 and W22 ended SIGNOFF PASS and the run ended
+`signoff: 9 passed, 0 failed`, so the block is signed off at release 1.2 by
+the project's definition (section Status).
 Release 1.1, commit 1316c76, passed the sign-off command at both levels but
 failed the project's correlation report, and release 1.0, commit d470106,
 failed the top's DRC on the M9 width rule (M9.W.5), so neither was signed
@@ -24,31 +27,31 @@ estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +64.6 ps, top +191.9 ps in sign-off (+50.2 and +189.5 ps in the flow) | W19, W20 |
-| hold, fast corner, after routing | no negative slack | partition +16.3 ps, top +13.8 ps in sign-off | W19, W20 |
-| placed timing, slow corner | setup WNS at least -62 ps | partition +57.1 ps, top +77.4 ps | E37, T48 |
-| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +50.2 ps, hold +13.9 ps | T48 |
-| clock skew, partitions against the top | within 30 ps of the top's mean | core within 8.2 ps, ring within 6.5 ps | T48 |
-| memory clock lead (review R9, Q4) | memories clocked before their drivers | 56.6 to 70.0 ps ahead, input hold at least 27.4 ps | E37 |
-| SLVT share | at most 32% of cells | partition 1.23%, top 0.22% | E37, T48 |
-| clock-tree cells | LVT buffers and inverters, no SLVT flop | 889 and 892 tree cells, all LVT; no SLVT flop | E37, T48 |
-| partition starting utilization | 50% | 50.51% placed, 51.46% routed | E37 |
-| block outline and die area | about 2:1; at most 32,000 um2 a partition, 299,000 um2 at the top | 182.952 x 172.800 um (31,614 um2); 771.336 x 386.100 um (297,813 um2) | W19, W20 |
-| channels between partitions | at most 12 um | 11.45 um, no cell or row | T48 |
-| M7 reservation | no top shape in the 26 bands | none of 28,082 top M7 shapes | T48 |
-| memories | 72 at 192 positions | 72 (9 a partition) | E37 |
-| cells | plan 42,000 a partition and 26,500 at the top, at most 1.5 times (estimates of the requirements: about 24,000 and 11,000) | 41,694 and 26,259 at synthesis | W19, W20 |
-| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W19, W20 |
-| bench | every run passes, under 40 s together | every run passes at both levels | W19, W20 |
-| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | W19, W20 |
-| coverage | 90% of lines and branches | partition 98.5% of lines and 97.5% of branches; the top's check passed, its figures come with the end of W20 | W19, W20 |
-| power | for the drop and the hand-off | 40.05 mW a partition, about 323.6 mW the block (the partitions' 320.4 mW and the top's own cells' 3.2 mW from W20's power run), at SS on the workload | W19, W20 |
-| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.383% and 0.397%; top 0.30% and 0.28% by W20's voltage maps, at the spine's east half (539.2, 193.1 um) | W19, W20 |
-| scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E37, T48 |
-| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M3 +3.7%); none of the 1,000 worst paths beyond 10% (-2.8% to +6.0% placed, -2.5% to +3.0% on the global routes) | E37 |
-| DRC and LVS | no class of error beyond a stock block's, connections traced | both LVS traces clean; partition DRC clean; the top's DRC was still running | W19, W20 |
-| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 22 sessions pass, func setup +50.2 and +191.3 ps at SS, hold +16.8 and +13.9 ps at FF, at the partition and the top | E37, T48 |
-| sign-off | SIGNOFF PASS at both levels and every own check passing, in one run | W19 SIGNOFF PASS; W20 still running (routing and DRC) and the own checks not started when this was written | W19, W20 |
+| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +64.6 ps, top +191.9 ps in sign-off (+50.2 and +189.5 ps in the flow) | W21, W22 |
+| hold, fast corner, after routing | no negative slack | partition +16.3 ps, top +13.8 ps in sign-off | W21, W22 |
+| placed timing, slow corner | setup WNS at least -62 ps | partition +57.1 ps, top +77.4 ps | E38, T49 |
+| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +50.2 ps, hold +13.9 ps | T49 |
+| clock skew, partitions against the top | within 30 ps of the top's mean | core within 8.2 ps, ring within 6.5 ps | T49 |
+| memory clock lead (review R9, Q4) | memories clocked before their drivers | 56.6 to 70.0 ps ahead, input hold at least 27.4 ps | E38 |
+| SLVT share | at most 32% of cells | partition 1.23%, top 0.22% | E38, T49 |
+| clock-tree cells | LVT buffers and inverters, no SLVT flop | 889 and 892 tree cells, all LVT; no SLVT flop | E38, T49 |
+| partition starting utilization | 50% | 50.51% placed, 51.46% routed | E38 |
+| block outline and die area | about 2:1; at most 32,000 um2 a partition, 299,000 um2 at the top | 182.952 x 172.800 um (31,614 um2); 771.336 x 386.100 um (297,813 um2) | W21, W22 |
+| channels between partitions | at most 12 um | 11.45 um, no cell or row | T49 |
+| M7 reservation | no top shape in the 26 bands | none of 28,082 top M7 shapes | T49 |
+| memories | 72 at 192 positions | 72 (9 a partition) | E38 |
+| cells | plan 42,000 a partition and 26,500 at the top, at most 1.5 times (estimates of the requirements: about 24,000 and 11,000) | 41,694 and 26,259 at synthesis | W21, W22 |
+| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W21, W22 |
+| bench | every run passes, under 40 s together | every run passes at both levels | W21, W22 |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | W21, W22 |
+| coverage | 90% of lines and branches | partition 98.5% of lines and 97.5% of branches, top 98.7% and 97.8% | W21, W22 |
+| power | for the drop and the hand-off | 40.05 mW a partition, 323.6 mW the block (the partitions' 320.4 mW and the top's own cells' 3.2 mW), at SS on the workload | W21, W22 |
+| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.383% and 0.397%; top 0.300% and 0.279%, at a core clock leaf buffer in the spine's east half (539.2, 193.1 um) | W21, W22 |
+| scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E38, T49 |
+| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M3 +3.7%); none of the 1,000 worst paths beyond 10% (-2.8% to +6.0% placed, -2.5% to +3.0% on the global routes) | E38 |
+| DRC and LVS | no class of error beyond a stock block's, connections traced | both LVS traces clean; no judged DRC marker at either level | W21, W22 |
+| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 22 sessions pass, func setup +50.2 and +191.3 ps at SS, hold +16.8 and +13.9 ps at FF, at the partition and the top | E38, T49 |
+| sign-off | SIGNOFF PASS at both levels and every own check passing, in one run | W21 and W22 SIGNOFF PASS, and all 9 steps of the run passed (`signoff: 9 passed, 0 failed`) | W21, W22 |
 
 ## Status
 
@@ -56,7 +59,18 @@ The block is signed off when one `make signoff` run on a clean checkout
 gives SIGNOFF PASS at every level and every one of the project's own checks
 passes in the same run.
 
-Release 1.2 (commit c0301e1): W19 ended SIGNOFF PASS on the partition with the release bars. W20 on the top had passed 28 checks, with routing and DRC still running, and the own checks of the same run had not started when this was written, so the block is not yet signed off at release 1.2 (record 22).
+Release 1.2 (commit da8c17a) is signed off. One `SIGNOFF_RELEASE=1
+SIGNOFF_JOBS=8 make signoff` on a clean checkout gave SIGNOFF PASS with the
+release bars on the partition (W21, 29 checks) and on the top (W22, 30
+checks), and every own check passed in the same run, which ended `signoff:
+9 passed, 0 failed` (record 22). The same command with
+`SIGNOFF_RECORD=1` as well cannot run: the sign-off command refuses a
+record renewal in a release run, so the partition's record was renewed in a
+run of its own on the same layout (W18), and the top's still holds W11's
+figures, which W22's lie within 2% of. An
+earlier release run of commit c0301e1 ended SIGNOFF PASS on the partition
+(W19) but was cut short with the build machine during the top's DRC (W20),
+and gave no verdict.
 
 Release 1.1 (commit 1316c76): W16 and W17 ended SIGNOFF PASS on the
 partition and the top with the release bars, but the project's correlation
@@ -95,7 +109,8 @@ scan shift at both levels, four-state reset, ring reset from every start
 value and at power-up, floorplan and scan targets), each seen to fail on a
 bad input; CI.
 
-Open: the end of W20 (its routing and DRC checks) and the project's own checks of the release run. `signoff/pending` holds no row.
+Open: nothing that a target or check of the requirements asks for;
+`signoff/pending` holds no row. The weaknesses below are listed as found.
 
 The block relies on the chip's reset order at power-up. `core_rst_n` must
 stay low until `ring_rst_n` has been low for at least four `ring_clk` edges
@@ -131,11 +146,11 @@ change or a test answers them.
 - Streams made only of one-byte literals or copies of one to three bytes
   decode at about one byte a cycle, below the rate that keeps the scan busy.
 - The partition's setup after routing is +50.2 ps in the flow and
-  +64.6 ps in sign-off on E37, against +108.7 and +109.0 ps on release
+  +64.6 ps in sign-off on E38, against +108.7 and +109.0 ps on release
   1.1, on decoder paths that the port placement did not touch. Holding the
   input registers by their pins cost it 28 ps (E33 +78.3 ps, E34 +50.2 ps);
   why the decoder paths lost it was not traced (record 21).
-- The top's final stage counts 1,981 hold cells on T48 (283 on scan paths
+- The top's final stage counts 1,981 hold cells on T49 (283 on scan paths
   and 1,698 between registers), against 779 on T30 and 958 on T43 with the
   release 1.1 partition. Some of them sit on paths from the partitions'
   port registers, which now stand at their pins and, at FF, earlier; the
@@ -146,10 +161,10 @@ change or a test answers them.
   brought that to 7.2 ps but spread the core partitions over 11.1 ps at SS,
   and was not kept (record 20).
 - Each register tree waits behind `BUFx24` buffers at its root, six for
-  `core_clk` and nine for `ring_clk` on T48, so that the top's registers
+  `core_clk` and nine for `ring_clk` on T49, so that the top's registers
   meet the partitions' long path. They stand together by each clock's root
   buffer, where the top's worst drop lay in W17 (0.39% and 0.41%, against
-  0.32% and 0.28% in W13); W20's maps put the top's worst drop at 0.30% and 0.28% in the spine's east half. The top's registers share the feed of
+  0.32% and 0.28% in W13); W22 puts the top's worst drop at 0.300% and 0.279%, at a core clock leaf buffer in the spine's east half. The top's registers share the feed of
   the partitions' tree, but the buffers and the partitions' own tree lie
   outside the shared path, so derating counts them on the partition
   crossings.
@@ -159,7 +174,7 @@ change or a test answers them.
   on that spread, and the partition's own run counts the drop along M6
   between the top's feeds.
 - The top's wires may run over a partition in the free tracks that the
-  abstract shows below M7: T48 holds 5,453 um of M2 to M6 inside the
+  abstract shows below M7: T49 holds 5,453 um of M2 to M6 inside the
   partitions' outlines (T27: 4,439 um, both measured by
   `checks/layout/over_partitions.py`). That wire couples into partition
   nets that neither level's extraction sees. Closing M1 to M6
