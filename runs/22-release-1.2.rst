@@ -164,5 +164,25 @@ Result
 Both levels gave SIGNOFF PASS with the release bars and every own check
 passed in the same run, so release 1.2, commit da8c17a, is signed off by the
 project's definition (README, section Status). The record cannot be renewed
-in a release run, and the top's figures in ``runs/signoff.csv`` are still
-W11's, which W22's lie within 2% of.
+in a release run; W23 renewed the top's figures after it (below).
+
+The top's record (W23)
+----------------------
+
+``signoff run signoff/rxe_top.toml --record --only
+bench,size,placement,routing,power,slack,exceptions -j 8`` on T49, in the
+release run's build folder, from 15:25 to 16:47, wrote the top's figures
+into ``runs/signoff.csv`` in place of W11's, as W18 did for the partition:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4882 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=4149 bench_scan_gbps=6.4 synth_cells=26259 die_area_um2=2.9781e+05 core_area_um2=30406 cell_area_um2=6899.7 wire_length_um=4.2416e+05 power_mw=323.63 period_ns=1.25 setup_slack_ns=0.19185 hold_slack_ns=0.013752 exceptions=10 excepted_endpoints=2184 max_delays_ns=11.25
+   SIGNOFF PARTIAL rxe_top (not signed off): 7 passed; not applicable: record; not run: lock, design, coverage, ...
+
+Its seven checks passed with W22's figures. The CI run of the same commit
+ran beside it for its first 30 minutes, and W23's bench check noted that
+its runs took 44 s in all against 40 s; W22, alone on the machine, gave no
+such note. That CI run, ``HOME= bash .ci/run`` on a clean checkout of
+da8c17a on the replaced machine, passed all 14 steps in 30 min.

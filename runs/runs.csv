@@ -117,3 +117,4 @@ E38,2026-12-21,da8c17a,rxe_engine,192,GDS from a clean checkout by the release r
 T49,2026-12-21,da8c17a,rxe_top,192,GDS on E38 from a clean checkout by the release run (the flow figures of T48),189.5,0.0,13.9,0,0,26259,6896.6,22-release-1.2.rst
 W21,2026-12-21,da8c17a,rxe_engine,192,release sign-off of E38 (SIGNOFF PASS with the release bars; 29 checks; drop 0.383% and 0.397%),64.6,,16.3,,,41694,8241.4,22-release-1.2.rst
 W22,2026-12-21,da8c17a,rxe_top,192,release sign-off of T49 (SIGNOFF PASS with the release bars; 30 checks; drop 0.300% and 0.279%; the run's own checks all pass: signoff 9 passed 0 failed),191.9,,13.8,,,26259,6899.7,22-release-1.2.rst
+W23,2026-12-21,da8c17a,rxe_top,192,sign-off record of T49 (--record --only bench size placement routing power slack exceptions; 7 checks pass; CI ran beside it for its first 30 min),191.9,,13.8,,,26259,6899.7,22-release-1.2.rst

@@ -65,9 +65,9 @@ release bars on the partition (W21, 29 checks) and on the top (W22, 30
 checks), and every own check passed in the same run, which ended `signoff:
 9 passed, 0 failed` (record 22). The same command with
 `SIGNOFF_RECORD=1` as well cannot run: the sign-off command refuses a
-record renewal in a release run, so the partition's record was renewed in a
-run of its own on the same layout (W18), and the top's still holds W11's
-figures, which W22's lie within 2% of. An
+record renewal in a release run, so the record was renewed in runs of its own
+on the same layouts: W18 for the partition and, after the release run,
+W23 for the top, whose record had held release 1.1's W11 figures. An
 earlier release run of commit c0301e1 ended SIGNOFF PASS on the partition
 (W19) but was cut short with the build machine during the top's DRC (W20),
 and gave no verdict.
