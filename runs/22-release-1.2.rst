@@ -155,6 +155,12 @@ The hand-off check timed the top at SS on its own files at +191.3 ps setup
 and +22.5 ps hold, with the worst output setup +209.3 ps at
 ``s_axis_room[4]`` and output hold +109.7 ps at ``scan_out[6]``, the
 figures that the integration notes give.
+The correlation check on E38 gave the same layer fits as the
+correlation report's run E35 (M2 -3.2%, M3 +3.7%, M4 -0.4%, M5 +2.8%, M6
++3.1% off the set-up values) and the same ranges on the 1,000 worst paths
+(-2.8% to +6.0% placed, -2.5% to +3.0% on the global routes). The report
+was not rebuilt from E38, since ``make correlation-doc`` also needs E30's
+report, which went with the old build folder.
 The layout pictures that ``make images`` draws from E38 and T49 are byte for
 byte those committed from E36 and T47.
 
