@@ -10,7 +10,7 @@ of its port that carries the corner's mean register clock arrival, and
 ``make check-handoff`` times each level on its own files (integration
 notes, section Constraints).
 
-Four runs led to the release. ``SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1 make
+Three runs led to the release. ``SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1 make
 signoff`` on a clean checkout of d2249dd laid out E36 and T47, and the
 sign-off command then refused both runs at once::
 
