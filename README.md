@@ -155,6 +155,12 @@ change or a test answers them.
   release 1.1 partition. Some of them sit on paths from the partitions'
   port registers, which now stand at their pins and, at FF, earlier; the
   rest were not traced (records 20 and 21).
+- At the top at SS, sign-off's worst output slacks (+287.1 ps setup,
+  +184.4 ps hold in W22) lie about 35 ps above those that the project's own
+  constraints give on the hand-off netlist and SPEF (+251.2 and +150.5 ps),
+  where the inputs agree within 2 ps. The paths were not compared one by
+  one, and the cause was not traced (integration notes, section Comparison
+  with sign-off).
 - With the M9 grid of release 1.0 (T44), the partitions' core registers
   stood up to 8.5 ps early at FF, because the balance stops once every
   partition lies inside its 10 ps window by the views. A 5 ps window (T46)
