@@ -321,6 +321,9 @@ Core reset alone
   flop's setup window may be seen one edge later). Each engine then returns its input credits, one per cycle, so
   ``s_axis_room`` bits rise within 20 cycles. The ring keeps running. A post
   to an engine whose core domain is in reset completes at once with status 2.
+  The core side also refuses, with status 2, a request that it sees after
+  the reset while the ring side can still read the core domain as in reset,
+  so status 2 always means that the access did not reach the register file.
   A beat offered in the first cycle after the reset ends waits until
   ``s_axis_tready`` is 1, and is then taken as the first beat of a unit.
 
@@ -357,34 +360,26 @@ Both resets from unknown values
   together for four edges.
 
   A power-up whose core reset ends before the ring's synchronized reset
-  asserts does not meet that condition. The earlier reset sequence, which
-  asked only that each pin stay low for four edges of its own clock,
-  allowed such a power-up, and this was a fault of that sequence. For up to
-  two ring edges the ring logic then runs from its power-up values, and it
-  can start a request that the core side, already out of reset, serves.
-  At power-up, and whenever both resets are applied together,
-  ``core_rst_n`` must therefore not be released before ``ring_rst_n`` has
-  been low for at least four ``ring_clk`` edges, so the ring domain's
-  synchronized reset has asserted and cleared the ring logic first
-  (interface description, section Resets).
-
-  The RTL does not change. Its synchronizers assert at a clock edge, so that
-  the handshake outputs change only after an edge (design review, section
-  Second review, row Q3) and no port accepts a transfer while the logic
-  behind it is in reset. Before its first ring edge no flop of the ring
-  domain can tell its power-up value from real state, so no change inside
-  the node can close the case.
+  asserts does not meet that condition. For up to two ring edges the ring
+  logic then runs from its power-up values, and it can start a request. The
+  core side serves a request only once its reset flag and the flag's echo
+  from the ring side are both down, and the flag stays up until the ring
+  side has seen it, so such a request is answered unserved. The interface
+  description still asks that, at power-up and whenever both resets are
+  applied together, ``core_rst_n`` not be released before ``ring_rst_n``
+  has been low for at least four ``ring_clk`` edges (section Resets), so
+  the ring domain's synchronized reset clears the ring logic first.
 
   ``make check-ring-reset-power-up`` runs one power-up in both orders, with
   the ring synchronizer starting released and the ring logic two edges
-  before a post's reply byte. On commit 9095913, in the required order the
-  core reset ended at 36.875 ns, 21.5 ns after the ring's asserted, and no
-  node sent a request, a ring byte or a result, because the request that
-  the ring logic started before its reset was answered unserved. With the
-  core pin released after four core edges instead, the core reset ended at
-  6.875 ns, before the ring's asserted at 15.349 ns, and each node sent its
-  register file a write (to 0x5aa5 and 0x5aa4) at 19.375 ns. The target
-  passes only when both results hold.
+  before a post's reply byte, and passes only when no node sends a request,
+  a ring byte or a result in either order. In the required order the core
+  reset ends at 36.875 ns, 21.5 ns after the ring's asserted. With the core
+  pin released after four core edges, it ends at 6.875 ns, before the ring's
+  asserts at 15.349 ns. ``make check-ring-reset-bad`` runs the early order
+  on a copy of the crossing whose core side leaves reset idle and serves
+  requests while the flag is up, and that copy sends node 0's register file
+  a write to 0x5aa5.
 
 Clock trees
 ~~~~~~~~~~~

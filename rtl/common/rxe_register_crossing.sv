@@ -44,6 +44,8 @@ module rxe_register_crossing
   logic [1:0] core_state_seen;
   logic core_reset_flag;
   logic core_reset_echo;
+  logic core_refusing;
+  logic answer_refused;
 
   logic [2:0]  answer_status;
   logic [31:0] answer_read_data;
@@ -128,8 +130,11 @@ module rxe_register_crossing
 
   // core side handshake
   // Reset leaves the core side at 10. A request still up there is answered
-  // without being served, and the reset flag stays up until 00, so the ring
-  // side reads that answer as status 2.
+  // without being served. So is a request seen at 00 while the reset flag or
+  // its echo is up, because until the echo falls the ring side can still
+  // report status 2 for it. Such an answer carries status 2 itself.
+  assign core_refusing = core_reset_flag || core_reset_echo;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       core_busy <= 1'b1;
@@ -141,8 +146,8 @@ module rxe_register_crossing
       if (!core_busy) begin
         if (request_seen) begin
           core_busy <= 1'b1;
-          core_serving <= 1'b1;
-          request <= 1'b1;
+          core_serving <= !core_refusing;
+          request <= !core_refusing;
         end
       end else if (core_serving) begin
         if (acknowledge) begin
@@ -163,7 +168,7 @@ module rxe_register_crossing
 
   // request copies, held until the next request
   always_ff @(posedge core_clk) begin
-    if (!core_busy && request_seen) begin
+    if (!core_busy && request_seen && !core_refusing) begin
       request_write <= ring_write;
       request_address <= ring_address;
       request_write_data <= ring_write_data;
@@ -171,10 +176,15 @@ module rxe_register_crossing
   end
 
   // answer copies, held until the next answer
+  assign answer_refused = core_busy && !core_serving && !core_answered && request_seen;
+
   always_ff @(posedge core_clk) begin
     if (core_serving && acknowledge) begin
       answer_status <= acknowledge_status;
       answer_read_data <= acknowledge_read_data;
+    end else if (answer_refused) begin
+      answer_status <= ACCESS_IN_RESET;
+      answer_read_data <= 32'd0;
     end
   end
 
