@@ -63,12 +63,10 @@ check-ring-reset:
 	$(call ring_reset_sim,$(RING_RESET_FILES)) 2>&1 | tee $(RING_RESET_DIR)/ring_reset.log | grep -E $(CHECK_LOG_LINES)
 	@grep -q '^ring_reset: PASS' $(RING_RESET_DIR)/ring_reset.log
 
-# Power-up from one ring state that reaches a post's reply byte. In the
-# required order (core pin released after four ring edges) no node may send
-# anything. In the early core order, as without that rule, the core reset
-# ends before the ring's asserts and each node must still send its register
-# file the unasked write. Both cases run, and the target passes only if both
-# hold.
+# Power-up from one ring state that reaches a post's reply byte, in the
+# required order (core pin released after four ring edges) and in the early
+# core order, in which the core reset ends before the ring's asserts. In
+# both, no node may send anything. The target passes only if both hold.
 RING_RESET_POWER_UP := $(RING_RESET_DIR)/power_up
 
 # Run one case: order, check of its log, what a pass shows
@@ -82,10 +80,8 @@ define ring_reset_power_up_case
 endef
 power_up_required_holds = test $$status -eq 0 \
     && grep -q '^ring_reset: PASS, power-up in the required order' $(RING_RESET_POWER_UP)/required.log
-power_up_write_shown = test $$status -eq 1 \
-    && grep -q '^ring_reset: FAIL, power-up in the early core order' $(RING_RESET_POWER_UP)/early_core.log \
-    && grep -q '^ERROR: .*: node 0 request outputs moved to write 1, address 5aa5' $(RING_RESET_POWER_UP)/early_core.log \
-    && grep -q '^ERROR: .*: node 1 request outputs moved to write 1, address 5aa4' $(RING_RESET_POWER_UP)/early_core.log \
+power_up_early_holds = test $$status -eq 0 \
+    && grep -q '^ring_reset: PASS, power-up in the early core order' $(RING_RESET_POWER_UP)/early_core.log \
     && ! grep -q 'this case does not apply' $(RING_RESET_POWER_UP)/early_core.log
 
 check-ring-reset-power-up:
@@ -93,12 +89,13 @@ check-ring-reset-power-up:
 	@mkdir -p $(RING_RESET_POWER_UP)
 	@failed=0; \
 	$(call ring_reset_power_up_case,required,$(power_up_required_holds),no node sent anything); \
-	$(call ring_reset_power_up_case,early_core,$(power_up_write_shown),each node sent its unasked write as expected); \
+	$(call ring_reset_power_up_case,early_core,$(power_up_early_holds),no node sent anything); \
 	test $$failed -eq 0
 
 # The same check with a request forced into node 1 after each release, and on
-# a copy of the crossing whose core side leaves reset idle, not busy, so that
-# a request left up by the reset is served
+# a copy of the crossing whose core side leaves reset idle, not busy, and
+# serves requests while the reset flag is up, so that a request left up by
+# the reset is served
 RING_RESET_BAD := $(RING_RESET_DIR)/bad
 check-ring-reset-bad:
 	rm -rf $(RING_RESET_BAD)
@@ -110,8 +107,10 @@ check-ring-reset-bad:
 	grep -q '^ERROR: .*: node 1 result register moved to done 1' $(RING_RESET_BAD)/forced_request.log
 	grep -q '^ring_reset: FAIL, 32768 of 32768 runs' $(RING_RESET_BAD)/forced_request.log
 	@echo "ring_reset: fails on forced_request, as it must"
-	sed -e "0,/core_busy <= 1'b1;/s//core_busy <= 1'b0;/" rtl/common/rxe_register_crossing.sv \
+	sed -e "0,/core_busy <= 1'b1;/s//core_busy <= 1'b0;/" \
+	    -e "s/assign core_refusing = .*;/assign core_refusing = 1'b0;/" rtl/common/rxe_register_crossing.sv \
 	    > $(RING_RESET_BAD)/idle_core_reset/rxe_register_crossing.sv
+	grep -q "assign core_refusing = 1'b0;" $(RING_RESET_BAD)/idle_core_reset/rxe_register_crossing.sv
 	! cmp -s rtl/common/rxe_register_crossing.sv $(RING_RESET_BAD)/idle_core_reset/rxe_register_crossing.sv
 	sed -e 's|^rtl/common/rxe_register_crossing.sv$$|$(RING_RESET_BAD)/idle_core_reset/rxe_register_crossing.sv|' \
 	    $(RING_RESET_FILES) > $(RING_RESET_BAD)/idle_core_reset/files.f
@@ -123,6 +122,12 @@ check-ring-reset-bad:
 	    $(RING_RESET_BAD)/idle_core_reset.log
 	grep -q '^ring_reset: FAIL, ' $(RING_RESET_BAD)/idle_core_reset.log
 	@echo "ring_reset: fails on idle_core_reset, as it must"
+	$(call ring_reset_sim,$(RING_RESET_BAD)/idle_core_reset/files.f,+power_up=early_core +core_ns=1.25) \
+	    > $(RING_RESET_BAD)/idle_core_reset_power_up.log 2>&1; test $$? -eq 1
+	grep -E $(CHECK_LOG_LINES) $(RING_RESET_BAD)/idle_core_reset_power_up.log
+	grep -q '^ERROR: .*: node 0 request outputs moved to write 1, address 5aa5' $(RING_RESET_BAD)/idle_core_reset_power_up.log
+	grep -q '^ring_reset: FAIL, power-up in the early core order' $(RING_RESET_BAD)/idle_core_reset_power_up.log
+	@echo "ring_reset: power-up in the early core order fails on idle_core_reset, as it must"
 
 # Scan shift through every chain of the stitched engine netlist
 SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
