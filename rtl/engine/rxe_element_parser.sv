@@ -366,13 +366,15 @@ module rxe_element_parser
       end
 
       // A token with no literals as the very last byte ends the block, so
-      // it is taken with the match before it.
+      // it is taken with the match before it. The match waits until a byte
+      // follows that token or the window is complete, because the token can
+      // come in a later word.
       PARSE_OFFSET: begin
         if (satisfied && match_nibble == 4'd15) begin
           take_offset = 1'b1;
           consume = 9'b0_0000_0100;
           next_state = PARSE_MATCH_EXTEND;
-        end else if (satisfied && can_emit) begin
+        end else if (satisfied && can_emit && (window_complete || window_at_least[4])) begin
           trailing = window_complete && count_is[3] && window_byte[2][7:4] == 4'd0;
           consume = trailing ? 9'b0_0000_1000 : 9'b0_0000_0100;
           emit_copy = 1'b1;
@@ -395,7 +397,7 @@ module rxe_element_parser
         if (satisfied && window_byte[0] == 8'd255) begin
           take_match_extend = 1'b1;
           consume = 9'b0_0000_0010;
-        end else if (satisfied && can_emit) begin
+        end else if (satisfied && can_emit && (window_complete || window_at_least[3])) begin
           trailing = window_complete && count_is[2] && window_byte[1][7:4] == 4'd0;
           consume = trailing ? 9'b0_0000_0100 : 9'b0_0000_0010;
           emit_copy = 1'b1;
