@@ -284,7 +284,7 @@ module rxe_input_stage
   assign beat_valid = selected;
   assign beat_data = bus_data;
   assign beat_last = bus_last;
-  assign beat_single = bus_last & bus_keep_upper_clear & ~is_header;
+  assign beat_single = bus_last & bus_keep_upper_clear;
 
   always_comb begin
     if (unit_header_bad) begin
