@@ -38,6 +38,7 @@ module rxe_counting_unit
   logic [63:0] class_column;
   logic [63:0] class_word;
   logic [COUNT_BITS-1:0] window_mask;
+  logic [COUNT_BITS-1:0] limit_mask;
   logic [GROUPS-1:0] group_active;
   logic entry;
   logic class_bit;
@@ -70,6 +71,9 @@ module rxe_counting_unit
     for (int i = 0; i < COUNT_BITS; i++) begin
       window_mask[i] <= count_enable && 6'(i) >= count_minimum && 6'(i) <= count_maximum;
     end
+    for (int i = 0; i < COUNT_BITS; i++) begin
+      limit_mask[i] <= 6'(i) <= count_maximum;
+    end
   end
 
   // entry and class of the repeated item
@@ -90,9 +94,9 @@ module rxe_counting_unit
 
   assign class_bit = |(class_word & class_column);
 
-  // Counts above the maximum are kept rather than cut off, because they only
-  // move further up and never reach the window.
-  assign next_vector = ({vector[COUNT_BITS-2:0], 1'b0} | COUNT_BITS'(entry)) & {COUNT_BITS{class_bit}};
+  // Counts above the maximum are cut off, since the limits can be raised
+  // while a unit is stopped and its counts continue.
+  assign next_vector = ({vector[COUNT_BITS-2:0], 1'b0} | COUNT_BITS'(entry)) & {COUNT_BITS{class_bit}} & limit_mask;
 
   assign window_open = |(vector & window_mask);
 
