@@ -42,16 +42,18 @@ module rxe_match_reporter
   localparam int unsigned SMALL = 2 ** $clog2(GROUPS > GROUP_BITS ? GROUPS : GROUP_BITS);
   localparam int unsigned QUEUE_DEPTH = RECORD_QUEUE_ENTRIES;
 
-  // Say whether one and whether two or more bits are set, as a balanced tree.
-  function automatic logic [1:0] one_and_two(input logic [POSITIONS-1:0] bits);
+  // Say whether one, two or three or more bits are set, as a balanced tree.
+  function automatic logic [2:0] one_two_three(input logic [POSITIONS-1:0] bits);
     localparam int unsigned WIDTH = 2 ** $clog2(POSITIONS);
-    logic [1:0] node [2*WIDTH];
+    logic [2:0] node [2*WIDTH];
     for (int i = 0; i < WIDTH; i++) begin
-      node[WIDTH + i] = {1'b0, i < POSITIONS && bits[i]};
+      node[WIDTH + i] = {2'b00, i < POSITIONS && bits[i]};
     end
     for (int i = WIDTH - 1; i >= 1; i--) begin
       node[i][0] = node[2*i][0] | node[2*i+1][0];
       node[i][1] = node[2*i][1] | node[2*i+1][1] | (node[2*i][0] & node[2*i+1][0]);
+      node[i][2] = node[2*i][2] | node[2*i+1][2] | (node[2*i][1] & node[2*i+1][0])
+                 | (node[2*i][0] & node[2*i+1][1]);
     end
     return node[1];
   endfunction
@@ -90,7 +92,7 @@ module rxe_match_reporter
   logic [3:0]           event_held_status;
   logic [13:0]          event_held_bytes;
   logic [21:0]          event_held_cycles;
-  logic [1:0]           event_count;
+  logic [2:0]           event_count;
 
   // drain slot
   logic                 drain_clk;
@@ -115,7 +117,7 @@ module rxe_match_reporter
   logic [3:0]                   bit_index;
   logic [8:0]                   lowest_index;
   logic [POSITIONS-1:0]         lowest_clear;
-  logic [1:0]                   drain_count;
+  logic [2:0]                   drain_count;
 
   // record queue
   logic [64:0]          queue [QUEUE_DEPTH];
@@ -183,7 +185,7 @@ module rxe_match_reporter
     end
   end
 
-  assign event_count = one_and_two(event_hits);
+  assign event_count = one_two_three(event_hits);
 
   // find the lowest accepting position, first its group of 16
   assign drain_padded = (GROUP_BITS*GROUPS)'(drain_hits);
@@ -214,10 +216,9 @@ module rxe_match_reporter
     end
   end
 
-  // After a record of a byte with several, the count of the rest is taken
-  // as two or more until fewer than two are left, which costs one cycle at
-  // the end of such a byte but needs only a two-bit count.
-  assign drain_count = one_and_two(drain_hits);
+  // After each record of a byte with several, say whether one and whether
+  // two or more are left, so the last record frees the slot.
+  assign drain_count = one_two_three(drain_hits);
 
   // drain one record a cycle
   rxe_clock_gate u_drain_gate (
@@ -253,7 +254,7 @@ module rxe_match_reporter
     end else begin
       if (emit_match) begin
         drain_any <= drain_count[1];
-        drain_multiple <= drain_count[1];
+        drain_multiple <= drain_count[2];
       end
       if (emit_status) begin
         drain_end <= 1'b0;
