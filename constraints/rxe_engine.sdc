@@ -99,9 +99,10 @@ if {$test_controls eq "free"} {
 # They feed only the first stages of the reset synchronizers and the
 # test-mode bypass, which test_mode holds closed but in scan shift. The top
 # bounds each pin to every synchronizer of the block by one period of its
-# clock, so that all of them sample the same edge. This partition keeps a
-# share of that bound for its pin, a port buffer and the synchronizer, which
-# stands by the pin: 150 ps of the core period and 1 ns of the ring period.
+# clock, so that all of them resolve a change within one edge of each other.
+# This partition keeps a share of that bound for its pin, a port buffer and
+# the synchronizer, which stands by the pin: 150 ps of the core period and
+# 1 ns of the ring period.
 # In scan shift the bypass carries each pin to every flop, within the whole
 # period. Hold is cut, having no edge to count from.
 set core_reset_share [expr {$test_controls eq "1" ? $core_period : 150}]

@@ -92,9 +92,10 @@ if {$test_controls eq "free"} {
 # They feed only the first stages of the reset synchronizers, in the top and
 # in every partition, and the test-mode bypass, which test_mode holds closed
 # but in scan shift. Bound each to one period of its own clock from the pin to
-# every synchronizer, so that all synchronizers of the block sample the same
-# edge, and cut hold, which has no edge to count from. Each partition keeps a
-# share of the bound for its own pin and synchronizer.
+# every synchronizer, so that the synchronizers of the block resolve a pin's
+# change within one edge of each other, and cut hold, which has no edge to
+# count from. Each partition keeps a share of the bound for its own pin and
+# synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
