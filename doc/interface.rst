@@ -211,9 +211,15 @@ The decoder ends the unit with a decode error in each of these cases:
   longer than three bytes
 
 An element that fails produces no byte. Bytes of earlier elements are
-scanned and their match records are emitted. An LZ4 block that ends directly
-after a match part has no final literals and ends with a decode error, while
-a final token with zero literals ends it correctly. The rest of the unit's payload is discarded up to ``tlast``.
+scanned and their match records are emitted. The rest of the unit's payload
+is discarded up to ``tlast``.
+
+In LZ4, the literals and the match of a sequence are separate elements.
+Literals that pass their checks are scanned when the match after them fails.
+A block that ends directly after a match part has no final literals. It
+scans the bytes of that match, when the match passes its checks, and then
+ends with a decode error, while a final token with zero literals ends the
+block correctly.
 
 Records
 -------
@@ -259,11 +265,12 @@ exist, and all eight bytes are valid.
      - 2'b10
    * - 61:56
      - stream
-     - stream number from the header, as received
+     - stream number from the header, as driven, whatever the ``tkeep``
+       bits of the header beat
    * - 55:40
      - tag
-     - unit tag from the header, as received; header bytes that never
-       arrived read as zero
+     - unit tag from the header, as driven, whatever the ``tkeep`` bits of
+       the header beat
    * - 39:26
      - bytes
      - bytes of the unit that were scanned
@@ -272,10 +279,10 @@ exist, and all eight bytes are valid.
      - see the table below
    * - 21:0
      - cycles
-     - for status 0, core cycles from the scan of the engine's previous unit's
-       last byte (or of this unit's first byte, for the first unit after a
-       core reset) to the scan of this unit's last byte, saturating; zero for
-       other statuses
+     - for status 0, core cycles from the end of the engine's previous unit,
+       whatever its status (or from the cycle before this unit's first byte,
+       for the first unit after a core reset), to the scan of this unit's
+       last byte, saturating; zero for other statuses
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -300,15 +307,16 @@ exist, and all eight bytes are valid.
      - see Decode errors
    * - 4
      - stream not open
-     - a unit without the open flag for a stream whose snapshot is not valid
+     - a unit without the open flag for a stream whose snapshot is not
+       valid; status 4 takes precedence over 2 and 3
 
 Within one unit, match records come in byte order, and the records of one
 byte come in ascending position order. The status record is the last record
 of the unit.
 
 The ``cycles`` field measures the scan rate. An engine that scans a unit of
-*n* bytes with no lost cycle, directly after its previous unit, reports
-exactly *n*.
+*n* bytes with no lost cycle, directly after its previous unit or as its
+first unit after a core reset, reports exactly *n*.
 
 Register ring
 -------------
@@ -431,20 +439,24 @@ valid flag.
    * - 0x0001
      - STATUS
      - ro
-     - bit 0 running (not stopped), bit 1 stopped, bit 2 idle (no unit in
-       the engine)
+     - bit 0 running (not stopped), bit 1 stopped, bit 2 idle (no word,
+       unit or record left in the engine; records that the engine has
+       already sent towards the top do not count)
    * - 0x0002
      - UNITS
      - ro
-     - status records emitted, wraps
+     - status records formed by the engine, counted before they reach
+       ``m_axis``, wraps
    * - 0x0003
      - MATCHES
      - ro
-     - match records emitted, wraps
+     - match records formed by the engine, counted before they reach
+       ``m_axis``, wraps
    * - 0x0004
      - ERRORS
      - ro
-     - status records with a status other than 0, wraps
+     - status records with a status other than 0 formed by the engine,
+       counted before they reach ``m_axis``, wraps
    * - 0x0400 + *p*
      - POSITION[p], *p* < 512
      - rw, protected
@@ -458,29 +470,43 @@ valid flag.
      - COUNT_A[c], *c* < 4
      - rw, protected
      - bits 8:0 source, bit 9 from start, bits 24:16 class position,
-       bit 31 enable
+       bit 31 enable; without the enable the unit's counts are zero and its
+       window never opens, also when the enable is cleared inside a unit
    * - 0x0301 + 2 *c*
      - COUNT_B[c]
      - rw, protected
      - bits 5:0 min - 1, bits 13:8 max - 1
    * - 0x1000 + 0x200 *m* + 2 *b* + *h*
-     - MASK[m][b]
+     - MASK[m][b], *m* < ``POSITIONS`` / 64
      - rw, protected
      - half *h* of word *b* of mask memory *m*; writing half 0 holds the
-       data, writing half 1 writes the whole word
+       data, writing half 1 writes the whole word; other MASK addresses are
+       not in the map
 
-Positions and links out of range read as zero and ignore writes. A link or
-position field that names a position at or above ``POSITIONS`` never
-matches. Every configuration register resets to zero. The mask memories are
-not reset, so you must write every mask word that a pattern uses after a core
-reset.
+Bits outside the fields read as zero, and writes to them are ignored.
+Positions and links out of range (``POSITION[p]`` with ``POSITIONS`` <= *p*
+< 512, and the link addresses 0x0210 to 0x02FF) read as zero and ignore
+writes. A write to one of them while the engine is stopped ends with status 0
+and, like every accepted protected write, clears every snapshot valid flag.
+A link or position field that names a position at or above ``POSITIONS``
+never matches. Every configuration register resets to zero. The mask memories
+are not reset, so you must write every mask word that a pattern uses after a
+core reset.
+
+Each engine has one mask holding register, which is not reset. An accepted
+half-0 write loads it. A half-1 write of any word and any memory writes it
+as the low half of that word, and a read of either half returns that half of
+the memory word.
 
 Reads of MASK words need the mask memories' port, so they are refused like
 protected writes while the engine is not stopped. Reads of the other
 protected registers are allowed at any time.
 
-Setting ``RUN`` to 0 stops the scan at the next byte. A unit in progress
-continues from its current state once ``RUN`` is 1 again.
+Setting ``RUN`` to 0 stops the scan after the byte in the scan stage. That
+is the byte being scanned, or, while the automaton stalls to send the match
+records of a byte, the second byte after that one, because the automaton
+takes one more byte before it stalls. A unit in progress continues from its
+current state once ``RUN`` is 1 again.
 
 Top registers
 -------------
@@ -504,7 +530,8 @@ Top registers
    * - 0x0002
      - FRAMING_ERRORS
      - ro
-     - units with a framing error, wraps
+     - units without a header error whose framing is wrong, whatever their
+       status, wraps
    * - 0x0003
      - UNITS_IN
      - ro
@@ -580,11 +607,14 @@ following.
      - allowed, returns the current value
    * - an accepted protected write
      - clears every snapshot valid flag of that engine; the next unit of any
-       stream needs the open flag
+       stream needs the open flag, except that a unit that was stopped inside
+       and continues after the write saves at its end as usual, so the next
+       unit of its stream resumes
    * - ``RUN`` set to 0 while a unit is scanned
-     - the scan stops before the next byte; records of bytes already scanned
-       are still sent; with ``RUN`` at 1 again, the unit continues where it
-       stopped
+     - the scan stops after the byte in the scan stage, which during a stall
+       for the records of a byte is the second byte after it; records of
+       bytes already scanned are still sent; with ``RUN`` at 1 again, the unit
+       continues where it stopped
    * - copy source and destination in the history
      - a copy reads every byte that the unit has decoded before it, and an
        overlapping copy (offset below its length) repeats the last *offset*
