@@ -470,8 +470,8 @@ the ring logic is reset before any register file can take a request
 synchronizes both resets through two plain flops, for assertion and release
 alike, and the synchronizer flops stand 2 um inside the reset pins. The
 constraints bound each pin to every synchronizer of the block within one
-period of its clock, so all of them take the same edge. The wire from your
-reset source to the pin is not timed.
+period of its clock, which keeps the synchronizers of both levels within one
+edge of each other. The wire from your reset source to the pin is not timed.
 
 The ready, valid and room outputs are gated by the synchronizer's last
 stage, so they change only after a clock edge, and never between edges.

@@ -182,6 +182,9 @@ record into the queue in the same cycle when two entries are free, so a
 single match there costs no scan cycle.
 When a byte makes more than one accepting position active, or when the record
 queue is full, the automaton stalls. No record is ever dropped.
+The automaton scans the next byte before it stalls, so during the stall the
+second byte after the one with the records waits in the scan stage, and a
+stop takes effect after it.
 
 Each station holds 4 record entries and returns a record credit to its engine
 as each entry leaves. The merge tree is a tree of 2:1 round-robin nodes with
@@ -326,12 +329,14 @@ Core reset alone
 
 Ring reset alone
   The ring registers and the nodes' result registers return to zero, and
-  frames on the ring are lost. ``ring_out`` and ``ring_out_frame`` are 0 from
-  the second ``ring_clk`` edge at which ``ring_rst_n`` is seen low, while
-  the ring domain is in reset. Ring bytes are ignored until two ``ring_clk``
-  edges after ``ring_rst_n`` rises. An access already handed to the core
-  domain completes there, and its result is lost. The core domain keeps
-  scanning.
+  frames on the ring are lost. At the block's ports, ``ring_out`` and
+  ``ring_out_frame`` are 0 from the second ``ring_clk`` edge at which
+  ``ring_rst_n`` is seen low, while the ring domain is in reset, because the
+  top gates its output register. A partition's ``ring_out`` and
+  ``ring_out_frame`` are 0 from the third edge (section Engine partition).
+  Ring bytes are ignored until two ``ring_clk`` edges after ``ring_rst_n``
+  rises. An access already handed to the core domain completes there, and
+  its result is lost. The core domain keeps scanning.
 
 Both resets from unknown values
   The ring node's request flag, ``ring_request``, keeps its value in reset
@@ -679,6 +684,12 @@ registers the other side. Both credit counters reset to zero. After a core
 reset the engine sends 16 ``in_credit`` pulses, and the station sends 4
 ``rec_credit`` pulses, so neither side sends to a partner that is still in
 reset, even when the two reset synchronizers release a cycle apart.
+
+The ring outputs are not gated. ``ring_out`` and ``ring_out_frame`` come
+from a plain register that takes the synchronized ring reset, so they are 0
+from the third ``ring_clk`` edge at which ``ring_rst_n`` is seen low. After
+the second edge they can still hold a byte, also one formed from unknown
+power-up values.
 
 The station sends a unit's words in order: two header words, then the payload
 words. A last beat whose ``tkeep`` bits 15:8 are clear gives one word.
