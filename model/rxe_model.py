@@ -211,10 +211,6 @@ def decode_lz4(data, compressed_length, uncompressed_length):
     def body():
         while True:
             if decoder.reader.at_end():
-                # A block that stops after a match part is neither a proper
-                # end nor an element cut short, unless the output is short.
-                if len(decoder.out) == decoder.limit:
-                    decoder.result.ambiguous = "block ends after a match part"
                 decoder.fail("compressed bytes end after a match part")
             token = read()
             decoder.literal(extend(token >> 4))
@@ -355,7 +351,7 @@ class EngineConfig:
         self.link = [0] * LINKS
         self.counters = [Counter() for _ in range(COUNTERS)]
         self.mask = [[None] * 256 for _ in range(positions // 64)]
-        self.mask_hold = 0
+        self.mask_hold = None
         self.protected_writes = 0
         self._compiled = None
 
@@ -391,7 +387,9 @@ class EngineConfig:
         else:
             memory = (address - 0x1000) >> 9
             word = (address >> 1) & 0xFF
-            if address & 1:
+            if address & 1 and self.mask_hold is None:
+                self.mask[memory][word] = None
+            elif address & 1:
                 self.mask[memory][word] = (data & 0xFFFFFFFF) << 32 | self.mask_hold
             else:
                 self.mask_hold = data & 0xFFFFFFFF
@@ -486,7 +484,7 @@ class Automaton:
                 if active >> source & 1:
                     enable |= bit
             mask = classes[byte]
-            new_counts = counts[:]
+            new_counts = [0] * len(counts)
             for unit, from_start, source, column_bit, keep, opening in counters:
                 vector = counts[unit]
                 if vector & opening:
@@ -581,8 +579,6 @@ class Engine:
             return STATUS_HEADER
         if not header.open and not self.valid[stream]:
             emit((1, status_record(stream, tag, 0, STATUS_NOT_OPEN)))
-            if unit.verdict == STATUS_FRAMING:
-                self.notes.append("unit tag %04x: stream not open and framing error" % tag)
             return STATUS_NOT_OPEN
 
         output, status, ambiguous = self.decode_unit(unit)
