@@ -221,6 +221,12 @@ scans the bytes of that match, when the match passes its checks, and then
 ends with a decode error, while a final token with zero literals ends the
 block correctly.
 
+A unit with a framing error scans a prefix of the bytes that its elements
+decode. That prefix holds at least the bytes of the elements that lie in
+words before the last word, and at most all that its words decode, depending
+on when the last word arrives. A literal that the unit's words cut short can
+be scanned in part. The status record counts the bytes scanned.
+
 Records
 -------
 
@@ -270,7 +276,8 @@ exist, and all eight bytes are valid.
    * - 55:40
      - tag
      - unit tag from the header, as driven, whatever the ``tkeep`` bits of
-       the header beat
+       the header beat; bytes 8 to 15 of a header beat with ``tlast`` set and
+       ``tkeep`` bits 15:8 clear never reach the engine and read as zero
    * - 39:26
      - bytes
      - bytes of the unit that were scanned
