@@ -189,9 +189,19 @@ stop takes effect after it.
 Each station holds 4 record entries and returns a record credit to its engine
 as each entry leaves. The merge tree is a tree of 2:1 round-robin nodes with
 two-entry skid buffers. The output stage gives at most one record a cycle to
-``m_axis``. With ``m_axis_tready`` held high and at most one record per eight
-scanned bytes across the block on average, the merge tree keeps up with eight
-engines scanning at full rate.
+``m_axis``. With ``m_axis_tready`` held high, each node alternates between
+its two inputs while both wait, so an engine with a record waiting gets at
+least one output cycle in eight. Beyond its reporter's drain slot, an engine
+holds 14 records: 8 in its record queue, 4 in its station and 2 in its first
+merge node. The merge tree therefore keeps up with eight engines scanning at
+full rate when each engine finds at most *n*/8 + 8 records in every *n*
+consecutive bytes that it scans. Its backlog then stays within the 8 records
+above its share and the few that the path's latency adds at one record per
+eight cycles, inside its 14 places. An average of one record per
+eight bytes with no bound on its bursts, as from records at random bytes, can
+fill the queues and stall the scan from time to time, and records that one
+engine finds faster than that can stall it even when the block as a whole
+finds fewer.
 
 Throughput
 ----------
@@ -201,7 +211,8 @@ so the block scans eight bytes a cycle, 6.4 GB/s at 1.25 ns, when three
 conditions hold:
 
 * the host keeps the room rule for all eight engines
-* the block finds at most one record per eight scanned bytes on average
+* each engine finds at most *n*/8 + 8 records in every *n* consecutive
+  bytes that it scans (section Record path)
 * ``m_axis_tready`` is high
 
 The decoder produces up to two bytes a cycle into a 32-entry byte queue, so
