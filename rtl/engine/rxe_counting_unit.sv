@@ -71,9 +71,6 @@ module rxe_counting_unit
     for (int i = 0; i < COUNT_BITS; i++) begin
       window_mask[i] <= count_enable && 6'(i) >= count_minimum && 6'(i) <= count_maximum;
     end
-    for (int i = 0; i < COUNT_BITS; i++) begin
-      limit_mask[i] <= 6'(i) <= count_maximum;
-    end
   end
 
   // entry and class of the repeated item
@@ -95,7 +92,14 @@ module rxe_counting_unit
   assign class_bit = |(class_word & class_column);
 
   // Counts above the maximum are cut off, since the limits can be raised
-  // while a unit is stopped and its counts continue.
+  // while a unit is stopped and its counts continue. The maximum comes
+  // straight from its register, which changes only while stopped.
+  always_comb begin
+    for (int i = 0; i < COUNT_BITS; i++) begin
+      limit_mask[i] = 6'(i) <= count_maximum;
+    end
+  end
+
   assign next_vector = ({vector[COUNT_BITS-2:0], 1'b0} | COUNT_BITS'(entry)) & {COUNT_BITS{class_bit}} & limit_mask;
 
   assign window_open = |(vector & window_mask);
