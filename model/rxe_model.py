@@ -628,6 +628,9 @@ class InputStage:
 
     def beat(self, last, keep, data):
         if self.header is None:
+            # a last beat with tkeep bits 15:8 clear gives one word, so the header's bytes 8 to 15 never arrive
+            if last and keep >> 8 == 0:
+                data = bytes(data[0:8]) + bytes(8)
             self.header = Header(data, keep)
             self.header_problems = self.header.problems()
             self.beats = []
