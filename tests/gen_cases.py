@@ -2033,7 +2033,128 @@ def case_workload():
     return case
 
 
-CASES = [case_basic, case_streams, case_dense, case_errors, case_noroom, case_ring, case_reset, case_workload]
+# limits
+
+LIMITS_TEXT = b"abcdeorst "
+LIMITS_COSTS = (1, 2, 3, 8)
+
+
+def case_limits():
+    case = Case("limits", 909, "cost of bytes with several matches, counting limits raised inside a unit, LZ4 "
+                "blocks whose final token comes late, header beats of one word")
+    phase = case.phase()
+    rng = case.rng
+
+    # engine 0: the digit k makes k accepting positions active, and nothing else matches; the positions take
+    # the high half of mask memory 0, so that each mask word costs one configuration line
+    cost_plan = phase.plan(0)
+    position = 48
+    for count in LIMITS_COSTS:
+        for _ in range(count):
+            case.table.column(position, {ord(str(count))})
+            cost_plan.position(position, 4 | 8)
+            position += 1
+
+    def cost_text(digit, count=20):
+        data = bytearray(random_text(rng, 400, LIMITS_TEXT))
+        for place in rng.sample(range(1, 398), count) if digit else ():
+            data[place] = digit
+        return bytes(data)
+
+    costs = []
+    phase.unit(0, SNAPPY, 1, cost_text(None), open_flag=True)
+    for count in LIMITS_COSTS:
+        costs.append((phase.unit(0, SNAPPY if count % 2 else LZ4, 1, cost_text(ord(str(count)))), count))
+    last_double = cost_text(None)[:-1] + b"2"
+    ends_double = phase.unit(0, LZ4, 1, last_double)
+    after_double = phase.unit(0, SNAPPY, 1, cost_text(None))
+
+    # engine 1: counting unit 0 counts X after A within {1,2}, and the limits become {5,40} while the engine
+    # is stopped inside the second run of X; the counts of that run were cut at 2, so none may reach 5
+    count_plan = phase.plan(1)
+    start, column, accept = 160, 170, 180
+    case.table.column(start, {ord("A")})
+    case.table.column(column, {ord("X")})
+    case.table.column(accept, {ord("X")})
+    count_plan.position(start, 4)
+    count_plan.position(accept, 8 | 1 << 4)
+    count_plan.registers[0x0300] = start | column << 16 | 1 << 31
+    count_plan.registers[0x0301] = 0 | 1 << 8
+    run = b"A" + b"X" * 30
+    cut_text = run * 2
+    # Hold the beat that cuts the second literal after the 13th X of the second run. The first literal ends
+    # after the fourth X, so the stop falls inside the run whether or not the decoder passes on part of a literal.
+    cut_payload = snappy_encode([("lit", cut_text[:36]), ("lit", cut_text[36:])], len(cut_text))
+    cut = phase.unit(1, SNAPPY, 2, payload=cut_payload, uncompressed_length=len(cut_text), open_flag=True)
+    raised = phase.unit(1, SNAPPY, 2, run, open_flag=True)
+    phase.step(1, hold=(cut, 4), wait=cut, after=cut, guard=cut, lines=[(0x0301, 4 | 39 << 8)])
+
+    # engine 2: LZ4 blocks whose last beat holds only the final token with zero literals, held back by a step
+    plan = phase.plan(2)
+    for text in ("secret", "xyzzy"):
+        plan.add(text)
+    late = []
+    for literal_count, second_length in ((57, 13), (56, 30)):
+        head = bytearray(random_text(rng, literal_count, LIMITS_TEXT.replace(b"x", b"")))
+        head[5:11] = b"secret"
+        head[-5:] = b"xyzzy"
+        elements = [("lit", bytes(head)), ("copy", 5, 11), ("copy", 63, second_length)]
+        payload = lz4_encode(elements)
+        if len(payload) != 65 or payload[-1] != 0:
+            raise PatternError("limits: LZ4 block of %d bytes, expected 65 ending in the final token" % len(payload))
+        data = expand(elements)
+        tag = phase.unit(2, LZ4, 3, payload=payload, uncompressed_length=len(data), open_flag=True)
+        phase.step(2, hold=(tag, -1), wait=tag, kind=STEP_STATUS, status=(0x1, 0x7))
+        late.append((tag, data))
+    phase.unit(2, LZ4, 3, b"after secret")
+
+    # engine 3: header beats with tlast and tkeep bits 15:8 clear, whose bytes 8 to 15 are never sent
+    header = model.make_header(SNAPPY, 7, 6, 6, 0x5AA5, open_flag=True)
+    for keep in (0x00FF, 0x001F, 0x0001):
+        phase.raw(3, [[1, keep, bytes(header)]], 0, "header beat with tlast and tkeep %04x" % keep)
+    phase.plan(3).add("secret")
+    phase.unit(3, SNAPPY, 7, b"one secret", open_flag=True)
+
+    phase.configure()
+
+    def verify(view):
+        for tag, count in costs:
+            by_offset = {}
+            for offset, _ in view.matches(0, tag):
+                by_offset[offset] = by_offset.get(offset, 0) + 1
+            if sorted(set(by_offset.values())) != [count] or len(by_offset) != 20:
+                raise AssertionError("limits: unit %04x of engine 0 has bytes with %s matches, expected 20 with %d"
+                                     % (tag, sorted(set(by_offset.values())), count))
+        ends = [offset for offset, _ in view.matches(0, ends_double)]
+        if ends != [399, 399] or view.matches(0, after_double):
+            raise AssertionError("limits: the unit before the delayed one has matches at %s" % ends)
+        view.expect_status(0, after_double, 0, 400)
+        counted = view.matches(1, cut)
+        if counted != [(2, accept), (3, accept), (33, accept), (34, accept)]:
+            raise AssertionError("limits: the cut unit of engine 1 gives %s" % counted)
+        if [offset for offset, _ in view.matches(1, raised)] != list(range(6, 31)):
+            raise AssertionError("limits: the limits {5,40} give %s" % view.matches(1, raised))
+        for tag, data in late:
+            view.expect_status(2, tag, 0, len(data))
+            found = view.matches(2, tag)
+            # xyzzy ends in the first copy and secret in the second
+            for word, text, first in ((b"xyzzy", "xyzzy", 61), (b"secret", "secret", 68)):
+                position = plan.accepts(text)[0]
+                ends = {index + len(word) - 1 for index in range(len(data)) if data.startswith(word, index)}
+                if {offset for offset, p in found if p == position} != ends:
+                    raise AssertionError("limits: unit %04x of engine 2 misses %s" % (tag, text))
+                if not any(offset >= first for offset in ends):
+                    raise AssertionError("limits: the copies of unit %04x give no %s" % (tag, text))
+        statuses = [record for last, record in view.case.phases[0].expected[3] if last][:3]
+        for record in statuses:
+            if (record >> 56 & 0x3F, record >> 40 & 0xFFFF, record >> 22 & 0xF) != (7, 0, 1):
+                raise AssertionError("limits: a header beat of one word gives %s" % model.describe_record(record))
+    case.check(verify)
+    return case
+
+
+CASES = [case_basic, case_streams, case_dense, case_errors, case_noroom, case_ring, case_reset, case_workload,
+         case_limits]
 
 
 # Self-test
