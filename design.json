@@ -79,7 +79,8 @@
       "+test=noroom",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset +backpressure=60 +room_delay=1 +seed=7"
+      "+test=ring_reset +backpressure=60 +room_delay=1 +seed=7",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

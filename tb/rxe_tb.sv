@@ -330,6 +330,16 @@ module rxe_tb;
   logic [67:0] m_stalled_record = '0;
   int sink_holds = 0;
 
+  // Cost of bytes with several match records, on engine 0 of the limits case. A byte with k records (k of two
+  // or more) costs k - 1 scan cycles, and the cost of a unit's last byte falls on the next unit.
+  localparam int COST_ENGINE = 0;
+  int cost_offset = -1;
+  int cost_run = 0;
+  int cost_extra = 0;
+  int cost_carry = 0;
+  int cost_most = 0;
+  int cost_bytes = 0;
+
   function automatic void clear_checker();
     for (int e = 0; e < ENGINES; e++) begin
       expect_queue[e].delete();
@@ -369,6 +379,63 @@ module rxe_tb;
                      record[39:27], record[26:18]);
   endfunction
 
+  function automatic void cost_reset();
+    cost_offset = -1;
+    cost_run = 0;
+    cost_extra = 0;
+    cost_carry = 0;
+    cost_most = 0;
+    cost_bytes = 0;
+  endfunction
+
+  function automatic void cost_close_byte();
+    if (cost_run >= 2) begin
+      cost_extra += cost_run - 1;
+      cost_bytes++;
+    end
+    if (cost_run > cost_most)
+      cost_most = cost_run;
+  endfunction
+
+  function automatic void cost_match(int offset);
+    if (cost_run != 0 && offset == cost_offset) begin
+      cost_run++;
+      return;
+    end
+    cost_close_byte();
+    cost_offset = offset;
+    cost_run = 1;
+  endfunction
+
+  // Compare the lost cycles of a status-0 unit with the stated cost of its bytes
+  function automatic void cost_check(logic [63:0] record, bit measured);
+    int bytes;
+    int lost;
+    int expected;
+    int carry_out;
+    string text;
+    bytes = int'(record[39:26]);
+    carry_out = 0;
+    if (cost_run >= 2 && cost_offset == bytes - 1) begin
+      carry_out = cost_run - 1;
+      if (cost_run > cost_most)
+        cost_most = cost_run;
+    end else
+      cost_close_byte();
+    expected = cost_extra + cost_carry;
+    lost = int'(record[21:0]) - bytes;
+    text = $sformatf("cost: unit %04h, %0d bytes in %0d cycles, %0d lost; %0d bytes with several records (at most %0d), %0d delay from the unit before, %0d expected",
+                     record[55:40], bytes, record[21:0], lost, cost_bytes, cost_most, cost_carry, expected);
+    if (!measured)
+      note({text, ", not measured in the engine's first unit"});
+    else if (lost != expected)
+      fail(text);
+    else
+      note(text);
+    cost_reset();
+    cost_carry = carry_out;
+  endfunction
+
   // Check one record taken from m_axis
   function automatic void take_record(logic [2:0] engine, logic last, logic [63:0] record);
     logic [64:0] expected;
@@ -403,6 +470,8 @@ module rxe_tb;
       packet_last_place[engine] = record[39:18];
       packet_has_match[engine] = 1'b1;
       match_count[engine]++;
+      if (test_name == "limits" && engine == COST_ENGINE)
+        cost_match(int'(record[39:27]));
     end else begin
       logic [3:0] status;
       logic [13:0] bytes;
@@ -414,6 +483,8 @@ module rxe_tb;
       status_count[status]++;
       if (status != 4'd0) begin
         error_unit_count[engine]++;
+        if (test_name == "limits" && engine == COST_ENGINE)
+          cost_reset();
         if (cycles != '0)
           fail($sformatf("engine %0d: %s has nonzero cycles", engine, describe_record(last, record)));
       end else begin
@@ -430,6 +501,8 @@ module rxe_tb;
           figure_bytes[engine] += longint'(bytes);
           figure_cycles[engine] += longint'(cycles);
         end
+        if (test_name == "limits" && engine == COST_ENGINE)
+          cost_check(record, status0_seen[engine]);
         status0_seen[engine] = 1'b1;
       end
       unit_count[engine]++;
@@ -2186,7 +2259,7 @@ module rxe_tb;
     note($sformatf("test %s, case %s, core period %0.3f ns, room delay %0d, backpressure %0d%%, gaps %0d%%, seed %0d",
                    test_name, case_name, core_period, room_delay, backpressure, host_gap, seed));
     if (!(test_name inside {"workload", "basic", "streams", "dense", "errors", "noroom", "ring", "core_reset",
-                            "ring_reset"})) begin
+                            "ring_reset", "limits"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
@@ -2236,7 +2309,7 @@ module rxe_tb;
           if (tready_low_beats == 0)
             fail("bench: the host that ignores the room rule never met s_axis_tready at 0");
         end
-        check_counters(test_name inside {"errors", "streams"});
+        check_counters(test_name inside {"errors", "streams", "limits"});
       end
     endcase
     if (records_checked == 0)
