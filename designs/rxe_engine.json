@@ -81,7 +81,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset +backpressure=60 +room_delay=1 +seed=7",
-      "+test=limits"
+      "+test=limits",
+      "+test=write_reset"
     ]
   },
   "spec": "doc/spec.rst",

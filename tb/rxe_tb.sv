@@ -751,6 +751,8 @@ module rxe_tb;
   int ring_send_gap [$];
   int ring_idle_cycles = 0;
   int ring_next_ticket = 0;
+  int ring_start_ticket = -1;
+  realtime ring_start_time = 0.0;
   logic [63:0] ring_sending = '0;
   int ring_send_index = 0;
   bit ring_driver_paused = 1'b0;
@@ -786,6 +788,8 @@ module rxe_tb;
       if (ring_send_index == 0 && ring_send_queue.size() != 0 && ring_idle_cycles >= ring_send_gap[0]) begin
         ring_sending = ring_send_queue.pop_front();
         ring_flight_frame.push_back(ring_sending);
+        ring_start_time = $realtime;
+        ring_start_ticket = ring_send_ticket[0];
         ring_flight_ticket.push_back(ring_send_ticket.pop_front());
         void'(ring_send_gap.pop_front());
         ring_idle_cycles = 0;
@@ -1190,6 +1194,110 @@ module rxe_tb;
       if (!seen_done)
         expect_read(node, address, new_value, 32'hFFFF_FFFF, ACCESS_OK);
       old_value = new_value;
+    end
+  endtask
+
+  // Cut a post write with a short core reset that falls at a sweep of times before the frame's reply byte
+  // reaches the node, then fetch the result and read the register back. Status 2 must leave the register at
+  // zero, and status 0 must leave the value written. Node 0 has no writable register, so its write ends with
+  // status 2 or 3 and ID keeps its value.
+  localparam int CUT_STEPS = 13;
+  localparam real CUT_STEP_NS = 1.875;
+  int cut_outcomes [3];
+
+  task automatic write_reset_trial(logic [3:0] node, int stage, int step, real offset, int low_edges,
+                                  logic [31:0] value);
+    int post_ticket;
+    logic [63:0] frame;
+    logic [15:0] address;
+    bit lost;
+    bit done;
+    logic [2:0] status;
+    logic [2:0] read_status;
+    logic [31:0] data;
+    realtime reply_time;
+    realtime fall_time;
+    realtime edge_distance;
+    address = node == 4'd0 ? ADDR_ID : ADDR_POSITION + 16'd7;
+
+    // start the post on an idle ring
+    while (ring_send_queue.size() != 0 || ring_flight_frame.size() != 0)
+      @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    post_ticket = ring_send(make_frame(CMD_POST_WRITE, node, address, value));
+    wait (ring_start_ticket == post_ticket);
+
+    // fall in the two and a half ring cycles before the ring_clk edge at which the node takes byte 7, away from
+    // core_clk rising edges; a later fall can find the write done and then cleared by the reset
+    reply_time = ring_start_time + RING_HALF_PERIOD + 2.0 * RING_HALF_PERIOD * real'(6 + stage);
+    fall_time = reply_time - 24.0 + offset + CUT_STEP_NS * real'(step);
+    edge_distance = fall_time - core_period / 2.0;
+    edge_distance = edge_distance - core_period * real'($floor(edge_distance / core_period));
+    if (edge_distance < 0.15 || edge_distance > core_period - 0.15)
+      fall_time += 0.3;
+    #(fall_time - $realtime);
+    core_rst_n = 1'b0;
+    repeat (low_edges) @(posedge core_clk);
+    #(core_period * 0.4);
+    engines_fed_since_reset = '0;
+    core_rst_n = 1'b1;
+
+    ring_wait(post_ticket, frame, lost);
+    if (lost || !reply_taken(frame))
+      fail($sformatf("node %0d did not take a write cut by a core reset: reply %h", node, frame[63:56]));
+    done = 1'b0;
+    for (int tries = 0; tries < 100 && !done; tries++)
+      fetch(node, done, status, data);
+    if (!done) begin
+      fail($sformatf("node %0d never finished a write cut by a core reset", node));
+      return;
+    end
+
+    // read the register back
+    access(1'b0, node, address, 32'h0, read_status, data);
+    if (read_status != ACCESS_OK)
+      fail($sformatf("node %0d: read of %04h after a cut write: status %0d", node, address, read_status));
+    if (node == 4'd0) begin
+      if ((status == ACCESS_IN_RESET || status == ACCESS_NO_REGISTER) && data == BLOCK_ID)
+        cut_outcomes[status == ACCESS_IN_RESET ? 0 : 1]++;
+      else begin
+        cut_outcomes[2]++;
+        fail($sformatf("node 0: write to ID cut by a core reset of %0d edges at %0.3f ns from the reply byte ended with status %0d, ID reads %08h",
+                       low_edges, fall_time - reply_time, status, data));
+      end
+    end else if (status == ACCESS_IN_RESET && data == 32'h0)
+      cut_outcomes[0]++;
+    else if (status == ACCESS_OK && data == value)
+      cut_outcomes[1]++;
+    else begin
+      cut_outcomes[2]++;
+      fail($sformatf("node %0d: write of %08h cut by a core reset of %0d edges at %0.3f ns from the reply byte ended with status %0d, the register reads %08h",
+                     node, value, low_edges, fall_time - reply_time, status, data));
+    end
+  endtask
+
+  task automatic write_reset_trials();
+    // nodes, their register stage on the ring, and reset lengths in core_clk edges
+    logic [3:0] nodes [4] = '{4'd1, 4'd4, 4'd5, 4'd0};
+    int stages [4] = '{2, 5, 9, 1};
+    int lengths [4] = '{6, 4, 5, 16};
+    int trial;
+    trial = 0;
+    foreach (nodes[n]) begin
+      int steps;
+      steps = nodes[n] == 4'd0 ? CUT_STEPS / 2 : CUT_STEPS;
+      cut_outcomes = '{0, 0, 0};
+      for (int step = 0; step < steps; step++) begin
+        write_reset_trial(nodes[n], stages[n], nodes[n] == 4'd0 ? 2 * step : step, 0.625 * real'(n),
+                          lengths[(step + n) % 4], 32'((trial % 255) + 1));
+        trial++;
+      end
+      if (nodes[n] == 4'd0)
+        note($sformatf("write reset: node 0, %0d trials: %0d status 2 and %0d status 3 with ID intact, %0d wrong",
+                       steps, cut_outcomes[0], cut_outcomes[1], cut_outcomes[2]));
+      else
+        note($sformatf("write reset: node %0d, %0d trials: %0d status 2 and zero, %0d status 0 and the value written, %0d wrong",
+                       nodes[n], steps, cut_outcomes[0], cut_outcomes[1], cut_outcomes[2]));
     end
   endtask
 
@@ -2259,7 +2367,7 @@ module rxe_tb;
     note($sformatf("test %s, case %s, core period %0.3f ns, room delay %0d, backpressure %0d%%, gaps %0d%%, seed %0d",
                    test_name, case_name, core_period, room_delay, backpressure, host_gap, seed));
     if (!(test_name inside {"workload", "basic", "streams", "dense", "errors", "noroom", "ring", "core_reset",
-                            "ring_reset", "limits"})) begin
+                            "ring_reset", "limits", "write_reset"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
@@ -2268,7 +2376,8 @@ module rxe_tb;
       finish_run();
     end
     clear_checker();
-    load_case();
+    if (test_name != "write_reset")
+      load_case();
     if (error_count != 0)
       finish_run();
     if (step_words.size() != 0 && test_name inside {"core_reset", "ring_reset", "ring", "noroom"}) begin
@@ -2281,6 +2390,7 @@ module rxe_tb;
 
     case (test_name)
       "core_reset": core_reset_run();
+      "write_reset": write_reset_trials();
       "ring": begin
         apply_config(0);
         start_traffic(0, 1'b0);
@@ -2312,7 +2422,7 @@ module rxe_tb;
         check_counters(test_name inside {"errors", "streams", "limits"});
       end
     endcase
-    if (records_checked == 0)
+    if (records_checked == 0 && test_name != "write_reset")
       fail("no record was checked");
     finish_run();
   end
