@@ -79,7 +79,9 @@
       "+test=noroom",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset +backpressure=60 +room_delay=1 +seed=7"
+      "+test=ring_reset +backpressure=60 +room_delay=1 +seed=7",
+      "+test=limits",
+      "+test=write_reset"
     ]
   },
   "spec": "doc/spec.rst",
