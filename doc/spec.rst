@@ -1126,7 +1126,10 @@ cycle. Chain 8 links the eight ring chains through seven top flops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 294aa02, the last change to ``rtl/``. It holds
-the register crossing's wait for a passing fetch and the assertions' wait for
-a first reset. A later RTL change needs a reason from a report, a review or
-a failing test, and CI runs coverage at both levels.
+The RTL is frozen at commit 0c33bad, the last change to ``rtl/``. It holds
+the register crossing's refusal of requests while the core reset flag or its
+echo is up, the LZ4 match's wait for the byte after it, one word for a last
+header beat with ``tkeep`` bits 15:8 clear, the counting units' cut at the
+maximum and the reporter's count of the records left of a byte. A later RTL
+change needs a reason from a report, a review or a failing test, and CI runs
+coverage at both levels.

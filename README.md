@@ -92,12 +92,12 @@ clock that carries the corner's mean register clock arrival, one file a
 mode and corner, and each level timed alone on its own files shows no
 negative slack (integration notes, section Views).
 
-The RTL is frozen at commit 294aa02 (specification, section RTL freeze).
+The RTL is frozen at commit 0c33bad (specification, section RTL freeze).
 
 Closed: the specification, interface description and review tables (R1 to
 R11, Q1 to Q4, S1, P1 to P5 and K1); the reference model and the generated
 cases; the RTL of both levels at full size with 192 positions; the
-top-level testbench with nine runs and the directed cases that reach the
+top-level testbench with eleven runs and the directed cases that reach the
 top's mutant survivors; constraints of both modes; synthesis, scan,
 floorplan, power grid, placement, clock trees, routing, the clock balance
 after routing, fill, GDS and the views of both levels from `make`; the
@@ -112,11 +112,12 @@ bad input; CI.
 Open: nothing that a target or check of the requirements asks for;
 `signoff/pending` holds no row. The weaknesses below are listed as found.
 
-The block relies on the chip's reset order at power-up. `core_rst_n` must
-stay low until `ring_rst_n` has been low for at least four `ring_clk` edges
-(interface description, section Resets). Without that order a node can send
-its register file one unasked write, which the early core case of `make
-check-ring-reset-power-up` shows.
+The block asks for a reset order at power-up. `core_rst_n` must stay low
+until `ring_rst_n` has been low for at least four `ring_clk` edges
+(interface description, section Resets). The register crossing refuses a
+request while the core reset flag or its echo is up, and in the early core
+case of `make check-ring-reset-power-up` no node sends anything, but that
+check runs one power-up state, so the order stays required.
 
 The sign-off command `signoff`, installed on the build machine, is the
 project's sign-off; `signoff/` holds its configurations. SIGNOFF PASS at
@@ -140,9 +141,15 @@ change or a test answers them.
   of the framing error counter rises only after 2^27 framing errors, at
   least 2^27 beats or 0.17 s at 800 MHz, and the counter can be neither
   written nor preset, while the nine bench runs simulate 312 us in all.
-- A byte with two or more matches costs a scan cycle for each record beyond
-  the first, and a last byte with two matches delays the next unit by two
-  cycles, which the throughput conditions allow.
+- A byte with *k* match records, *k* of two or more, costs *k* - 1 scan
+  cycles, one for each record beyond the first. A unit's last byte costs the
+  same, since its status record goes out with its last match record. The
+  throughput conditions allow it, and the bench run `limits` measures it
+  (20 such bytes in a 400-byte unit cost 20, 40 and 140 cycles for *k* of 2,
+  3 and 8, and a last byte with two matches delays the next unit by one).
+- The record density under which the merge tree keeps eight engines at full
+  rate (specification, section Record path) is derived from the queue depths
+  and the tree's round robin. No bench run measures it.
 - Streams made only of one-byte literals or copies of one to three bytes
   decode at about one byte a cycle, below the rate that keeps the scan busy.
 - The partition's setup after routing is +50.2 ps in the flow and
