@@ -420,8 +420,9 @@ byte 5 if its core domain is in reset. Node 0 passes both unchanged.
 
 While a node's core domain is in reset, a post completes at once with status
 2. An access in flight when the core domain is reset either completes with
-status 2, or completes after the reset with its usual status; a write that
-completes with status 0 has taken effect.
+status 2, or completes after the reset with its usual status. A write that
+completes with status 0 has taken effect, and one that completes with status
+2 has not.
 
 Engine registers
 ----------------
@@ -679,8 +680,8 @@ without passing it to a register file.
        without its status record; resent units need the open flag, or they
        end with status 4
    * - an access in flight at a core reset
-     - completes with status 2, or completes after the reset with its usual
-       status
+     - completes with status 2, and a write then has not taken effect, or
+       completes after the reset with its usual status
    * - ``ring_rst_n`` falls
      - ``ring_out`` and ``ring_out_frame`` are 0 after the second
        ``ring_clk`` edge at which ``ring_rst_n`` is seen low; frames on the
