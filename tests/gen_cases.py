@@ -2069,6 +2069,13 @@ def case_limits():
     ends_double = phase.unit(0, LZ4, 1, last_double)
     after_double = phase.unit(0, SNAPPY, 1, cost_text(None))
 
+    # Q makes positions 8 and 10 accept, one in each half of the reporter's count node over 8 to 11
+    pair = (8, 10)
+    for member in pair:
+        case.table.column(member, {ord("Q")})
+        cost_plan.position(member, 4 | 8)
+    split_pair = phase.unit(0, SNAPPY, 1, b"tQae")
+
     # engine 1: counting unit 0 counts X after A within {1,2}, and the limits become {5,40} while the engine
     # is stopped inside the second run of X; the counts of that run were cut at 2, so none may reach 5
     count_plan = phase.plan(1)
@@ -2134,6 +2141,8 @@ def case_limits():
             raise AssertionError("limits: the cut unit of engine 1 gives %s" % counted)
         if [offset for offset, _ in view.matches(1, raised)] != list(range(6, 31)):
             raise AssertionError("limits: the limits {5,40} give %s" % view.matches(1, raised))
+        if view.matches(0, split_pair) != [(1, pair[0]), (1, pair[1])]:
+            raise AssertionError("limits: the byte Q gives %s" % view.matches(0, split_pair))
         for tag, data in late:
             view.expect_status(2, tag, 0, len(data))
             found = view.matches(2, tag)
