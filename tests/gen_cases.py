@@ -2096,6 +2096,10 @@ def case_limits():
     raised = phase.unit(1, SNAPPY, 2, run, open_flag=True)
     phase.step(1, hold=(cut, 4), wait=cut, after=cut, guard=cut, lines=[(0x0301, 4 | 39 << 8)])
 
+    # take the window to {59,61} between units, so that a match needs count bits 58 to 60
+    high = phase.unit(1, SNAPPY, 2, b"A" + b"X" * 61, open_flag=True)
+    phase.step(1, hold=(high, 0), wait=high, after=raised, lines=[(0x0301, 58 | 60 << 8)])
+
     # engine 2: LZ4 blocks whose last beat holds only the final token with zero literals, held back by a step
     plan = phase.plan(2)
     for text in ("secret", "xyzzy"):
@@ -2141,6 +2145,8 @@ def case_limits():
             raise AssertionError("limits: the cut unit of engine 1 gives %s" % counted)
         if [offset for offset, _ in view.matches(1, raised)] != list(range(6, 31)):
             raise AssertionError("limits: the limits {5,40} give %s" % view.matches(1, raised))
+        if view.matches(1, high) != [(60, accept), (61, accept)]:
+            raise AssertionError("limits: the limits {59,61} give %s" % view.matches(1, high))
         if view.matches(0, split_pair) != [(1, pair[0]), (1, pair[1])]:
             raise AssertionError("limits: the byte Q gives %s" % view.matches(0, split_pair))
         for tag, data in late:
