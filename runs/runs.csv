@@ -118,3 +118,7 @@ T49,2026-12-21,da8c17a,rxe_top,192,GDS on E38 from a clean checkout by the relea
 W21,2026-12-21,da8c17a,rxe_engine,192,release sign-off of E38 (SIGNOFF PASS with the release bars; 29 checks; drop 0.383% and 0.397%),64.6,,16.3,,,41694,8241.4,22-release-1.2.rst
 W22,2026-12-21,da8c17a,rxe_top,192,release sign-off of T49 (SIGNOFF PASS with the release bars; 30 checks; drop 0.300% and 0.279%; the run's own checks all pass: signoff 9 passed 0 failed),191.9,,13.8,,,26259,6899.7,22-release-1.2.rst
 W23,2026-12-21,da8c17a,rxe_top,192,sign-off record of T49 (--record --only bench size placement routing power slack exceptions; 7 checks pass; CI ran beside it for its first 30 min),191.9,,13.8,,,26259,6899.7,22-release-1.2.rst
+E39,2026-12-22,53e6c92,rxe_engine,192,global routing stopped by the flow at WNS -709.7 ps: the core reset bypass came out of synthesis as an OA222 with a consensus term on core_rst_n that the case analysis on test_mode cannot close (registered ones(max) masks in the counting units),-709.7,,7.0,0,,42385,8279.5,23-port-repairs.rst
+E40,2026-12-22,0c33bad,rxe_engine,192,GDS with the five port repairs (ones(max) decoded from the maximum's register; the bypass an AO21 on test_mode again),83.4,0.0,16.8,0,0,41923,8175.3,23-port-repairs.rst
+T50,2026-12-22,0c33bad,rxe_top,192,GDS on E40 (flat timing +98.5 and +13.7 ps; partitions within 8.7 ps; correlation passes; hand-off timed),187.0,0.0,13.7,0,0,26268,6972.4,23-port-repairs.rst
+W24,2026-12-22,11fce73,rxe_engine,192,sign-off record of E40 (--record --only bench size placement routing power slack exceptions; 7 checks pass; 18 min),107.4,,16.7,,,41923,8178.2,23-port-repairs.rst
