@@ -152,11 +152,16 @@ change or a test answers them.
   and the tree's round robin. No bench run measures it.
 - Streams made only of one-byte literals or copies of one to three bytes
   decode at about one byte a cycle, below the rate that keeps the scan busy.
-- The partition's setup after routing is +50.2 ps in the flow and
-  +64.6 ps in sign-off on E38, against +108.7 and +109.0 ps on release
-  1.1, on decoder paths that the port placement did not touch. Holding the
-  input registers by their pins cost it 28 ps (E33 +78.3 ps, E34 +50.2 ps);
-  why the decoder paths lost it was not traced (record 21).
+- The partition's sign-off setup has moved between layouts without a
+  traced cause: +109.0 ps on release 1.1, +64.6 ps on release 1.2 (E38, on
+  decoder paths from the aligner's window to the parser) and +107.4 ps on
+  E40 (W24, from the byte queue's free count to the copy engine). How each
+  change moved it was not traced (records 21 and 23).
+- The engine's reset synchronizers rely on synthesis to build their
+  test-mode bypass as a gate on `test_mode`, which the timer's case
+  analysis closes. E39's netlist built it as an OA222 with a consensus term
+  on `core_rst_n`, which the case analysis can't close, and only the flow's
+  WNS gate at global routing stopped it (record 23).
 - The top's final stage counts 1,981 hold cells on T49 (283 on scan paths
   and 1,698 between registers), against 779 on T30 and 958 on T43 with the
   release 1.1 partition. Some of them sit on paths from the partitions'
