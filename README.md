@@ -10,7 +10,7 @@ positions, sixteen programmable links and four counting units for bounded
 repetitions. The block is built on ASAP7 at 800 MHz: a top level,
 `rxe_top`, and eight copies of one hardened partition, `rxe_engine`.
 
-![The top level of release 1.2 after routing (run T49, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
+![The top level of release 1.3 after routing (run T51, the DEF of T50, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
 
 Release 1.2 is commit da8c17a. `make signoff` with `SIGNOFF_RELEASE=1` on a
 clean checkout of that commit built both levels (E38 and T49), ran the
@@ -78,19 +78,18 @@ report failed in the same run, which ended `signoff: 8 passed, 1 failed`
 (record 19). It was not signed off. Release 1.0 (commit d470106) failed the
 top's DRC on 60 M9.W.5 markers (record 15).
 
-Release 1.2 carries three changes. The partition's port registers, and the
-one gate that some have before their pin, stand by their pins, and the
-layout's M3, M4 and M6 capacitance is the mean of the routed partitions'
-fits, so the correlation report passes (record 21). Both partition clocks
-hang on matched trees of their own, each register tree hangs on a chain
-back along the partitions' feed, and a balance stage after routing trims
-them at both corners (specification, section Clock trees; record 20). On
-the release layout every partition's registers stand within 8.2 ps of the
-top's for either clock, where release 1.1 had the ring clock within
-17.9 ps. The hand-off constraints give every port budget against a virtual
-clock that carries the corner's mean register clock arrival, one file a
-mode and corner, and each level timed alone on its own files shows no
-negative slack (integration notes, section Views).
+Release 1.3 repairs five faults that were seen at the ports of release 1.2,
+each with a bench test that failed on release 1.2 (record 23). A post write
+cut by a short core reset could end with status 2 and still reach the
+register file, and the register crossing now refuses every request that its
+ring side could still report as in reset. An LZ4 block whose final
+zero-literal token came in a late word ended with a decode error, and a
+match now waits for the byte after the token that follows it. A last header
+beat with `tkeep` bits 15:8 clear gave two words, and now gives one. Counts
+above a counting unit's maximum could open its window after the limits were
+raised inside a unit, and are now cut off. A byte with *k* match records
+cost *k* scan cycles, and now costs *k* - 1. Both levels were laid out
+again from the repaired RTL, with no ECO.
 
 The RTL is frozen at commit 0c33bad (specification, section RTL freeze).
 
