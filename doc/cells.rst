@@ -8,6 +8,9 @@ slow corner's Liberty cells, and writes the expanded lists to
 ``build/tech/cells``, which the scripts read. A name or pattern that matches
 no cell stops ``make tech``, and so does a list that breaks one of the rules
 below. The counts on this page are those of ``make tech`` at commit 8e20e0f.
+Counts on the routed levels come from the layouts E40 and T50 of commit
+0c33bad. The release run rebuilt them as E41 and T51, whose final DEFs are
+those of E40 and T50 byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +134,8 @@ Clock tree
 The requirements ask for LVT buffers and inverters in the clock trees, and
 ``make tech`` stops on any other cell in this list. ``make
 check-clock-cells`` holds every cell that drives a clock net, clock gates
-aside, to the same rule on the routed levels: E38 has 889 tree cells and
-T49 892, all LVT (commit da8c17a). Why the drives start at x4 is not
+aside, to the same rule on the routed levels: E40 has 565 tree cells and
+T50 1,360, all LVT. Why the drives start at x4 is not
 written down. The likely reason is the trees' slew bound
 (``clock_max_slew``, 80 ps at the top and 50 ps in the partition).
 

@@ -3,10 +3,14 @@ Integration notes
 
 Durance-RXE is delivered as one hard block, ``rxe_top``, with its eight
 engine partitions inside. The block is 771.336 x 386.100 um (297,813 um2,
-release 1.2 at commit da8c17a, layout T49). You place it whole, feed its two
+release 1.3, layout T50 of commit 0c33bad). You place it whole, feed its two
 clocks and two resets, connect the two streams and the register ring, keep
 your wires to the M7 bands that it leaves free, and feed its power grid from
 bumps above it.
+
+The figures on this page that name E40 or T50 come from the layouts of the
+partition and the top at commit 0c33bad. The release run rebuilt both levels
+as E41 and T51, whose final DEFs are those of E40 and T50 byte for byte.
 
 Release 1.2's release run gave SIGNOFF PASS with the release bars at the
 partition (W21) and at the top (W22), and every one of the project's own
@@ -74,7 +78,7 @@ partitions and the clock gates, in a session of each mode and corner on the
 final database with the port drivers of the constraints. The head of each
 file quotes them.
 
-.. list-table:: Mean register clock arrival, early and late, in ps, on E38 and T49
+.. list-table:: Mean register clock arrival, early and late, in ps, on E40 and T50
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -83,24 +87,24 @@ file quotes them.
      - TT
      - FF
    * - ``rxe_engine`` ``core``
-     - 236.5, 279.0
-     - 178.7, 209.4
-     - 146.7, 171.1
+     - 226.5, 272.7
+     - 172.1, 205.7
+     - 142.3, 169.0
    * - ``rxe_engine`` ``ring``
-     - 145.8, 166.6
-     - 111.5, 127.6
-     - 92.0, 105.3
+     - 126.3, 145.7
+     - 98.4, 113.6
+     - 83.0, 95.7
    * - ``rxe_top`` ``core``
-     - 516.2, 595.6
-     - 393.6, 453.1
-     - 324.8, 373.2
+     - 531.4, 611.8
+     - 407.7, 468.1
+     - 337.3, 386.7
    * - ``rxe_top`` ``ring``
-     - 480.3, 544.1
-     - 370.6, 419.9
-     - 308.3, 349.4
+     - 458.7, 519.7
+     - 354.1, 401.3
+     - 294.6, 333.9
 
-Both modes gave the same means on E38 and T49. A file of another corner
-shifts every port path by the difference of the means, up to 222 ps at the
+Both modes gave the same means on E40 and T50. A file of another corner
+shifts every port path by the difference of the means, up to 225 ps at the
 top's core clock between SS and FF, so always pair a file with its own
 corner.
 
@@ -111,7 +115,7 @@ Timing on the hand-off files
 and FF and in shift mode at SS and FF, and fails on a negative setup or hold
 slack or an unconstrained endpoint. The first stages of the reset
 synchronizers, which only a reset pin reaches, count as constrained by the
-``set_max_delay`` from that pin. On the release layouts E38 and T49 every
+``set_max_delay`` from that pin. On the release layouts E40 and T50 every
 session passed with these worst slacks, in ps.
 
 .. list-table::
@@ -127,90 +131,91 @@ session passed with these worst slacks, in ps.
      - output hold
    * - ``rxe_engine``, func
      - SS
-     - +50.2
-     - +44.6
-     - +69.3
-     - +89.4
-     - +93.0
+     - +75.4
+     - +47.9
+     - +65.4
+     - +75.4
+     - +66.1
    * - ``rxe_engine``, func
      - TT
-     - +125.3
-     - +28.6
-     - +42.6
-     - +198.2
-     - +60.7
+     - +124.9
+     - +30.4
+     - +36.6
+     - +186.9
+     - +46.3
    * - ``rxe_engine``, func
      - FF
-     - +132.3
+     - +132.1
      - +16.8
-     - +28.0
-     - +260.7
-     - +41.7
+     - +22.5
+     - +249.6
+     - +34.8
    * - ``rxe_engine``, shift
      - SS
-     - +3673.5
-     - +44.6
-     - +69.3
-     - +3706.2
-     - +93.0
+     - +3636.9
+     - +47.9
+     - +65.4
+     - +3704.6
+     - +66.1
    * - ``rxe_engine``, shift
      - FF
-     - +3832.4
+     - +3819.1
      - +16.8
-     - +28.0
-     - +3836.3
-     - +41.7
+     - +22.5
+     - +3826.3
+     - +34.8
    * - ``rxe_top``, func
      - SS
-     - +191.3
-     - +22.5
-     - +22.5
-     - +209.3
-     - +109.7
+     - +164.3
+     - +28.8
+     - +28.8
+     - +164.3
+     - +109.6
    * - ``rxe_top``, func
      - TT
-     - +303.0
-     - +21.9
-     - +21.9
-     - +326.6
-     - +66.9
+     - +298.5
+     - +26.8
+     - +26.8
+     - +301.0
+     - +62.0
    * - ``rxe_top``, func
      - FF
-     - +363.2
-     - +13.9
-     - +14.3
-     - +388.9
-     - +41.7
+     - +356.4
+     - +13.7
+     - +13.8
+     - +370.3
+     - +34.3
    * - ``rxe_top``, shift
      - SS
-     - +2685.4
-     - +22.5
-     - +22.5
-     - +4506.0
-     - +109.7
+     - +3173.0
+     - +28.8
+     - +28.8
+     - +4525.6
+     - +109.6
    * - ``rxe_top``, shift
      - FF
-     - +4347.8
-     - +13.9
-     - +14.3
-     - +4846.5
-     - +41.7
+     - +4536.1
+     - +13.7
+     - +13.8
+     - +4849.0
+     - +34.3
 
-The partition's worst setup path in func mode lies inside it, in the
-decoder, and its worst input path keeps +112.0 ps. The top's worst setup
-path starts at an input port, as in sign-off. The worst hold path at FF
-lies inside each level.
+The worst setup path of each level in func mode at SS runs from the second
+stage of its core reset synchronizer to an output port (``in_credit`` in the
+partition, ``m_axis_tvalid`` at the top). The partition's worst input path
+keeps +113.4 ps. The worst hold path at FF lies inside each level.
 
 Comparison with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2's sign-off gave setup +64.6 ps and hold +16.3 ps at the
 partition (W21) and setup +191.9 ps and hold +13.8 ps at the top
-(W22). The hand-off files give +50.2, +16.8, +191.3 and +13.9 ps. The check
-also times the same netlists and SPEF on the project's own constraints,
-whose budgets count from the register nearest the mean, as sign-off's do,
-and sets those port slacks beside the hand-off's. The table splits the
-differences on the top at SS.
+(W22), on E38 and T49. The hand-off files of E40 and T50 give setup of
++75.4 ps and hold of +16.8 ps at the partition, and +164.3 ps and +13.7 ps
+at the top. The check also times the same netlists and SPEF on the
+project's own constraints, whose budgets count from the register nearest
+the mean, as sign-off's do, and sets those port slacks beside the
+hand-off's. The table splits the differences on the top at SS.
 
 .. list-table:: Worst port slacks of ``rxe_top``, func mode at SS, in ps
    :header-rows: 1
@@ -221,34 +226,35 @@ differences on the top at SS.
      - input hold
      - output setup
      - output hold
-   * - sign-off (W22)
+   * - sign-off (W22, on T49)
      - +191.9
      - +24.7
      - +287.1
      - +184.4
-   * - project's constraints on the hand-off netlist and SPEF
-     - +193.2
-     - +24.5
-     - +251.2
-     - +150.5
-   * - hand-off file, netlist and SPEF
-     - +191.3
-     - +22.5
-     - +209.3
-     - +109.7
+   * - project's constraints on the hand-off netlist and SPEF of T50
+     - +185.0
+     - +29.0
+     - +207.1
+     - +144.4
+   * - hand-off file, netlist and SPEF of T50
+     - +184.7
+     - +28.8
+     - +164.3
+     - +109.6
 
 Sign-off's figures are the worst input and output paths of its SS
-reports. Inputs agree with the project's constraints within 2 ps at both
-levels, at SS and at FF. The hand-off files count from the mean itself, and
-sign-off from the register nearest it. Sign-off's outputs read 35.9 ps
-(setup, at ``s_axis_room[4]``) and 33.9 ps (hold, at ``scan_out[6]``) more
-than the project's constraints on the same netlist, whose worst output
-setup path ends at ``m_axis_tdata[45]``. The two were not compared path by
-path, so that difference has no traced cause.
+reports. On E38 and T49, inputs agreed with the project's constraints
+within 2 ps at both levels, at SS and at FF. The hand-off files count from
+the mean itself, and sign-off from the register nearest it. On T49,
+sign-off's outputs read 35.9 ps (setup, at ``s_axis_room[4]``) and 33.9 ps
+(hold, at ``scan_out[6]``) more than the project's constraints on the same
+netlist, whose worst output setup path ended at ``m_axis_tdata[45]``. The
+two were not compared path by path, so that difference has no traced cause.
 
-Outputs have less slack on the hand-off files: 41.9 ps in setup and 40.8 ps
-in hold at the top at SS, 25.1 ps in both at FF, and 6.3 to 29.0 ps at the
-partition. Sign-off's reference register shares the root of the clock tree
+Outputs have less slack on the hand-off files than on the project's
+constraints: 42.8 ps in setup and 34.8 ps in hold at the top at SS, 38.5 ps
+and 22.0 ps at FF (T50), and 7.5 to 14.1 ps at the partition (E40).
+Sign-off's reference register shares the root of the clock tree
 with every launching register, and the timer gives back the early and late
 spread of that shared part (clock reconvergence pessimism). A virtual clock
 shares no part of the tree, and neither does the register on your side of
@@ -256,7 +262,7 @@ the port, so the hand-off figure is the one that holds in the chip.
 
 The rest is the timing environment. Sign-off extracts its own parasitics
 and times the layout in a session of its own, while the hand-off carries the
-layout's SPEF. The release flow gave setup +50.2 and +189.5 ps against
+layout's SPEF. Release 1.2's flow gave setup +50.2 and +189.5 ps against
 sign-off's +64.6 and +191.9 ps (E38, T49, W21, W22). On release 1.1's
 layouts sign-off also saw each register's clock later than the layout
 program, by 1.5 to 9.3 ps. That moves the reference register and the
@@ -268,8 +274,8 @@ so a level timed alone on it showed the clock latency at its ports: hold
 down to -485.0 ps at the inputs and setup down to -324.1 ps at the outputs
 of the top at SS. Those files are replaced by the ones above.
 
-The views come from the layouts as they stand. Those of release 1.2 come
-from E38 and T49, on which W21 and W22 ran.
+The views come from the layouts as they stand. Those of release 1.3 come
+from E40 and T50.
 
 Pins
 ----
@@ -286,7 +292,7 @@ Pins
      - M7
      - ``core_clk``, ``s_axis_*``, ``m_axis_*`` (229 pins)
      - a 128 um window at the middle of the edge, x = 321.7 to 449.7 um on
-       T49's outline, on M7 tracks outside the bands and the top's M7
+       T50's outline, on M7 tracks outside the bands and the top's M7
        straps
    * - west
      - M4
@@ -305,9 +311,9 @@ M7 bands and routing over the block
 -----------------------------------
 
 The block keeps the chip's M7 bands free: vertical bands 10.24 um wide on a
-30.72 um pitch from the block's west edge, 26 bands over T49's width, one
+30.72 um pitch from the block's west edge, 26 bands over T50's width, one
 third of the M7 tracks. The top has no M7 wire, via, pin or strap in them
-(none of 28,082 M7 shapes in T49), and the GDS merge stops on any shape
+(none of 27,490 M7 shapes in T50), and the GDS merge stops on any shape
 there. You may route your own wires in those bands. Outside them the block
 uses M7 for signals and straps, and M8 and M9 over its whole area for
 supply, so route nothing else over it. The partitions route on M1 to M6
@@ -327,7 +333,7 @@ from those bumps.
    * - rail
      - first bump (um)
      - pitch (um)
-     - bumps on T49's outline
+     - bumps on T50's outline
    * - VDD
      - 25, 25
      - 50 in x and y
@@ -415,7 +421,7 @@ The grid joins M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to
 M9, and the partitions from M6 to M7. Inside a partition the grid has the
 same M5 straps, M6 straps of 0.544 um every 6.48 um a rail, and its supply
 pins on M6. The partitions' columns are placed where their M6 pins reach
-least far from an M7 feed of either rail, 7.0 um on T49.
+least far from an M7 feed of either rail, 7.0 um on T50.
 
 Clocks
 ------
@@ -451,9 +457,9 @@ wire on every path, and each register tree waits behind buffers at its root
 until the partitions' mean register clock meets the top's; a balance stage
 after routing trims the rest (specification, section Clock trees). Each
 partition's mean register clock stands within 30 ps of the top's registers:
-on T49 the core clock is within 8.2 ps and the ring clock within 6.5 ps, at
-both corners. The insertion from the pin to the registers is about 590 ps
-at SS and 380 ps at FF for the core clock, and 545 ps and 350 ps for the
+on T50 the core clock is within 4.2 ps and the ring clock within 8.7 ps, at
+both corners. The insertion from the pin to the registers is about 610 ps
+at SS and 385 ps at FF for the core clock, and 520 ps and 335 ps for the
 ring clock, and the 35 ps of setup uncertainty must cover your clock's
 jitter alone.
 
@@ -626,8 +632,8 @@ The reset synchronizers' flops, four in each level, are on no chain. Clock
 gates have their test enable on ``scan_en``. Every scan flop has an inverted
 output only, so each chain inverts by the parity of its flops and
 inverters. The scan shift check writes each chain's traced length and
-polarity, and shifted a pattern end to end through every chain of E38 and
-T49. Of the top's own flops, chains 0 to 7 hold 1,716 or 1,717 each and
+polarity, and shifted a pattern end to end through every chain of E40 and
+T50. Of the top's own flops, chains 0 to 7 hold 1,716 or 1,717 each and
 the ring chain 88, besides the partitions' chains that each passes.
 
 What the chip provides
@@ -694,11 +700,11 @@ rest on those models and are estimates.
      - +191.9 ps and +13.8 ps in sign-off
      - W22, commit da8c17a
    * - flat timing across the hierarchy
-     - setup +50.2 ps and hold +13.9 ps
-     - T49
+     - setup +98.5 ps and hold +13.7 ps
+     - T50
    * - memory clock lead and memory input hold
-     - 56.6 to 70.0 ps ahead, hold at least 27.4 ps
-     - E38
+     - 51.8 to 75.8 ps ahead, hold at least 22.4 ps
+     - E40
    * - power
      - 40.05 mW a partition, 323.6 mW the block, each memory counted
        at a set 1.5 mW
@@ -709,7 +715,7 @@ rest on those models and are estimates.
    * - outline and utilization
      - 182.952 x 172.800 um a partition, 771.336 x 386.100 um the block,
        from the memories' abstract size
-     - E38, T49
+     - E40, T50
 
 DRC and LVS do not see inside the memories, which are empty in the GDS.
 The throughput of 6.4 GB/s (W21, W22) comes from the bench with behavioural

@@ -19,7 +19,10 @@ internal interfaces, the derived queue depths and budgets, the floorplan and
 the clocking. The formats and rules that you see at the ports and registers
 (the unit header, the compressed formats and their errors, the records, the
 register ring and the register maps) are in the interface description, which
-this document cites by section.
+this document cites by section. Figures of release 1.3's layouts name the
+runs E40 (partition) and T50 (top) of commit 0c33bad. The release run
+rebuilt them as E41 and T51, whose final DEFs are those of E40 and T50 byte
+for byte.
 
 .. contents::
    :local:
@@ -546,12 +549,11 @@ registers within 8.5 ps at FF, where T29 had read 6.6 ps. The balance stops
 once every partition is inside its 10 ps window by the views, and on T44
 the core's two resized nodes left 7.8 ps there against a foretold 5.5 ps.
 
-The release layout of release 1.2 (T49, on the partition of E38, whose
-port registers stand by their pins) took two rounds of the
-balance, the first on the core tree and the second on the ring tree. Its
-skew check reads the core registers at -5.7 to -2.3 ps at SS and +5.2 to
-+8.2 ps at FF, and the ring registers at -3.3 to +3.5 ps and -3.5 to
-+6.5 ps.
+The release layout of release 1.3 (T50, on the partition of E40, whose
+port registers stand by their pins) took two rounds of the balance, each of
+which resized nodes and repeaters of both trees. Its skew check reads the
+core registers at -3.8 to +2.9 ps at SS and -0.8 to +4.2 ps at FF, and the
+ring registers at -6.5 to +1.5 ps and +4.0 to +8.7 ps.
 
 Engine partition
 ----------------
@@ -1063,8 +1065,7 @@ holds each level's cell count to 1.5 times its plan size. The same limits set
 a goal on the die area: at most 32,000 um2 for the partition and 299,000 um2
 for the top, the outlines that a starting utilization of 50% gives.
 
-The layouts of release 1.2 (runs E38 and T49 at commit da8c17a, from a
-clean checkout by the release run) measured
+The layouts of release 1.3 (runs E40 and T50 at commit 0c33bad) measured
 the following.
 Utilization counts standard-cell and memory area over core area, and at the
 top the partitions count as blocks. Timing and power rest on the memories'
@@ -1078,8 +1079,8 @@ typical-only models and are estimates.
      - partition
      - top
    * - cells at synthesis
-     - 41,694 (12,395 flops)
-     - 26,259 (13,823 flops)
+     - 41,923 (12,395 flops)
+     - 26,268 (13,823 flops)
    * - memories
      - 9
      - 72 in eight partitions
@@ -1090,17 +1091,17 @@ typical-only models and are estimates.
      -
      - 11.448 um
    * - utilization, placed and routed
-     - 50.51% and 51.46%
-     - 87.14% and 87.24%
+     - 50.55% and 51.26%
+     - 87.14% and 87.27%
    * - standard-cell area after routing
-     - 8,238.5 um2
-     - 6,896.6 um2
+     - 8,175.3 um2
+     - 6,972.4 um2
    * - setup and hold slack after routing, SS / FF
-     - +50.2 ps / +16.8 ps
-     - +189.5 ps / +13.9 ps
+     - +83.4 ps / +16.8 ps
+     - +187.0 ps / +13.7 ps
    * - partitions' mean register clock from the top's, core / ring
      -
-     - within 8.2 ps / 6.5 ps
+     - within 4.2 ps / 8.7 ps
 
 The eight partitions take 252,913 um2, 84.9% of the block, so the block's
 area follows from the partition's outline at the 50% starting utilization,
@@ -1108,7 +1109,7 @@ and the spine, which holds the top's logic between the two rows, adds the
 rest.
 
 .. image:: images/rxe_engine_routed.png
-   :alt: The routed partition of release 1.2 (run E38), memories along its edges and the port registers in the top rows
+   :alt: The routed partition of release 1.3 (run E40), memories along its edges and the port registers in the top rows
 
 The partition's outline follows from its synthesized area at the 50%
 starting utilization, with its height on the 4.32 um grid that puts the

@@ -11,7 +11,9 @@ against the committed cell lists, and prints each fault. On any fault it
 writes nothing and stops.
 
 The values on this page are those that ``make tech`` wrote at commit
-8e20e0f.
+8e20e0f. Figures measured on the routed levels come from the layouts E40
+and T50 of commit 0c33bad. The release run rebuilt them as E41 and T51,
+whose final DEFs are those of E40 and T50 byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +258,8 @@ between the bands (specification, section Power grid), a strap within 1 um
 of a partition's side edge is left out, and the south pins avoid bands and
 straps. The final stage lists the bands as keep-outs, the GDS merge stops on
 any shape in them, and ``make check-m7-bands`` reads the top's DEF for M7
-wires, vias, pins and straps in a band. T49 (release 1.2, commit da8c17a)
-has 26 bands and none of its 28,082 M7 shapes lies in one. The partitions
+wires, vias, pins and straps in a band. T50 (release 1.3) has 26 bands and
+none of its 27,490 M7 shapes lies in one. The partitions
 route nothing on M7.
 
 To move or resize the bands, change the three values in the generator and
@@ -270,7 +272,7 @@ SLVT cap
 At most 32% of the cells of each level may be SLVT (``slvt_max_share``
 0.32, cells that match ``slvt_pattern``, ``*_ASAP7_75t_SL``). Synthesis
 stops when its netlist exceeds the cap, and ``make check-slvt-share``
-measures each routed level. E38 has 1.23% and T49 0.22% (commit da8c17a).
+measures each routed level. E40 has 1.31% and T50 0.19%.
 The cap is a target of the requirements and is never relaxed. You can
 tighten it in the generator. SLVT flops are barred outright (Cell lists,
 section Cells kept out).
