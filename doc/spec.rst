@@ -699,8 +699,9 @@ from the third ``ring_clk`` edge at which ``ring_rst_n`` is seen low. After
 the second edge they can still hold a byte, also one formed from unknown
 power-up values.
 
-The station sends a unit's words in order: two header words, then the payload
-words. A last beat whose ``tkeep`` bits 15:8 are clear gives one word.
+The station sends a unit's words in order: the header words, then the
+payload words. Each beat gives two words, and a last beat whose ``tkeep``
+bits 15:8 are clear gives one, also when it is the header beat.
 
 Engine internal interfaces
 --------------------------
