@@ -12,10 +12,12 @@ The figures on this page that name E40 or T50 come from the layouts of the
 partition and the top at commit 0c33bad. The release run rebuilt both levels
 as E41 and T51, whose final DEFs are those of E40 and T50 byte for byte.
 
-Release 1.2's release run gave SIGNOFF PASS with the release bars at the
-partition (W21) and at the top (W22), and every one of the project's own
-checks passed in the same run, so the block is signed off at release 1.2 by
-the project's definition (README, section Status). Release 1.1 (commit 1316c76) had
+Release 1.3's release run gave SIGNOFF PASS with the release bars at the
+partition (W25) and at the top (W26), and every one of the project's own
+checks passed in the same run, so the block is signed off at release 1.3 by
+the project's definition (README, section Status). Release 1.2 (commit
+da8c17a) was signed off in the same way, and release 1.3 repairs five faults
+that were later seen at its ports. Release 1.1 (commit 1316c76) had
 passed the sign-off command at both levels but failed the project's
 correlation report, and release 1.0 (commit d470106) the top's DRC on the
 M9 width rule. The README's table gives the verdicts and figures, and
@@ -208,9 +210,9 @@ keeps +113.4 ps. The worst hold path at FF lies inside each level.
 Comparison with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's sign-off gave setup +64.6 ps and hold +16.3 ps at the
-partition (W21) and setup +191.9 ps and hold +13.8 ps at the top
-(W22), on E38 and T49. The hand-off files of E40 and T50 give setup of
+Release 1.3's sign-off gave setup +107.4 ps and hold +16.7 ps at the
+partition (W25) and setup +182.1 ps and hold +11.6 ps at the top (W26), on
+E41 and T51. The hand-off files of E40 and T50 give setup of
 +75.4 ps and hold of +16.8 ps at the partition, and +164.3 ps and +13.7 ps
 at the top. The check also times the same netlists and SPEF on the
 project's own constraints, whose budgets count from the register nearest
@@ -226,11 +228,11 @@ hand-off's. The table splits the differences on the top at SS.
      - input hold
      - output setup
      - output hold
-   * - sign-off (W22, on T49)
-     - +191.9
-     - +24.7
-     - +287.1
-     - +184.4
+   * - sign-off (W28, on T51)
+     - +182.1
+     - +34.1
+     - +234.0
+     - +183.9
    * - project's constraints on the hand-off netlist and SPEF of T50
      - +185.0
      - +29.0
@@ -243,13 +245,12 @@ hand-off's. The table splits the differences on the top at SS.
      - +109.6
 
 Sign-off's figures are the worst input and output paths of its SS
-reports. On E38 and T49, inputs agreed with the project's constraints
-within 2 ps at both levels, at SS and at FF. The hand-off files count from
-the mean itself, and sign-off from the register nearest it. On T49,
-sign-off's outputs read 35.9 ps (setup, at ``s_axis_room[4]``) and 33.9 ps
-(hold, at ``scan_out[6]``) more than the project's constraints on the same
-netlist, whose worst output setup path ended at ``m_axis_tdata[45]``. The
-two were not compared path by path, so that difference has no traced cause.
+reports. On T51 the inputs agree with the project's constraints within
+2.9 ps in setup and 5.1 ps in hold. The hand-off files count from the mean
+itself, and sign-off from the register nearest it. Sign-off's outputs read
+26.9 ps (setup, at ``m_axis_tvalid``) and 39.5 ps (hold, at ``scan_out[8]``)
+more than the project's constraints on the same netlist. The two were not
+compared path by path, so that difference has no traced cause.
 
 Outputs have less slack on the hand-off files than on the project's
 constraints: 42.8 ps in setup and 34.8 ps in hold at the top at SS, 38.5 ps
@@ -262,8 +263,8 @@ the port, so the hand-off figure is the one that holds in the chip.
 
 The rest is the timing environment. Sign-off extracts its own parasitics
 and times the layout in a session of its own, while the hand-off carries the
-layout's SPEF. Release 1.2's flow gave setup +50.2 and +189.5 ps against
-sign-off's +64.6 and +191.9 ps (E38, T49, W21, W22). On release 1.1's
+layout's SPEF. Release 1.3's flow gave setup +83.4 and +187.0 ps against
+sign-off's +107.4 and +182.1 ps (E40, T50, W25, W26). On release 1.1's
 layouts sign-off also saw each register's clock later than the layout
 program, by 1.5 to 9.3 ps. That moves the reference register and the
 capturing registers together, so it changes the port slacks far less. Its
@@ -574,7 +575,7 @@ driver, and every output for a 10 fF load.
      - asynchronous
 
 In functional mode ``test_mode`` and ``scan_en`` are held at 0. The budgets
-are the top's sign-off limits, and W22's timing and clock checks passed on
+are the top's sign-off limits, and W26's timing and clock checks passed on
 them. Inside the block the partitions keep budgets of their own
 (specification, section Port budgets across the partition boundary).
 
@@ -694,11 +695,11 @@ rest on those models and are estimates.
      - value
      - run
    * - partition slack after routing, setup at SS and hold at FF
-     - +64.6 ps and +16.3 ps in sign-off
-     - W21, commit da8c17a
+     - +107.4 ps and +16.7 ps in sign-off
+     - W25, commit 6e13a3f
    * - top slack after routing, through the partition's views
-     - +191.9 ps and +13.8 ps in sign-off
-     - W22, commit da8c17a
+     - +182.1 ps and +11.6 ps in sign-off
+     - W26, commit 6e13a3f
    * - flat timing across the hierarchy
      - setup +98.5 ps and hold +13.7 ps
      - T50
@@ -706,17 +707,17 @@ rest on those models and are estimates.
      - 51.8 to 75.8 ps ahead, hold at least 22.4 ps
      - E40
    * - power
-     - 40.05 mW a partition, 323.6 mW the block, each memory counted
+     - 39.77 mW a partition, 321.6 mW the block, each memory counted
        at a set 1.5 mW
-     - W21, W22
+     - W25, W26
    * - static drop
-     - 0.38% and 0.40% in the partition, 0.30% and 0.28% at the top
-     - W21, W22
+     - 0.38% and 0.40% in the partition, 0.35% and 0.49% at the top
+     - W25, W26
    * - outline and utilization
      - 182.952 x 172.800 um a partition, 771.336 x 386.100 um the block,
        from the memories' abstract size
      - E40, T50
 
 DRC and LVS do not see inside the memories, which are empty in the GDS.
-The throughput of 6.4 GB/s (W21, W22) comes from the bench with behavioural
+The throughput of 6.4 GB/s (W25, W26) comes from the bench with behavioural
 memory models and does not depend on their timing.

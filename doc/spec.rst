@@ -999,9 +999,11 @@ release 1.0 the partition dropped 0.38% of VDD and 0.40% of VSS and the top
 0.32% and 0.28% (W12, W13). At release 1.1 the top drops 0.39% and 0.41%
 (W17), at the nine clock buffers that delay its register tree, which stand
 together by the clock root, and the two levels drop 0.77% and 0.80% in all
-against 2%. At release 1.2 the partition drops 0.383% and 0.397% (W21) and
-the top 0.300% and 0.279% (W22), at a core clock leaf buffer in the
-spine's east half, 0.684% and 0.676% for both levels together. Fed at each
+against 2%. At release 1.2 the partition dropped 0.383% and 0.397% (W21)
+and the top 0.300% and 0.279% (W22), at a core clock leaf buffer in the
+spine's east half. At release 1.3 the partition drops 0.383% and 0.397%
+(W25) and the top 0.348% and 0.493% (W26), again at the buffers that delay
+the core register tree, 0.731% and 0.890% for both levels together. Fed at each
 of the four partition columns' points in turn, the
 partition drops 0.34% to 0.38% of VDD and 0.37% to 0.40% of VSS, the
 column that sign-off analyses being the worst (D2 to D5).

@@ -1,9 +1,12 @@
-E39 to W26: the port repairs and release 1.3
+E39 to W28: the port repairs and release 1.3
 ============================================
 
 Five faults seen at the ports of release 1.2 were repaired in the RTL and
 taken into the layout by a new run of both levels, not by an ECO. Each has a
 bench test that fails on release 1.2's RTL and passes on the repaired RTL.
+The new run uses every stage of ``make layout``, the final hold repair and
+the clock balance included, so no ECO or metal patch script is left that
+only an earlier layout needs.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +159,111 @@ command gave setup +182.1 ps and hold +11.6 ps (``--only slack``), 10 and
 2 ps from them, the cell area lies 1.1% above, and the block's power is the
 partitions' 8 x 39.77 mW (W24) and the top's own 3.43 mW (``--only
 power``), 0.7% below.
+
+The release run (E41, T51, W25, W26)
+------------------------------------
+
+``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8 make signoff`` on a clean checkout of
+commit 6e13a3f ran from 03:16 to 05:03. A CI run of commit c5396f4 (14 of
+14 steps passed in 32 min, at 4 jobs) and W27 shared the machine for part
+of that time. The run laid out E41 and T51, whose final DEFs equal those of
+E40 and T50 byte for byte::
+
+   e8a9e16274c962d9aa11077aecb246cd663ef4288ef8944f69db623bdb8231ae  E41 final.def
+   a88316e47c9e3cebbcbddd02498651c2042f11f7dc4960f021f4605c7bdf0c0b  T51 final.def
+
+The partition's sign-off took 29 min, the top's 68 min and the own checks
+4 min. The run ended::
+
+   signoff: engine: passed in 1730 s
+   signoff: top: passed in 4105 s
+   signoff: layout-checks: passed in 237 s
+   ...
+   signoff: 9 passed, 0 failed
+
+Partition (W25)
+~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 280 s
+   PASS  drc          3 of 3 items passed, 1518 s
+   PASS  ir           2 of 2 items passed, 1668 s
+   PASS  mutants      2 of 2 items passed, 1719 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rxe_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +107.4 ps at SS, from ``u_scanner.u_byte_queue.free_count[0]`` to
+``u_decoder.u_copy.copy_left[13]``, and hold +16.7 ps at FF. The drop is
+0.383% of VDD and 0.397% of VSS at the first history memory, as in W21.
+Mutants catch 29 of 30 and 20 of 20 (the survivor is release 1.2's),
+coverage is 99.0% of lines and 98.3% of branches, and the workload draws
+39.77 mW. The DRC deck ran on 69 of 342 windows with no judged marker. The
+record check compared with W24's figures, which the same layout gave.
+
+Top (W26)
+~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1281 s
+   PASS  routing      6 of 6 items passed, 2529 s
+   PASS  mutants      2 of 2 items passed, 2606 s
+   PASS  drc          3 of 3 items passed, 4097 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=6975.5 wire_length_um=4.2628e+05 power_mw=321.55 period_ns=1.25 setup_slack_ns=0.18212 hold_slack_ns=0.011563 ...
+   SIGNOFF PASS rxe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +182.1 ps and hold +11.6 ps. The block draws 321.6 mW, the
+partitions 8 x 39.77 mW of it. The drop is 0.348% of VDD and 0.493% of
+VSS, at the ``BUFx24`` buffers that delay the core register tree, which
+stand together in the spine by the clock root; with the partition's, both
+levels drop 0.731% and 0.890% (the own check of the same run). Mutants
+catch 27 of 30 and 16 of 20: the three survivors of the draw over all
+modules are those that the README explains. The four in control (the
+snapshot's stream compare on u_engine5, the reset values of u_station0's
+start credits and of the input stage's dispatch credits, and u_engine5's
+``mask_pending`` held at 1) have no test that catches them, and no test was
+written for them here. The DRC
+deck ran on 609 of the die's 3,042 windows with no judged marker, and
+702,489 markers lie in the 15 rules that stock blocks break too. LVS
+passed its seven items. The record check compared the top with W23's
+figures of T49, all 17 within 2%.
+
+W26's own report folder is gone. The top's record run W28 was started in
+the release build folder without a folder of its own, and the sign-off
+command empties the folder of a run first, so W26's ``report.json`` and
+logs were deleted; what is quoted here comes from the run's step log,
+which holds each check's line, notes and the figures line, and from the own
+checks of the same run. The paths and port slacks come from W28, on the
+same layout, and the top's coverage from the CI run of commit c5396f4,
+whose RTL and bench are the release's (99.1% of lines and 98.4% of
+branches; the partition's CI coverage equals W25's).
+
+The top's record (W27 and W28)
+------------------------------
+
+W27 ran ``signoff run signoff/rxe_top.toml --record --only
+bench,size,placement,routing,power,slack,exceptions -j 6`` on T50 in its
+own build folder during the release run, with a link to W25's report in
+place of the partition's own run. The sign-off command did not take the
+partition's power from it, so the block's power read 3.43 mW, the top's own
+cells alone, and its figures were not kept.
+
+W28 ran the same command at 8 jobs on T51 in the release run's build
+folder, from 05:06 to 05:40, after the release run, and wrote the top's
+figures into ``runs/signoff.csv`` in place of W23's:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2020 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=4149 bench_scan_gbps=6.4 synth_cells=26268 die_area_um2=2.9781e+05 core_area_um2=30406 cell_area_um2=6975.5 wire_length_um=4.2628e+05 power_mw=321.55 period_ns=1.25 setup_slack_ns=0.18212 hold_slack_ns=0.011563 exceptions=10 excepted_endpoints=2184 max_delays_ns=11.25
+
+Its seven checks passed with W26's figures. At SS the worst setup path runs
+from ``s_axis_tdest[0]`` to ``u_input.room_count[4][2]`` (+182.1 ps), the
+worst hold path from ``s_axis_tdata[94]`` (+34.1 ps), the worst output
+setup ends at ``m_axis_tvalid`` (+234.0 ps) and the worst output hold at
+``scan_out[8]`` (+183.9 ps); hold at FF is +11.6 ps, from ``ring_in[5]``.
+W28 was started without a folder of its own, so it emptied W26's, as the
+release section says.

@@ -122,3 +122,9 @@ E39,2026-12-22,53e6c92,rxe_engine,192,global routing stopped by the flow at WNS 
 E40,2026-12-22,0c33bad,rxe_engine,192,GDS with the five port repairs (ones(max) decoded from the maximum's register; the bypass an AO21 on test_mode again),83.4,0.0,16.8,0,0,41923,8175.3,23-port-repairs.rst
 T50,2026-12-22,0c33bad,rxe_top,192,GDS on E40 (flat timing +98.5 and +13.7 ps; partitions within 8.7 ps; correlation passes; hand-off timed),187.0,0.0,13.7,0,0,26268,6972.4,23-port-repairs.rst
 W24,2026-12-22,11fce73,rxe_engine,192,sign-off record of E40 (--record --only bench size placement routing power slack exceptions; 7 checks pass; 18 min),107.4,,16.7,,,41923,8178.2,23-port-repairs.rst
+E41,2026-12-22,6e13a3f,rxe_engine,192,GDS from a clean checkout by the release run (the final DEF of E40 byte for byte),83.4,0.0,16.8,0,0,41923,8175.3,23-port-repairs.rst
+T51,2026-12-22,6e13a3f,rxe_top,192,GDS on E41 from a clean checkout by the release run (the final DEF of T50 byte for byte),187.0,0.0,13.7,0,0,26268,6972.4,23-port-repairs.rst
+W25,2026-12-22,6e13a3f,rxe_engine,192,release sign-off of E41 (SIGNOFF PASS with the release bars; 29 checks; drop 0.383% and 0.397%),107.4,,16.7,,,41923,8178.2,23-port-repairs.rst
+W26,2026-12-22,6e13a3f,rxe_top,192,release sign-off of T51 (SIGNOFF PASS with the release bars; 30 checks; drop 0.348% and 0.493%; the run's own checks all pass: signoff 9 passed 0 failed),182.1,,11.6,,,26268,6975.5,23-port-repairs.rst
+W27,2026-12-22,6e13a3f,rxe_top,192,sign-off record of T50 in its own build folder (7 checks pass; not kept: without the partition's report in that folder the power counted the top's own cells alone; 3.43 mW),182.1,,11.6,,,26268,6975.5,23-port-repairs.rst
+W28,2026-12-22,6e13a3f,rxe_top,192,sign-off record of T51 in the release build folder (--record --only bench size placement routing power slack exceptions; 7 checks pass; 34 min; emptied W26's report folder),182.1,,11.6,,,26268,6975.5,23-port-repairs.rst

@@ -16,16 +16,16 @@ rxe_engine,timed_endpoints,64406
 rxe_engine,wire_length_um,432215
 rxe_top,bench_cycles,4149
 rxe_top,bench_scan_gbps,6.4
-rxe_top,cell_area_um2,6899.72
+rxe_top,cell_area_um2,6975.51
 rxe_top,core_area_um2,30406.1
 rxe_top,die_area_um2,297813
 rxe_top,excepted_endpoints,2184
 rxe_top,exceptions,10
-rxe_top,hold_slack_ns,0.013752
+rxe_top,hold_slack_ns,0.011563
 rxe_top,max_delays_ns,11.25
 rxe_top,period_ns,1.25
-rxe_top,power_mw,323.626
-rxe_top,setup_slack_ns,0.191853
-rxe_top,synth_cells,26259
+rxe_top,power_mw,321.553
+rxe_top,setup_slack_ns,0.18212
+rxe_top,synth_cells,26268
 rxe_top,timed_endpoints,70926
-rxe_top,wire_length_um,424162
+rxe_top,wire_length_um,426277

@@ -12,13 +12,16 @@ repetitions. The block is built on ASAP7 at 800 MHz: a top level,
 
 ![The top level of release 1.3 after routing (run T51, the DEF of T50, drawn by the layout picture script that `make images` runs): eight partitions about the spine, the streams arriving on M7 over u_engine5 and u_engine6](doc/images/rxe_top_routed.png)
 
-Release 1.2 is commit da8c17a. `make signoff` with `SIGNOFF_RELEASE=1` on a
-clean checkout of that commit built both levels (E38 and T49), ran the
-sign-off command with its release bars on each, W21 on the partition and
-W22 on the top, then the project's own checks, in 3 h 9 min with no
-other run on the machine. W21 and W22 ended SIGNOFF PASS and the run ended
-`signoff: 9 passed, 0 failed`, so the block is signed off at release 1.2 by
-the project's definition (section Status).
+Release 1.3 is commit 6e13a3f. `make signoff` with `SIGNOFF_RELEASE=1` on a
+clean checkout of that commit built both levels (E41 and T51, whose final
+DEFs are those of E40 and T50 byte for byte), ran the sign-off command with
+its release bars on each, W25 on the partition and W26 on the top, then the
+project's own checks, in 1 h 46 min; a CI run and a record run of the top
+shared the machine for part of that time. W25 and W26 ended SIGNOFF PASS
+and the run ended `signoff: 9 passed, 0 failed`, so the block is signed off
+at release 1.3 by the project's definition (section Status).
+Release 1.2, commit da8c17a, was signed off in the same way, and release
+1.3 repairs five faults that were later seen at its ports.
 Release 1.1, commit 1316c76, passed the sign-off command at both levels but
 failed the project's correlation report, and release 1.0, commit d470106,
 failed the top's DRC on the M9 width rule (M9.W.5), so neither was signed
@@ -27,31 +30,31 @@ estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +64.6 ps, top +191.9 ps in sign-off (+50.2 and +189.5 ps in the flow) | W21, W22 |
-| hold, fast corner, after routing | no negative slack | partition +16.3 ps, top +13.8 ps in sign-off | W21, W22 |
-| placed timing, slow corner | setup WNS at least -62 ps | partition +57.1 ps, top +77.4 ps | E38, T49 |
-| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +50.2 ps, hold +13.9 ps | T49 |
-| clock skew, partitions against the top | within 30 ps of the top's mean | core within 8.2 ps, ring within 6.5 ps | T49 |
-| memory clock lead (review R9, Q4) | memories clocked before their drivers | 56.6 to 70.0 ps ahead, input hold at least 27.4 ps | E38 |
-| SLVT share | at most 32% of cells | partition 1.23%, top 0.22% | E38, T49 |
-| clock-tree cells | LVT buffers and inverters, no SLVT flop | 889 and 892 tree cells, all LVT; no SLVT flop | E38, T49 |
-| partition starting utilization | 50% | 50.51% placed, 51.46% routed | E38 |
-| block outline and die area | about 2:1; at most 32,000 um2 a partition, 299,000 um2 at the top | 182.952 x 172.800 um (31,614 um2); 771.336 x 386.100 um (297,813 um2) | W21, W22 |
-| channels between partitions | at most 12 um | 11.45 um, no cell or row | T49 |
-| M7 reservation | no top shape in the 26 bands | none of 28,082 top M7 shapes | T49 |
-| memories | 72 at 192 positions | 72 (9 a partition) | E38 |
-| cells | plan 42,000 a partition and 26,500 at the top, at most 1.5 times (estimates of the requirements: about 24,000 and 11,000) | 41,694 and 26,259 at synthesis | W21, W22 |
-| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W21, W22 |
-| bench | every run passes, under 40 s together | every run passes at both levels | W21, W22 |
-| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 27 of 30 and 15 of 20 | W21, W22 |
-| coverage | 90% of lines and branches | partition 98.5% of lines and 97.5% of branches, top 98.7% and 97.8% | W21, W22 |
-| power | for the drop and the hand-off | 40.05 mW a partition, 323.6 mW the block (the partitions' 320.4 mW and the top's own cells' 3.2 mW), at SS on the workload | W21, W22 |
-| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.383% and 0.397%; top 0.300% and 0.279%, at a core clock leaf buffer in the spine's east half (539.2, 193.1 um) | W21, W22 |
-| scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E38, T49 |
-| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M3 +3.7%); none of the 1,000 worst paths beyond 10% (-2.8% to +6.0% placed, -2.5% to +3.0% on the global routes) | E38 |
-| DRC and LVS | no class of error beyond a stock block's, connections traced | both LVS traces clean; no judged DRC marker at either level | W21, W22 |
-| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 22 sessions pass, func setup +50.2 and +191.3 ps at SS, hold +16.8 and +13.9 ps at FF, at the partition and the top | E38, T49 |
-| sign-off | SIGNOFF PASS at both levels and every own check passing, in one run | W21 and W22 SIGNOFF PASS, and all 9 steps of the run passed (`signoff: 9 passed, 0 failed`) | W21, W22 |
+| core clock, slow corner, after routing | 1.25 ns, no negative slack | partition +107.4 ps, top +182.1 ps in sign-off (+83.4 and +187.0 ps in the flow) | W25, W26 |
+| hold, fast corner, after routing | no negative slack | partition +16.7 ps, top +11.6 ps in sign-off | W25, W26 |
+| placed timing, slow corner | setup WNS at least -62 ps | partition +50.4 ps, top +92.4 ps | E40, T50 |
+| flat timing across the hierarchy | no negative slack, func and shift, SS and FF | setup +98.5 ps, hold +13.7 ps | T50 |
+| clock skew, partitions against the top | within 30 ps of the top's mean | core within 4.2 ps, ring within 8.7 ps | T50 |
+| memory clock lead (review R9, Q4) | memories clocked before their drivers | 51.8 to 75.8 ps ahead, input hold at least 22.4 ps | E40 |
+| SLVT share | at most 32% of cells | partition 1.31%, top 0.19% | E40, T50 |
+| clock-tree cells | LVT buffers and inverters, no SLVT flop | 565 and 1,360 tree cells, all LVT; no SLVT flop | E40, T50 |
+| partition starting utilization | 50% | 50.55% placed, 51.26% routed | E40 |
+| block outline and die area | about 2:1; at most 32,000 um2 a partition, 299,000 um2 at the top | 182.952 x 172.800 um (31,614 um2); 771.336 x 386.100 um (297,813 um2) | W25, W26 |
+| channels between partitions | at most 12 um | 11.45 um, no cell or row | T50 |
+| M7 reservation | no top shape in the 26 bands | none of 27,490 top M7 shapes | T50 |
+| memories | 72 at 192 positions | 72 (9 a partition) | E40 |
+| cells | plan 42,000 a partition and 26,500 at the top, at most 1.5 times (estimates of the requirements: about 24,000 and 11,000) | 41,923 and 26,268 at synthesis | W25, W26 |
+| throughput | 6.4 GB/s | `bench_scan_gbps` 6.4 | W25, W26 |
+| bench | every run passes, under 40 s together | all eleven runs pass at both levels | W25, W26 |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20; top 27 of 30 and 16 of 20 | W25, W26 |
+| coverage | 90% of lines and branches | partition 99.0% of lines and 98.3% of branches (W25), top 99.1% and 98.4% (the CI run of the same RTL and bench; record 23) | W25, CI |
+| power | for the drop and the hand-off | 39.77 mW a partition, 321.6 mW the block (the partitions' 318.1 mW and the top's own cells' 3.4 mW), at SS on the workload | W25, W26 |
+| static IR drop | 2% per rail (1.5% top, 0.5% partition) | partition 0.383% and 0.397%; top 0.348% and 0.493%, at the `BUFx24` buffers before the top's core register tree (323.4, 173.6 and 321.2, 173.9 um); both levels together 0.731% and 0.890% | W25, W26 |
+| scan shift through every chain | every chain shifts end to end | partition 5 chains, top 9 chains through the partitions' | E40, T50 |
+| correlation of the layout's estimates | 5% per layer, 10% on paths, 3% of the period per stage | every layer within 5% (M2 -3.8%); none of the 1,000 worst paths beyond 10% (-5.3% to +8.8% placed, -7.2% to +6.6% on the global routes) | E40 |
+| DRC and LVS | no class of error beyond a stock block's, connections traced | both LVS traces clean; no judged DRC marker at either level | W25, W26 |
+| hand-off views | every view reads back, each level timed alone on its files without a negative slack | 22 sessions pass, func setup +75.4 and +164.3 ps at SS, hold +16.8 and +13.7 ps at FF, at the partition and the top | E40, T50 |
+| sign-off | SIGNOFF PASS at both levels and every own check passing, in one run | W25 and W26 SIGNOFF PASS, and all 9 steps of the run passed (`signoff: 9 passed, 0 failed`) | W25, W26 |
 
 ## Status
 
@@ -59,18 +62,18 @@ The block is signed off when one `make signoff` run on a clean checkout
 gives SIGNOFF PASS at every level and every one of the project's own checks
 passes in the same run.
 
-Release 1.2 (commit da8c17a) is signed off. One `SIGNOFF_RELEASE=1
+Release 1.3 (commit 6e13a3f) is signed off. One `SIGNOFF_RELEASE=1
 SIGNOFF_JOBS=8 make signoff` on a clean checkout gave SIGNOFF PASS with the
-release bars on the partition (W21, 29 checks) and on the top (W22, 30
+release bars on the partition (W25, 29 checks) and on the top (W26, 30
 checks), and every own check passed in the same run, which ended `signoff:
-9 passed, 0 failed` (record 22). The same command with
-`SIGNOFF_RECORD=1` as well cannot run: the sign-off command refuses a
-record renewal in a release run, so the record was renewed in runs of its own
-on the same layouts: W18 for the partition and, after the release run,
-W23 for the top, whose record had held release 1.1's W11 figures. An
-earlier release run of commit c0301e1 ended SIGNOFF PASS on the partition
-(W19) but was cut short with the build machine during the top's DRC (W20),
-and gave no verdict.
+9 passed, 0 failed` (record 23). The sign-off command refuses a record
+renewal in a release run, so the record was renewed in runs of its own on
+the same layouts: W24 for the partition before the release run, and W28 for
+the top after it; the release run's record check compared the top with
+W23's figures of release 1.2.
+
+Release 1.2 (commit da8c17a) was signed off in the same way, with W21 and
+W22 (record 22).
 
 Release 1.1 (commit 1316c76): W16 and W17 ended SIGNOFF PASS on the
 partition and the top with the release bars, but the project's correlation
@@ -128,18 +131,19 @@ block to be signed off.
 These were found by the benches, probes and reasoning, and stand until a
 change or a test answers them.
 
-- The top's draw of mutants catches 27 of 30 and 15 of 20 in control (run
-  M1). No output of a bench run can show the three survivors of the draw
-  over all modules. Bit 0 of the reporter's lowest-one search on u_engine1
-  is held at 0, the value it always has, because the search starts from the
-  hits shifted up by one. Counting unit 0's configuration clock on u_engine3
-  loses its settling term and opens only while the engine is stopped, but
-  its registers change only through writes that the engine accepts while
-  stopped with `RUN` at 0, and the engine stays stopped until a later write
-  sets `RUN`, so the clock opens after every change in either form. Bit 27
-  of the framing error counter rises only after 2^27 framing errors, at
-  least 2^27 beats or 0.17 s at 800 MHz, and the counter can be neither
-  written nor preset, while the nine bench runs simulate 312 us in all.
+- The top's draw of mutants catches 27 of 30 and 16 of 20 in control (run
+  W26). No bench run can be held to the three survivors of the draw over
+  all modules. On u_engine6, bit 5 of the zero that the ring side reads as
+  a result's data while the core domain is in reset is inverted, and the
+  interface description leaves the data of a result with status 2 open.
+  Counting unit 0's configuration clock on u_engine3 loses its settling
+  term and opens only while the engine is stopped, but its registers change
+  only through writes that the engine accepts while stopped with `RUN` at
+  0, and the engine stays stopped until a later write sets `RUN`, so the
+  clock opens after every change in either form. Bit 27 of the framing
+  error counter rises only after 2^27 framing errors, at least 2^27 beats
+  or 0.17 s at 800 MHz, and the counter can be neither written nor preset,
+  while the eleven bench runs simulate 363 us in all.
 - A byte with *k* match records, *k* of two or more, costs *k* - 1 scan
   cycles, one for each record beyond the first. A unit's last byte costs the
   same, since its status record goes out with its last match record. The
@@ -161,37 +165,38 @@ change or a test answers them.
   analysis closes. E39's netlist built it as an OA222 with a consensus term
   on `core_rst_n`, which the case analysis can't close, and only the flow's
   WNS gate at global routing stopped it (record 23).
-- The top's final stage counts 1,981 hold cells on T49 (283 on scan paths
-  and 1,698 between registers), against 779 on T30 and 958 on T43 with the
+- The top's final stage counts 1,868 hold cells on T50 (231 on scan paths
+  and 1,637 between registers), against 779 on T30 and 958 on T43 with the
   release 1.1 partition. Some of them sit on paths from the partitions'
   port registers, which now stand at their pins and, at FF, earlier; the
   rest were not traced (records 20 and 21).
-- At the top at SS, sign-off's worst output slacks (+287.1 ps setup,
-  +184.4 ps hold in W22) lie about 35 ps above those that the project's own
-  constraints give on the hand-off netlist and SPEF (+251.2 and +150.5 ps),
-  where the inputs agree within 2 ps. The paths were not compared one by
-  one, and the cause was not traced (integration notes, section Comparison
-  with sign-off).
+- At the top at SS, sign-off's worst output slacks (+234.0 ps setup,
+  +183.9 ps hold in W28) lie 27 and 40 ps above those that the project's
+  own constraints give on the hand-off netlist and SPEF (+207.1 and
+  +144.4 ps on T50), where the inputs agree within 1 ps. The paths were not
+  compared one by one, and the cause was not traced (integration notes,
+  section Comparison with sign-off).
 - With the M9 grid of release 1.0 (T44), the partitions' core registers
   stood up to 8.5 ps early at FF, because the balance stops once every
   partition lies inside its 10 ps window by the views. A 5 ps window (T46)
   brought that to 7.2 ps but spread the core partitions over 11.1 ps at SS,
   and was not kept (record 20).
 - Each register tree waits behind `BUFx24` buffers at its root, six for
-  `core_clk` and nine for `ring_clk` on T49, so that the top's registers
+  `core_clk` and eight for `ring_clk` on T50, so that the top's registers
   meet the partitions' long path. They stand together by each clock's root
-  buffer, where the top's worst drop lay in W17 (0.39% and 0.41%, against
-  0.32% and 0.28% in W13); W22 puts the top's worst drop at 0.300% and 0.279%, at a core clock leaf buffer in the spine's east half. The top's registers share the feed of
-  the partitions' tree, but the buffers and the partitions' own tree lie
-  outside the shared path, so derating counts them on the partition
-  crossings.
+  buffer, where the top's worst drop lies in W26 (0.348% of VDD and 0.493%
+  of VSS, at the core clock's buffers by (321.2, 173.9 um)), as in W17
+  (0.39% and 0.41%); W22 had put it at 0.300% and 0.279%, at a core clock
+  leaf buffer. The top's registers share the feed of the partitions' tree,
+  but the buffers and the partitions' own tree lie outside the shared path,
+  so derating counts them on the partition crossings.
 - The analysis of the top draws a partition's current at the centre of
   each rectangle of its supply pins, so the partition's abstract repeats a
   short pin rectangle every 2 um along each M6 pin. The top's figure rests
   on that spread, and the partition's own run counts the drop along M6
   between the top's feeds.
 - The top's wires may run over a partition in the free tracks that the
-  abstract shows below M7: T49 holds 5,453 um of M2 to M6 inside the
+  abstract shows below M7: T51 holds 4,668 um of M2 to M6 inside the
   partitions' outlines (T27: 4,439 um, both measured by
   `checks/layout/over_partitions.py`). That wire couples into partition
   nets that neither level's extraction sees. Closing M1 to M6
