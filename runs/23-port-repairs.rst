@@ -267,3 +267,18 @@ setup ends at ``m_axis_tvalid`` (+234.0 ps) and the worst output hold at
 ``scan_out[8]`` (+183.9 ps); hold at FF is +11.6 ps, from ``ring_in[5]``.
 W28 was started without a folder of its own, so it emptied W26's, as the
 release section says.
+
+Left open
+---------
+
+* The eleven bench runs took 34 to 36 s in all in runs with other work on
+  the machine, against the 40 s that the sign-off command allows; no run
+  gave a note on it.
+* Run in the simulator's four-state mode from unknown values, the top-level
+  bench fails at its first configuration, with every engine's crossing
+  still reading its core domain as in reset; release 1.2's RTL does the
+  same. The specification (section Clocks and resets, both resets from
+  unknown values) explains the unknown request flag behind it, and sign-off
+  runs the bench in two states. It was not changed.
+* The record density condition of the specification's section Record path
+  is derived, not measured.
