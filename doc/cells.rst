@@ -219,7 +219,7 @@ sequential cell with no row stops the scan stage.
 A twin of ``-`` keeps the flop out of the chains. The list has two such
 rows, ``DFFASRHQNx1`` in LVT and RVT, flops with an asynchronous clear that
 synthesis may use only in a reset synchronizer, where its script stops on
-any other. The reset synchronizers are now two plain flops each, which
+any other. The reset synchronizers are two plain flops each, which
 synthesis maps to ``DFFHQNx1_ASAP7_75t_R`` (both netlists at commit
 8e20e0f). The scan stage keeps them out of the chains by their instance
 names (``u_core_reset`` and ``u_ring_reset``), as the specification's Test

@@ -220,13 +220,14 @@ analyses D2 to D5, and no row is open.
      - At power-up, and whenever both resets are applied together,
        ``core_rst_n`` stays low until ``ring_rst_n`` has been low for at
        least four ``ring_clk`` edges (interface description, section
-       Resets). The RTL is unchanged.
-     - ``make check-ring-reset-power-up`` (nothing sent in the required
-       order, both writes still shown with the core reset released early),
+       Resets). The register crossing also refuses a request while the core
+       reset flag or its echo is up, so the early order sends nothing in
+       the power-up check either.
+     - ``make check-ring-reset-power-up`` (nothing sent in either order),
        ``make check-ring-reset`` (98,304 runs from every start value in
        reset, none failed) and ``make check-ring-reset-bad`` (both bad
        inputs fail)
-     - closed, commit c58a8e2
+     - closed, commits c58a8e2 and bdaec8e
 
 Power grid review
 -----------------

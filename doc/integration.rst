@@ -12,15 +12,11 @@ The figures on this page that name E40 or T50 come from the layouts of the
 partition and the top at commit 0c33bad. The release run rebuilt both levels
 as E41 and T51, whose final DEFs are those of E40 and T50 byte for byte.
 
-Release 1.3's release run gave SIGNOFF PASS with the release bars at the
+The release run of release 1.3 (commit 6e13a3f) gave SIGNOFF PASS with the release bars at the
 partition (W25) and at the top (W26), and every one of the project's own
 checks passed in the same run, so the block is signed off at release 1.3 by
-the project's definition (README, section Status). Release 1.2 (commit
-da8c17a) was signed off in the same way, and release 1.3 repairs five faults
-that were later seen at its ports. Release 1.1 (commit 1316c76) had
-passed the sign-off command at both levels but failed the project's
-correlation report, and release 1.0 (commit d470106) the top's DRC on the
-M9 width rule. The README's table gives the verdicts and figures, and
+the project's definition (README, section Status, which also lists the
+earlier releases). The README's table gives the verdicts and figures, and
 ``signoff/pending`` each open item with its cause.
 
 Views

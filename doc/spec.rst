@@ -196,11 +196,14 @@ two-entry skid buffers. The output stage gives at most one record a cycle to
 its two inputs while both wait, so an engine with a record waiting gets at
 least one output cycle in eight. Beyond its reporter's drain slot, an engine
 holds 14 records: 8 in its record queue, 4 in its station and 2 in its first
-merge node. The merge tree therefore keeps up with eight engines scanning at
-full rate when each engine finds at most *n*/8 + 8 records in every *n*
-consecutive bytes that it scans. Its backlog then stays within the 8 records
-above its share and the few that the path's latency adds at one record per
-eight cycles, inside its 14 places. An average of one record per
+merge node. Every engine therefore scans at full rate, and the merge tree
+keeps up with all eight, when each engine finds at most *n*/8 + 8 records
+in every *n* consecutive bytes that it scans and at most one match record
+in any byte. Under the first bound an engine's backlog stays within the 8
+records above its share and the few that the path's latency adds at one
+record per eight cycles, inside its 14 places. The second is needed
+because a byte with *k* match records stalls the automaton for *k* - 1
+cycles, however empty the queues are. An average of one record per
 eight bytes with no bound on its bursts, as from records at random bytes, can
 fill the queues and stall the scan from time to time, and records that one
 engine finds faster than that can stall it even when the block as a whole
@@ -215,7 +218,8 @@ conditions hold:
 
 * the host keeps the room rule for all eight engines
 * each engine finds at most *n*/8 + 8 records in every *n* consecutive
-  bytes that it scans (section Record path)
+  bytes that it scans, and at most one match record in any byte (section
+  Record path)
 * ``m_axis_tready`` is high
 
 The decoder produces up to two bytes a cycle into a 32-entry byte queue, so
@@ -994,17 +998,12 @@ With the 0.288 um M6 straps, the partition fed at these points dropped
 turn, M6 with its cuts held 0.23% of that, M5 0.15% and M4 0.16%. The
 0.544 um straps bring it to 0.42% and 0.40% (VDD and VSS, a drop analysis
 of that layout with W9's cell powers). The top's grid above gave 0.26% and
-0.24% in the same way on the earlier partition. In the release runs of
-release 1.0 the partition dropped 0.38% of VDD and 0.40% of VSS and the top
-0.32% and 0.28% (W12, W13). At release 1.1 the top drops 0.39% and 0.41%
-(W17), at the nine clock buffers that delay its register tree, which stand
-together by the clock root, and the two levels drop 0.77% and 0.80% in all
-against 2%. At release 1.2 the partition dropped 0.383% and 0.397% (W21)
-and the top 0.300% and 0.279% (W22), at a core clock leaf buffer in the
-spine's east half. At release 1.3 the partition drops 0.383% and 0.397%
-(W25) and the top 0.348% and 0.493% (W26), again at the buffers that delay
-the core register tree, 0.731% and 0.890% for both levels together. Fed at each
-of the four partition columns' points in turn, the
+0.24% in the same way on the earlier partition. At release 1.3 the
+partition drops 0.383% of VDD and 0.397% of VSS (W25) and the top 0.348%
+and 0.493% (W26), at the buffers that delay the core register tree, which
+stand together by the clock root, so both levels together drop 0.731% and
+0.890% against 2%. Fed at each of the four partition columns' points in
+turn, the
 partition drops 0.34% to 0.38% of VDD and 0.37% to 0.40% of VSS, the
 column that sign-off analyses being the worst (D2 to D5).
 
@@ -1130,10 +1129,6 @@ cycle. Chain 8 links the eight ring chains through seven top flops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0c33bad, the last change to ``rtl/``. It holds
-the register crossing's refusal of requests while the core reset flag or its
-echo is up, the LZ4 match's wait for the byte after it, one word for a last
-header beat with ``tkeep`` bits 15:8 clear, the counting units' cut at the
-maximum and the reporter's count of the records left of a byte. A later RTL
-change needs a reason from a report, a review or a failing test, and CI runs
-coverage at both levels.
+The RTL is frozen at commit 0c33bad, the last change to ``rtl/``. A later
+RTL change needs a reason from a report, a review or a failing test, and CI
+runs coverage at both levels.

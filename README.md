@@ -20,13 +20,8 @@ project's own checks, in 1 h 46 min; a CI run and a record run of the top
 shared the machine for part of that time. W25 and W26 ended SIGNOFF PASS
 and the run ended `signoff: 9 passed, 0 failed`, so the block is signed off
 at release 1.3 by the project's definition (section Status).
-Release 1.2, commit da8c17a, was signed off in the same way, and release
-1.3 repairs five faults that were later seen at its ports.
-Release 1.1, commit 1316c76, passed the sign-off command at both levels but
-failed the project's correlation report, and release 1.0, commit d470106,
-failed the top's DRC on the M9 width rule (M9.W.5), so neither was signed
-off. Timing and power rest on the memories' typical-only models and are
-estimates.
+Earlier releases are listed in that section. Timing and power rest on the
+memories' typical-only models and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -81,19 +76,6 @@ report failed in the same run, which ended `signoff: 8 passed, 1 failed`
 (record 19). It was not signed off. Release 1.0 (commit d470106) failed the
 top's DRC on 60 M9.W.5 markers (record 15).
 
-Release 1.3 repairs five faults that were seen at the ports of release 1.2,
-each with a bench test that failed on release 1.2 (record 23). A post write
-cut by a short core reset could end with status 2 and still reach the
-register file, and the register crossing now refuses every request that its
-ring side could still report as in reset. An LZ4 block whose final
-zero-literal token came in a late word ended with a decode error, and a
-match now waits for the byte after the token that follows it. A last header
-beat with `tkeep` bits 15:8 clear gave two words, and now gives one. Counts
-above a counting unit's maximum could open its window after the limits were
-raised inside a unit, and are now cut off. A byte with *k* match records
-cost *k* scan cycles, and now costs *k* - 1. Both levels were laid out
-again from the repaired RTL, with no ECO.
-
 The RTL is frozen at commit 0c33bad (specification, section RTL freeze).
 
 Closed: the specification, interface description and review tables (R1 to
@@ -147,9 +129,11 @@ change or a test answers them.
 - A byte with *k* match records, *k* of two or more, costs *k* - 1 scan
   cycles, one for each record beyond the first. A unit's last byte costs the
   same, since its status record goes out with its last match record. The
-  throughput conditions allow it, and the bench run `limits` measures it
-  (20 such bytes in a 400-byte unit cost 20, 40 and 140 cycles for *k* of 2,
-  3 and 8, and a last byte with two matches delays the next unit by one).
+  full scan rate therefore asks for at most one match record in any byte
+  (specification, section Throughput). The bench run `limits` measures the
+  cost: 20 such bytes in a 400-byte unit cost 20, 40 and 140 cycles for *k*
+  of 2, 3 and 8, and a last byte with two matches delays the next unit by
+  one.
 - The record density under which the merge tree keeps eight engines at full
   rate (specification, section Record path) is derived from the queue depths
   and the tree's round robin. No bench run measures it.
@@ -213,13 +197,6 @@ change or a test answers them.
   reset bench starts each node at all 8,192 values of the crossing's control
   bits without a reset and sees no request, ring byte or result in 98,304
   runs (specification, section Clocks and resets).
-- The block relies on the chip's reset order at power-up, and the RTL
-  cannot enforce it. If the core reset ends before the ring's synchronized
-  reset asserts, a node whose ring logic has not yet been reset can send its
-  register file, already out of reset, one unasked write. The early core
-  case of `make check-ring-reset-power-up` shows it, a write from each node
-  at 19.375 ns on commit 9095913. In the required order the same power-up
-  sends nothing. The bench starts that case from one ring state only.
 - An assertion guarded by the reset can't help where the reset itself starts
   unknown.
 - The equivalence job starts from reset, takes an unknown of the RTL as
