@@ -245,8 +245,27 @@ reports. On T51 the inputs agree with the project's constraints within
 2.9 ps in setup and 5.1 ps in hold. The hand-off files count from the mean
 itself, and sign-off from the register nearest it. Sign-off's outputs read
 26.9 ps (setup, at ``m_axis_tvalid``) and 39.5 ps (hold, at ``scan_out[8]``)
-more than the project's constraints on the same netlist. The two were not
-compared path by path, so that difference has no traced cause.
+more than the project's constraints on the same netlist.
+
+Part of the output difference comes from the choice of the reference
+register. Many registers lie within a picosecond of the mean arrival, so a
+small change in extraction picks another one. Sign-off chose
+``u_dispatch.g_stage[2].west_held[56]``, and the project's constraints on
+the hand-off SPEF chose ``u_station2.g_record[3].data[0]``, whose late
+arrivals there differ by less than 0.01 ps and whose midway arrivals by
+0.55 ps. The timer gives back the pessimism of the clock tree that the
+reference register shares with the launching register. The launching
+register of ``m_axis_tvalid`` (``u_core_reset.release_chain[1]``) shares the
+tree down to ``clkbuf_leaf_8_core_clk`` with sign-off's reference, and only
+down to ``clkbuf_1_1_0_core_clk`` with the project's. On the hand-off netlist and SPEF
+with sign-off's reference register, the setup slack at ``m_axis_tvalid``
+reads +222.8 ps (59.3 ps of pessimism given back, against 42.5 ps), which is
+11.2 ps short of sign-off's +234.0 ps (run A1). At ``scan_out[3]`` the
+choice changes nothing, since the launching register
+``u_ring_node.u_crossing.answer_read_data[17]`` shares only the root buffers
+with either reference. There the hold slack stays +144.4 ps against
+sign-off's +186.3 ps, and those 41.9 ps, like the 11.2 ps in setup, have no
+traced cause.
 
 Outputs have less slack on the hand-off files than on the project's
 constraints: 42.8 ps in setup and 34.8 ps in hold at the top at SS, 38.5 ps

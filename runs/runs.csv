@@ -128,3 +128,4 @@ W25,2026-12-22,6e13a3f,rxe_engine,192,release sign-off of E41 (SIGNOFF PASS with
 W26,2026-12-22,6e13a3f,rxe_top,192,release sign-off of T51 (SIGNOFF PASS with the release bars; 30 checks; drop 0.348% and 0.493%; the run's own checks all pass: signoff 9 passed 0 failed),182.1,,11.6,,,26268,6975.5,23-port-repairs.rst
 W27,2026-12-22,6e13a3f,rxe_top,192,sign-off record of T50 in its own build folder (7 checks pass; not kept: without the partition's report in that folder the power counted the top's own cells alone; 3.43 mW),182.1,,11.6,,,26268,6975.5,23-port-repairs.rst
 W28,2026-12-22,6e13a3f,rxe_top,192,sign-off record of T51 in the release build folder (--record --only bench size placement routing power slack exceptions; 7 checks pass; 34 min; emptied W26's report folder),182.1,,11.6,,,26268,6975.5,23-port-repairs.rst
+A1,2026-12-22,6efded3,rxe_top,192,port reference trace on the hand-off netlist and SPEF of T51 at SS (m_axis_tvalid setup +207.1 ps with the own reference register and +222.8 ps with sign-off's; scan_out[3] hold +144.4 ps with either),,,,,,,,24-documents-and-references.rst

@@ -154,12 +154,15 @@ change or a test answers them.
   release 1.1 partition. Some of them sit on paths from the partitions'
   port registers, which now stand at their pins and, at FF, earlier; the
   rest were not traced (records 20 and 21).
-- At the top at SS, sign-off's worst output slacks (+234.0 ps setup,
-  +183.9 ps hold in W28) lie 27 and 40 ps above those that the project's
-  own constraints give on the hand-off netlist and SPEF (+207.1 and
-  +144.4 ps on T50), where the inputs agree within 1 ps. The paths were not
-  compared one by one, and the cause was not traced (integration notes,
-  section Comparison with sign-off).
+- At the top at SS, sign-off's worst output slacks (+234.0 ps setup, +183.9
+  ps hold in W28) lie 27 and 40 ps above those that the project's own
+  constraints give on the hand-off netlist and SPEF (+207.1 and +144.4 ps on
+  T50), where the inputs agree within 2.9 ps in setup and 5.1 ps in hold. In
+  setup, 15.7 ps of the 26.9 ps come from the choice of a different
+  reference register near the mean, which shares more of the clock tree with
+  the launching register (run A1). The rest, and the 41.9 ps in hold at
+  `scan_out[3]`, where the choice changes nothing, were not traced
+  (integration notes, section Comparison with sign-off).
 - With the M9 grid of release 1.0 (T44), the partitions' core registers
   stood up to 8.5 ps early at FF, because the balance stops once every
   partition lies inside its 10 ps window by the views. A 5 ps window (T46)
