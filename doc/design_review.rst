@@ -8,8 +8,8 @@ This table keeps each finding, the fix now in the specification, and the test
 or run that covers it. A finding stays open until that test or run exists and
 passes. The states name the run in the run table that closed them; C1 is the
 CI run on a clean checkout, whose bench runs all passed. Every bench run
-named below passed again in the release runs W21 (partition) and W22 (top)
-at commit da8c17a. P2 of the power grid review was closed by the drop
+named below passed again in the release runs W25 (partition) and W26 (top)
+at commit 6e13a3f. P2 of the power grid review was closed by the drop
 analyses D2 to D5, and no row is open.
 
 .. list-table::

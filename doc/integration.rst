@@ -244,8 +244,9 @@ Sign-off's figures are the worst input and output paths of its SS
 reports. On T51 the inputs agree with the project's constraints within
 2.9 ps in setup and 5.1 ps in hold. The hand-off files count from the mean
 itself, and sign-off from the register nearest it. Sign-off's outputs read
-26.9 ps (setup, at ``m_axis_tvalid``) and 39.5 ps (hold, at ``scan_out[8]``)
-more than the project's constraints on the same netlist.
+26.9 ps more in setup (worst at ``m_axis_tvalid`` in both) and 39.5 ps more
+in hold (sign-off's worst at ``scan_out[8]``, the project's at
+``scan_out[3]``) than the project's constraints on the same netlist.
 
 Part of the output difference comes from the choice of the reference
 register. Many registers lie within a picosecond of the mean arrival, so a
@@ -284,11 +285,6 @@ layouts sign-off also saw each register's clock later than the layout
 program, by 1.5 to 9.3 ps. That moves the reference register and the
 capturing registers together, so it changes the port slacks far less. Its
 cause was not traced.
-
-The release 1.1 hand-off gave each budget against the clock port itself,
-so a level timed alone on it showed the clock latency at its ports: hold
-down to -485.0 ps at the inputs and setup down to -324.1 ps at the outputs
-of the top at SS. Those files are replaced by the ones above.
 
 The views come from the layouts as they stand. Those of release 1.3 come
 from E40 and T50.

@@ -122,7 +122,8 @@ Ports
 
 Both streams follow AXI4-Stream. Once ``tvalid`` is 1 it stays 1, with the
 beat unchanged, until the transfer. ``s_axis_tready`` and ``m_axis_tvalid``
-are registered outputs, gated by the asynchronously asserted core reset.
+are registered outputs, gated by the last stage of the core reset
+synchronizer, so they change only after a ``core_clk`` edge.
 
 Sending units
 -------------
@@ -410,7 +411,8 @@ byte 5 if its core domain is in reset. Node 0 passes both unchanged.
      -
    * - 1
      - refused
-     - a write to a protected register while the engine runs
+     - a write to a protected register, or a read of a MASK word, while the
+       engine runs
    * - 2
      - in reset
      - the node's core domain is in reset

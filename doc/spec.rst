@@ -321,7 +321,7 @@ asynchronous reset. In test mode the synchronizers are bypassed, and the
 reset pins drive the flops directly.
 
 The ready, valid, credit and room outputs of the top and of each partition
-are gated by a register copy of the synchronized reset. They therefore
+are gated by the last stage of the reset synchronizer. They therefore
 change only after a clock edge, and never inside the setup window of a
 receiver on the same clock, which a gate driven straight from the
 asynchronous reset pin could not promise. The gate closes at the edge after
@@ -388,7 +388,7 @@ Both resets from unknown values
   core side serves a request only once its reset flag and the flag's echo
   from the ring side are both down, and the flag stays up until the ring
   side has seen it, so such a request is answered unserved. The interface
-  description still asks that, at power-up and whenever both resets are
+  description asks that, at power-up and whenever both resets are
   applied together, ``core_rst_n`` not be released before ``ring_rst_n``
   has been low for at least four ``ring_clk`` edges (section Resets), so
   the ring domain's synchronized reset clears the ring logic first.

@@ -66,3 +66,26 @@ Left open
 * The 11.2 ps in setup at ``m_axis_tvalid`` and the 41.9 ps in hold at
   ``scan_out[3]`` between sign-off and the hand-off session with the same
   reference register.
+
+Document check of release 1.3
+-----------------------------
+
+A read-through of the README, the interface description, the
+specification, the integration notes and the review tables against the RTL
+and the run records corrected the output gate's description (the last stage
+of the reset synchronizer), the causes of status 1 (a MASK read too), the
+release run's length, the hold comparison of the port budgets and the
+release runs that repeat the review's bench runs. It found these left open:
+
+* Several E40 and T50 figures in the README, the specification and the
+  integration notes (own-check figures, hand-off slack table, hold cell
+  count, wire over the partitions, skew ranges, flop counts, simulated time
+  of the bench runs) are named by their layout, but record 23 does not hold
+  their report lines.
+* The specification still quotes some earlier layouts' figures (partition
+  clock latencies from E30, root buffer counts on T43, the column drops D2
+  to D5 on E30, a partition's power from W8) beside release 1.3's.
+* The ring reset check's figures (98,304 runs) come from run B1 on the
+  crossing before its reset repair; the release run repeated the check but
+  its counts are not recorded.
+* The four control survivors of the top's draw in W26 have no test.

@@ -16,7 +16,7 @@ Release 1.3 is commit 6e13a3f. `make signoff` with `SIGNOFF_RELEASE=1` on a
 clean checkout of that commit built both levels (E41 and T51, whose final
 DEFs are those of E40 and T50 byte for byte), ran the sign-off command with
 its release bars on each, W25 on the partition and W26 on the top, then the
-project's own checks, in 1 h 46 min; a CI run and a record run of the top
+project's own checks, in 1 h 47 min; a CI run and a record run of the top
 shared the machine for part of that time. W25 and W26 ended SIGNOFF PASS
 and the run ended `signoff: 9 passed, 0 failed`, so the block is signed off
 at release 1.3 by the project's definition (section Status).
@@ -81,8 +81,7 @@ The RTL is frozen at commit 0c33bad (specification, section RTL freeze).
 Closed: the specification, interface description and review tables (R1 to
 R11, Q1 to Q4, S1, P1 to P5 and K1); the reference model and the generated
 cases; the RTL of both levels at full size with 192 positions; the
-top-level testbench with eleven runs and the directed cases that reach the
-top's mutant survivors; constraints of both modes; synthesis, scan,
+top-level testbench with eleven runs; constraints of both modes; synthesis, scan,
 floorplan, power grid, placement, clock trees, routing, the clock balance
 after routing, fill, GDS and the views of both levels from `make`; the
 hand-off views and their read-back check; the technology set-up, cell
@@ -126,6 +125,11 @@ change or a test answers them.
   error counter rises only after 2^27 framing errors, at least 2^27 beats
   or 0.17 s at 800 MHz, and the counter can be neither written nor preset,
   while the eleven bench runs simulate 363 us in all.
+- Four survivors of the top's control draw in W26 have no test that
+  catches them: the snapshot's stream compare on u_engine5 held false, the
+  reset values of u_station0's start credits and of the input stage's
+  dispatch credits with bit 0 inverted, and u_engine5's `mask_pending` held
+  at 1 (record 23). Tests for them were begun and have not landed.
 - A byte with *k* match records, *k* of two or more, costs *k* - 1 scan
   cycles, one for each record beyond the first. A unit's last byte costs the
   same, since its status record goes out with its last match record. The
@@ -152,7 +156,7 @@ change or a test answers them.
 - The top's final stage counts 1,868 hold cells on T50 (231 on scan paths
   and 1,637 between registers), against 779 on T30 and 958 on T43 with the
   release 1.1 partition. Some of them sit on paths from the partitions'
-  port registers, which now stand at their pins and, at FF, earlier; the
+  port registers, which stand at their pins and, at FF, earlier; the
   rest were not traced (records 20 and 21).
 - At the top at SS, sign-off's worst output slacks (+234.0 ps setup, +183.9
   ps hold in W28) lie 27 and 40 ps above those that the project's own
